@@ -1,0 +1,161 @@
+===========================
+VENCE-GMC interface
+===========================
+
+This is what is seen at the ports and registers of ``vence_gmc``, written so
+that the block can be verified from it. Arithmetic and timing of the pixel
+path are in the specification (``doc/specification.rst``).
+
+Ports
+=====
+
+=======================  =====  =====  =========  =============================================
+port                     dir    width  clock      meaning
+=======================  =====  =====  =========  =============================================
+``clk``                  in     1                 main clock, 0.889 ns
+``cfg_clk``              in     1                 configuration clock, 1.778 ns, ``clk`` / 2,
+                                                  rising edges aligned with ``clk``
+``rst_n``                in     1      clk        synchronous reset of the ``clk`` domain
+``s_axil_aresetn``       in     1      cfg_clk    synchronous reset of the ``cfg_clk`` domain
+``s_axis_tdata``         in     36     clk        {I[35:24], Ct[23:12], Cp[11:0]}
+``s_axis_tvalid``        in     1      clk
+``s_axis_tready``        out    1      clk        flop output
+``s_axis_tuser``         in     1      clk        start of frame, on the first pixel
+``s_axis_tlast``         in     1      clk        end of line, on the last pixel of each line
+``m_axis_tdata``         out    36     clk        {I', Ct', Cp'}
+``m_axis_tvalid``        out    1      clk
+``m_axis_tready``        in     1      clk        registered at the port
+``m_axis_tuser``         out    1      clk        as received with the pixel
+``m_axis_tlast``         out    1      clk        as received with the pixel
+``s_axil_awaddr``        in     12     cfg_clk
+``s_axil_awvalid``       in     1      cfg_clk
+``s_axil_awready``       out    1      cfg_clk
+``s_axil_wdata``         in     32     cfg_clk
+``s_axil_wstrb``         in     4      cfg_clk    byte enables
+``s_axil_wvalid``        in     1      cfg_clk
+``s_axil_wready``        out    1      cfg_clk
+``s_axil_bresp``         out    2      cfg_clk    OKAY (0) or SLVERR (2)
+``s_axil_bvalid``        out    1      cfg_clk
+``s_axil_bready``        in     1      cfg_clk
+``s_axil_araddr``        in     12     cfg_clk
+``s_axil_arvalid``       in     1      cfg_clk
+``s_axil_arready``       out    1      cfg_clk
+``s_axil_rdata``         out    32     cfg_clk
+``s_axil_rresp``         out    2      cfg_clk    always OKAY
+``s_axil_rvalid``        out    1      cfg_clk
+``s_axil_rready``        in     1      cfg_clk
+``scan_en``              in     1      clk        0 in functional mode
+``test_mode``            in     1      clk        0 in functional mode
+``scan_in``              in     16     clk        scan chain inputs
+``scan_out``             out    16     clk        scan chain outputs
+=======================  =====  =====  =========  =============================================
+
+Ct and Cp are offset binary: code 2048 is neutral. All AXI4-Stream and
+AXI4-Lite rules apply. In particular the block never waits for ``tready``
+before it raises ``m_axis_tvalid``, and it works with a receiver that waits
+for ``m_axis_tvalid`` before it raises ``m_axis_tready``.
+
+Video stream
+============
+
+Every accepted pixel leaves exactly once, in order, with its ``tuser`` and
+``tlast``. ``m_axis_tdata`` is the compressed pixel that the model gives for
+the pixel, the table and the active parameter set (see below). With
+``m_axis_tready`` high and no frame hold the latency is exactly 45 cycles from
+acceptance to transfer, and sustained throughput is 0.8 pixels per cycle.
+
+``s_axis_tready`` is low while ``rst_n`` is asserted or its reset pipeline is
+active, while a pixel with ``tuser`` waits for frame synchronization, while a
+table window is open, and in the calendar's five non-admitting positions of
+every 25.
+
+Registers
+=========
+
+The register file is on ``cfg_clk``. Addresses not listed read as zero and
+ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved bits
+read as zero.
+
+=======  =================  ======  =========  ==============================================
+offset   name               access  reset      fields
+=======  =================  ======  =========  ==============================================
+0x000    ``ID``             RO      0x474D4331 block identifier
+0x004    ``STATUS``         RO      0          [0] previous-frame-valid, [1] ``clk`` domain in
+                                               reset, [2] frame held at synchronization,
+                                               [31:16] count of complete frames (wraps)
+0x008    ``TABLE_CTRL``     RW      0          [0] REQUEST (write 1 to request a window; reads
+                                               1 until the window opens), [1] OPEN (RO),
+                                               [2] COMMIT (write 1 to close an open window;
+                                               reads 0)
+0x00C    ``FOCUS``          RW      2048       [11:0] focus lightness If
+0x010    ``FRAME_LINES``    RW      2160       [11:0] lines in a complete frame
+0x014    ``STRENGTH_INIT``  RW      128        [7:0] strength of every sector after ``rst_n``
+0x018    ``ALPHA``          RW      0x0000C020 [7:0] ALPHA_STILL, [15:8] ALPHA_MOTION
+0x01C    ``DIFF_GATE``      RW      0x00010000 block difference up to which ALPHA_STILL is used
+0x020    ``CUT_LEVEL``      RW      0x00100000 block difference above which a frame is a scene cut
+0x024    ``EXCESS_SHIFT``   RW      16         [4:0] shift of the excess sum into a target
+0x030    ``TABLE_ADDR``     RW      0          [8] bank (0 even, 1 odd), [7:0] row address
+0x034    ``TABLE_DATA_LO``  RW      0          row bits 31:0
+0x038    ``TABLE_DATA_HI``  RW      0          [27:0] row bits 59:32; a write commits the row
+                                               and increments ``TABLE_ADDR`` (9 bits, wraps)
+0x040    ``FRAME_DIFF``     RO      0          block difference D of the last complete frame
+0x080+4s ``EXCESS[s]``      RO      0          excess sum of sector s, last complete frame
+0x0C0+4n ``STRENGTH[n]``    RO      *          active strengths of sectors 4n..4n+3, one per
+                                               byte, low byte first
+=======  =================  ======  =========  ==============================================
+
+``STRENGTH[n]`` reads ``STRENGTH_INIT`` in every byte after ``rst_n`` until the
+first frame's update becomes active. ``FRAME_DIFF``, ``EXCESS`` and
+``STRENGTH`` are each updated in one ``clk`` cycle, so every read returns one
+frame's value, but two reads can straddle an update. Read ``STATUS[31:16]``
+before and after to tell.
+
+Where requests meet
+===================
+
+==============================================  ==================================================
+case                                            outcome
+==============================================  ==================================================
+AXI4-Lite read and write of one register in     The read returns the value before the write.
+the same cycle
+Write address before write data, or the         Both orders are accepted; the write takes effect
+reverse                                         when both have been received. One write and one
+                                                read are outstanding at most; ``bvalid`` and
+                                                ``rvalid`` hold until taken.
+Table row write with no window open             Dropped, answered SLVERR. The table is unchanged.
+Table row write in a window                     Written to all four lanes before ``bvalid``.
+Table window requested in mid-frame             Opens at the next frame boundary; the current
+                                                frame finishes on the old table.
+Strength update against a frame start           The ``tuser`` pixel waits until the update has
+                                                reached every lane; the new set is active from
+                                                that pixel on.
+``FOCUS`` or any filter register written in      Sampled at the end of the frame; the current
+mid-frame                                       frame is unaffected.
+Statistics read against its update              Each register changes in one cycle; see above.
+COMMIT with no window open                      Ignored.
+==============================================  ==================================================
+
+Resets
+======
+
+=====================  ===========  ===================================================================
+reset                  min. length  effect
+=====================  ===========  ===================================================================
+``rst_n``              8 ``clk``    Empties the pixel path and both skids, clears the statistics and
+                                    previous-frame-valid, sets every strength to ``STRENGTH_INIT``, and
+                                    returns the frame sequencing to "no frame started". Registers,
+                                    tables and ``cfg_clk`` logic are untouched. An open table window
+                                    closes. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+                                    first reset edge until three cycles after release. A table row
+                                    write that reaches the ``clk`` domain while it is in reset is
+                                    dropped with SLVERR.
+``s_axil_aresetn``     4 ``cfg_clk``  Returns every register to its reset value and drops any
+                                    AXI4-Lite transfer in progress; no ready is high until three
+                                    cycles after release. The pixel path runs on; values already
+                                    sampled for the current frame stay in use. An open table window
+                                    closes as if committed.
+both                   8 ``clk``    Both of the above.
+=====================  ===========  ===================================================================
+
+A reset pulse shorter than the minimum may leave a handshake between the two
+domains half done and is not allowed.

@@ -1,0 +1,304 @@
+=========================
+VENCE-GMC specification
+=========================
+
+VENCE-GMC compresses out-of-gamut colours in one 4K channel of the HDR
+converter. Pixels arrive as BT.2100 ICtCp, 12 bits per component, at up to one
+per cycle. Each pixel is moved along its constant-hue line toward a focus point
+on the neutral axis until it lies inside the target gamut, with a soft knee
+whose strength is set per hue sector and follows the content from frame to
+frame. Pixels leave in order on the same kind of stream. The block runs at
+1.125 GHz on ASAP7 and is hardened flat as one level, ``vence_gmc``.
+
+This document is the plan of record. Ports and registers are in the interface
+specification (``doc/interface.rst``), the floorplan and clocking in
+``doc/floorplan.rst``. The Python model (``model/gmc_model.py``) is the
+bit-exact reference for everything in the section on arithmetic below.
+
+Data flow
+=========
+
+========================  ======================  ==================================================
+unit                      module                  function
+========================  ======================  ==================================================
+ingress                   ``gmc_ingress``         AXI4-Stream sink, two-entry skid, admission
+                                                  calendar, frame synchronization
+CORDIC                    ``gmc_cordic``          (Ct, Cp) to 12-bit hue and 12-bit chroma, 7 cycles
+dispatcher                ``gmc_dispatch``        deals admitted pixels to the lanes over the pixel bus
+engine lane (x4)          ``gmc_engine``,         boundary search on the lane's own two banks,
+                          ``gmc_compress``        then the soft-knee compressor
+merge, egress             ``gmc_merge``,          collects lane results in order, two-entry output
+                          ``gmc_egress``          skid, AXI4-Stream source, stall register
+statistics                ``gmc_stats``           per-sector excess, 128x128 block means, block
+                                                  difference, two 256x32 banks
+controller                ``gmc_control``         strength filter, parameter broadcast, frame and
+                                                  table-window sequencing
+configuration             ``gmc_regs``            AXI4-Lite slave and registers on ``cfg_clk``
+clocks and resets         ``gmc_clock_reset``     test clock mux, reset pipelines
+========================  ======================  ==================================================
+
+Wrappers: ``gmc_clock_gate`` (ICG cell with test enable), ``gmc_clock_mux``,
+``gmc_sram_256x64`` (``fakeram_256x64`` with its read-data registers) and
+``gmc_sram_256x32`` (``fakeram7_256x32`` likewise). ``NUM_ENGINES`` is 4.
+
+Latency and admission
+=====================
+
+Latency from the edge at which a pixel is accepted at ``s_axis`` to the edge
+at which it is transferred at ``m_axis`` is exactly 45 cycles when
+``m_axis_tready`` stays high and the pixel is not held for frame
+synchronization. The specification's limit is 47.
+
+==================================  ======
+stage                               cycles
+==================================  ======
+ingress register                    1
+CORDIC                              7
+dispatch and pixel bus out          2
+engine entry and five passes        26
+compressor                          6
+pixel bus back and merge            2
+output register                     1
+total                               45
+==================================  ======
+
+Admission follows a fixed calendar of 25 positions that advances by one on
+every cycle in which the pipeline is not stalled. Positions 0 to 19 admit one
+pixel each, to lane ``p mod 4``; positions 20 to 24 admit none. A lane
+therefore receives pixels at positions e, e+4, e+8, e+12 and e+16, which fall
+in five different phases of its five-cycle loop, and each phase is free again
+exactly 25 cycles later. Throughput is 20/25 = 0.8 pixels per cycle whatever
+the arrival pattern, and no pixel ever waits inside the block. A calendar
+position with no pixel to admit stays empty. (A first-free-slot rule was
+rejected because it locks at 4 pixels per 6 cycles after some gapped arrival
+patterns.)
+
+``s_axis_tready`` is a flop output. It is high in a cycle when the ingress will
+admit a pixel accepted in that cycle at the next admitting position without
+delay, and the two-entry skid takes a pixel that was accepted just as a stall
+or a frame hold began. The calendar position at the dispatcher is the
+ingress's, eight cycles later; the lane number travels with the pixel.
+
+Stall
+=====
+
+``m_axis_tvalid && !m_axis_tready`` is registered at the east edge, and the
+registered value is the stall for the whole block. In a stalled cycle no
+pipeline register, calendar, slot, SRAM chip enable or statistics counter
+changes, except the read-data side registers described below. The egress skid
+holds the pixel that was already in the output register and the one that
+arrived at the edge when the stall was registered, so two entries suffice. An
+empty output never stalls the pipeline, so a receiver that waits for
+``tvalid`` before raising ``tready`` is served.
+
+Engine lane
+===========
+
+Each lane holds up to five pixels, one per phase of its five-cycle loop. A
+pass is: address, SRAM read, read-data register and lightness interpolation,
+hue interpolation and compare, next parameter. A pixel makes five passes (the
+cusp pass and four halving steps), 25 cycles, plus an entry register, so it
+leaves the engine 26 cycles after it entered and goes straight into the
+lane's compressor, which has 6 pipeline stages and accepts a pixel in any
+cycle.
+
+Read data at a stall. The macro drives X on every edge at which its chip
+enable is low, so each bank has a read-data register loaded at the edge after
+a read. Up to two reads are outstanding when a stall begins (one in the
+read-data register, one on ``rd_out``). During a stall the read-data register
+holds, a side register captures ``rd_out`` at the first stalled edge if a read
+was issued at the edge before, and at the first edge after the stall the
+read-data register is reloaded from the side register.
+
+Table layout
+============
+
+A lane's table is held in two 256x64 banks, even hues and odd hues. The
+boundary chroma B(h, l) is given for 64 hues h and 33 lightness points
+l = 0..32 (I = 128 l). Points 0 and 32 are zero and are not stored.
+
+* Address ``{h[5:1], r}``, 5 + 3 bits, in the bank of parity ``h[0]``.
+* Row r holds points 4r .. 4r+4 in fields 0..4, field f at bits 12f+11:12f.
+  Bits 63:60 are written as zero and ignored.
+* Field 0 of row 0 holds the cusp lightness Lc of the row's own hue.
+* Field 4 of row 7 holds the cusp chroma Cc of the other hue of the pair
+  (h xor 1).
+* When used as boundary points, field 0 of row 0 and field 4 of row 7 read as
+  zero.
+
+The cusp pass of hue h reads ``{h[5:1], 0}`` from h's bank and
+``{h[5:1], 7}`` from the other bank. A halving pass at row r reads hue h and
+hue h+1 (mod 64): for even h both banks at ``{h[5:1], r}``; for odd h the odd
+bank at ``{h[5:1], r}`` and the even bank at ``{(h[5:1]+1) mod 32, r}``.
+
+Arithmetic
+==========
+
+All values are integers. ``>>`` is an arithmetic shift (floor). Every
+narrowing rounds half up (add half, then floor) and saturates to the target
+range. The model implements exactly these steps.
+
+CORDIC
+------
+
+::
+
+   x0 = Ct - 2048 ; y0 = Cp - 2048
+   if x0 < 0: x = -x0 << 3 ; y = -y0 << 3 ; z = 32768
+   else:      x =  x0 << 3 ; y =  y0 << 3 ; z = 0
+   for i in 0..11:
+       if y >= 0: x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+       else:      x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+   hue    = ((z + 8) >> 4) & 4095
+   chroma = min(4095, (x * 19898 + 2**17) >> 18)
+
+with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5 (the angle
+of atan(2^-i) in units of 2pi/65536). The grid hue is h = hue >> 6 and the
+hue fraction hf = hue & 63. The hue sector is hue >> 8.
+
+Boundary search
+---------------
+
+The pixel lies on the line from the focus F = (If, 0) through P = (I, C) in
+the (lightness, chroma) plane of its hue. A point of the line is
+Q(t) = (If + t (I - If), t C), with t in units of 1/256, so t = 256 is the
+pixel itself. The search finds t_b where the line leaves the gamut.
+
+Cusp pass (estimate from the cusp triangle (0,0), (Lc, Cc), (4096, 0))::
+
+   dI = I - If
+   P1 = C * Lc ; P2 = dI * Cc ; N1 = If * Cc ; N2 = 4096 * Cc - N1
+   D1 = P1 - P2 ; D2 = 4096 * C - P1 + P2
+   inside(j) = (j * D1 <= 4 * N1) and (j * D2 <= 4 * N2)
+   j0 = number of j in 1..8 for which inside(j) holds
+   t  = 64 * j0 + 64
+
+``inside`` is monotonic in j, so j0 is also the largest j that holds. A pixel
+at the focus (dI = 0, C = 0) gives j0 = 8.
+
+Halving pass k = 0..3, step d = 32 >> k::
+
+   Iq = clamp(If + ((t * dI + 128) >> 8), 0, 4095)
+   Cq = min(4095, (t * C + 128) >> 8)
+   li = Iq >> 7 ; lf = Iq & 127 ; r = li >> 2 ; j = li & 3
+   for hue g in (h, h+1 mod 64):
+       a, b = field j and field j+1 of row r of hue g (zero at points 0 and 32)
+       B[g] = (a * (128 - lf) + b * lf + 64) >> 7
+   B = (B[h] * (64 - hf) + B[h+1] * hf + 32) >> 6
+   t = t + d if Cq <= B else t - d
+
+t_b is t after the fourth pass (4 <= t_b <= 636).
+
+Compressor
+----------
+
+s is the active strength of the pixel's sector (0..255)::
+
+   x = min(1023, (131072 + t_b) // (2 * t_b))   # 65536 / t_b, rounded
+   w = s >> 1 ; k = 256 - w
+   if x <= k:           g = 256
+   else:
+       if w == 0 or x >= k + 2 * w:  y = 256
+       else: e = x - k ; y = x - ((e * e * INV[w] + 8192) >> 14)
+       g = min(256, (y * t_b + 128) >> 8)
+   I'  = clamp(If   + ((g * (I  - If  ) + 128) >> 8), 0, 4095)
+   Ct' = clamp(2048 + ((g * (Ct - 2048) + 128) >> 8), 0, 4095)
+   Cp' = clamp(2048 + ((g * (Cp - 2048) + 128) >> 8), 0, 4095)
+   excess = max(0, x - 256)
+
+INV[w] = (8192 + w) // (2 w), that is 4096 / w rounded, for w = 1..127. x is
+the pixel's distance from the focus relative to the boundary's, in units of
+1/256; the knee starts at k and reaches the boundary (y = 256) at k + 2w with
+zero slope. Strength 0 is a hard clip to the boundary.
+
+Statistics and strength control
+===============================
+
+The statistics unit sees every pixel in output order, with its input I, its
+sector and its excess.
+
+* Excess: per sector, the sum of excess over the frame, saturating at
+  2^32 - 1.
+* Block means: block (bx, by) covers pixels x = 128 bx .. 128 bx + 127 of
+  lines 128 by .. 128 by + 127, for bx < 30 and by < 17; other pixels are not
+  counted. Its level is min(65535, (S + 512) >> 10), S the sum of input I
+  over its pixels (12.4 format for a full block).
+* Word ``15 by + (bx >> 1)`` holds block 2w in bits 15:0 and 2w+1 in bits
+  31:16. Words of a frame go to one bank, and the banks swap at each frame.
+  Blocks that the frame does not reach are written as zero when their row is
+  written, so that both halves of every written word are defined.
+* Block difference D: sum over the frame's written words of
+  |lo_cur - lo_prev| + |hi_cur - hi_prev|, where prev is the same word of the
+  other bank. Saturates at 2^32 - 1.
+
+A frame is complete when ``FRAME_LINES`` lines (``tlast``) have passed before
+the next ``tuser``. The previous-frame-valid bit is cleared by ``rst_n`` and by
+a frame cut short, and set by a complete frame. At the end of a complete frame
+the controller updates each sector s::
+
+   target = min(255, excess[s] >> EXCESS_SHIFT)
+   cut    = (not prev_valid) or (D > CUT_LEVEL)
+   if cut:  s_new = target
+   else:    alpha  = ALPHA_STILL if D <= DIFF_GATE else ALPHA_MOTION
+            s_new  = clamp(s_old + ((alpha * (target - s_old) + 128) >> 8), 0, 255)
+
+prev_valid here is the bit as it stood before this frame completed. A frame
+cut short updates nothing and leaves the strengths as they were. After
+``rst_n`` every sector's strength is ``STRENGTH_INIT``.
+
+The new set (16 strengths and ``FOCUS``, sampled at the update) travels over
+the broadcast bus into each lane's shadow registers and becomes active when
+the next frame's ``tuser`` pixel is admitted. Frame N+1 therefore always uses
+the set computed from frame N, and the output depends on the input stream and
+the register values alone, not on timing.
+
+Frame synchronization
+=====================
+
+A pixel with ``tuser`` is admitted only when
+
+1. every earlier pixel has left the lanes and passed the statistics unit,
+2. the strength update of a complete previous frame has reached every lane,
+3. no table window is requested or open.
+
+Until then the ingress holds it and ``s_axis_tready`` stays low. At 4K60 the
+vertical blanking hides this entirely. With no blanking the input waits about
+100 to 150 cycles per frame. A pixel with ``tuser`` held in this way counts as
+stalled for the latency figure.
+
+Table loading. The host sets ``TABLE_CTRL.REQUEST``. At the next frame
+boundary (pipeline empty and a ``tuser`` pixel waiting, or no pixel admitted
+since reset or since the last window) the window opens and
+``TABLE_CTRL.OPEN`` reads 1. The host writes rows through ``TABLE_ADDR``,
+``TABLE_DATA_LO`` and ``TABLE_DATA_HI``; each row goes to the same bank and
+address of all four lanes. Writing ``TABLE_CTRL.COMMIT`` closes the window and
+releases the held frame, so every frame sees one whole table. A row write with
+no window open is dropped and answered with SLVERR.
+
+Clocks, resets and modes
+========================
+
+``clk`` (0.889 ns) clocks everything but the registers. ``cfg_clk``
+(1.778 ns) is the chip's divide-by-two of the same source, rising edges
+aligned with ``clk`` at the ports, and clocks ``gmc_regs``. Paths between them
+are ordinary synchronous paths. There is no asynchronous input.
+
+Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
+domain and ``s_axil_aresetn`` the ``cfg_clk`` domain. Each is registered at its
+pin and passed through a two-stage pipeline, so a reset acts three cycles of
+its clock after the pin falls and releases three cycles after it rises. The
+minimum asserted length is 8 cycles of ``clk`` for ``rst_n`` and 4 cycles of
+``cfg_clk`` for ``s_axil_aresetn``. What each reset does alone is listed in the
+interface specification.
+
+In test, ``test_mode`` moves the configuration domain onto ``clk`` in
+``gmc_clock_mux``; ``scan_en`` shifts the 16 chains. Every flop is a scan flop
+and every clock gate has its test enable driven by ``scan_en | test_mode``.
+
+==========  ===========  ============  ===========================================
+mode        ``scan_en``  ``test_mode``  clocks
+==========  ===========  ============  ===========================================
+func        0            0             ``clk`` 0.889 ns, ``cfg_clk`` 1.778 ns
+shift       1            1             ``clk`` 4.0 ns drives both domains
+capture     0            1             ``clk`` 4.0 ns drives both domains
+==========  ===========  ============  ===========================================
