@@ -199,7 +199,7 @@ s is the active strength of the pixel's sector (0..255)::
    if x <= k:           g = 256
    else:
        if w == 0 or x >= k + 2 * w:  y = 256
-       else: e = x - k ; y = x - ((e * e * INV[w] + 8192) >> 14)
+       else: e = x - k ; y = min(256, x - ((e * e * INV[w] + 8192) >> 14))
        g = min(256, (y * t_b + 128) >> 8)
    I'  = clamp(If   + ((g * (I  - If  ) + 128) >> 8), 0, 4095)
    Ct' = clamp(2048 + ((g * (Ct - 2048) + 128) >> 8), 0, 4095)
@@ -209,7 +209,20 @@ s is the active strength of the pixel's sector (0..255)::
 INV[w] = (8192 + w) // (2 w), that is 4096 / w rounded, for w = 1..127. x is
 the pixel's distance from the focus relative to the boundary's, in units of
 1/256; the knee starts at k and reaches the boundary (y = 256) at k + 2w with
-zero slope. Strength 0 is a hard clip to the boundary.
+zero slope. Strength 0 is a hard clip to the boundary. The clamp of y to 256
+is needed because INV is rounded: without it 112 pairs of (w, x) give 257.
+
+Known limits of the search. The four halving steps reach only
+t = 64 j0 + 4 .. 64 j0 + 124, the outer half of the cusp triangle's bracket
+and a little beyond. Where a table's boundary crosses the line outside that
+window, t_b stops at the window's edge, so the pixel is compressed a little
+too much (crossing above) or left slightly outside (crossing below). The cusp
+is taken from grid hue h alone while the boundary is blended toward h+1, which
+moves the crossing for hues whose cusps differ a lot. On neutral pixels the
+cusp triangle puts the crossing at t = 380 or more, so at strengths above
+about 168 black and white are pulled toward the focus (I = 0 leaves as 56 at
+strength 255 with the focus at 2048). A neutral pixel's CORDIC hue is 1136,
+not 0; its chroma and excess are 0, so this has no effect.
 
 Statistics and strength control
 ===============================
@@ -231,8 +244,11 @@ sector and its excess.
   |lo_cur - lo_prev| + |hi_cur - hi_prev|, where prev is the same word of the
   other bank. Saturates at 2^32 - 1.
 
-A frame is complete when ``FRAME_LINES`` lines (``tlast``) have passed before
-the next ``tuser``. The previous-frame-valid bit is cleared by ``rst_n`` and by
+A frame starts with the first pixel admitted after reset or after a frame
+boundary, whether or not it carries ``tuser``, and ``FRAME_LINES`` is sampled
+then (0 means 4096). A frame is complete when ``FRAME_LINES`` lines
+(``tlast``) have been admitted. A ``tuser`` pixel that arrives after any pixel
+of the frame has been admitted cuts the frame short. The previous-frame-valid bit is cleared by ``rst_n`` and by
 a frame cut short, and set by a complete frame. At the end of a complete frame
 the controller updates each sector s::
 
@@ -242,7 +258,12 @@ the controller updates each sector s::
    else:    alpha  = ALPHA_STILL if D <= DIFF_GATE else ALPHA_MOTION
             s_new  = clamp(s_old + ((alpha * (target - s_old) + 128) >> 8), 0, 255)
 
-prev_valid here is the bit as it stood before this frame completed. A frame
+prev_valid here is the bit as it stood before this frame completed. D is
+defined only when prev_valid was set; ``FRAME_DIFF`` reads 0 for a frame
+without a valid predecessor. ``FOCUS``, ``STRENGTH_INIT`` and the filter
+registers are read by the update, which runs between the frame's last pixel
+and the next frame's first; a write in that interval may or may not be seen
+by it (the order is free). A frame
 cut short updates nothing and leaves the strengths as they were. After
 ``rst_n`` every sector's strength is ``STRENGTH_INIT``.
 

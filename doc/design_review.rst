@@ -1,0 +1,48 @@
+=====================
+Design review results
+=====================
+
+The plan was reviewed twice before the RTL was written, by reviewers who had
+only the requirements and the plan. Each finding below has a failing case that
+was worked by hand through the plan. The fixes are in the specification, and
+the last column names the test or run that covers each one.
+
+=====  ========  ====================================================  ====================================================  ==========================================
+id     severity  failing case                                          fix                                                   covered by
+=====  ========  ====================================================  ====================================================  ==========================================
+R1     high      A stall registered right after a bank read lets the   Each bank has a read-data register loaded from the    bench ``test=stalls`` (ready low on a
+                 macro's next edge (chip enable low) drive X into the  registered chip enable, not from the stall.          random quarter of cycles, single-cycle
+                 capture stage, so one low cycle of ready corrupts a                                                         drops); engine unit bench with stalls in
+                 pass in every bank.                                                                                         every phase
+R2     high      A configuration clock divided inside the block can    ``cfg_clk`` is an input, aligned with ``clk`` at the  bench ``test=reset_clk``, ``reset_both``;
+                 run in either phase against the chip's AXI master,    ports; no divider inside; neither reset touches a     timing of ``s_axil_*`` against ``cfg_clk``
+                 which leaves -28 ps on the 890 ps budget.             clock.                                                in sign-off
+R3     high      With one pixel per cycle offered, a dispatcher that   Admission at the ingress only, by the calendar, so    bench ``test=workload`` (latency of every
+                 holds one cycle in five makes latency 47 to 50.       nothing waits inside.                                 pixel is 45)
+R4     high      A table write that waits for a free cycle lands in    Table writes only in a window at a frame boundary,    bench ``test=table``
+                 the lanes at different times, and never lands under   with the lanes drained (see T3).
+                 full load.
+R5     medium    Frame 0's block difference reads the other bank's     Previous-frame-valid bit; a frame without a valid     bench ``test=frames`` and
+                 start state, so frame 1 depends on the SRAM's         predecessor is a scene cut.                           ``test=reset_clk``; gate-level runs from
+                 power-up content.                                                                                           random starts in sign-off
+R6     medium    Pixels reach one lane's compressor four cycles        The compressor is fully pipelined and takes a pixel   bench ``test=workload``; compressor unit
+                 apart, while a compressor built for one per five      in any cycle.                                         bench at one pixel per cycle
+                 cycles is still busy.
+R7     medium    Three engines give 0.6 pixels per cycle against the   ``NUM_ENGINES`` stays 4.                              ``pixels_per_cycle`` and ``stall_ratio``
+                 0.792 limit.                                                                                                at every sign-off run
+T1     high      A receiver that waits for ``tvalid`` before raising   The stall is the registered value of                  bench ``test=waiter``
+                 ``tready`` hangs the block: the registered ready is   ``m_axis_tvalid && !m_axis_tready``, so an empty
+                 low, so every stage is frozen and nothing reaches     output never stalls.
+                 the output.
+T2     high      At full load a stall that starts one cycle after a    A side register per bank captures the second read     bench ``test=stalls``; engine unit bench
+                 read lets the next read overwrite the read-data       at the first stalled edge, and the read-data          (single-cycle stalls at every phase)
+                 register before the interpolation stage used it.      register holds during the stall and reloads from it.
+T3     high      A reload of 512 rows cannot be held for a frame       Request, window and commit: the window opens at a     bench ``test=table``
+                 boundary (no storage), so frames see part-old,        frame boundary with the lanes drained, the frame is
+                 part-new tables.                                      held until the host commits.
+T4     high      Admission to the first free slot locks at 4 pixels    A fixed 25-position calendar: positions 0 to 19      bench ``test=gapped``
+                 per 6 cycles after a gapped arrival pattern.          admit to lane p mod 4, 20 to 24 admit none.
+T5     medium    In scan capture (``test_mode`` 1, ``scan_en`` 0) the  A capture mode in the constraints, with ``clk`` at   capture-mode timing in the flow; see the
+                 configuration flops run on ``clk`` through the mux,   4.0 ns on both domains, timed at the slow and fast    run records for its state
+                 and no mode times those paths.                        corners.
+=====  ========  ====================================================  ====================================================  ==========================================
