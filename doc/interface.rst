@@ -72,9 +72,11 @@ every 25.
 Registers
 =========
 
-The register file is on ``cfg_clk``. Addresses not listed read as zero and
-ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved bits
-read as zero.
+The register file is on ``cfg_clk``. Registers are decoded by word address
+(``addr[11:2]``); ``addr[1:0]`` is ignored. Addresses not listed read as zero
+and ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved
+bits read as zero. A row write refused with SLVERR leaves ``TABLE_ADDR``
+unchanged.
 
 =======  =================  ======  =========  ==============================================
 offset   name               access  reset      fields
@@ -145,8 +147,10 @@ reset                  min. length  effect
                                     previous-frame-valid, sets every strength to ``STRENGTH_INIT``, and
                                     returns the frame sequencing to "no frame started". Registers,
                                     tables and ``cfg_clk`` logic are untouched. An open table window
-                                    closes. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-                                    first reset edge until three cycles after release. A table row
+                                    closes. The reset acts three cycles after the pin is sampled
+                                    low; a pixel accepted before that is part of the path that is
+                                    emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+                                    edge at which it acts until three cycles after release. A table row
                                     write that reaches the ``clk`` domain while it is in reset is
                                     dropped with SLVERR.
 ``s_axil_aresetn``     4 ``cfg_clk``  Returns every register to its reset value and drops any
