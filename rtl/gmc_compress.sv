@@ -309,9 +309,14 @@ module gmc_compress
   assign out_valid = valid_q[6];
 
 `ifndef SYNTHESIS
-  // The active set may change only while the lane is empty.
+  // The active set may change only while the lane is empty. Checks start once
+  // the reset has acted, because a random start state can break them.
+  bit checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && activate) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end else if (checking && activate) begin
       assert (valid_q == '0 && !in_valid)
         else $error("ACTIVATE while the compressor holds a pixel");
     end
