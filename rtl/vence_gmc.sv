@@ -312,7 +312,8 @@ module vence_gmc
 
     gmc_sram_256x64 u_bank_even (
       .clk     (clk),
-      .advance (advance),
+      .advance     (advance),
+      .test_enable (test_enable),
       .ce      (even_ce),
       .we      (even_we),
       .addr    (even_addr),
@@ -322,7 +323,8 @@ module vence_gmc
 
     gmc_sram_256x64 u_bank_odd (
       .clk     (clk),
-      .advance (advance),
+      .advance     (advance),
+      .test_enable (test_enable),
       .ce      (odd_ce),
       .we      (odd_we),
       .addr    (odd_addr),

@@ -1,0 +1,730 @@
+// Boundary search of one engine lane on its two table banks. A five-stage loop holds up
+// to five pixels, one per phase, and every trip round it is one pass with one read of
+// each bank: the cusp pass estimates t from the cusp triangle, then four halving passes
+// move t toward the boundary. The stages are A (address at the banks), M (bank read),
+// P (lightness rows in carry-save), Q (lightness sums, hue rows) and R (compare, next t).
+module gmc_engine
+  import gmc_pkg::*;
+(
+  input  logic           clk,
+  input  logic           reset,
+  input  logic           advance,
+  input  logic           test_enable,
+  input  logic           in_valid,
+  input  lane_pixel_t    in,
+  input  bcast_t         bcast_in,
+  output bcast_t         bcast_lane,
+  output logic           out_valid,
+  output search_result_t out,
+  output logic           even_ce,
+  output logic           even_we,
+  output logic [7:0]     even_addr,
+  output logic [63:0]    even_wdata,
+  input  logic [63:0]    even_rdata,
+  output logic           odd_ce,
+  output logic           odd_we,
+  output logic [7:0]     odd_addr,
+  output logic [63:0]    odd_wdata,
+  input  logic [63:0]    odd_rdata
+);
+
+  localparam logic [2:0] PASS_CUSP  = 3'd0;
+  localparam logic [2:0] PASS_FIRST = 3'd1;
+  localparam logic [2:0] PASS_LAST  = 3'd4;
+
+  // Slot state carried round the loop. position is t / 4, which is a whole number from
+  // the first halving pass on. line_lightness and line_chroma are the point Q(t) of the
+  // search line in units of 1/64, with the rounding half already added.
+  typedef struct packed {
+    logic [2:0]         pass;
+    logic [5:0]         hue_grid;
+    logic [5:0]         hue_fraction;
+    logic [11:0]        chroma;
+    logic signed [12:0] delta_i;
+    logic [7:0]         position;
+    logic signed [20:0] line_lightness;
+    logic [19:0]        line_chroma;
+  } slot_t;
+
+  // One outcome of a halving step, with the row that the next pass reads
+  typedef struct packed {
+    logic [7:0]         position;
+    logic signed [20:0] line_lightness;
+    logic [19:0]        line_chroma;
+    logic [2:0]         row;
+  } step_t;
+
+  typedef struct packed {
+    logic        tuser;
+    logic        tlast;
+    logic [11:0] i;
+    logic [11:0] ct;
+    logic [11:0] cp;
+  } stored_pixel_t;
+
+  typedef struct packed {
+    logic [19:0] sum;
+    logic [19:0] carry;
+  } carry_save_t;
+
+  // Stage Q and stage R each hold a cusp slot or a halving slot, never both, so each
+  // stage keeps one register for whichever it holds.
+  typedef struct packed {
+    logic [18:0] even_sum;
+    logic [18:1] even_carry;
+    logic [18:0] odd_sum;
+    logic [18:1] odd_carry;
+    logic [19:0] chroma_row;
+  } halving_q_t;
+
+  typedef struct packed {
+    logic [2:0][17:0] d_part;
+    logic [2:0][15:0] n_part;
+    logic [11:0]      cusp_chroma;
+  } cusp_q_t;
+
+  typedef struct packed {
+    logic [1:0][19:0] sum;
+    logic [1:0][19:1] carry;
+  } halving_r_t;
+
+  typedef struct packed {
+    logic signed [26:0] d1;
+    logic signed [26:0] d2;
+    logic [23:0]        n1;
+    logic [23:0]        n2;
+  } cusp_r_t;
+
+  function automatic carry_save_t add3(input logic [19:0] a, input logic [19:0] b,
+                                       input logic [19:0] c);
+    carry_save_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = {(a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0]), 1'b0};
+    return result;
+  endfunction
+
+  // Row of the table for a line lightness, clamp(Iq, 0, 4095) >> 9
+  function automatic logic [2:0] row_of(input logic signed [20:0] line_lightness);
+    if (line_lightness[20]) begin
+      return 3'd0;
+    end else if (line_lightness[19:18] != 2'b00) begin
+      return 3'd7;
+    end
+    return line_lightness[17:15];
+  endfunction
+
+  function automatic logic [11:0] pick_field(input logic [63:0] row, input logic [4:0] select);
+    logic [11:0] field;
+    field = '0;
+    for (int f = 0; f < 5; f++) begin
+      field |= row[12 * f +: 12] & {12{select[f]}};
+    end
+    return field;
+  endfunction
+
+  // Lightness blend a * (128 - lf) + b * lf + 64 of one bank's row. Bit k of lf picks b
+  // or a for row k, and one more row of a completes a * (128 - lf).
+  function automatic carry_save_t lightness_tree(input logic [63:0] row,
+                                                 input logic [7:0][4:0] select);
+    logic [19:0]  rows [9];
+    carry_save_t  level1 [3];
+    carry_save_t  level2 [2];
+    carry_save_t  level3;
+
+    for (int k = 0; k < 7; k++) begin
+      rows[k] = 20'(pick_field(row, select[k])) << k;
+    end
+    rows[7] = 20'(pick_field(row, select[7]));
+    rows[8] = 20'd64;
+
+    level1[0] = add3(rows[0], rows[1], rows[2]);
+    level1[1] = add3(rows[3], rows[4], rows[5]);
+    level1[2] = add3(rows[6], rows[7], rows[8]);
+    level2[0] = add3(level1[0].sum, level1[0].carry, level1[1].sum);
+    level2[1] = add3(level1[1].carry, level1[2].sum, level1[2].carry);
+    level3    = add3(level2[0].sum, level2[0].carry, level2[1].sum);
+    return add3(level3.sum, level3.carry, level2[1].carry);
+  endfunction
+
+  // Broadcast register. Table writes are decoded on the way in, so that the bank's
+  // ce and we come straight from flops.
+  logic        bcast_valid;
+  bcast_kind_t bcast_kind;
+  logic [8:0]  bcast_index;
+  logic [59:0] bcast_data;
+  logic        bcast_clk;
+  logic        table_write_even;
+  logic        table_write_odd;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bcast_valid      <= 1'b0;
+      table_write_even <= 1'b0;
+      table_write_odd  <= 1'b0;
+    end else begin
+      bcast_valid      <= bcast_in.valid;
+      table_write_even <= bcast_in.valid && bcast_in.kind == BCAST_TABLE && !bcast_in.index[8];
+      table_write_odd  <= bcast_in.valid && bcast_in.kind == BCAST_TABLE && bcast_in.index[8];
+    end
+  end
+
+  gmc_clock_gate u_bcast_gate (
+    .clk         (clk),
+    .enable      (bcast_in.valid),
+    .test_enable (test_enable),
+    .gated_clk   (bcast_clk)
+  );
+
+  always_ff @(posedge bcast_clk) begin
+    bcast_kind  <= bcast_in.kind;
+    bcast_index <= bcast_in.index;
+    bcast_data  <= bcast_in.data;
+  end
+
+  assign bcast_lane.valid = bcast_valid;
+  assign bcast_lane.kind  = bcast_kind;
+  assign bcast_lane.index = bcast_index;
+  assign bcast_lane.data  = bcast_data;
+
+  // Focus
+  logic        focus_write;
+  logic        activate;
+  logic        shadow_focus_clk;
+  logic        active_focus_clk;
+  logic [11:0] shadow_focus;
+  logic [11:0] active_focus;
+
+  assign focus_write = bcast_valid && bcast_kind == BCAST_FOCUS;
+  assign activate    = bcast_valid && bcast_kind == BCAST_ACTIVATE;
+
+  gmc_clock_gate u_shadow_focus_gate (
+    .clk         (clk),
+    .enable      (focus_write),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_focus_clk)
+  );
+
+  always_ff @(posedge shadow_focus_clk) begin
+    shadow_focus <= bcast_data[11:0];
+  end
+
+  gmc_clock_gate u_active_focus_gate (
+    .clk         (clk),
+    .enable      (activate),
+    .test_enable (test_enable),
+    .gated_clk   (active_focus_clk)
+  );
+
+  always_ff @(posedge active_focus_clk) begin
+    active_focus <= shadow_focus;
+  end
+
+  // Stage registers
+  logic                      valid_a;
+  logic                      valid_m;
+  logic                      valid_p;
+  logic                      valid_q;
+  logic                      valid_r;
+  slot_t                     slot_a;
+  slot_t                     slot_m;
+  slot_t                     slot_p;
+  slot_t                     slot_q;
+  slot_t                     slot_r;
+  logic [7:0]                even_address_a;
+  logic [7:0]                odd_address_a;
+  logic [3:0]                cusp_count_a;
+  logic [7:0][4:0]           row_select_p;
+  localparam int Q_DATA_WIDTH = ($bits(cusp_q_t) > $bits(halving_q_t)) ? $bits(cusp_q_t)
+                                                                          : $bits(halving_q_t);
+  localparam int R_DATA_WIDTH = ($bits(cusp_r_t) > $bits(halving_r_t)) ? $bits(cusp_r_t)
+                                                                          : $bits(halving_r_t);
+  logic [Q_DATA_WIDTH-1:0] q_data;
+  logic [R_DATA_WIDTH-1:0] r_data;
+
+  // Loop valid bits
+  logic last_r;
+  logic continue_r;
+
+  assign last_r     = valid_r && slot_r.pass == PASS_LAST;
+  assign continue_r = valid_r && slot_r.pass != PASS_LAST;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_a <= 1'b0;
+      valid_m <= 1'b0;
+      valid_p <= 1'b0;
+      valid_q <= 1'b0;
+      valid_r <= 1'b0;
+    end else if (advance) begin
+      valid_a <= in_valid | continue_r;
+      valid_m <= valid_a;
+      valid_p <= valid_m;
+      valid_q <= valid_p;
+      valid_r <= valid_q;
+    end
+  end
+
+  // Phase counter and pixel store. The slot in R belongs to the current phase, so a
+  // pixel is stored at the phase at which it enters and read back at the same phase
+  // 25 advancing cycles later.
+  logic [2:0]    phase;
+  stored_pixel_t store [5];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 3'd0;
+    end else if (advance) begin
+      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 5; e++) begin : g_store
+    logic          store_clk;
+    stored_pixel_t entry;
+
+    gmc_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (advance & in_valid & (phase == 3'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      entry.tuser <= in.tuser;
+      entry.tlast <= in.tlast;
+      entry.i     <= in.i;
+      entry.ct    <= in.ct;
+      entry.cp    <= in.cp;
+    end
+
+    assign store[e] = entry;
+  end
+
+  // Stage A, address at the banks
+
+  // A new pixel enters the slot that R hands on, and reads its own hue's cusp lightness
+  // in row 0 and the pair's cusp chroma in row 7 of the other bank. Otherwise the slot
+  // takes its next pass from R (below).
+  slot_t      next_slot;
+  logic [7:0] next_even_address;
+  logic [7:0] next_odd_address;
+  logic [3:0] cusp_count;
+  slot_t      load_slot;
+  logic [7:0] load_even_address;
+  logic [7:0] load_odd_address;
+  logic       stage_a_clk;
+
+  always_comb begin
+    load_slot         = next_slot;
+    load_even_address = next_even_address;
+    load_odd_address  = next_odd_address;
+    if (in_valid) begin
+      load_slot.pass         = PASS_CUSP;
+      load_slot.hue_grid     = in.hue[11:6];
+      load_slot.hue_fraction = in.hue[5:0];
+      load_slot.chroma       = in.chroma;
+      load_slot.delta_i      = $signed({1'b0, in.i}) - $signed({1'b0, active_focus});
+      load_even_address      = {in.hue[11:7], {3{in.hue[6]}}};
+      load_odd_address       = {in.hue[11:7], {3{~in.hue[6]}}};
+    end
+  end
+
+  gmc_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (advance & (in_valid | continue_r)),
+    .test_enable (test_enable),
+    .gated_clk   (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
+    slot_a         <= load_slot;
+    even_address_a <= load_even_address;
+    odd_address_a  <= load_odd_address;
+    cusp_count_a   <= cusp_count;
+  end
+
+  // Bank ports. Reads wait for advance, table writes do not.
+  logic read_a;
+
+  assign read_a     = valid_a & advance;
+  assign even_ce    = table_write_even | read_a;
+  assign even_we    = table_write_even;
+  assign even_addr  = table_write_even ? bcast_index[7:0] : even_address_a;
+  assign even_wdata = {4'b0000, bcast_data};
+  assign odd_ce     = table_write_odd | read_a;
+  assign odd_we     = table_write_odd;
+  assign odd_addr   = table_write_odd ? bcast_index[7:0] : odd_address_a;
+  assign odd_wdata  = {4'b0000, bcast_data};
+
+  // Start of the first halving pass, at t = 64 m for the cusp count m
+  slot_t              slot_a_out;
+  logic signed [16:0] first_lightness;
+  logic [15:0]        first_chroma;
+
+  always_comb begin
+    slot_a_out      = slot_a;
+    first_lightness = $signed({13'd0, cusp_count_a}) * 17'(slot_a.delta_i)
+                      + $signed({3'b000, active_focus, 2'b10});
+    first_chroma    = 16'(cusp_count_a) * 16'(slot_a.chroma) + 16'd2;
+    if (slot_a.pass == PASS_FIRST) begin
+      slot_a_out.position       = {cusp_count_a, 4'b0000};
+      slot_a_out.line_lightness = {first_lightness, 4'b0000};
+      slot_a_out.line_chroma    = {first_chroma, 4'b0000};
+    end
+  end
+
+  // Stage M, bank read
+
+  logic stage_m_clk;
+
+  gmc_clock_gate u_stage_m_gate (
+    .clk         (clk),
+    .enable      (advance & valid_a),
+    .test_enable (test_enable),
+    .gated_clk   (stage_m_clk)
+  );
+
+  always_ff @(posedge stage_m_clk) begin
+    slot_m <= slot_a_out;
+  end
+
+  // Field selects for the lightness rows. Row k takes point j + lf[k] of the row read
+  // and row 7 takes point j. Field 0 of row 0 and field 4 of row 7 hold the cusp and
+  // read as zero here.
+  logic [11:0]     point_lightness;
+  logic [2:0]      point_row;
+  logic [1:0]      point_index;
+  logic [6:0]      point_fraction;
+  logic [7:0][2:0] row_field;
+  logic [7:0][4:0] row_select;
+
+  always_comb begin
+    if (slot_m.line_lightness[20]) begin
+      point_lightness = 12'd0;
+    end else if (slot_m.line_lightness[19:18] != 2'b00) begin
+      point_lightness = 12'd4095;
+    end else begin
+      point_lightness = slot_m.line_lightness[17:6];
+    end
+    point_row      = point_lightness[11:9];
+    point_index    = point_lightness[8:7];
+    point_fraction = point_lightness[6:0];
+
+    for (int k = 0; k < 7; k++) begin
+      row_field[k] = 3'(point_index) + 3'(point_fraction[k]);
+    end
+    row_field[7] = 3'(point_index);
+
+    for (int k = 0; k < 8; k++) begin
+      for (int f = 0; f < 5; f++) begin
+        row_select[k][f] = row_field[k] == 3'(f)
+                           && !(f == 0 && point_row == 3'd0)
+                           && !(f == 4 && point_row == 3'd7);
+      end
+    end
+  end
+
+  // Stage P, lightness rows
+
+  logic stage_p_clk;
+
+  gmc_clock_gate u_stage_p_gate (
+    .clk         (clk),
+    .enable      (advance & valid_m),
+    .test_enable (test_enable),
+    .gated_clk   (stage_p_clk)
+  );
+
+  always_ff @(posedge stage_p_clk) begin
+    slot_p       <= slot_m;
+    row_select_p <= row_select;
+  end
+
+  // Lightness rows of both banks, and 32 - 64 Cq for the compare
+  carry_save_t halving_even;
+  carry_save_t halving_odd;
+  logic [11:0] point_chroma;
+  halving_q_t  halving_q_next;
+
+  always_comb begin
+    halving_even = lightness_tree(even_rdata, row_select_p);
+    halving_odd  = lightness_tree(odd_rdata, row_select_p);
+    point_chroma = (slot_p.line_chroma[19:18] != 2'b00) ? 12'd4095 : slot_p.line_chroma[17:6];
+
+    halving_q_next.even_sum   = halving_even.sum[18:0];
+    halving_q_next.even_carry = halving_even.carry[18:1];
+    halving_q_next.odd_sum    = halving_odd.sum[18:0];
+    halving_q_next.odd_carry  = halving_odd.carry[18:1];
+    halving_q_next.chroma_row = 20'd32 - {2'b00, point_chroma, 6'd0};
+  end
+
+  // Cusp products, as partial sums over 4-bit slices of the cusp fields
+  logic [11:0] cusp_l;
+  logic [11:0] cusp_c;
+  cusp_q_t     cusp_q_next;
+
+  always_comb begin
+    cusp_l = slot_p.hue_grid[0] ? odd_rdata[11:0] : even_rdata[11:0];
+    cusp_c = slot_p.hue_grid[0] ? even_rdata[59:48] : odd_rdata[59:48];
+    for (int s = 0; s < 3; s++) begin
+      cusp_q_next.d_part[s] = $signed({6'd0, slot_p.chroma}) * $signed({14'd0, cusp_l[4 * s +: 4]})
+                              - 18'(slot_p.delta_i) * $signed({14'd0, cusp_c[4 * s +: 4]});
+      cusp_q_next.n_part[s] = 16'(active_focus) * 16'(cusp_c[4 * s +: 4]);
+    end
+    cusp_q_next.cusp_chroma = cusp_c;
+  end
+
+  // Stage Q, lightness sums and hue rows
+
+  logic cusp_in_p;
+  logic stage_q_clk;
+
+  assign cusp_in_p = slot_p.pass == PASS_CUSP;
+
+  gmc_clock_gate u_stage_q_gate (
+    .clk         (clk),
+    .enable      (advance & valid_p),
+    .test_enable (test_enable),
+    .gated_clk   (stage_q_clk)
+  );
+
+  always_ff @(posedge stage_q_clk) begin
+    slot_q   <= slot_p;
+    q_data <= cusp_in_p ? Q_DATA_WIDTH'(cusp_q_next) : Q_DATA_WIDTH'(halving_q_next);
+  end
+
+  halving_q_t halving_q;
+  cusp_q_t    cusp_q;
+
+  assign halving_q = halving_q_t'(q_data[$bits(halving_q_t)-1:0]);
+  assign cusp_q    = cusp_q_t'(q_data[$bits(cusp_q_t)-1:0]);
+
+  // Hue blend B_h (64 - hf) + B_h1 hf + 32 - 64 Cq, whose last two terms are the chroma
+  // row. Bit k of hf picks the bank of hue h+1 or of hue h for row k.
+  logic [18:0] lightness_even;
+  logic [18:0] lightness_odd;
+  logic [11:0] boundary_even;
+  logic [11:0] boundary_odd;
+  logic [19:0] hue_rows [8];
+  carry_save_t hue_level1 [2];
+  carry_save_t hue_level2 [2];
+  halving_r_t  halving_r_next;
+
+  always_comb begin
+    lightness_even = halving_q.even_sum + {halving_q.even_carry, 1'b0};
+    lightness_odd  = halving_q.odd_sum + {halving_q.odd_carry, 1'b0};
+    boundary_even  = lightness_even[18:7];
+    boundary_odd   = lightness_odd[18:7];
+
+    for (int k = 0; k < 6; k++) begin
+      hue_rows[k] = 20'((slot_q.hue_fraction[k] ^ slot_q.hue_grid[0]) ? boundary_odd
+                                                                       : boundary_even) << k;
+    end
+    hue_rows[6] = 20'(slot_q.hue_grid[0] ? boundary_odd : boundary_even);
+    hue_rows[7] = halving_q.chroma_row;
+
+    hue_level1[0] = add3(hue_rows[0], hue_rows[1], hue_rows[2]);
+    hue_level1[1] = add3(hue_rows[3], hue_rows[4], hue_rows[5]);
+    hue_level2[0] = add3(hue_level1[0].sum, hue_level1[0].carry, hue_level1[1].sum);
+    hue_level2[1] = add3(hue_level1[1].carry, hue_rows[6], hue_rows[7]);
+
+    for (int n = 0; n < 2; n++) begin
+      halving_r_next.sum[n]   = hue_level2[n].sum;
+      halving_r_next.carry[n] = hue_level2[n].carry[19:1];
+    end
+  end
+
+  // Cusp sums D1 = C Lc - dI Cc, D2 = 4096 C - D1, N1 = If Cc and N2 = 4096 Cc - N1
+  logic signed [26:0] cusp_d_sum;
+  logic [23:0]        cusp_n_sum;
+  cusp_r_t            cusp_r_next;
+
+  always_comb begin
+    cusp_d_sum = 27'($signed(cusp_q.d_part[0])) + (27'($signed(cusp_q.d_part[1])) <<< 4)
+                 + (27'($signed(cusp_q.d_part[2])) <<< 8);
+    cusp_n_sum = 24'(cusp_q.n_part[0]) + (24'(cusp_q.n_part[1]) << 4)
+                 + (24'(cusp_q.n_part[2]) << 8);
+    cusp_r_next.d1 = cusp_d_sum;
+    cusp_r_next.d2 = $signed({3'b000, slot_q.chroma, 12'd0}) - cusp_d_sum;
+    cusp_r_next.n1 = cusp_n_sum;
+    cusp_r_next.n2 = {cusp_q.cusp_chroma, 12'd0} - cusp_n_sum;
+  end
+
+  // Stage R, compare and next t
+
+  logic cusp_in_q;
+  logic stage_r_clk;
+
+  assign cusp_in_q = slot_q.pass == PASS_CUSP;
+
+  gmc_clock_gate u_stage_r_gate (
+    .clk         (clk),
+    .enable      (advance & valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (stage_r_clk)
+  );
+
+  always_ff @(posedge stage_r_clk) begin
+    slot_r   <= slot_q;
+    r_data <= cusp_in_q ? R_DATA_WIDTH'(cusp_r_next) : R_DATA_WIDTH'(halving_r_next);
+  end
+
+  halving_r_t halving_r;
+  cusp_r_t    cusp_r;
+
+  assign halving_r = halving_r_t'(r_data[$bits(halving_r_t)-1:0]);
+  assign cusp_r    = cusp_r_t'(r_data[$bits(cusp_r_t)-1:0]);
+
+  // Compare Cq <= B, as the sign of the hue blend less 64 Cq
+  carry_save_t hue_level3;
+  carry_save_t hue_level4;
+  logic [19:0] hue_margin;
+  logic        step_up;
+
+  always_comb begin
+    hue_level3 = add3(halving_r.sum[0], {halving_r.carry[0], 1'b0}, halving_r.sum[1]);
+    hue_level4 = add3(hue_level3.sum, hue_level3.carry, {halving_r.carry[1], 1'b0});
+    hue_margin = hue_level4.sum + hue_level4.carry;
+    step_up    = ~hue_margin[19];
+  end
+
+  // Both outcomes of the halving step, formed beside the compare
+  logic [1:0]         step_shift;
+  logic signed [20:0] lightness_step;
+  logic [19:0]        chroma_step;
+  logic [7:0]         position_step;
+  step_t              step_forward;
+  step_t              step_back;
+  step_t              step_taken;
+
+  always_comb begin
+    case (slot_r.pass)
+      3'd1:    step_shift = 2'd3;
+      3'd2:    step_shift = 2'd2;
+      3'd3:    step_shift = 2'd1;
+      default: step_shift = 2'd0;
+    endcase
+    lightness_step = 21'(slot_r.delta_i) <<< step_shift;
+    chroma_step    = 20'(slot_r.chroma) << step_shift;
+    position_step  = 8'd1 << step_shift;
+
+    step_forward.position       = slot_r.position + position_step;
+    step_forward.line_lightness = slot_r.line_lightness + lightness_step;
+    step_forward.line_chroma    = slot_r.line_chroma + chroma_step;
+    step_forward.row            = row_of(step_forward.line_lightness);
+
+    step_back.position       = slot_r.position - position_step;
+    step_back.line_lightness = slot_r.line_lightness - lightness_step;
+    step_back.line_chroma    = slot_r.line_chroma - chroma_step;
+    step_back.row            = row_of(step_back.line_lightness);
+
+    step_taken = step_up ? step_forward : step_back;
+  end
+
+  // Cusp triangle. in_triangle[j] is the test at t = 64 j. It holds for every j up to
+  // some limit, so the first j that fails gives the count m, and the row that the first
+  // halving pass reads is formed for every m beside the tests.
+  logic [9:0]         in_triangle;
+  logic [9:1]         first_outside;
+  logic signed [16:0] count_lightness [9:1];
+  logic [9:1][2:0]    count_row;
+  logic [2:0]         cusp_row;
+
+  assign in_triangle[0] = 1'b1;
+  assign in_triangle[9] = 1'b0;
+
+  for (genvar j = 1; j <= 8; j++) begin : g_in_triangle
+    localparam logic signed [30:0] SCALE = 31'(j);
+    logic signed [30:0] left_side;
+    logic signed [30:0] right_side;
+    logic signed [30:0] left_limit;
+    logic signed [30:0] right_limit;
+
+    assign left_side      = 31'(cusp_r.d1) * SCALE;
+    assign right_side     = 31'(cusp_r.d2) * SCALE;
+    assign left_limit     = $signed({5'd0, cusp_r.n1, 2'b00});
+    assign right_limit    = $signed({5'd0, cusp_r.n2, 2'b00});
+    assign in_triangle[j] = (left_side <= left_limit) && (right_side <= right_limit);
+  end
+
+  always_comb begin
+    cusp_count = '0;
+    cusp_row   = '0;
+    for (int m = 1; m <= 9; m++) begin
+      count_lightness[m] = 17'(slot_r.delta_i) * 17'(m) + $signed({3'b000, active_focus, 2'b10});
+      count_row[m]       = row_of(21'(count_lightness[m]) <<< 4);
+      first_outside[m]   = in_triangle[m - 1] & ~in_triangle[m];
+      cusp_count |= first_outside[m] ? 4'(m) : 4'd0;
+      cusp_row   |= first_outside[m] ? count_row[m] : 3'd0;
+    end
+  end
+
+  // Next pass, into stage A
+  logic [2:0] next_row;
+  logic [4:0] even_pair;
+
+  always_comb begin
+    next_slot                = slot_r;
+    next_slot.pass           = slot_r.pass + 3'd1;
+    next_slot.position       = step_taken.position;
+    next_slot.line_lightness = step_taken.line_lightness;
+    next_slot.line_chroma    = step_taken.line_chroma;
+    next_row                 = (slot_r.pass == PASS_CUSP) ? cusp_row : step_taken.row;
+    even_pair                = slot_r.hue_grid[5:1] + 5'(slot_r.hue_grid[0]);
+    next_even_address        = {even_pair, next_row};
+    next_odd_address         = {slot_r.hue_grid[5:1], next_row};
+  end
+
+  // Output register
+
+  logic output_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= last_r;
+    end
+  end
+
+  gmc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (advance & last_r),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  stored_pixel_t leaving;
+
+  always_comb begin
+    leaving = '0;
+    for (int e = 0; e < 5; e++) begin
+      leaving |= (phase == 3'(e)) ? store[e] : '0;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    out.tuser      <= leaving.tuser;
+    out.tlast      <= leaving.tlast;
+    out.i          <= leaving.i;
+    out.ct         <= leaving.ct;
+    out.cp         <= leaving.cp;
+    out.sector     <= slot_r.hue_grid[5:2];
+    out.boundary_t <= {step_taken.position, 2'b00};
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && advance && in_valid && continue_r) begin
+      $error("engine: pixel entered occupied slot %0d", phase);
+    end
+    if (!reset && read_a && (table_write_even || table_write_odd)) begin
+      $error("engine: table write during a read");
+    end
+    if (!reset && activate && (in_valid || valid_a || valid_m || valid_p || valid_q || valid_r)) begin
+      $error("engine: parameter set activated with pixels in the lane");
+    end
+  end
+`endif
+
+endmodule
