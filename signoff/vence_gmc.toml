@@ -1,0 +1,45 @@
+# vence_gmc, hardened flat
+include = "signoff/vence_gmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vence_gmc/synth.v"
+def = "build/vence_gmc/final.def"
+gds = "build/vence_gmc/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vence_gmc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vence_gmc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vence_gmc_capture.sdc"]
+
+# Capture runs on the test clock of shift, with the same port budgets.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are put in after placement; the RTL ties scan_out low and leaves scan_in unread"
