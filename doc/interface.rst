@@ -75,16 +75,24 @@ Registers
 The register file is on ``cfg_clk``. Registers are decoded by word address
 (``addr[11:2]``); ``addr[1:0]`` is ignored. Addresses not listed read as zero
 and ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved
-bits read as zero. A row write refused with SLVERR leaves ``TABLE_ADDR``
-unchanged.
+bits read as zero. Writes to read-only registers are ignored with OKAY. A row
+write refused with SLVERR leaves ``TABLE_ADDR`` unchanged.
+
+``FRAME_LINES`` is sampled at the first pixel of each frame. After it is
+raised, the first longer frame compares block rows that the previous frame
+never wrote, so its block difference (and with it the choice of coefficient or
+a scene cut) depends on what those statistics words held. Raise it together
+with a ``rst_n`` pulse, which makes the next frame a scene cut.
 
 =======  =================  ======  =========  ==============================================
 offset   name               access  reset      fields
 =======  =================  ======  =========  ==============================================
 0x000    ``ID``             RO      0x474D4331 block identifier
 0x004    ``STATUS``         RO      0          [0] previous-frame-valid, [1] ``clk`` domain in
-                                               reset, [2] frame held at synchronization,
-                                               [31:16] count of complete frames (wraps)
+                                               reset, [2] ingress held at a frame boundary
+                                               (from a frame's last line, or from reset, until
+                                               the next frame is released), [31:16] count of
+                                               complete frames since ``rst_n`` (wraps)
 0x008    ``TABLE_CTRL``     RW      0          [0] REQUEST (write 1 to request a window; reads
                                                1 until the window opens), [1] OPEN (RO),
                                                [2] COMMIT (write 1 to close an open window;
