@@ -84,8 +84,9 @@ Stall
 
 ``m_axis_tvalid && !m_axis_tready`` is registered at the east edge, and the
 registered value is the stall for the whole block. In a stalled cycle no
-pipeline register, calendar, slot, SRAM chip enable or statistics counter
-changes, except the read-data side registers described below. The egress skid
+pixel-path register, calendar position, slot or table read moves, and the
+statistics unit takes no pixel (its own pipeline finishes the pixels that it
+already has). Only the read-data side registers described below may load. The egress skid
 holds the pixel that was already in the output register and the one that
 arrived at the edge when the stall was registered, so two entries suffice. An
 empty output never stalls the pipeline, so a receiver that waits for
