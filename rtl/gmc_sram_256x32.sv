@@ -1,11 +1,10 @@
-// Statistics bank: 256x32 single-port macro with its read-data and side registers.
-// The macro drives X on every edge at which ce is low, so rd_out is good for one cycle
-// only. We capture it into the read-data register at the edge after each read. A read
-// that is still on rd_out when a stall begins goes to the side register instead, and the
-// read-data register takes it from there at the first edge after the stall.
+// Statistics bank: 256x32 single-port macro with its read-data register.
+// The macro drives X on every edge at which ce is low, so rd_out is good for one
+// cycle only, and we capture it at the edge after each read. The statistics unit
+// reads its banks from its own free-running pipeline, which a stall never stops
+// between a read and its use, so this wrapper needs no side register.
 module gmc_sram_256x32 (
   input  logic        clk,
-  input  logic        advance,
   input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
@@ -27,30 +26,9 @@ module gmc_sram_256x32 (
 
   // Read tracking
   logic read_last_edge;
-  logic side_valid;
 
   always_ff @(posedge clk) begin
     read_last_edge <= ce & ~we;
-    if (advance) begin
-      side_valid <= 1'b0;
-    end else if (read_last_edge) begin
-      side_valid <= 1'b1;
-    end
-  end
-
-  // Side register
-  logic            side_clk;
-  logic [31:0] side_data;
-
-  gmc_clock_gate u_side_gate (
-    .clk         (clk),
-    .enable      (read_last_edge & ~advance),
-    .test_enable (test_enable),
-    .gated_clk   (side_clk)
-  );
-
-  always_ff @(posedge side_clk) begin
-    side_data <= macro_data;
   end
 
   // Read-data register
@@ -58,17 +36,13 @@ module gmc_sram_256x32 (
 
   gmc_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (advance & (read_last_edge | side_valid)),
+    .enable      (read_last_edge),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_last_edge) begin
-      rdata <= macro_data;
-    end else begin
-      rdata <= side_data;
-    end
+    rdata <= macro_data;
   end
 
 endmodule

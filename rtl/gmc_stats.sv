@@ -294,7 +294,6 @@ module gmc_stats
   // The banks never stall, because a word is written only after its pixels were taken
   gmc_sram_256x32 u_bank [1:0] (
     .clk         (clk),
-    .advance     (1'b1),
     .test_enable (test_enable),
     .ce          (bank_ce),
     .we          (bank_we),
