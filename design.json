@@ -64,6 +64,7 @@
       "+test=regs",
       "+test=reset_clk",
       "+test=reset_cfg",
+      "+test=reset_alone +seed=4",
       "+test=reset_both +seed=3"
     ]
   },

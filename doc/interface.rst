@@ -161,7 +161,9 @@ reset                  min. length  effect
                                     edge at which it acts until three cycles after release. A table row
                                     write that reaches the ``clk`` domain while it is in reset is
                                     dropped with SLVERR.
-``s_axil_aresetn``     4 ``cfg_clk``  Returns every register to its reset value and drops any
+``s_axil_aresetn``     4 ``cfg_clk``  Returns every read-write register to its reset value (the
+                                    read-only status registers belong to the ``clk`` domain and
+                                    keep their values) and drops any
                                     AXI4-Lite transfer in progress; no ready is high until three
                                     cycles after release. The pixel path runs on; values already
                                     sampled for the current frame stay in use. An open table window

@@ -288,10 +288,11 @@ vertical blanking hides this entirely. With no blanking the input waits about
 100 to 150 cycles per frame. A pixel with ``tuser`` held in this way counts as
 stalled for the latency figure.
 
-Table loading. The host sets ``TABLE_CTRL.REQUEST``. At the next frame
-boundary (pipeline empty and a ``tuser`` pixel waiting, or no pixel admitted
-since reset or since the last window) the window opens and
-``TABLE_CTRL.OPEN`` reads 1. The host writes rows through ``TABLE_ADDR``,
+Table loading. The host sets ``TABLE_CTRL.REQUEST``. The window opens at the
+next frame boundary: at once if no pixel has been admitted since the last
+frame ended (or since reset), or else when the frame in progress ends and its
+pixels have drained. ``TABLE_CTRL.OPEN`` then reads 1 and no pixel is
+admitted until COMMIT. The host writes rows through ``TABLE_ADDR``,
 ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``; each row goes to the same bank and
 address of all four lanes. Writing ``TABLE_CTRL.COMMIT`` closes the window and
 releases the held frame, so every frame sees one whole table. A row write with

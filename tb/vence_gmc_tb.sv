@@ -24,6 +24,9 @@ module vence_gmc_tb;
   localparam int WAIT_AXI = 17;
   localparam int JOIN = 18;
   localparam int EXPECT_OUT = 19;
+  localparam int SETTLE_WINDOW = 20;
+  localparam int CHECK_ROW = 21;
+  localparam int REQUIRE = 22;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -55,6 +58,9 @@ module vence_gmc_tb;
   localparam int WAIT_LIMIT = 60000;
   localparam int AXI_LIMIT = 4000;
   localparam int RUN_LIMIT = 1500000;
+
+  // both minimum reset lengths, in clk cycles
+  localparam int RESET_MINIMUM = 8;
 
   // ports
   logic        clk;
@@ -246,6 +252,13 @@ module vence_gmc_tb;
   event        axi_sampled;
   int          reads_checked;
 
+  // reset pulses of minimum length, by pin, alone or together, and cfg_clk at assertion
+  int          pulse_start [2];
+  bit          pulse_phase [2];
+  bit          pulse_together [2];
+  int          pulse_count [2][2][2];
+  int          first_access [2];
+
   // throughput windows
   int          measure_first [MEASURE_MAX];
   int          measure_count [MEASURE_MAX];
@@ -395,6 +408,9 @@ module vence_gmc_tb;
     if (clk_in_reset && cycle == clk_fall + 4) begin
       clk_armed = 1;
     end
+    if (!clk_in_reset && clk_armed && cycle == clk_rise + 3 && s_axis_tvalid) begin
+      first_access[0] = first_access[0] + 1;
+    end
 
     beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     if (clk_armed) begin
@@ -509,6 +525,10 @@ module vence_gmc_tb;
     end
     if (cfg_in_reset && cfg_cycle == cfg_fall + 4) begin
       cfg_armed = 1;
+    end
+    if (!cfg_in_reset && cfg_armed && cfg_cycle == cfg_rise + 3 &&
+        (s_axil_arvalid || s_axil_awvalid || s_axil_wvalid)) begin
+      first_access[1] = first_access[1] + 1;
     end
 
     // between the pin and the reset taking effect, responses to dropped transfers may still come
@@ -797,6 +817,53 @@ module vence_gmc_tb;
     poll(TABLE_CTRL, 0, 'h7);
   endtask
 
+  function automatic bit reset_pin(input int pin);
+    return pin == 0 ? rst_n : s_axil_aresetn;
+  endfunction
+
+  // A window request that met a reset may have been kept or dropped. Either way it must
+  // settle, and a window that opened must close on COMMIT.
+  task automatic settle_window();
+    logic [31:0] data;
+    bit completed;
+    int start;
+    start = cycle;
+    do begin
+      axi_read(TABLE_CTRL, 0, data, completed);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("watchdog: TABLE_CTRL stayed at 0x%08h", data));
+      end
+    end while (data[0]);
+    if (data[1]) begin
+      axi_write(TABLE_CTRL, 4, 'hF | (1 << 4));
+      poll(TABLE_CTRL, 0, 'h7);
+    end
+  endtask
+
+  // Fails unless every reset pulse and first access that the run sets out to make was made
+  task automatic require_resets(input logic [31:0] pulses, input logic [31:0] accesses);
+    string pin_name;
+    string overlap;
+    for (int pin = 0; pin < 2; pin++) begin
+      pin_name = pin == 0 ? "rst_n" : "s_axil_aresetn";
+      for (int together = 0; together < 2; together++) begin
+        overlap = together ? "with the other reset" : "alone";
+        for (int phase = 0; phase < 2; phase++) begin
+          $display("%s pulses of minimum length %s, cfg_clk %0d at assertion: %0d", pin_name, overlap, phase,
+                   pulse_count[pin][together][phase]);
+          if (pulses[4 * pin + 2 * together + phase] && pulse_count[pin][together][phase] == 0) begin
+            fail("a planned reset pulse was never made");
+          end
+        end
+      end
+    end
+    $display("accesses in the first cycle after a reset: %0d on s_axis, %0d on s_axil", first_access[0],
+             first_access[1]);
+    if ((accesses[0] && first_access[0] == 0) || (accesses[1] && first_access[1] == 0)) begin
+      fail("a planned access in the first cycle after a reset was never made");
+    end
+  endtask
+
   // Waits
 
   task automatic wait_accepted(input int index);
@@ -1009,6 +1076,16 @@ module vence_gmc_tb;
           if (trace) begin
             $display("cycle %0d: assert %s (cfg_clk %0b)", cycle, reset_name(first[1:0]), cfg_clk);
           end
+          for (int pin = 0; pin < 2; pin++) begin
+            if (first[pin]) begin
+              pulse_start[pin] = cycle;
+              pulse_phase[pin] = cfg_clk;
+              pulse_together[pin] = first[1 - pin] || !reset_pin(1 - pin);
+              if (!reset_pin(1 - pin)) begin
+                pulse_together[1 - pin] = 1;
+              end
+            end
+          end
           if (first[0]) begin
             rst_n = 0;
             flush_feeder();
@@ -1022,6 +1099,11 @@ module vence_gmc_tb;
           @(negedge clk);
           if (trace) begin
             $display("cycle %0d: release %s (cfg_clk %0b)", cycle, reset_name(first[1:0]), cfg_clk);
+          end
+          for (int pin = 0; pin < 2; pin++) begin
+            if (first[pin] && !reset_pin(pin) && cycle - pulse_start[pin] == RESET_MINIMUM) begin
+              pulse_count[pin][pulse_together[pin]][pulse_phase[pin]]++;
+            end
           end
           if (first[0]) begin
             rst_n = 1;
@@ -1057,6 +1139,19 @@ module vence_gmc_tb;
           if (!delivered[first]) begin
             fail($sformatf("pixel %0d not yet delivered", first));
           end
+        end
+        SETTLE_WINDOW: begin
+          settle_window();
+        end
+        CHECK_ROW: begin
+          if (write_response == 2'd0) begin
+            check_read(TABLE_ADDR, 0, first + 1, 'h1FF, 0);
+          end else begin
+            check_read(TABLE_ADDR, 0, first, 'h1FF, 0);
+          end
+        end
+        REQUIRE: begin
+          require_resets(first, second);
         end
         default: begin
           fail($sformatf("unknown command %0d", code));
@@ -1114,6 +1209,16 @@ module vence_gmc_tb;
     background_count = 0;
     axi_outputs = '0;
     measures = 0;
+    write_response = 0;
+    for (int pin = 0; pin < 2; pin++) begin
+      pulse_start[pin] = 0;
+      pulse_phase[pin] = 0;
+      pulse_together[pin] = 0;
+      first_access[pin] = 0;
+      for (int together = 0; together < 2; together++) begin
+        pulse_count[pin][together] = '{0, 0};
+      end
+    end
     for (int index = 0; index < PIXEL_MAX; index++) begin
       accepted[index] = 0;
       delivered[index] = 0;

@@ -9,7 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from gmc_model import MAX12, SECTORS, Block, join  # noqa: E402
+from gmc_model import MAX12, SECTORS, Block, compress, cordic, halving_pass, join  # noqa: E402
 from tables import make_table  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -96,6 +96,9 @@ SYNC = 16
 WAIT_AXI = 17
 JOIN = 18
 EXPECT_OUT = 19
+SETTLE_WINDOW = 20
+CHECK_ROW = 21
+REQUIRE = 22
 
 OKAY = 1 << 0
 SLVERR = 1 << 2
@@ -106,6 +109,7 @@ LATENCY_OFF, LATENCY_ON = range(2)
 MEASURE_THROUGHPUT, MEASURE_STALLS, MEASURE_GAPPED = 1, 2, 3
 
 CLK_RESET, CFG_RESET, BOTH_RESETS = 1, 2, 3
+RESET_MINIMUM = 8
 
 TABLES = [make_table("smooth", 0), make_table("random", 1)]
 
@@ -168,6 +172,63 @@ def special_pixel(rng):
         (rng.randrange(4096), rng.randrange(4096), rng.randrange(4096)),
     ]
     return join(*rng.choice(cases))
+
+
+def boundary_t(i, hue, chroma, focus, table, count):
+    t = 64 * count + 64
+    for k in range(4):
+        t = halving_pass(i, hue, chroma, focus, table, t, 32 >> k)["t_after"]
+    return t
+
+
+def triangle_count(tests):
+    count = 0
+    while count < 8 and tests[count]:
+        count += 1
+    return count
+
+
+def triangle_edges(table, focus, strength, seed, per_test=4):
+    # Pixels for which one test j D <= 4 N of the cusp pass is within 160 of a tie and its
+    # outcome changes the output pixel at the given strength. Both sides of the triangle are
+    # linear in I, so I is solved for a random (Ct, Cp).
+    rng = random.Random(seed)
+    found = {(j, side): [] for j in range(1, 9) for side in (0, 1)}
+    for _ in range(100000):
+        if all(len(pixels) >= per_test for pixels in found.values()):
+            break
+        ct = rng.randrange(4096)
+        cp = rng.randrange(4096)
+        hue, chroma = cordic(ct, cp)
+        cusp_l, cusp_c = table.cusp(hue >> 6)
+        if cusp_c == 0:
+            continue
+        n1 = focus * cusp_c
+        n2 = 4096 * cusp_c - n1
+        lines = [(j * (chroma * cusp_l + focus * cusp_c) - 4 * n1, -j * cusp_c,
+                  j * (4096 * chroma - chroma * cusp_l - focus * cusp_c) - 4 * n2, j * cusp_c)
+                 for j in range(1, 9)]
+        for j in range(1, 9):
+            for side in (0, 1):
+                if len(found[(j, side)]) >= per_test:
+                    continue
+                base = lines[j - 1][2 * side]
+                slope = lines[j - 1][2 * side + 1]
+                i = round(-base / slope)
+                if not 0 <= i <= MAX12 or abs(base + slope * i) > 160:
+                    continue
+                tests = [lines[m][0] + lines[m][1] * i <= 0 and lines[m][2] + lines[m][3] * i <= 0
+                         for m in range(8)]
+                flipped = list(tests)
+                other = lines[j - 1][2 * (1 - side)] + lines[j - 1][2 * (1 - side) + 1] * i <= 0
+                flipped[j - 1] = other and not (base + slope * i <= 0)
+                outputs = set()
+                for variant in (tests, flipped):
+                    t = boundary_t(i, hue, chroma, focus, table, triangle_count(variant))
+                    outputs.add(compress(i, ct, cp, t, strength, focus)[:3])
+                if len(outputs) == 2:
+                    found[(j, side)].append(join(i, ct, cp))
+    return [tdata for key in sorted(found) for tdata in found[key]]
 
 
 # Case
@@ -260,6 +321,13 @@ class Case:
             self.command(MEASURE, first + measure_skip, count - measure_skip, measure)
         return first, count
 
+    def pixels(self, words, width, gap=0, exempt=2):
+        first = self.position
+        for index, tdata in enumerate(words):
+            self.pixel(tdata, index == 0, index % width == width - 1, index < exempt)
+        self.command(QUEUE, first, len(words), gap)
+        return first, len(words)
+
     def pixel(self, tdata, tuser, tlast, exempt=False):
         self.stimulus.append((tdata, int(tuser), int(tlast), exempt))
 
@@ -271,16 +339,20 @@ class Case:
         self.later(lambda case: case.readback(case.states[name], strengths, count, running))
 
     def readback(self, state, strengths, count, running):
-        # bit 2 (frame held) is defined only while a frame is running
+        # bit 2 (ingress held) is known only while a frame is running
         commands = []
         status_mask = (0x7 if running else 0x3) | (0xFFFF0000 if count else 0)
         status = int(state["prev_valid"]) | (state["count"] & 0xFFFF) << 16
         commands.append((READ, STATUS, status & status_mask, status_mask))
+
+        # statistics of the last complete frame, or zero from rst_n until one completes
         last = state["last"]
-        if last is not None:
-            diff = last["block_diff"]
-            if diff is not None and last["prev_valid_before"]:
-                commands.append((READ, FRAME_DIFF, diff, 0xFFFFFFFF))
+        if last is None:
+            commands.append((READ, FRAME_DIFF, 0, 0xFFFFFFFF))
+            for s in range(SECTORS):
+                commands.append((READ, EXCESS + 4 * s, 0, 0xFFFFFFFF))
+        else:
+            commands.append((READ, FRAME_DIFF, last["frame_diff"], 0xFFFFFFFF))
             for s in range(SECTORS):
                 commands.append((READ, EXCESS + 4 * s, last["excess"][s], 0xFFFFFFFF))
         if strengths:
@@ -307,6 +379,7 @@ class Case:
         model = None
         last_complete = None
         seen = 0
+        count_base = 0
         self.expected = []
         self.states = {}
 
@@ -317,7 +390,7 @@ class Case:
                     last_complete = record
             seen = len(model.frames)
             return {
-                "count": model.complete_count,
+                "count": model.complete_count - count_base,
                 "prev_valid": model.prev_valid,
                 "strengths": list(model.strengths),
                 "last": last_complete,
@@ -329,12 +402,14 @@ class Case:
                     model = Block(TABLES[action[1]])
                     last_complete = None
                     seen = 0
+                    count_base = 0
                 elif model is None:
                     continue
                 elif action[0] == "reset":
                     state()
                     model.reset()
                     last_complete = None
+                    count_base = model.complete_count
                 elif action[0] == "table":
                     model.set_table(TABLES[action[1]])
                 elif action[0] == "register":
@@ -457,10 +532,13 @@ def frames():
         (Scene(503, 2900), None, [(DIFF_GATE, 200)]),
         (Scene(504, 2880), (5, 100), []),
         (Scene(505, 2850), None, [(FOCUS, 2048), (STRENGTH_INIT, 17)]),
+        (Scene(509, 2850), (0, 90), []),
+        (Scene(510, 2850), (0, 1), []),
+        (Scene(511, 2800), None, []),
         (Scene(506, 2850), None, []),
     ]
 
-    # back-to-back frames, each tuser right after the previous last line
+    # back-to-back frames, each tuser right after the previous last line or inside line 0
     placed = []
     for number, (scene, cut_after, _) in enumerate(plan):
         first, count = case.frame(scene, width, 12, gap=300 if number == 0 else 0, cut_after=cut_after)
@@ -468,14 +546,24 @@ def frames():
         placed.append((first, count))
 
     # registers written early in a frame are sampled at its end
-    for number, (_, _, writes) in enumerate(plan):
+    for number, (_, cut_after, writes) in enumerate(plan):
         first, count = placed[number]
         case.command(WAIT_OUT, first)
         if number > 0:
+            case.check_readback(number, running=count > 2)
+        if count > 2000:
+            case.command(WAIT_IN, first + 200)
+            for address, value in writes:
+                case.write(address, value, position=first + 201)
+        if number == 2:
+            write_read_only(case)
             case.check_readback(number)
-        case.command(WAIT_IN, first + 200)
-        for address, value in writes:
-            case.write(address, value, position=first + 201)
+
+        # the ingress holds from the last line, or from a start of frame inside the frame,
+        # until the next frame is released
+        if count > 1000:
+            case.command(WAIT_IN, first + count - (1 if cut_after is None else 0))
+            case.read(STATUS, 0x4, 0x4)
 
     first, count = placed[-1]
     case.command(WAIT_OUT, first + count - 1)
@@ -490,7 +578,28 @@ def frames():
     case.command(WAIT_OUT, first + count - 1)
     case.snapshot("short", first + count - 1)
     case.poll_count("short")
+    case.command(WAIT_CYCLES, 200)
+    case.read(STATUS, 0, 0x4)
+
+    # near ties of the cusp triangle at full strength, each pixel once in every lane
+    case.write(STRENGTH_INIT, 255)
+    case.write(FOCUS, 2000)
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    edges = [tdata for tdata in triangle_edges(TABLES[0], 2000, 255, 7) for _ in range(4)]
+    first, count = case.pixels(edges, 64, gap=40)
+    case.snapshot("edges", first)
+    case.command(WAIT_OUT, first)
+    case.check_readback("edges")
+    case.command(WAIT_OUT, first + count - 1)
     return case
+
+
+def write_read_only(case):
+    # read-only registers ignore writes, with OKAY
+    for address in [ID, STATUS, FRAME_DIFF] + [EXCESS + 4 * s for s in range(SECTORS)] + \
+            [STRENGTH + 4 * n for n in range(4)]:
+        case.write(address, 0xA5A5A5A5 ^ address)
 
 
 def table():
@@ -555,11 +664,16 @@ def regs():
         case.write(address, 0xFFFFFFFF)
         case.read(address, 0)
 
-    # read-only registers ignore writes
-    for address in [ID, STATUS, FRAME_DIFF, EXCESS, EXCESS + 0x3C, STRENGTH, STRENGTH + 0xC]:
-        case.write(address, 0x5A5A5A5A)
-        mask = 0xFFFFFFFB if address == STATUS else 0xFFFFFFFF
-        case.read(address, RESET_VALUES[address], mask)
+    # released after reset, so the ingress no longer holds
+    case.read(STATUS, 0, 0xFFFF0007)
+
+    # read-only registers and fields ignore writes, with OKAY
+    write_read_only(case)
+    for address in [ID, STATUS, FRAME_DIFF] + [EXCESS + 4 * s for s in range(SECTORS)] + \
+            [STRENGTH + 4 * n for n in range(4)]:
+        case.read(address, RESET_VALUES[address])
+    case.write(TABLE_CTRL, 0x2)
+    case.read(TABLE_CTRL, 0)
     for address in sorted(WRITABLE_MASKS):
         case.read(address, RESET_VALUES[address])
 
@@ -665,7 +779,7 @@ def reset_clk():
     first3, count3 = case.frame(Scene(803, 2300), 512, 8, gap=0)
     case.snapshot("after", first3)
     case.command(WAIT_OUT, first3)
-    case.check_readback("after", count=False)
+    case.check_readback("after")
 
     # rst_n alone while table rows are being written in a window
     case.frame(Scene(804, 2300), 512, 8, gap=0)
@@ -690,7 +804,7 @@ def reset_clk():
     first6, count6 = case.frame(Scene(806, 1900), 512, 8, gap=0)
     case.snapshot("reloaded", first6)
     case.command(WAIT_OUT, first6)
-    case.check_readback("reloaded", count=False)
+    case.check_readback("reloaded")
     case.command(WAIT_OUT, first6 + count6 - 1)
     return case
 
@@ -744,77 +858,114 @@ def reset_cfg():
     return case
 
 
-def reset_both():
-    case = Case("reset_both", 10)
-    case.mode(READY_RANDOM, ARRIVE_CONTINUOUS, LATENCY_OFF)
-    case.start_model(0)
-    case.load_table(0)
+# Transfers between the clocks that a reset can meet
+REQUEST, ROW, READBACK, COMMIT = range(4)
+
+
+def short_frame(case, seed):
+    first = case.position
+    scene = Scene(seed, case.rng.randrange(500, 3500))
+    for index in range(64):
+        case.pixel(scene.pixel(index % 16, index // 16, 16, 4), index == 0, index % 16 == 15)
+    case.command(QUEUE, first, 64, 0)
+    return first
+
+
+def reset_step(case, which, transfer, offset, seed):
     rows = table_rows(0)
 
-    kinds = 3
-    offsets = 16
-    for iteration in range(kinds * offsets):
-        kind = iteration % kinds
-        offset = iteration // kinds
-        next_kind = (iteration + 1) % kinds
-
-        # one transfer between the clocks, then both resets `offset` clk cycles after its handshake
-        if kind == 0:
-            case.write(TABLE_CTRL, 1, background=True, model=False)
-            case.command(WAIT_AXI, 1)
-        elif kind == 1:
-            case.write(TABLE_CTRL, 1, model=False)
-            case.poll(TABLE_CTRL, 0x2, 0x7)
+    # the transfer, then the reset `offset` clk cycles after its handshake
+    row = None
+    if transfer in (ROW, COMMIT):
+        # a start of frame waits at the input, so the window opens at the boundary it makes
+        case.write(TABLE_CTRL, 1, model=False)
+        short_frame(case, seed)
+        case.poll(TABLE_CTRL, 0x2, 0x7)
+        if transfer == ROW:
             row = case.rng.randrange(512)
             case.write(TABLE_ADDR, row, model=False)
             case.write(TABLE_DATA_LO, rows[row] & 0xFFFFFFFF, model=False)
             case.write(TABLE_DATA_HI, rows[row] >> 32, responses=OKAY | SLVERR, background=True,
                        model=False)
-            case.command(WAIT_AXI, 1)
         else:
-            case.read(case.rng.choice([STATUS, STRENGTH, EXCESS + 8, FRAME_DIFF]), 0, 0,
-                      background=True)
-            case.command(WAIT_AXI, 2)
-        case.command(WAIT_CYCLES, offset)
+            case.write(TABLE_CTRL, 4, background=True, model=False)
+        case.command(WAIT_AXI, 1)
+    elif transfer == REQUEST:
+        case.write(TABLE_CTRL, 1, background=True, model=False)
+        case.command(WAIT_AXI, 1)
+    else:
+        case.read(case.rng.choice([STATUS, STRENGTH, EXCESS + 8, FRAME_DIFF]), 0, 0, background=True)
+        case.command(WAIT_AXI, 2)
+    case.command(WAIT_CYCLES, offset)
 
-        # minimum lengths, in either order, a few cycles apart
-        stagger = case.rng.randrange(4)
-        order = [CLK_RESET, CFG_RESET]
-        case.rng.shuffle(order)
-        if stagger:
-            case.command(ASSERT, order[0])
-            case.command(WAIT_CYCLES, stagger - 1)
-            case.command(ASSERT, order[1])
-        else:
-            case.command(ASSERT, BOTH_RESETS)
+    # minimum lengths; together, in either order and up to three cycles apart
+    stagger = case.rng.randrange(4) if which == BOTH_RESETS else 0
+    order = [CLK_RESET, CFG_RESET]
+    case.rng.shuffle(order)
+    if stagger:
+        case.command(ASSERT, order[0])
+        case.command(WAIT_CYCLES, stagger - 1)
+        case.command(ASSERT, order[1])
+    else:
+        case.command(ASSERT, which)
 
-        # a pixel and a read wait from the first cycle after each reset ends, unless a window comes next
+    # a frame and a register access wait from the first cycle after the reset ends
+    if which == BOTH_RESETS:
         case.start_model(0)
-        if next_kind != 1:
-            pixels = 64
-            first = case.position
-            scene = Scene(1000 + iteration, case.rng.randrange(500, 3500))
-            for index in range(pixels):
-                case.pixel(scene.pixel(index % 16, index // 16, 16, 4), index == 0, index % 16 == 15)
-            case.command(QUEUE, first, pixels, 0)
+    elif which == CLK_RESET:
+        case.model_reset()
+    first = short_frame(case, seed + 1)
+    if which & CFG_RESET:
         case.read(ID, RESET_VALUES[ID], background=True)
+    case.command(WAIT_CYCLES, RESET_MINIMUM - 1 - stagger)
+    if stagger:
+        case.command(RELEASE, order[0])
+        case.command(WAIT_CYCLES, stagger - 1)
+        case.command(RELEASE, order[1])
+    else:
+        case.command(RELEASE, which)
+    if which & CLK_RESET:
+        case.command(WAIT_CYCLES, 3)
+        case.read(STATUS, 0, 0xFFFF0003)
+    case.command(JOIN)
 
-        case.command(WAIT_CYCLES, 7 - stagger)
-        if stagger:
-            case.command(RELEASE, order[0])
-            case.command(WAIT_CYCLES, stagger - 1)
-            case.command(RELEASE, order[1])
-        else:
-            case.command(RELEASE, BOTH_RESETS)
-        case.command(JOIN)
+    # outcome of the transfer
+    if which == CLK_RESET and transfer == REQUEST:
+        # kept if the clk domain had not seen it, so the window may open after the reset
+        case.command(SETTLE_WINDOW)
+    else:
         case.read(TABLE_CTRL, 0, 0x7)
+    if which == CLK_RESET and transfer == ROW:
+        case.command(CHECK_ROW, row)
+    if which & CFG_RESET:
         case.read(FOCUS, RESET_VALUES[FOCUS])
-        case.read(STATUS, 0, 0x1)
-        if next_kind != 1:
-            case.command(WAIT_OUT, first + case.rng.randrange(pixels))
-        else:
-            case.command(WAIT_CYCLES, 60)
-        case.command(JOIN)
+        case.read(TABLE_ADDR, 0)
+    case.command(WAIT_OUT, first + case.rng.randrange(64))
+    case.command(JOIN)
+
+
+def reset_sweep(case, resets, seed):
+    case.mode(READY_RANDOM, ARRIVE_CONTINUOUS, LATENCY_OFF)
+    case.start_model(0)
+    case.load_table(0)
+    for which in resets:
+        for offset in range(16):
+            for transfer in (REQUEST, ROW, READBACK, COMMIT):
+                reset_step(case, which, transfer, offset, seed)
+                seed += 2
+
+
+def reset_alone():
+    case = Case("reset_alone", 11)
+    reset_sweep(case, [CLK_RESET, CFG_RESET], 1200)
+    case.command(REQUIRE, 0x33, 0x3)
+    return case
+
+
+def reset_both():
+    case = Case("reset_both", 10)
+    reset_sweep(case, [BOTH_RESETS], 1000)
+    case.command(REQUIRE, 0xCC, 0x3)
 
     # both resets once more, then clean frames against the model from reset
     case.command(WAIT_CYCLES, case.rng.randrange(30))
@@ -831,7 +982,7 @@ def reset_both():
     first1, count1 = case.frame(Scene(1101, 2000), 1, 2200, gap=0)
     case.snapshot("tall", first1)
     case.command(WAIT_OUT, first1)
-    case.check_readback("tall", count=False)
+    case.check_readback("tall")
     case.command(WAIT_OUT, first1 + count1 - 1)
     case.command(WAIT_CYCLES, 400)
 
@@ -842,14 +993,14 @@ def reset_both():
     case.snapshot("wide", first2)
     case.snapshot("wider", first3)
     case.command(WAIT_OUT, first2)
-    case.check_readback("wide", count=False)
+    case.check_readback("wide")
     case.command(WAIT_OUT, first3)
-    case.check_readback("wider", count=False)
+    case.check_readback("wider")
     case.command(WAIT_OUT, first3 + count3 - 1)
     return case
 
 
-RUNS = [workload, stalls, waiter, gapped, frames, table, regs, reset_clk, reset_cfg, reset_both]
+RUNS = [workload, stalls, waiter, gapped, frames, table, regs, reset_clk, reset_cfg, reset_alone, reset_both]
 
 
 def main(names):
