@@ -5,6 +5,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 synthesize = gatesyn tools/synth.tcl $(1)
 
 # Layout: laypnr runs OpenROAD's Tcl. OpenROAD can't read its database, so
-# every stage also writes DEF for the pictures and checks.
+# every stage also writes DEF for the pictures and checks. The layout scripts
+# reach laypnr's own commands through the procedures of the hook file.
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
-layout = BUILD_DIR=$(BUILD) laypnr -threads 8 -no_splash -exit $(1)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout = BUILD_DIR=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads 8 -no_splash -exit $(1)
