@@ -3,8 +3,17 @@
 #   make synth       netlist
 #   make floorplan   outline, macros, pins, taps and supply grid
 #   make place       scan, placement and repair
+#   make cts         clock tree, and repair on it
+#   make route       global and detailed routing
+#   make eco         repair on extracted wires, incremental routing
+#   make final       fillers, final DEF, database and netlist
+#   make gds         GDS of the final layout
+#   make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+#   make signoff     clean rebuild to GDS, the sign-off command and our own checks
 #   make early       sign-off's early checks on the placed layout
 #   make check-floorplan   placed layout against the floorplan and scan plan
+#   make stall-broadcast   routed slack of the stall and the broadcast
+#   make check-final       SLVT share and utilization of the final layout
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
 #
@@ -13,8 +22,11 @@
 
 BUILD := build/vence_gmc
 SIGNOFF_OUT := build/signoff/vence_gmc.early
+SIGNOFF_FULL := build/signoff/vence_gmc
+HANDOFF := $(BUILD)/handoff
 
 include tools/tools.mk
+-include tools/sim.mk tools/eqcheck.mk tools/scan.mk
 
 RTL := $(shell sed -e 's/#.*//' rtl/files.f)
 VIEWS := flow/platform.tcl flow/views.tcl flow/rc.tcl
@@ -25,13 +37,28 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/mac
   flow/pins.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/scan_plan.tcl flow/path_levels.tcl
+CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl
+ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_report.tcl \
+  flow/path_levels.tcl $(LAYOUT_HOOKS)
+ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl
+FINAL_INPUTS := $(BUILD)/eco.odb $(VIEWS) flow/final.tcl
+GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py
+HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/handoff_liberty.tcl
+MODE_SDC := constraints/vence_gmc.sdc constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
 
-.PHONY: synth floorplan place early check-floorplan picture model-test bench ci clean FORCE
+.PHONY: synth floorplan place cts route eco final gds handoff signoff early check-floorplan \
+  stall-broadcast check-final picture final-picture model-test bench ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+handoff: $(HANDOFF)/views.done
 
 # Checksums of a stage's inputs and tool version. The file is rewritten only
 # when they change, and the stage depends on it.
@@ -66,11 +93,94 @@ $(BUILD)/place.sums: $(BUILD)/floorplan.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.sums
 	$(call logged,$(call layout,flow/place.tcl),place)
 
+$(BUILD)/cts.sums: $(BUILD)/place.odb FORCE
+	$(call checksums,$(CTS_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sums
+	$(call logged,$(call layout,flow/cts.tcl),cts)
+
+$(BUILD)/route.sums: $(BUILD)/cts.odb FORCE
+	$(call checksums,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/route.odb: $(BUILD)/route.sums
+	$(call logged,$(call layout,flow/route.tcl),route)
+
+$(BUILD)/eco.sums: $(BUILD)/route.odb FORCE
+	$(call checksums,$(ECO_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sums
+	$(call logged,$(call layout,flow/eco.tcl),eco)
+
+$(BUILD)/final.sums: $(BUILD)/eco.odb FORCE
+	$(call checksums,$(FINAL_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.sums
+	$(call logged,$(call layout,flow/final.tcl),final)
+
+KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
+
+$(BUILD)/gds.sums: $(BUILD)/final.def FORCE
+	$(call checksums,$(GDS_INPUTS),KLayout $(KLAYOUT_VERSION))
+
+$(BUILD)/final.gds: $(BUILD)/gds.sums
+	$(call logged,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@,gds)
+
+# Hand-off: SPEF and LEF from one session, then a Liberty view per corner,
+# each in a session of its own. The netlist, GDS and the constraints of each
+# mode are copied beside them.
+$(BUILD)/handoff.sums: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
+	$(call checksums,$(HANDOFF_INPUTS) $(MODE_SDC) $(BUILD)/final.gds,$(LAYOUT_VERSION))
+
+$(HANDOFF)/views.done: $(BUILD)/handoff.sums
+	@mkdir -p $(HANDOFF)
+	$(call logged,$(call layout,flow/handoff.tcl),handoff)
+	$(call logged,VIEW_CORNER=SS $(call layout,flow/handoff_liberty.tcl),handoff_ss)
+	$(call logged,VIEW_CORNER=TT $(call layout,flow/handoff_liberty.tcl),handoff_tt)
+	$(call logged,VIEW_CORNER=FF $(call layout,flow/handoff_liberty.tcl),handoff_ff)
+	cp $(BUILD)/final.gds $(HANDOFF)/vence_gmc.gds
+	cp $(BUILD)/final.v $(HANDOFF)/vence_gmc.v
+	cp $(MODE_SDC) $(HANDOFF)/
+	@touch $@
+
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
 
 check-floorplan: $(BUILD)/place.odb
 	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+stall-broadcast: $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def openroad -no_splash -exit scripts/report_stall_broadcast.tcl \
+	  > $(BUILD)/stall_broadcast.rpt 2>&1; status=$$?; \
+	  sed -n '/^engine/,$$p' $(BUILD)/stall_broadcast.rpt; exit $$status
+
+check-final: $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def openroad -no_splash -exit scripts/check_final.tcl
+
+final-picture: $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl
+
+# Sign-off rebuilds everything from the sources, runs the sign-off command
+# and then our own checks, each to its end, and fails if any of them fails.
+# A check whose target is missing counts as a failure.
+SIGNOFF_CHECKS := check-floorplan stall-broadcast check-final xcheck scan-shift
+
+signoff:
+	rm -rf $(BUILD) $(SIGNOFF_FULL)
+	$(MAKE) gds handoff final-picture
+	@failed=""; \
+	signoff run signoff/vence_gmc.toml --out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1 \
+	  || failed="$$failed signoff"; \
+	tail -40 $(BUILD)/signoff.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then \
+	    echo "FAIL  $$check: no such target"; failed="$$failed $$check"; \
+	  elif ! $(MAKE) $$check; then \
+	    failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff: PASSED"
 
 picture: $(BUILD)/place.odb
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PICTURE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \

@@ -14,7 +14,7 @@ stall and the parameter broadcast along the strip.
 
 The sizes below are worked out by the floorplan script from the synthesized
 netlist, so they follow the RTL. The figures in this document are those of
-the netlist of 60,084 cells with 12,842 flops.
+the netlist of 59,866 cells with 12,776 flops.
 
 Outline
 =======
@@ -26,14 +26,14 @@ synthesized cells and the macros over the core area, with an aspect ratio of
 ==================================  ===============  ======================================
 quantity                            value            derivation
 ==================================  ===============  ======================================
-cell area, synthesized              8,728 um2        sum of the cells' LEF areas
+cell area, synthesized              8,686 um2        sum of the cells' LEF areas
 macro area                          6,320 um2        8 x 16.72 x 42 + 2 x 8.36 x 42
-core area, target                   28,938 um2       (8,728 + 6,320) / 0.52
-core height                         76.14 um         sqrt(28,938 / 5), rounded to two rows
-core width                          380.16 um        28,938 / 76.14, rounded to 0.432 um
-core area                           28,945 um2       380.16 x 76.14
+core area, target                   28,858 um2       (8,686 + 6,320) / 0.52
+core height                         76.14 um         sqrt(28,858 / 5), rounded to two rows
+core width                          378.86 um        28,858 / 76.14, rounded to 0.432 um
+core area                           28,847 um2       378.86 x 76.14
 core margin                         2.16 um          on all four sides
-die                                 384.48 x 80.46   core plus the margins
+die                                 383.18 x 80.46   core plus the margins
 ==================================  ===============  ======================================
 
 The core edge and the macros sit on multiples of 2.16 um in y. That is a
@@ -42,7 +42,7 @@ which is on M4, lands on a track. In x the macros snap to 0.432 um, a whole
 number of placement sites (0.054 um) and M5 tracks (0.048 um).
 
 Scan replacement adds 0.073 um2 to every flop (SDFHx1 against DFFHQNx1), which
-for 12,842 flops is 937 um2, or 3.2 points of utilization. Taps, port buffers
+for 12,776 flops is 933 um2, or 3.2 points of utilization. Taps, port buffers
 and repair bring the placed design to 57%.
 
 Regions and macros
@@ -51,22 +51,22 @@ Regions and macros
 Each region of the strip gets a width for its own cells at the block's mean
 density in the free core area, plus the width of its banks. The mean density
 is the cell area over the core area less the macros,
-8,728 / (28,945 - 6,320) = 0.39, and the region widths then add up to the
+8,686 / (28,847 - 6,320) = 0.39, and the region widths then add up to the
 core width.
 
 ==========  ======================  ===============  ==================  =======
 region      units                   cells (um2)      x (um)              fenced
 ==========  ======================  ===============  ==================  =======
-west        ingress, CORDIC,        664              2.2 to 24.8         yes
+west        ingress, CORDIC,        663              2.2 to 24.7         yes
             dispatcher
-lane 0      ``u_lane[0]``           1,564            24.8 to 96.4        no
-lane 1      ``u_lane[1]``           1,564            96.4 to 168.1       no
-middle      controller, registers,  801              168.1 to 195.4      no
+lane 0      ``u_lane[0]``           1,563            24.7 to 96.4        no
+lane 1      ``u_lane[1]``           1,559            96.4 to 168.0       no
+middle      controller, registers,  802              168.0 to 195.3      no
             clocks and resets
-lane 2      ``u_lane[2]``           1,561            195.4 to 267.0      no
-lane 3      ``u_lane[3]``           1,561            267.0 to 338.6      no
-statistics  ``u_stats``             858              338.6 to 377.1      no
-east        merge, egress           154              377.1 to 382.3      yes
+lane 2      ``u_lane[2]``           1,559            195.3 to 266.8      no
+lane 3      ``u_lane[3]``           1,560            266.8 to 338.4      no
+statistics  ``u_stats``             827              338.4 to 375.8      no
+east        merge, egress           154              375.8 to 381.0      yes
 ==========  ======================  ===============  ==================  =======
 
 The units at the two ends are held in their regions by exclusive fences. The
@@ -146,17 +146,54 @@ domain. In functional mode ``test_mode`` is held low and the mux passes
 ``cfg_clk``. In shift and capture it passes ``clk``, so the whole block runs
 on the test clock.
 
-The clock tree stage follows placement and is not part of the flow yet. It
-is to build both trees from the north centre to the same insertion delay,
-because every path between the domains is timed as an ordinary synchronous
-path. The ``clk`` tree is to run as a trunk west and east along the rows
-above the banks. The SRAM clock pins are to be taken off the tree before it
-is built and hung on the register tree afterwards, so that each bank is
-clocked with the flops around it and not on a separate macro branch. The
-clock gates, one to a pipeline stage, belong low in the tree, because the
-stall reaches their enables late in the cycle and the enable is timed to the
-gate's own, earlier, clock. Until then, placement and its repair time the
-design with ideal clocks.
+The ``clk`` tree starts with a trunk that the clock tree script places
+itself. A root buffer sits under the pin, two branch buffers sit a quarter of
+the strip to the west and to the east of the middle, and four tap buffers sit
+at the middle of each quarter, all of them on one row 14 um below the north
+core edge, above the banks. Every tap is therefore the same wire length and
+the same number of cells from the root, and each drives the flops and clock
+gates of its own quarter of the strip. The trunk cells are BUFx12f, and the
+trunk nets are routed at twice the width and spacing. The tree builder keeps
+the trunk as it is and grows the leaves under the taps, balancing the gated
+branches against the free ones. The clock gates sit low in the tree, since
+the stall reaches their enables late in the cycle.
+
+The SRAM clock pins are taken off the net before the tree is built. Left on
+it, the builder puts the banks on a branch of their own, clocked well before
+the flops that talk to them. After the tree is built, each bank's clock pin
+joins the leaf net that clocks its own read gate. The bank is then clocked
+about 55 ps ahead of the flops around it, which covers most of the macro's
+50 ps hold and costs address setup that the lane has to spare.
+
+The builder balances the 307 flops of the configuration domain through the
+mux's ``clk`` input, which is the path of shift and capture. In functional
+mode ``cfg_clk`` comes into the other input straight from its own root
+buffer, about 120 ps early. The script measures both clocks at the mux at the
+slow corner and adds BUFx4 cells in front of the ``cfg_clk`` input until the
+two arrive within 8 ps. Both clocks then have the same insertion delay in
+every mode, and the paths between the domains are timed as ordinary
+synchronous paths.
+
+Clock wires are estimated on M4 and M5, where the tree is routed, and not at
+the platform's default, which is three times as resistive as M5.
+``flow/clock_report.tcl`` writes the insertion delay and skew of each clock
+at each corner after every stage. The routed figures are:
+
+=========  ======  ======================  =========  =========
+clock      corner  flops, min to max (ps)  mean       flop skew
+=========  ======  ======================  =========  =========
+``clk``    slow    12,479, 247.0 to 279.6  265.9 ps   32.6 ps
+``clk``    fast    12,479, 140.0 to 164.4  153.8 ps   24.5 ps
+cfg_clk    slow    307, 263.2 to 278.3     268.4 ps   15.1 ps
+cfg_clk    fast    307, 149.4 to 159.5     154.3 ps   10.1 ps
+=========  ======  ======================  =========  =========
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the mean clock arrival at the flops, and setup and hold
+are repaired. Hold is repaired with 10 ps in hand after the clock tree and
+5 ps on the global routes. The SRAM inputs need 50 ps of hold by their own
+timing view, and the banks' early clock provides most of it, so the tree
+stage added 2,352 hold buffers over the whole block.
 
 Scan
 ====
@@ -165,7 +202,7 @@ Every flop is replaced by the scan flop of the same drive at the start of
 placement, and the chains are stitched by position after global placement.
 Chains keep to one clock domain, so that no shift path runs between the two
 trees: the 307 flops of the configuration domain form one chain, and the
-12,535 flops on ``clk`` form the other fifteen. Each domain's flops are sorted
+12,469 flops on ``clk`` form the other fifteen. Each domain's flops are sorted
 west to east and cut into equal shares, and each chain runs down and up
 columns 6 um wide, from its ``scan_in`` pin to its ``scan_out`` pin on the
 north edge above its two ends. A chain never ends on a flop that takes its
@@ -181,10 +218,89 @@ the functional constraints.
 ============  ======  ==============  =================
 chains        flops   domain          length
 ============  ======  ==============  =================
-0 to 6, 8 to  12,535  ``clk``         835 or 836 flops
+0 to 6, 8 to  12,469  ``clk``         831 or 832 flops
 15
 7             307     ``cfg_clk``     307 flops
 ============  ======  ==============  =================
+
+Routing
+=======
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the cells'
+own pins and the followpin rails, and M8 and M9 carry nothing but supply. The
+global router works with a quarter of every layer's capacity held back, so
+that detailed routing finds room at the SRAM pin columns and under the
+straps.
+
+The stall leaves ``u_egress`` at the east end and fans out through a buffer
+tree to about a hundred clock-gate enables and the chip enables of all ten
+banks. Every net of that tree longer than 40 um, as far as the first gate
+that combines the stall with local state, gets a rule of twice the width and
+spacing and is kept on M6 and M7. The broadcast bus from ``u_control`` to the
+lanes' ``bcast`` registers is a plain registered bus and needs no rule.
+
+We judge the layout at global routing, before any detailed routing: the
+router must end without overflow, and setup must be within a few picoseconds
+of met. Setup and hold are then repaired on the global routes, the touched
+nets are routed again, and detailed routing follows. ASAP7 has no antenna
+rules, so the antenna check has nothing to repair.
+
+``scripts/report_stall_broadcast.tcl`` reads the final DEF, extracts it and
+reports the setup slack of the stall and of the broadcast into each engine at
+the slow corner, and fails on any negative slack. The routed figures are:
+
+=============  ================  ====================
+engine         stall slack (ps)  broadcast slack (ps)
+=============  ================  ====================
+``u_lane[0]``  415.7             518.7
+``u_lane[1]``  421.6             535.2
+``u_lane[2]``  461.6             527.5
+``u_lane[3]``  467.9             543.4
+=============  ================  ====================
+
+The stall reaches the far west end (``u_ingress``) with 367 ps to spare.
+
+ECO and final layout
+====================
+
+The ECO stage extracts the routed layout, and repairs setup and hold in
+rounds, routing the changed nets again after each round, until setup is met
+and hold has 10 ps in hand, or three rounds have passed. The sign-off
+extraction reads hold about 4 ps worse than ours, and a chip top that times
+the block flat reads it worse again, so the margin is kept in the block. The final stage fills every gap in the rows
+with filler cells of the row's flavour, joins their supply pins, checks the
+placement, the supply nets and the routing rules, and writes the final DEF,
+database and netlist. Decap cells are left out, because cells placed after
+routing can break spacing to the wires around them. The GDS is streamed by
+KLayout with the platform's layer map, over the library's cell layouts. The
+SRAMs have no layout in the kit and stay black boxes.
+
+The table gives the worst slack after each stage, from the router's own
+timer in the functional mode and from the sign-off command over all three
+modes in the last row, with setup at the slow corner and hold at the fast
+one.
+
+=========================  ==========  =====  =========  ===========
+stage                      setup (ps)  TNS    hold (ps)  utilization
+=========================  ==========  =====  =========  ===========
+placement, ideal clocks    +26.7       0                 57%
+clock tree                 +2.7        0      +9.9       58%
+global route               +13.0       0      +8.9       58%
+detailed route             +14.9       0      +7.7       58%
+ECO                        +14.9       0      +12.0      59%
+sign-off                   +26.2       0      +6.5       58.9%
+=========================  ==========  =====  =========  ===========
+
+Hand-off views
+==============
+
+``make handoff`` writes the views for the chip top into
+``build/vence_gmc/handoff``: the GDS, a LEF abstract with the pins where the
+floorplan put them, the routed netlist, the SPEF, a Liberty view at each of
+the SS, TT and FF corners and the constraints of the three modes. Each
+Liberty view is written in a session of its own with only that corner's
+libraries, from the functional constraints without their port driving cells,
+because a driving cell would be counted into every arc of the model.
 
 Checks
 ======
@@ -196,3 +312,17 @@ and layers, the supply pins on M8 and M9, the routing layers, and the chains
 traced from every ``scan_in`` to its ``scan_out`` through every scan flop,
 with the scan enable tree. Any failure, or a check that cannot run, makes it
 fail.
+
+``make stall-broadcast`` reports the routed stall and broadcast slack, as
+shown under Routing, and ``make check-final`` counts the SLVT cells of the
+final layout against the limit of 28% and reports its utilization. ``make
+signoff`` rebuilds the block from its sources through the GDS and the
+hand-off views, runs the sign-off command on the final layout and then these
+checks with the four-state simulation of the control outputs and the scan
+shift simulation. It fails if any of them fails or cannot run.
+
+The last sign-off run passed every check of the command on the final layout
+but the run record, which waits for the run to be entered under ``runs/``.
+Timing passed in all three modes at the SS, TT and FF corners, with 26.2 ps
+of setup slack at SS and 6.5 ps of hold slack at FF, 13.9 ps of port skew,
+1.33% of static IR drop and no DRC or routing violations.

@@ -25,6 +25,40 @@ proc port_net {name} {
   return $net
 }
 
+# An x on the north edge at least 0.5 um from every pin already there, as
+# near the wanted x as the M5 tracks allow. Other pins of the middle share
+# this edge, and two pins on one spot stop the global router.
+proc free_north_x {x} {
+  global block north
+  set taken {}
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[ord::dbu_to_microns [$box yMax]] >= $north - 0.01} {
+          lappend taken [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+  }
+  set pitch 0.048
+  set base [expr {round($x / $pitch) * $pitch}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$base + $step * $pitch}] [expr {$base - $step * $pitch}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < 0.5} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no free place on the north edge near x $x"
+}
+
 # A flop whose data comes straight from an input port is the first stage
 # behind that pin, and must not end a chain.
 proc first_stage {flop} {
@@ -91,8 +125,8 @@ foreach domain {clk cfg} {
         odb::dbNet_destroy $tied
       }
     }
-    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $west $north] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [lindex $members end 0] $north] -force_to_die_boundary
+    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [free_north_x $west] $north] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [free_north_x [lindex $members end 0]] $north] -force_to_die_boundary
     puts [format "Scan chain %2d: %s domain, %d flops, x %.1f to %.1f" \
       $chain $domain [llength $order] $west [lindex $members end 0]]
   }

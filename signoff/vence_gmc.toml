@@ -2,6 +2,11 @@
 include = "signoff/vence_gmc.limits.toml"
 design = "design.json"
 
+# cfg_clk is the chip's divide-by-two of clk, with rising edges aligned at
+# the ports, and the two trees are built to the same insertion delay, so
+# paths between them are synchronous.
+related_clocks = [["cfg_clk", "clk"]]
+
 [files]
 synth = "build/vence_gmc/synth.v"
 def = "build/vence_gmc/final.def"
@@ -12,6 +17,18 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# AXI4-Lite decodes word addresses, so the byte offset is never read, and
+# every read answers OKAY (interface specification, Registers).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are decoded by word address; addr[1:0] is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every read answers OKAY"
 
 [[mode]]
 name = "func"

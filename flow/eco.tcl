@@ -1,0 +1,59 @@
+# ECO on the routed layout: repair on extracted wires, incremental route
+source flow/views.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/vence_gmc.sdc
+source flow/rc.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/path_levels.tcl
+source flow/clock_report.tcl
+
+# Extracted wires reach the timer through SPEF, the same file at both
+# corners, since the kit has one set of rules.
+define_process_corner -ext_model_index 0 X
+proc extract_for_timing {} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef -corner slow $build_dir/eco.spef
+  read_spef -corner fast $build_dir/eco.spef
+}
+extract_for_timing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_path_levels slow 40 $build_dir/route_levels.rpt
+
+# Each round repairs what extraction shows, then routes the nets whose
+# pins changed. Rounds end when setup is met and hold has 10 ps in hand.
+# The sign-off extraction has read hold about 4 ps worse than ours, and a
+# chip top times the block's flops 4 to 6 ps worse again.
+set hold_target 10.0
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= $hold_target} break
+
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin [expr {$hold_target + 2.0}]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  extract_for_timing
+}
+
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_path_levels slow 40 $build_dir/eco_levels.rpt
+write_clock_report $build_dir/eco_clocks.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout} > $build_dir/eco_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $build_dir/eco_hold.rpt
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
