@@ -47,7 +47,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/hando
 MODE_SDC := constraints/vence_gmc.sdc constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
 
 .PHONY: synth floorplan place cts route eco final gds handoff signoff early check-floorplan \
-  stall-broadcast check-final picture final-picture model-test bench ci clean FORCE
+  stall-broadcast check-final picture final-picture model-test verify ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -189,10 +189,11 @@ picture: $(BUILD)/place.odb
 model-test:
 	python3 -m pytest -q model
 
-bench:
-	signoff run signoff/vence_gmc.toml --only lock,design,bench
+# The RTL is frozen, so CI holds it to coverage as well as to the bench and mutants.
+verify:
+	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
-ci: model-test bench place check-floorplan early
+ci: model-test verify place check-floorplan eqcheck early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
