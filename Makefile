@@ -47,7 +47,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/hando
 MODE_SDC := constraints/vence_gmc.sdc constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
 
 .PHONY: synth floorplan place cts route eco final gds handoff signoff early check-floorplan \
-  stall-broadcast check-final picture final-picture model-test verify ci clean FORCE
+  stall-broadcast check-final picture final-picture readme-picture model-test verify ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -158,6 +158,11 @@ check-final: $(BUILD)/final.def
 
 final-picture: $(BUILD)/final.def
 	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl
+
+# The small picture that the README and the run records show
+readme-picture: $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=runs/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
 # Sign-off rebuilds everything from the sources, runs the sign-off command

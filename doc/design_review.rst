@@ -11,7 +11,7 @@ the last column names the test or run that covers each one.
 id     severity  failing case                                          fix                                                   covered by
 =====  ========  ====================================================  ====================================================  ==========================================
 R1     high      A stall registered right after a bank read lets the   Each bank has a read-data register loaded from the    bench ``test=stalls`` (ready low on a
-                 macro's next edge (chip enable low) drive X into the  registered chip enable, not from the stall.          random quarter of cycles, single-cycle
+                 macro's next edge (chip enable low) drive X into the  registered chip enable, not from the stall.           random quarter of cycles, single-cycle
                  capture stage, so one low cycle of ready corrupts a                                                         drops); engine unit bench with stalls in
                  pass in every bank.                                                                                         every phase
 R2     high      A configuration clock divided inside the block can    ``cfg_clk`` is an input, aligned with ``clk`` at the  bench ``test=reset_clk``, ``reset_both``;
@@ -40,9 +40,9 @@ T2     high      At full load a stall that starts one cycle after a    A side re
 T3     high      A reload of 512 rows cannot be held for a frame       Request, window and commit: the window opens at a     bench ``test=table``
                  boundary (no storage), so frames see part-old,        frame boundary with the lanes drained, the frame is
                  part-new tables.                                      held until the host commits.
-T4     high      Admission to the first free slot locks at 4 pixels    A fixed 25-position calendar: positions 0 to 19      bench ``test=gapped``
+T4     high      Admission to the first free slot locks at 4 pixels    A fixed 25-position calendar: positions 0 to 19       bench ``test=gapped``
                  per 6 cycles after a gapped arrival pattern.          admit to lane p mod 4, 20 to 24 admit none.
-T5     medium    In scan capture (``test_mode`` 1, ``scan_en`` 0) the  A capture mode in the constraints, with ``clk`` at   capture-mode timing in the flow; see the
-                 configuration flops run on ``clk`` through the mux,   4.0 ns on both domains, timed at the slow and fast    run records for its state
+T5     medium    In scan capture (``test_mode`` 1, ``scan_en`` 0) the  A capture mode in the constraints, with ``clk`` at    sign-off mode ``capture``: setup and hold  
+                 configuration flops run on ``clk`` through the mux,   4.0 ns on both domains, timed at the slow and fast    at SS and FF (run ``signoff-3``)      
                  and no mode times those paths.                        corners.
 =====  ========  ====================================================  ====================================================  ==========================================

@@ -84,35 +84,35 @@ never wrote, so its block difference (and with it the choice of coefficient or
 a scene cut) depends on what those statistics words held. Raise it together
 with a ``rst_n`` pulse, which makes the next frame a scene cut.
 
-=======  =================  ======  =========  ==============================================
-offset   name               access  reset      fields
-=======  =================  ======  =========  ==============================================
-0x000    ``ID``             RO      0x474D4331 block identifier
-0x004    ``STATUS``         RO      0          [0] previous-frame-valid, [1] ``clk`` domain in
-                                               reset, [2] ingress held at a frame boundary
-                                               (from a frame's last line, or from reset, until
-                                               the next frame is released), [31:16] count of
-                                               complete frames since ``rst_n`` (wraps)
-0x008    ``TABLE_CTRL``     RW      0          [0] REQUEST (write 1 to request a window; reads
-                                               1 until the window opens), [1] OPEN (RO),
-                                               [2] COMMIT (write 1 to close an open window;
-                                               reads 0)
-0x00C    ``FOCUS``          RW      2048       [11:0] focus lightness If
-0x010    ``FRAME_LINES``    RW      2160       [11:0] lines in a complete frame
-0x014    ``STRENGTH_INIT``  RW      128        [7:0] strength of every sector after ``rst_n``
-0x018    ``ALPHA``          RW      0x0000C020 [7:0] ALPHA_STILL, [15:8] ALPHA_MOTION
-0x01C    ``DIFF_GATE``      RW      0x00010000 block difference up to which ALPHA_STILL is used
-0x020    ``CUT_LEVEL``      RW      0x00100000 block difference above which a frame is a scene cut
-0x024    ``EXCESS_SHIFT``   RW      16         [4:0] shift of the excess sum into a target
-0x030    ``TABLE_ADDR``     RW      0          [8] bank (0 even, 1 odd), [7:0] row address
-0x034    ``TABLE_DATA_LO``  RW      0          row bits 31:0
-0x038    ``TABLE_DATA_HI``  RW      0          [27:0] row bits 59:32; a write commits the row
-                                               and increments ``TABLE_ADDR`` (9 bits, wraps)
-0x040    ``FRAME_DIFF``     RO      0          block difference D of the last complete frame
-0x080+4s ``EXCESS[s]``      RO      0          excess sum of sector s, last complete frame
-0x0C0+4n ``STRENGTH[n]``    RO      *          active strengths of sectors 4n..4n+3, one per
-                                               byte, low byte first
-=======  =================  ======  =========  ==============================================
+=========  =================  ======  =============  ==============================================
+offset     name               access  reset          fields
+=========  =================  ======  =============  ==============================================
+0x000      ``ID``             RO      0x474D4331     block identifier
+0x004      ``STATUS``         RO      0              [0] previous-frame-valid, [1] ``clk`` domain in
+                                                     reset, [2] ingress held at a frame boundary
+                                                     (from a frame's last line, or from reset, until
+                                                     the next frame is released), [31:16] count of
+                                                     complete frames since ``rst_n`` (wraps)
+0x008      ``TABLE_CTRL``     RW      0              [0] REQUEST (write 1 to request a window; reads
+                                                     1 until the window opens), [1] OPEN (RO),
+                                                     [2] COMMIT (write 1 to close an open window;
+                                                     reads 0)
+0x00C      ``FOCUS``          RW      2048           [11:0] focus lightness If
+0x010      ``FRAME_LINES``    RW      2160           [11:0] lines in a complete frame
+0x014      ``STRENGTH_INIT``  RW      128            [7:0] strength of every sector after ``rst_n``
+0x018      ``ALPHA``          RW      0x0000C02 0    [7:0] ALPHA_STILL, [15:8] ALPHA_MOTION
+0x01C      ``DIFF_GATE``      RW      0x0001000  0   block difference up to which ALPHA_STILL is used
+0x020      ``CUT_LEVEL``      RW      0x0010000   0  block difference above which a frame is a scene cut
+0x024      ``EXCESS_SHIFT``   RW      16             [4:0] shift of the excess sum into a target
+0x030      ``TABLE_ADDR``     RW      0              [8] bank (0 even, 1 odd), [7:0] row address
+0x034      ``TABLE_DATA_LO``  RW      0              row bits 31:0
+0x038      ``TABLE_DATA_HI``  RW      0              [27:0] row bits 59:32; a write commits the row
+                                                     and increments ``TABLE_ADDR`` (9 bits, wraps)
+0x040      ``FRAME_DIFF``     RO      0              block difference D of the last complete frame
+0x080+4s   ``EXCESS[s]``      RO      0              excess sum of sector s, last complete frame
+0x0C0+4 n  ``STRENGTH[n]``    RO      *              active strengths of sectors 4n..4n+3, one per
+                                                     byte, low byte first
+=========  =================  ======  =============  ==============================================
 
 ``STRENGTH[n]`` reads ``STRENGTH_INIT`` in every byte after ``rst_n`` until the
 first frame's update becomes active. ``FRAME_DIFF``, ``EXCESS`` and
@@ -148,28 +148,28 @@ COMMIT with no window open                      Ignored.
 Resets
 ======
 
-=====================  ===========  ===================================================================
-reset                  min. length  effect
-=====================  ===========  ===================================================================
-``rst_n``              8 ``clk``    Empties the pixel path and both skids, clears the statistics and
-                                    previous-frame-valid, sets every strength to ``STRENGTH_INIT``, and
-                                    returns the frame sequencing to "no frame started". Registers,
-                                    tables and ``cfg_clk`` logic are untouched. An open table window
-                                    closes. The reset acts three cycles after the pin is sampled
-                                    low; a pixel accepted before that is part of the path that is
-                                    emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-                                    edge at which it acts until three cycles after release. A table row
-                                    write that reaches the ``clk`` domain while it is in reset is
-                                    dropped with SLVERR.
+=====================  =============  ===================================================================
+reset                  min. length    effect
+=====================  =============  ===================================================================
+``rst_n``              8 ``clk``      Empties the pixel path and both skids, clears the statistics and
+                                      previous-frame-valid, sets every strength to ``STRENGTH_INIT``, and
+                                      returns the frame sequencing to "no frame started". Registers,
+                                      tables and ``cfg_clk`` logic are untouched. An open table window
+                                      closes. The reset acts three cycles after the pin is sampled
+                                      low; a pixel accepted before that is part of the path that is
+                                      emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+                                      edge at which it acts until three cycles after release. A table row
+                                      write that reaches the ``clk`` domain while it is in reset is
+                                      dropped with SLVERR.
 ``s_axil_aresetn``     4 ``cfg_clk``  Returns every read-write register to its reset value (the
-                                    read-only status registers belong to the ``clk`` domain and
-                                    keep their values) and drops any
-                                    AXI4-Lite transfer in progress; no ready is high until three
-                                    cycles after release. The pixel path runs on; values already
-                                    sampled for the current frame stay in use. An open table window
-                                    closes as if committed.
-both                   8 ``clk``    Both of the above.
-=====================  ===========  ===================================================================
+                                      read-only status registers belong to the ``clk`` domain and
+                                      keep their values) and drops any
+                                      AXI4-Lite transfer in progress; no ready is high until three
+                                      cycles after release. The pixel path runs on; values already
+                                      sampled for the current frame stay in use. An open table window
+                                      closes as if committed.
+both                   8 ``clk``      Both of the above.
+=====================  =============  ===================================================================
 
 A reset pulse shorter than the minimum may leave a handshake between the two
 domains half done and is not allowed.

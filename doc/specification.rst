@@ -242,7 +242,7 @@ sector and its excess.
   Blocks that the frame does not reach are written as zero when their row is
   written, so that both halves of every written word are defined.
 * Block difference D: sum over the frame's written words of
-  |lo_cur - lo_prev| + |hi_cur - hi_prev|, where prev is the same word of the
+  \|lo_cur - lo_prev\| + \|hi_cur - hi_prev\|, where prev is the same word of the
   other bank. Saturates at 2^32 - 1.
 
 A frame starts with the first pixel admitted after reset or after a frame
@@ -318,10 +318,10 @@ In test, ``test_mode`` moves the configuration domain onto ``clk`` in
 ``gmc_clock_mux``; ``scan_en`` shifts the 16 chains. Every flop is a scan flop
 and every clock gate has its test enable driven by ``scan_en | test_mode``.
 
-==========  ===========  ============  ===========================================
-mode        ``scan_en``  ``test_mode``  clocks
-==========  ===========  ============  ===========================================
-func        0            0             ``clk`` 0.889 ns, ``cfg_clk`` 1.778 ns
-shift       1            1             ``clk`` 4.0 ns drives both domains
-capture     0            1             ``clk`` 4.0 ns drives both domains
-==========  ===========  ============  ===========================================
+==========  ===========  =============  ===========================================
+mode        ``scan_en``  ``test_mode``   clocks
+==========  ===========  =============  ===========================================
+func        0            0              ``clk`` 0.889 ns, ``cfg_clk`` 1.778 ns
+shift       1            1              ``clk`` 4.0 ns drives both domains
+capture     0            1              ``clk`` 4.0 ns drives both domains
+==========  ===========  =============  ===========================================

@@ -8,7 +8,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(LAYOUT_DEF)
 
 # Cells, macros and pins; wires and the supply grid are left out.
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/* false} \
   -display_option {Layers/M4 true} \
   -display_option {Layers/M5 true} \
