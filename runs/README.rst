@@ -11,7 +11,16 @@ run         commit   stage reached   WNS (ps)   TNS (ps)   hold (ps)   overflow 
 ==========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 synth-1     f9afe20  synthesis       -667       -184,735   n/a         n/a         n/a        14,919        `synth-1 <synth-1.rst>`_
 place-1     f9afe20  placement       +0.8       0          not timed   n/a         n/a        16,459        `place-1 <place-1.rst>`_
+cts-1       ac090f9  clock tree      +8.5       0          +10         n/a         n/a        16,780        `cts-1 <cts-1.rst>`_
+route-1     ac090f9  detailed route  +9.7       0          +8.1        4 edges     0          16,862        `route-1 <route-1.rst>`_
+signoff-1   ac090f9  sign-off        +27.0      0          +3.7        n/a         0          16,862        `signoff-1 <signoff-1.rst>`_
+signoff-2   ac090f9  sign-off        +26.2      0          +4.1        n/a         0          16,873        `signoff-2 <signoff-2.rst>`_
+signoff-3   ac090f9  sign-off, PASS  +26.2      0          +6.5        n/a         0          16,992        `signoff-3 <signoff-3.rst>`_
 ==========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
-repair, and the placed slack uses ideal clocks; neither is a sign-off figure.
+repair, and the placed slack uses ideal clocks. Rows cts-1 and route-1 are the
+layout tool's own timer; the sign-off rows are the sign-off command's, from its
+own extraction. Commit ``ac090f9`` covers runs that changed the layout scripts
+on the way to it; each record says what was changed. ``runs/signoff.csv`` holds
+the figures recorded by ``signoff-3``.
