@@ -4,7 +4,7 @@ VENCE-GMC interface
 
 This is what is seen at the ports and registers of ``vence_gmc``, written so
 that the block can be verified from it. Arithmetic and timing of the pixel
-path are in the specification (``doc/specification.rst``).
+path are in *VENCE-GMC specification*.
 
 Ports
 =====

@@ -10,10 +10,10 @@ whose strength is set per hue sector and follows the content from frame to
 frame. Pixels leave in order on the same kind of stream. The block runs at
 1.125 GHz on ASAP7 and is hardened flat as one level, ``vence_gmc``.
 
-This document is the plan of record. Ports and registers are in the interface
-specification (``doc/interface.rst``), the floorplan and clocking in
-``doc/floorplan.rst``. The Python model (``model/gmc_model.py``) is the
-bit-exact reference for everything in the section on arithmetic below.
+This document is the plan of record. Ports and registers are in *VENCE-GMC
+interface*, the floorplan and clocking in *VENCE-GMC floorplan and clocking*.
+The Python reference model in ``model/`` is the bit-exact reference for
+everything in the section Arithmetic below.
 
 Data flow
 =========
