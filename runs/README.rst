@@ -16,6 +16,7 @@ route-1     ac090f9  detailed route  +9.7       0          +8.1        4 edges  
 signoff-1   ac090f9  sign-off        +27.0      0          +3.7        n/a         0          16,862        `signoff-1 <signoff-1.rst>`_
 signoff-2   ac090f9  sign-off        +26.2      0          +4.1        n/a         0          16,873        `signoff-2 <signoff-2.rst>`_
 signoff-3   ac090f9  sign-off, PASS  +26.2      0          +6.5        n/a         0          16,992        `signoff-3 <signoff-3.rst>`_
+signoff-4   a3c132d  sign-off, PASS  +26.2      0          +6.5        n/a         0          16,992        `signoff-4 <signoff-4.rst>`_
 ==========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
