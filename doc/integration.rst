@@ -16,15 +16,20 @@ Hand-off views
 =============  ====================================================================
 view           content
 =============  ====================================================================
-GDS            ``vence_gmc.gds``, standard cells and the ten SRAM macros as instances
+GDS            ``vence_gmc.gds``, with the standard cells' layout; the ten SRAM
+               macros are empty references, since the kit ships no layout for
+               them, and the chip's GDS merge fills them
 LEF            ``vence_gmc.lef``, abstract with pins and obstructions
 Liberty        ``vence_gmc_{ss,tt,ff}.lib``, one timing view per corner, each written
                in a session of its own and from constraints without the port driving
                cell, so that no corner inherits another's clock-to-output
 Netlist        ``vence_gmc.v``, the routed netlist with scan
-SPEF           ``vence_gmc_{rcmax,rcmin}.spef``
-SDC            ``constraints/vence_gmc.sdc`` (functional), ``vence_gmc_shift.sdc`` and
-               ``vence_gmc_capture.sdc`` (test)
+SPEF           ``vence_gmc.spef``; the kit has one set of extraction rules, so one
+               file serves every corner
+SDC            ``vence_gmc.sdc`` (functional), ``vence_gmc_shift.sdc`` and
+               ``vence_gmc_capture.sdc`` (test), and ``vence_gmc_views.sdc``, the
+               functional constraints without the port driving cell, from which
+               the Liberty views were written
 =============  ====================================================================
 
 Outline and pins
