@@ -29,7 +29,7 @@ uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -66,10 +66,10 @@ modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
-# every port in scan shift
+# every port in scan shift and capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
@@ -84,6 +84,11 @@ load_ff = 5.0
 figure = "bench_pixels_per_cycle"
 min = 0.792
 
+# sustained throughput after a gapped arrival pattern
+[[goal]]
+figure = "bench_gapped_pixels_per_cycle"
+min = 0.792
+
 # throughput with output ready low on a random quarter of cycles, over 0.8 times the ready duty
 [[goal]]
 figure = "bench_stall_ratio"
@@ -93,3 +98,8 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 47
+
+# outline at the 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 30840

@@ -42,19 +42,6 @@ sdc = ["constraints/vence_gmc_shift.sdc"]
 name = "capture"
 sdc = ["constraints/vence_gmc_capture.sdc"]
 
-# Capture runs on the test clock of shift, with the same port budgets.
-[[timing.clock]]
-name = ["*"]
-modes = ["capture"]
-period_ns = 4.0
-uncertainty_ns = [0.008, 0.027]
-
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
