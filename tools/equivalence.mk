@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL, by eqcheck
+# Equivalence of the placed netlist with the RTL, by eqcheck (make equivalence)
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # and build/ is a link. It runs in the real folder, with its inputs in in/.
@@ -6,13 +6,13 @@ EQCHECK_DIR = $(or $(realpath $(BUILD)),$(error no folder $(BUILD)))/eqcheck
 EQCHECK_LIBS = $(shell echo 'source flow/platform.tcl; puts [concat [corner_libs SS] $$macro_libs]' | tclsh)
 EQCHECK_LIB_LIST = $(shell echo $(EQCHECK_LIBS) | sed -e "s/[^ ]*/'&'/g" -e 's/ /, /g')
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # The RTL ties scan_out to zero and the netlist drives it from the chains, so
 # scan_out comes off the reference and off a copy of the netlist. The copy
 # also loses the cells without pins (taps), which carry no logic, so that
 # no_guess can refuse any other cell that eqcheck would drop.
-eqcheck: $(BUILD)/place.odb
+equivalence: $(BUILD)/place.odb
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 
