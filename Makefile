@@ -26,7 +26,7 @@ SIGNOFF_FULL := build/signoff/vence_gmc
 HANDOFF := $(BUILD)/handoff
 
 include tools/tools.mk
--include tools/sim.mk tools/eqcheck.mk tools/scan.mk
+-include tools/sim.mk tools/equivalence.mk tools/scan.mk
 
 RTL := $(shell sed -e 's/#.*//' rtl/files.f)
 VIEWS := flow/platform.tcl flow/views.tcl flow/rc.tcl
@@ -34,7 +34,7 @@ SDC := constraints/vence_gmc.sdc
 
 SYNTH_INPUTS := rtl/files.f $(RTL) tools/synth.tcl flow/platform.tcl $(SDC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/pdn.tcl flow/scan_plan.tcl
+  flow/pins.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/scan_plan.tcl flow/path_levels.tcl
 CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl
@@ -198,7 +198,7 @@ model-test:
 verify:
 	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
-ci: model-test verify place check-floorplan eqcheck early
+ci: model-test verify place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -12,16 +12,18 @@ the AXI4-Lite pins. The ten SRAMs stand upright on the south edge, each lane
 between its own two banks, and the rows above them carry the pixel bus, the
 stall and the parameter broadcast along the strip.
 
-The sizes below are worked out by the floorplan script from the synthesized
-netlist, so they follow the RTL. The figures in this document are those of
-the netlist of 59,866 cells with 12,776 flops.
+The outline was derived once, at RTL freeze, from the synthesized netlist of
+59,866 cells with 12,776 flops, and is fixed from then on. The floorplan
+script takes the die below as given, and ``make check-floorplan`` fails a
+layout whose die differs from it. The region widths inside the outline are
+still worked out by the script from the netlist, so they follow the RTL.
 
 Outline
 =======
 
-The core is sized for a starting utilization of 52%, counting the
+The core was sized for a starting utilization of 52%, counting the
 synthesized cells and the macros over the core area, with an aspect ratio of
-5:1.
+5:1. The derivation was:
 
 ==================================  ===============  ======================================
 quantity                            value            derivation
@@ -34,7 +36,11 @@ core width                          378.86 um        28,858 / 76.14, rounded to 
 core area                           28,847 um2       378.86 x 76.14
 core margin                         2.16 um          on all four sides
 die                                 383.18 x 80.46   core plus the margins
+die area                            30,831 um2       383.184 x 80.46
 ==================================  ===============  ======================================
+
+The die is 383.184 x 80.46 um, within the specification's limit of 30,840 um2
+on the die area.
 
 The core edge and the macros sit on multiples of 2.16 um in y. That is a
 whole number of rows (0.27 um) and of M4 tracks (0.048 um), so every SRAM pin,
@@ -99,6 +105,59 @@ and the hold buffers fit in it with room to spare.
 Rows are cut 1.08 um around every macro. This keep-out leaves the M4 pin
 stubs free and keeps cells out of the gaps of under 0.9 um that the grid
 snap leaves between banks placed back to back.
+
+Spare cells
+===========
+
+Spare cells let a later fix be made in metal alone. They come in clusters of
+13 cells on two rows, each row holding a NAND2x2, a NOR2x2, an INVx4, a
+BUFx4, an AO22x2 (the kit has no MUX2, and AO22 with an inverter serves as
+one) and an SDFHx1 scan flop, with a TIELOx1 at the end of the second row.
+The tie cell holds every input of its cluster low, and the flops are clocked
+from ``clk``, so that a fix finds a clock already routed to them. The spare
+flops are kept out of the scan chains. A cluster takes 2.03 um2, and the 46
+clusters 93.2 um2, 1.07% of the synthesized cell area.
+
+The floorplan script places the clusters FIRM right after the taps, so the
+placer and every later repair work around them and never move them, and
+marks the gates and tie cells dont_touch. They sit in rows among the logic,
+outside the macro keep-outs and under no obstruction, so M2 to M4 reach them
+from the cells around. Each position is a fraction of its region's width and
+a height, moved east by whole sites where a tap is in the way. Each lane has
+four clusters in the channel between its banks and four in the rows above
+them, clear of the clock trunk's row at y 64 um.
+
+==========  ========  ==========================================================
+region      clusters  lower-left corners (x, y in um)
+==========  ========  ==========================================================
+west        4         (11.50, 11.88), (11.50, 29.97), (11.50, 49.95),
+                      (11.50, 69.93)
+lane 0      8         (51.46, 11.88), (67.93, 11.88), (51.46, 32.13),
+                      (67.93, 32.13), (31.43, 52.11), (85.86, 52.11),
+                      (31.43, 69.93), (85.86, 69.93)
+lane 1      8         (123.12, 11.88), (139.64, 11.88), (123.12, 32.13),
+                      (139.64, 32.13), (103.09, 52.11), (157.46, 52.11),
+                      (103.09, 69.93), (157.46, 69.93)
+middle      4         (174.20, 19.98), (185.17, 19.98), (176.90, 55.89),
+                      (185.17, 55.89)
+lane 2      8         (221.99, 11.88), (238.57, 11.88), (221.99, 32.13),
+                      (238.57, 32.13), (201.96, 52.11), (256.28, 52.11),
+                      (201.96, 69.93), (256.28, 69.93)
+lane 3      8         (293.54, 11.88), (309.85, 11.88), (293.54, 32.13),
+                      (309.85, 32.13), (276.70, 52.11), (327.89, 52.11),
+                      (276.70, 69.93), (327.89, 69.93)
+statistics  4         (355.16, 15.12), (355.16, 35.10), (343.93, 55.89),
+                      (366.39, 55.89)
+east        2         (376.76, 19.98), (376.49, 55.89)
+==========  ========  ==========================================================
+
+The clusters in the west and east regions belong to those regions' fences.
+Cells are named ``spare_REGION_N_CELL_ROW`` (for example
+``spare_lane2_5_nand2x2_1``), so a fix can find the nearest one by name and
+position. ``make check-floorplan`` holds the placed layout to this plan: 13
+cells a cluster, FIRM, inputs on the tie cell, flops on ``clk``, at least one
+cluster in every region, and a share of 0.8 to 1.3% of the synthesized cell
+area.
 
 Pins
 ====

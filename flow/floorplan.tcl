@@ -32,18 +32,15 @@ foreach unit [lsort [dict keys $unit_cells]] {
   puts [format "Unit %-12s %6d cells %8.1f um2" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
 }
 
-# Outline: a 5:1 core at 52% utilization, cells and macros over the core.
-# The core edge sits 2.16 um in from the die edge, a whole number of rows
-# (0.27 um), placement sites (0.054 um) and M4 and M5 tracks (0.048 um), so
-# the SRAMs on the south edge of the core have their pins on track.
-set utilization 0.52
-set aspect 5.0
+# Outline, fixed at RTL freeze (floorplan specification, Outline). The core
+# sits 2.16 um in from the die edge, a whole number of rows (0.27 um),
+# placement sites (0.054 um) and M4 and M5 tracks (0.048 um), so the SRAMs on
+# the south edge of the core have their pins on track.
+set die_width 383.184
+set die_height 80.46
 set core_margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect) / 0.54) * 0.54}]
-set core_width [expr {round($core_target / $core_height / 0.432) * 0.432}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -60,6 +57,7 @@ set macro_halo 1.08
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+source flow/spares.tcl
 source flow/pdn.tcl
 
 write_db $build_dir/floorplan.odb

@@ -5,6 +5,7 @@ set scan_chain_count 16
 # Flip-flops of the netlist by clock domain. The configuration domain is
 # what cfg_clk reaches; every other flop shifts on clk's own tree. Chains
 # keep to one domain, so that no shift path crosses between the two trees.
+# Spare flops stay out of the chains until an ECO uses them.
 proc scan_flops_by_domain {} {
   set config {}
   foreach cell [all_registers -clock cfg_clk -cells] {
@@ -17,6 +18,7 @@ proc scan_flops_by_domain {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set domain [expr {[dict exists $config [$inst getName]] ? "cfg" : "clk"}]
     dict lappend domains $domain $inst
   }

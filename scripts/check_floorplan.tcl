@@ -40,17 +40,23 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-# Outline: 5:1, long edges north and south
+# Outline: 5:1, long edges north and south, and the die fixed at RTL freeze
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - 5.0) < 0.1}] "outline 5:1" [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+set fixed_die [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [ord::microns_to_dbu 383.184] && [$die yMax] == [ord::microns_to_dbu 80.46]}]
+verdict $fixed_die "die 383.184 x 80.46 um" [format "die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Starting utilization: the synthesized cells and the macros over the core
 set synth_area 0.0
+set macro_total 0.0
 set netlist [open $build_dir/synth.v]
 foreach line [split [read $netlist] \n] {
   if {[regexp {^\s+(\S+_ASAP7_75t_[A-Z]+|fakeram\S*)\s+\S+\s+\($} $line -> cell]} {
     set master [$db findMaster $cell]
     set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_total [expr {$macro_total + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
   }
 }
 close $netlist
@@ -179,7 +185,7 @@ foreach inst [$block getInsts] {
   if {[string match DFF* $master]} {
     verdict 0 "scan replacement" "[$inst getName] is $master"
   }
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -312,7 +318,8 @@ set enables 0
 set inverted 0
 foreach load [loads_past_buffers [[$block findBTerm scan_en] getNet]] {
   lassign $load pin inversions
-  if {[string match *dbITerm $pin] && [[$pin getMTerm] getName] eq "SE" && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+  if {[string match *dbITerm $pin] && [[$pin getMTerm] getName] eq "SE" && [string match SDFH* [[[$pin getInst] getMaster] getName]]
+      && ![string match spare_* [[$pin getInst] getName]]} {
     incr enables
     if {$inversions % 2} {
       incr inverted
@@ -321,6 +328,121 @@ foreach load [loads_past_buffers [[$block findBTerm scan_en] getNet]] {
 }
 verdict [expr {$enables == [dict size $scan_flops] && $inverted == 0}] "scan_en buffer tree" \
   "$enables of [dict size $scan_flops] scan enables, $inverted inverted"
+
+# Spare cells: clusters of 13 cells (two each of NAND2, NOR2, inverter,
+# buffer, AO22 and scan flop, and a tie cell) in every region, placed FIRM,
+# inputs on the cluster's tie cell, flops on clk, outside every keep-out and
+# obstruction, about 1% of the synthesized cell area
+set spare_kinds {NAND2x2 2 NOR2x2 2 INVx4 2 BUFx4 2 AO22x2 2 SDFHx1 2 TIELOx1 1}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set spare_errors {}
+set spare_area 0.0
+set obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M1 M2 M3 M4}} {
+    lappend obstructions $box
+  }
+}
+set clock_port [$block findBTerm clk]
+dict for {cluster members} $clusters {
+  set kinds {}
+  set first [[lindex $members 0] getBBox]
+  set tie_net NULL
+  foreach inst $members {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    regexp {^([A-Z0-9a-z]+)_ASAP7} $master -> kind
+    dict incr kinds $kind
+    set box [$inst getBBox]
+    set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend spare_errors "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {abs([$box xMin] - [$first xMin]) > [ord::microns_to_dbu 5] || abs([$box yMin] - [$first yMin]) > [ord::microns_to_dbu 1]} {
+      lappend spare_errors "[$inst getName] apart from its cluster"
+    }
+    foreach macro $macro_boxes {
+      if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo && \
+          [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
+        lappend spare_errors "[$inst getName] in a macro keep-out"
+      }
+    }
+    foreach obstruction $obstructions {
+      if {[$box xMax] > [$obstruction xMin] && [$box xMin] < [$obstruction xMax] && \
+          [$box yMax] > [$obstruction yMin] && [$box yMin] < [$obstruction yMax]} {
+        lappend spare_errors "[$inst getName] under an obstruction"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {$net eq "NULL" || [driver_past_buffers $net] ne $clock_port} {
+          lappend spare_errors "[$inst getName]/CLK not on clk"
+        }
+      } elseif {$net eq "NULL" || $net ne $tie_net} {
+        lappend spare_errors "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+      }
+    }
+  }
+  foreach {kind count} $spare_kinds {
+    if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $count} {
+      lappend spare_errors "$cluster lacks $kind"
+    }
+  }
+}
+verdict [expr {[llength $spare_errors] == 0 && [dict size $clusters] > 0}] "spare cells in place" \
+  [expr {[llength $spare_errors] ? "[llength $spare_errors] faults, first: [lindex $spare_errors 0]" : "[dict size $clusters] clusters, FIRM, inputs tied, flops on clk"}]
+
+# Every region holds a cluster: west of the first bank, in each lane
+# between its banks, in the middle between lanes 1 and 2, between the
+# statistics banks, and east of them
+proc bank_box {name} {
+  global block
+  [$block findInst $name] getBBox
+}
+set lane_box {}
+foreach lane {0 1 2 3} {
+  lappend lane_box [list [[bank_box "u_lane\\\[$lane\\\].u_bank_even.u_macro"] xMin] [[bank_box "u_lane\\\[$lane\\\].u_bank_odd.u_macro"] xMax]]
+}
+set stats_west [[bank_box {u_stats.u_bank\[0\].u_macro}] xMin]
+set stats_east [[bank_box {u_stats.u_bank\[1\].u_macro}] xMax]
+set spans [dict create \
+  west   [list [$die xMin] [lindex $lane_box 0 0]] \
+  lane0  [lindex $lane_box 0] \
+  lane1  [lindex $lane_box 1] \
+  middle [list [lindex $lane_box 1 1] [lindex $lane_box 2 0]] \
+  lane2  [lindex $lane_box 2] \
+  lane3  [lindex $lane_box 3] \
+  stats  [list $stats_west $stats_east] \
+  east   [list $stats_east [$die xMax]]]
+set empty {}
+dict for {region span} $spans {
+  lassign $span west east
+  set found 0
+  dict for {cluster members} $clusters {
+    set box [[lindex $members 0] getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east} {
+      incr found
+    }
+  }
+  if {$found == 0} {
+    lappend empty $region
+  }
+}
+verdict [expr {[llength $empty] == 0}] "spare cells in every region" [expr {[llength $empty] ? "none in $empty" : "west, lanes 0 to 3, middle, statistics, east"}]
+set spare_share [expr {100.0 * $spare_area / ($synth_area - $macro_total)}]
+verdict [expr {$spare_share >= 0.8 && $spare_share <= 1.3}] "spare cells about 1% of area" [format "%.1f um2, %.2f%% of the synthesized cells" $spare_area $spare_share]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

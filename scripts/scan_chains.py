@@ -9,6 +9,7 @@ from pathlib import Path
 CHAIN_COUNT = 16
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
@@ -111,7 +112,9 @@ def main():
 
     inputs, cells, aliases = read_netlist(arguments.netlist)
     drivers = drivers_of(cells)
-    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    all_scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    spare_flops = {name for name in all_scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops = all_scan_flops - spare_flops
     errors = []
 
     # Each chain, backwards from its output
@@ -132,6 +135,9 @@ def main():
     shared = sorted(flop for flop, owners in membership.items() if len(owners) > 1)
     if outside:
         errors.append(f"{len(outside)} scan flops are in no chain, the first {outside[0]}")
+    spare_chained = sorted(spare_flops & membership.keys())
+    if spare_chained:
+        errors.append(f"{len(spare_chained)} spare flops are in a chain, the first {spare_chained[0]}")
     if shared:
         errors.append(f"{len(shared)} scan flops are in more than one chain, the first {shared[0]}")
 
@@ -146,6 +152,7 @@ def main():
         report.append(f"{chain:>5} {length:>6}  {'inverting' if parity else 'true':<10} {start or '-':<12} {ends}")
     table.append(f"{len(scan_flops):08x}  // scan flops in the netlist")
     report.append(f"total {sum(chain[0] for chain in chains):>6}  of {len(scan_flops)} scan flops")
+    report.append(f"spare {len(spare_flops):>6}  scan flops of the spare cells, kept out of the chains")
     report.extend(f"error: {error}" for error in errors)
     (out_dir / "scan_chains.hex").write_text("\n".join(table) + "\n")
     (out_dir / "scan_chains.txt").write_text("\n".join(report) + "\n")
