@@ -8,8 +8,10 @@
 #   make eco         repair on extracted wires, incremental routing
 #   make final       fillers, final DEF, database and netlist
 #   make gds         GDS of the final layout
-#   make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+#   make handoff     GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode,
+#                    pin order, scan chains and the slack between the clocks
 #   make signoff     clean rebuild to GDS, the sign-off command and our own checks
+#                    (SIGNOFF_ARGS=--record records its figures in runs/)
 #   make early       sign-off's early checks on the placed layout
 #   make check-floorplan   placed layout against the floorplan and scan plan
 #   make stall-broadcast   routed slack of the stall and the broadcast
@@ -43,7 +45,8 @@ ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_repor
 ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl
 FINAL_INPUTS := $(BUILD)/eco.odb $(VIEWS) flow/final.tcl
 GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py
-HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/handoff_liberty.tcl
+HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/handoff_liberty.tcl \
+  flow/pin_order.tcl flow/scan_description.tcl flow/scan_plan.tcl flow/clock_crossing_slack.tcl
 MODE_SDC := constraints/vence_gmc.sdc constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
 
 .PHONY: synth floorplan place cts route eco final gds handoff signoff early check-floorplan \
@@ -126,8 +129,10 @@ $(BUILD)/final.gds: $(BUILD)/gds.sums
 	$(call logged,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@,gds)
 
 # Hand-off: SPEF and LEF from one session, then a Liberty view per corner,
-# each in a session of its own. The netlist, GDS and the constraints of each
-# mode are copied beside them.
+# each in a session of its own. The pin order, the scan chains and the slack
+# between the two clocks come from the final database as well, the slack in
+# one session a corner. The netlist, GDS and the constraints of each mode are
+# copied beside them.
 $(BUILD)/handoff.sums: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call checksums,$(HANDOFF_INPUTS) $(MODE_SDC) $(BUILD)/final.gds,$(LAYOUT_VERSION))
 
@@ -137,10 +142,30 @@ $(HANDOFF)/views.done: $(BUILD)/handoff.sums
 	$(call logged,VIEW_CORNER=SS $(call layout,flow/handoff_liberty.tcl),handoff_ss)
 	$(call logged,VIEW_CORNER=TT $(call layout,flow/handoff_liberty.tcl),handoff_tt)
 	$(call logged,VIEW_CORNER=FF $(call layout,flow/handoff_liberty.tcl),handoff_ff)
+	$(call logged,$(call layout,flow/pin_order.tcl),handoff_pins)
+	$(call logged,$(call layout,flow/scan_description.tcl),handoff_scan)
+	$(call logged,CROSS_CORNER=SS $(call layout,flow/clock_crossing_slack.tcl),crossing_ss)
+	$(call logged,CROSS_CORNER=FF $(call layout,flow/clock_crossing_slack.tcl),crossing_ff)
 	cp $(BUILD)/final.gds $(HANDOFF)/vence_gmc.gds
 	cp $(BUILD)/final.v $(HANDOFF)/vence_gmc.v
 	cp $(MODE_SDC) $(HANDOFF)/
 	@touch $@
+
+# make handoff ends by checking that every view the top takes is there and
+# not empty, each time, not only when the views are rebuilt.
+HANDOFF_VIEWS := vence_gmc.gds vence_gmc.lef vence_gmc_ss.lib vence_gmc_tt.lib vence_gmc_ff.lib \
+  vence_gmc.v vence_gmc.spef vence_gmc.sdc vence_gmc_shift.sdc vence_gmc_capture.sdc \
+  vence_gmc_pins.txt vence_gmc_scan.txt vence_gmc_crossing_SS.txt vence_gmc_crossing_FF.txt
+
+handoff: $(HANDOFF)/views.done
+	@missing=""; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $(HANDOFF)/$$view ]; then \
+	    echo "FAIL  $(HANDOFF)/$$view is missing or empty"; missing="$$missing $$view"; \
+	  fi; \
+	done; \
+	if [ -n "$$missing" ]; then echo "make handoff: FAILED:$$missing"; exit 1; fi; \
+	echo "make handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
@@ -170,11 +195,15 @@ readme-picture: $(BUILD)/final.def
 # A check whose target is missing counts as a failure.
 SIGNOFF_CHECKS := check-floorplan stall-broadcast check-final xcheck scan-shift
 
+# SIGNOFF_ARGS passes options to the sign-off command, for example --record
+# after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(BUILD) $(SIGNOFF_FULL)
 	$(MAKE) gds handoff final-picture
 	@failed=""; \
-	signoff run signoff/vence_gmc.toml --out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1 \
+	signoff run signoff/vence_gmc.toml --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 \
 	  || failed="$$failed signoff"; \
 	tail -40 $(BUILD)/signoff.log; \
 	for check in $(SIGNOFF_CHECKS); do \

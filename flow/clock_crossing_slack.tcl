@@ -1,0 +1,84 @@
+# Worst slack between clk and cfg_clk at one corner (CROSS_CORNER = SS for
+# setup or FF for hold)
+
+# Each corner has a session of its own, as the Liberty views do, so that no
+# slow-corner delay reaches the fast corner's figures.
+source flow/platform.tcl
+set build_dir $::env(BUILD_DIR)
+set corner $::env(CROSS_CORNER)
+set handoff_dir $build_dir/handoff
+set delay [dict get {SS max FF min} $corner]
+set check [dict get {max setup min hold} $delay]
+
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+read_sdc constraints/vence_gmc.sdc
+set_propagated_clock [all_clocks]
+read_spef $handoff_dir/vence_gmc.spef
+
+# Derate and uncertainty as the functional constraints set them
+set source [open constraints/vence_gmc.sdc]
+set sdc [read $source]
+close $source
+foreach {name pattern} {
+  setup {^set_clock_uncertainty -setup (\S+) }
+  hold {^set_clock_uncertainty -hold (\S+) }
+  early {^set_timing_derate -early (\S+)$}
+  late {^set_timing_derate -late (\S+)$}
+  sram_early {^set_timing_derate -cell_delay -early (\S+) \$sram_cells}
+  sram_late {^set_timing_derate -cell_delay -late (\S+) \$sram_cells}
+} {
+  if {![regexp -line $pattern $sdc -> value]} {
+    error "constraints/vence_gmc.sdc: no $name setting"
+  }
+  set applied($name) $value
+}
+
+# Each domain's registers by their clock pins. The test clock mux lets clk
+# reach the configuration registers too, so those come off clk's list.
+set domain_pins [dict create cfg_clk [all_registers -clock cfg_clk -clock_pins]]
+set config {}
+foreach pin [dict get $domain_pins cfg_clk] {
+  dict set config [get_full_name $pin] 1
+}
+set clk_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![dict exists $config [get_full_name $pin]]} {
+    lappend clk_pins $pin
+  }
+}
+dict set domain_pins clk $clk_pins
+
+# Worst path into a register or clock gate of the other domain. Output
+# ports are endpoints of their own budgets, so each one is passed over.
+set rows {}
+set path_count [expr {[llength [all_outputs]] + 1}]
+foreach {launch capture} {clk cfg_clk cfg_clk clk} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay -from [dict get $domain_pins $launch] \
+      -to [get_clocks $capture] -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+    if {![[get_property $path_end endpoint] is_top_level_port]} {
+      set worst $path_end
+      break
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check path from $launch to $capture"
+  }
+  lappend rows [format "%-8s %-8s %9.1f  %s  %s" $launch $capture [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
+set file_name $handoff_dir/vence_gmc_crossing_$corner.txt
+set out [open $file_name w]
+puts $out "# [[ord::get_db_block] getName] worst $check slack between clk and cfg_clk at $corner, in ps, between registers with ports left out"
+puts $out "# final database, extracted SPEF, functional constraints, propagated clocks"
+puts $out [format "# derate early %s late %s (SRAM cell delay %s and %s), %s uncertainty %s ps" \
+  $applied(early) $applied(late) $applied(sram_early) $applied(sram_late) $check $applied($check)]
+puts $out [format "%-8s %-8s %9s  %s  %s" from to slack startpoint endpoint]
+puts $out [join $rows \n]
+close $out
+puts [join $rows \n]
