@@ -65,7 +65,8 @@
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=reset_alone +seed=4",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=cfg_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -145,6 +145,25 @@ Statistics read against its update              Each register changes in one cyc
 COMMIT with no window open                      Ignored.
 ==============================================  ==================================================
 
+Clocks
+======
+
+``cfg_clk`` can be stopped while the registers are not in use, as a clock gate
+in the chip would stop it. It must stop low and restart with a rising edge at
+a rising edge of ``clk``, in the phase that it had before, because the paths
+between the two domains are timed with the edges aligned. A gate on the
+divide-by-two does both. While ``cfg_clk`` is stopped the registers keep their
+values and the pixel path runs on with them, strength updates included. No
+``s_axil`` output changes, and a transfer that the master presents in the
+meantime waits at the port and completes once after the restart.
+
+The pixel path waits for the configuration domain only at a table window,
+which holds the next frame until COMMIT. Stop ``cfg_clk`` only while no window
+is requested or open.
+
+In test mode the configuration domain runs on ``clk``, ``cfg_clk`` is not used,
+and AXI4-Lite transfers are timed on ``clk``.
+
 Resets
 ======
 

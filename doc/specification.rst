@@ -111,6 +111,25 @@ holds, a side register captures ``rd_out`` at the first stalled edge if a read
 was issued at the edge before, and at the first edge after the stall the
 read-data register is reloaded from the side register.
 
+Take a read issued at an advancing edge e1. The read-data register is loaded
+at the next advancing edge e2, straight from ``rd_out`` if e2 follows e1 at
+once, or else from the side register, whose valid bit was set at the first
+stalled edge and stays set until e2. The slot that issued the read enters
+stage P at e2 and moves into stage Q at the next advancing edge e3, where Q
+takes the register's value into ``q_data``. No edge between e2 and e3
+advances, so the value is kept until it is used, and a reload at e3 itself
+comes too late to change it.
+
+The side valid bit gates the read-data register's clock and does not select
+its data. A bit that is wrongly high (stuck at 1, for example) therefore only
+adds loads at advancing edges with neither a read at the edge before nor a
+side capture. Such an edge is never an e2, since a slot that enters stage P
+was read at the advancing edge before it. No slot enters P there, so Q takes
+nothing at the next advancing edge, and the extra value is overwritten at the
+next e2 before anything uses it. In test mode every gate is open and the
+register loads at every edge whatever the bit holds. No input sequence makes
+such a fault visible at the ports, and the testbench has no run for it.
+
 Table layout
 ============
 

@@ -27,6 +27,8 @@ module vence_gmc_tb;
   localparam int SETTLE_WINDOW = 20;
   localparam int CHECK_ROW = 21;
   localparam int REQUIRE = 22;
+  localparam int CFG_CLOCK = 23;
+  localparam int TEST = 24;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -40,6 +42,10 @@ module vence_gmc_tb;
   localparam int MEASURE_THROUGHPUT = 1;
   localparam int MEASURE_STALLS = 2;
   localparam int MEASURE_GAPPED = 3;
+
+  localparam int CFG_RUN = 0;
+  localparam int CFG_STOP = 1;
+  localparam int CFG_HIGH = 2;
 
   localparam int PIXEL_MAX = 32768;
   localparam int COMMAND_WORDS = 16384;
@@ -150,6 +156,11 @@ module vence_gmc_tb;
   real         sample_ns;
   int unsigned cycle;
   int unsigned cfg_cycle;
+  bit          cfg_divider;
+  int          cfg_control;
+  bit          cfg_rose;
+  int          stop_cycles;
+  int          stop_offered;
   bit          failed;
   bit          trace;
 
@@ -267,9 +278,14 @@ module vence_gmc_tb;
 
   // Clocks
 
+  // cfg_clk is clk / 2 behind a gate that switches while the divider is low, as the chip's
+  // own gate would, so it stops low and restarts in its old phase.
   initial begin
     clk = 0;
     cfg_clk = 0;
+    cfg_divider = 0;
+    cfg_control = CFG_RUN;
+    cfg_rose = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.889;
     end
@@ -278,30 +294,49 @@ module vence_gmc_tb;
     sample_ns = low_ns / 2.0;
     #(low_ns);
     forever begin
+      cfg_divider = !cfg_divider;
+      cfg_rose = test_mode || (cfg_divider && cfg_control != CFG_STOP && !cfg_clk);
+      cfg_clk = cfg_divider ? cfg_control != CFG_STOP : cfg_control == CFG_HIGH && cfg_clk;
       clk = 1;
-      cfg_clk = !cfg_clk;
       #(high_ns);
       clk = 0;
       #(low_ns);
     end
   end
 
-  // Cycle loop: drive after the falling edge, sample just before the rising edge
+  // whether the configuration domain has a rising edge at the next clk edge
+  function automatic bit cfg_edge_next();
+    return test_mode || (!cfg_divider && cfg_control != CFG_STOP && !cfg_clk);
+  endfunction
+
+  function automatic bit cfg_stopped();
+    return !test_mode && cfg_control == CFG_STOP && !cfg_clk;
+  endfunction
+
+  // Cycle loop: drive after the falling edge, sample just before the rising edge.
+  // While cfg_clk is stopped the master goes on driving, so that transfers wait at the port.
 
   always begin
     @(negedge clk);
     drive_stream();
     drive_ready();
-    if (cfg_clk) begin
+    if (cfg_rose || cfg_stopped()) begin
       drive_axi();
     end
     #(sample_ns);
     sample_stream();
-    if (!cfg_clk) begin
+    if (!cfg_rose) begin
       check_axi_outputs();
+    end
+    axi_outputs = current_axi_outputs();
+    if (cfg_stopped()) begin
+      stop_cycles = stop_cycles + 1;
+      if (write_busy && read_busy && s_axil_awvalid && s_axil_wvalid && s_axil_arvalid) begin
+        stop_offered = stop_offered + 1;
+      end
+    end
+    if (cfg_edge_next()) begin
       sample_axi();
-    end else begin
-      axi_outputs = current_axi_outputs();
     end
     cycle = cycle + 1;
     if (cycle > RUN_LIMIT) begin
@@ -636,8 +671,9 @@ module vence_gmc_tb;
   // the clk edge just passed was not a cfg_clk edge
   task automatic check_axi_outputs();
     if (cfg_armed && current_axi_outputs() !== axi_outputs) begin
-      fail($sformatf("AXI4-Lite outputs changed at a clk edge between cfg_clk edges: 0x%018h to 0x%018h",
-                     axi_outputs, current_axi_outputs()));
+      fail($sformatf("AXI4-Lite outputs changed at a clk edge %s: 0x%018h to 0x%018h",
+                     cfg_stopped() ? "while cfg_clk was stopped" : "between cfg_clk edges", axi_outputs,
+                     current_axi_outputs()));
     end
   endtask
 
@@ -1153,6 +1189,26 @@ module vence_gmc_tb;
         REQUIRE: begin
           require_resets(first, second);
         end
+        CFG_CLOCK: begin
+          @(negedge clk);
+          if (first == CFG_STOP) begin
+            stop_cycles = 0;
+            stop_offered = 0;
+          end
+          if (cfg_control == CFG_STOP && first != CFG_STOP) begin
+            $display("cfg_clk stopped for %0d clk cycles, with a read and a write on offer for %0d", stop_cycles,
+                     stop_offered);
+            if (stop_offered < second) begin
+              fail($sformatf("a read and a write were on offer for %0d cycles of the stop, fewer than %0d",
+                             stop_offered, second));
+            end
+          end
+          cfg_control = first;
+        end
+        TEST: begin
+          @(negedge clk);
+          test_mode = first[0];
+        end
         default: begin
           fail($sformatf("unknown command %0d", code));
         end
@@ -1166,6 +1222,8 @@ module vence_gmc_tb;
     failed = 0;
     cycle = 0;
     cfg_cycle = 0;
+    stop_cycles = 0;
+    stop_offered = 0;
     random_state = 32'h2545F491;
     ready_high_count = 0;
     pixels_checked = 0;

@@ -99,6 +99,8 @@ EXPECT_OUT = 19
 SETTLE_WINDOW = 20
 CHECK_ROW = 21
 REQUIRE = 22
+CFG_CLOCK = 23
+TEST = 24
 
 OKAY = 1 << 0
 SLVERR = 1 << 2
@@ -109,6 +111,7 @@ LATENCY_OFF, LATENCY_ON = range(2)
 MEASURE_THROUGHPUT, MEASURE_STALLS, MEASURE_GAPPED = 1, 2, 3
 
 CLK_RESET, CFG_RESET, BOTH_RESETS = 1, 2, 3
+CFG_RUN, CFG_STOP, CFG_HIGH = range(3)
 RESET_MINIMUM = 8
 
 TABLES = [make_table("smooth", 0), make_table("random", 1)]
@@ -1000,7 +1003,64 @@ def reset_both():
     return case
 
 
-RUNS = [workload, stalls, waiter, gapped, frames, table, regs, reset_clk, reset_cfg, reset_alone, reset_both]
+def cfg_clock():
+    case = Case("cfg_clock", 13)
+    case.mode(READY_HIGH, ARRIVE_CONTINUOUS, LATENCY_ON)
+    setup(case, [(FRAME_LINES, 8), (EXCESS_SHIFT, 10), (FOCUS, 1900)])
+    case.write(TABLE_DATA_LO, 0x13579BDF)
+    first0, _ = case.frame(Scene(1300, 2000), 1024, 8, gap=300)
+    first1, count1 = case.frame(Scene(1301, 2100), 1024, 8, gap=0)
+
+    # cfg_clk stopped low in mid-frame, with a read and a write of one register on offer.
+    # Both are taken at the first edge after the restart, so the read returns the old value.
+    case.command(WAIT_IN, first0 + 3000)
+    case.command(CFG_CLOCK, CFG_STOP)
+    case.command(WAIT_CYCLES, 20)
+    case.write(TABLE_DATA_LO, 0x2468ACE0, background=True)
+    case.read(TABLE_DATA_LO, 0x13579BDF, background=True)
+    case.command(WAIT_CYCLES, 300)
+    case.command(CFG_CLOCK, CFG_RUN, 280)
+    case.command(JOIN)
+    case.command(WAIT_CYCLES, 40)
+    case.read(TABLE_DATA_LO, 0x2468ACE0)
+    case.read(FOCUS, 1900)
+
+    # statistics of the frame that the stop fell in
+    case.snapshot("second", first1)
+    case.command(WAIT_OUT, first1)
+    case.check_readback("second")
+    case.command(WAIT_OUT, first1 + count1 - 1)
+    case.poll(STATUS, 2 << 16, 0xFFFF0000)
+
+    # Test clock with cfg_clk held high. Every clock gate is open in test mode, so the pixel
+    # path does not work and the video stays idle.
+    case.command(CFG_CLOCK, CFG_HIGH)
+    case.command(SYNC, 1)
+    case.command(TEST, 1)
+    case.read(ID, RESET_VALUES[ID])
+    case.write(ID, 0xFFFFFFFF)
+    case.read(ID, RESET_VALUES[ID])
+    case.write(TABLE_CTRL, 0x2)
+    case.read(TABLE_CTRL, 0, 0x7)
+    for address, value in [(FOCUS, 0x5A5), (DIFF_GATE, 0x89ABCDEF), (CUT_LEVEL, 0x00C0FFEE),
+                           (TABLE_ADDR, 0x155), (TABLE_DATA_LO, 0xFEDCBA98)]:
+        case.write(address, value)
+        case.read(address, value)
+    case.write(ALPHA, 0xFFFF3344, strobe=0x5)
+    case.read(ALPHA, case.registers[ALPHA])
+    case.command(READ_WRITE, CUT_LEVEL, 0x00000123, case.registers[CUT_LEVEL], 0)
+    case.note_write(CUT_LEVEL, 0x00000123)
+    case.read(CUT_LEVEL, case.registers[CUT_LEVEL])
+
+    # s_axil_aresetn through its pipeline on the test clock
+    case.pulse(CFG_RESET, RESET_MINIMUM)
+    for address in [ID, TABLE_CTRL] + sorted(WRITABLE_MASKS):
+        case.read(address, RESET_VALUES[address])
+    return case
+
+
+RUNS = [workload, stalls, waiter, gapped, frames, table, regs, reset_clk, reset_cfg, reset_alone, reset_both,
+        cfg_clock]
 
 
 def main(names):
