@@ -20,12 +20,28 @@ check                      bad input                                   result
                            flops in chains 3 and 4 swapped             scan_in[4]"; simulation fails both chains
 ``make scan-shift``        netlist copy with one link of chain 12      chain 12 fails (681 bits), "the chains
                            tied low                                    hold 12342 flops and the netlist has 12842"
-``make eqcheck``           placed netlist with one XOR2 of             NOT-EQUIVALENT at
+``make equivalence``       placed netlist with one XOR2 of             NOT-EQUIVALENT at
                            ``u_cordic`` changed to XNOR2               ``u_lane[3].u_bank_even.u_macro.addr_in[5]``,
                                                                        exit 1; a 10 s budget gives exit 2, a fail
+``make check-floorplan``   placed layout with the die widened to       FAIL on the die (384.480 x 80.460 um), the
+                           384.48 um, one spare NAND2 PLACED instead   pin sides, and the spare cells (2 faults,
+                           of FIRM and one spare flop's SE off its     the first "spare_east_1_sdfhx1_0/SE not
+                           tie net                                     tied"), exit 1
+``make handoff``           hand-off folder with the scan description   "FAIL ... vence_gmc_scan.txt is missing or
+                           emptied, then the LEF removed as well       empty", then both named, exit 1
 =========================  ==========================================  ===========================================
+
+The scan description of the hand-off (``flow/scan_description.tcl``) stops
+with an error and writes no file on three broken copies of the final
+database: a chain cut, a chain that forks, and a flop left out of its chain.
 
 The testbench itself was shown to catch six RTL faults planted in scratch
 copies: ``tuser`` ignored before the first ``tlast``, ``STATUS[2]`` stuck at 0,
 the frame count not cleared by ``rst_n``, SLVERR on a write to a read-only
 register, and an open table window left open after each reset alone.
+
+The ``cfg_clock`` run of the testbench was shown to catch the configuration
+clock mux with its select stuck at 1 at the AO22's B2 input, patched into a
+scratch copy of the RTL: "AXI4-Lite outputs changed at a clk edge while
+cfg_clk was stopped". With the mux's A2 input stuck at 1 instead, its test
+mode part fails on a read that gets no response.
