@@ -3,44 +3,101 @@ Integration notes
 =================
 
 VENCE-GMC is delivered as a hardened block for one channel of the converter.
-The chip carries four copies, each between its channel's tone mapper (north)
-and the next channel's converter (south). This page is what the chip top needs
-to place, connect, time and program one copy.
+The chip carries four copies along the channels, each between its channel's
+tone mapper (north) and the next channel's converter (south). This page is
+what the chip top needs to place, connect, time, supply, test and program one
+copy. Figures come from run ``signoff-5`` (``make signoff`` from a clean build)
+unless a row names another run, and the run records are in ``runs/``.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the routed database into
-``build/vence_gmc/handoff/``.
+``make handoff`` writes every view from the routed database into
+``build/vence_gmc/handoff/``, and fails when one of them is missing or empty.
+``make signoff`` runs it as part of the clean rebuild.
 
-=============  ====================================================================
-view           content
-=============  ====================================================================
-GDS            ``vence_gmc.gds``, with the standard cells' layout; the ten SRAM
-               macros are empty references, since the kit ships no layout for
-               them, and the chip's GDS merge fills them
-LEF            ``vence_gmc.lef``, abstract with pins and obstructions
-Liberty        ``vence_gmc_{ss,tt,ff}.lib``, one timing view per corner, each written
-               in a session of its own and from constraints without the port driving
-               cell, so that no corner inherits another's clock-to-output
-Netlist        ``vence_gmc.v``, the routed netlist with scan
-SPEF           ``vence_gmc.spef``; the kit has one set of extraction rules, so one
-               file serves every corner
-SDC            ``vence_gmc.sdc`` (functional), ``vence_gmc_shift.sdc`` and
-               ``vence_gmc_capture.sdc`` (test), and ``vence_gmc_views.sdc``, the
-               functional constraints without the port driving cell, from which
-               the Liberty views were written
-=============  ====================================================================
+==============================  ==============================================================
+file                            content
+==============================  ==============================================================
+``vence_gmc.gds``               GDS with the standard cells' layout; the ten SRAM macros are
+                                empty references, since the kit ships no layout for them,
+                                and the chip's GDS merge fills them
+``vence_gmc.lef``               LEF abstract with pins and obstructions
+``vence_gmc_ss.lib``,           one Liberty timing view per corner, each written in a session
+``vence_gmc_tt.lib``,           of its own and from constraints without the port driving cell,
+``vence_gmc_ff.lib``            so that no corner inherits another's clock-to-output
+``vence_gmc.v``                 the routed netlist, with scan and the spare cells
+``vence_gmc.spef``              parasitics; the kit has one set of extraction rules, so one
+                                file serves every corner
+``vence_gmc.sdc``               functional constraints
+``vence_gmc_shift.sdc``,        scan shift and scan capture constraints
+``vence_gmc_capture.sdc``
+``vence_gmc_views.sdc``         the functional constraints without the port driving cell,
+                                from which the Liberty views were written
+``vence_gmc_pins.txt``          pin order: every signal pin with its edge, layer and position
+                                along the edge, edge by edge from the die's origin
+``vence_gmc_scan.txt``          scan chains: each chain's pins, clock domain and length, and
+                                its flops in shift order with the polarity of each link
+``vence_gmc_crossing_SS.txt``,  worst setup (SS) and hold (FF) slack of the paths between
+``vence_gmc_crossing_FF.txt``   ``clk`` and ``cfg_clk``, each corner in a session of its own
+==============================  ==============================================================
+
+The constraint files source the sign-off command's helper for the port
+reference (``at_mean_arrival``), which sets each port budget against the mean
+clock arrival at the block's registers. At the top, the block is timed from
+its Liberty views or flat from its netlist and SPEF, and these files serve as
+the record of how it was closed.
 
 Outline and pins
 ================
 
-The outline is a rectangle of about 5:1 with its long edges north and south.
-Video enters on the west edge and leaves on the east edge. The AXI4-Lite port,
-both clocks and both resets sit in the middle of the north edge. The scan pins
-are spread along the north edge, each chain's pair above the part of the strip
-that it covers. Supply pins are the M8 and M9 straps. Signals use M1 to M7, so
-the top can cross the block on M8 and M9 only between the straps.
+The die is 383.184 x 80.46 um (30,831 um2), with its long edges north and
+south. The core is 378.864 x 76.14 um, 2.16 um in from each edge. Video
+enters on the west edge and leaves on the east edge, both on M4. The
+AXI4-Lite port, both clocks, both resets and the test controls sit near the
+middle of the north edge on M5. The scan pins are spread along the north
+edge, each chain's pair above the part of the strip that the chain covers.
+No pin is on the south edge.
+
+The pin order below is by group, from ``vence_gmc_pins.txt`` of run
+``signoff-5``. Positions are pin centres in um, along the edge from the die's
+origin (y on the west and east edges, x on the north edge), and bits are in
+order with a pitch of 0.096 um inside each group. The pin constraints of the
+flow are the one source of this order, and the file is rewritten from the
+final database at every hand-off.
+
+=====================  =====  =====  ==================  ==============================================
+group                  edge   layer  span (um)           order within the group
+=====================  =====  =====  ==================  ==============================================
+``s_axis_tdata``       west   M4     56.700 to 60.060    bit 0 to bit 35, south to north
+``s_axis_tlast``,      west   M4     60.156 to 60.444    in that order, after ``s_axis_tdata[35]``
+``s_axis_tready``,
+``s_axis_tuser``,
+``s_axis_tvalid``
+``m_axis_tdata``       east   M4     73.212 to 76.572    bit 0 to bit 35, south to north
+``m_axis_tlast``,      east   M4     76.668 to 76.956    in that order, after ``m_axis_tdata[35]``
+``m_axis_tready``,
+``m_axis_tuser``,
+``m_axis_tvalid``
+AXI4-Lite write        north  M5     173.244 to 178.524  ``awaddr[0:11]``, ``awready``, ``awvalid``,
+                                                         ``bready``, ``bresp[0:1]``, ``bvalid``,
+                                                         ``wdata[0:31]``, ``wready``, ``wstrb[0:3]``,
+                                                         ``wvalid``, west to east
+clocks, resets, test   north  M5     183.804 to 184.284  ``clk``, ``cfg_clk``, ``rst_n``,
+                                                         ``s_axil_aresetn``, ``scan_en``, ``test_mode``
+AXI4-Lite read         north  M5     200.028 to 204.732  ``araddr[0:11]``, ``arready``, ``arvalid``,
+                                                         ``rdata[0:31]``, ``rready``, ``rresp[0:1]``,
+                                                         ``rvalid``, west to east
+scan pins              north  M5     2.844 to 380.316    see below
+=====================  =====  =====  ==================  ==============================================
+
+The scan pins stand along the north edge from west to east in this order:
+``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, and so on
+up to ``scan_in[6]``, then ``scan_in[7]``, ``scan_out[6]``, ``scan_in[8]``,
+``scan_out[7]``, ``scan_out[8]``, and from ``scan_in[9]`` on again in pairs up
+to ``scan_out[15]`` at x 380.316. Chain 7, the configuration domain's, covers
+the middle of the strip (x 165.6 to 205.3), so its pins lie inside the span of
+chains 6 and 8.
 
 Clocks
 ======
@@ -48,8 +105,105 @@ Clocks
 ``clk`` and ``cfg_clk`` must come from the same source, with ``cfg_clk`` the
 divide-by-two and its rising edges aligned with ``clk`` at the block's pins.
 The AXI4-Lite master runs on the same ``cfg_clk``. The block has no divider
-and no synchronizer, and its two trees are built to the same insertion delay,
-so the top balances both clock pins to one arrival.
+and no synchronizer, and its two trees are built to the same insertion delay.
+``cfg_clk`` may be stopped low and restarted in phase, as the interface
+specification describes in its section Clocks.
+
+The mean clock arrival at the registers, from the pin, is 264 ps at SS,
+194 ps at TT and 154 ps at FF for ``clk``, and 263 ps, 192 ps and 151 ps for
+``cfg_clk`` (sign-off ``clocks``, run ``signoff-5``). The top balances both
+clock pins to one arrival.
+
+The skew allowed between ``clk`` and ``cfg_clk`` at the block's pins follows
+from the worst slack of the paths between the two domains, measured from the
+routed database with extracted parasitics, 5% OCV and the full setup (27 ps)
+and hold (8 ps) uncertainty (``vence_gmc_crossing_*.txt``, run
+``signoff-5``).
+
+==================  ===========  ========================================  =====================================
+path                check        worst slack                               end points
+==================  ===========  ========================================  =====================================
+clk to cfg_clk      setup, SS    311.3 ps                                  ``u_control.table_write_ack`` to
+                                                                           ``u_regs.table_address[4]``
+cfg_clk to clk      setup, SS    95.4 ps                                   ``u_regs.diff_gate[2]`` to
+                                                                           ``u_control.alpha[5]``
+clk to cfg_clk      hold, FF     36.5 ps                                   ``u_control.window_open`` to
+                                                                           ``u_regs.window_commit``
+cfg_clk to clk      hold, FF     28.5 ps                                   ``u_regs.focus[1]`` to
+                                                                           ``u_control.focus_sampled[1]``
+==================  ===========  ========================================  =====================================
+
+If ``cfg_clk`` arrives later than ``clk``, the paths from ``clk`` to
+``cfg_clk`` lose hold margin and those from ``cfg_clk`` to ``clk`` lose setup
+margin, so the late skew may be at most min(36.5, 95.4) = 36.5 ps. If it
+arrives earlier, the paths from ``clk`` lose setup margin and those into
+``clk`` lose hold margin, so the early skew may be at most
+min(311.3, 28.5) = 28.5 ps. The top must therefore keep ``cfg_clk`` within
+28 ps before and 36 ps after ``clk`` at the pins, at every corner, and less
+where its own timing of the block (flat or from the views) reads these paths
+worse than the block's. These figures leave out the paths that start or end
+at a port, which the port budgets below cover.
+
+Port environment
+================
+
+The block was closed with every input driven by ``BUFx2_ASAP7_75t_L`` and
+every output loaded with 5 fF. Each budget counts from the mean clock
+arrival at the block's registers, so the top's budget for a path into the
+block is the clock period less the block's share below, from the clock edge
+as it reaches those registers. The minimum delays are 0 in every case, so the
+top must hold each input until the clock edge has reached the registers and
+may see an output change at that edge.
+
+==================================  =========  ================  ================  ======================================
+ports                               clock      input delay       output delay      share of the cycle left to the top
+==================================  =========  ================  ================  ======================================
+``s_axis_*`` (but ``tready``),      ``clk``    0 to 355 ps                         355 ps to deliver, from the edge
+``rst_n``
+``s_axis_tready``                   ``clk``                      0 to 355 ps       355 ps to take, valid 534 ps after
+                                                                                   the edge
+``m_axis_*`` (but ``tready``)       ``clk``                      0 to 355 ps       355 ps to take, valid 534 ps after
+                                                                                   the edge
+``m_axis_tready``                   ``clk``    0 to 400 ps                         400 ps to deliver, from the edge
+``s_axil_*``                        cfg_clk    0 to 890 ps       0 to 890 ps       890 ps each way, of 1,778 ps
+``scan_in*``, ``scan_en``,          ``clk``    0 to 355 ps       0 to 355 ps       355 ps each way; static in
+``test_mode``, ``scan_out*``                                                       functional use
+every port, shift and capture       ``clk``    0 to 1,000 ps     0 to 1,000 ps     1,000 ps each way, of 4,000 ps
+==================================  =========  ================  ================  ======================================
+
+The worst port skew at the registers is 24.5 ps (sign-off ``clocks``, run
+``signoff-5``).
+
+Supply
+======
+
+The block's supply pins are its top straps. VDD and VSS each have 7
+horizontal M8 straps, 1.6 um wide, at a pitch of 10.8 um with the two rails
+3.2 um apart, and 18 vertical M9 straps, 1.6 um wide, at a pitch of 21.6 um.
+Below them the grid has M7 straps (0.544 um, pitch 21.6 um), M5 and M6 straps
+at a pitch of 5.4 um that also cross the SRAMs' M4 supply pins, and the M1
+and M2 followpin rails. The top connects its own grid to the M9 straps (and
+may use the M8 straps) by vias at the crossings, for example with M9 straps
+of its own on the block's 21.6 um pitch.
+
+The static IR drop is 1.33% per rail, an estimate: sign-off fed each rail at
+every M9 pin shape, because the chip's bump plan is not known yet, and took
+2 mW for each 256x64 SRAM and 1 mW for each 256x32. With real bumps the drop
+will be larger, and the top must redo it with its own feed points. The
+block's own share of the 3% limit has to leave room for the top's drop, since
+the two add.
+
+The block's power at the workload (the bench's sustained run at 1.125 GHz) is
+73.8 mW at TT, of which the SRAMs take 49.6 mW and the clock 4.6 mW. It is an
+estimate, because the SRAMs have a typical view only (sign-off ``power``,
+run ``signoff-5``).
+
+Routing over the block
+======================
+
+The top routes no signal over the block. The abstract obstructs M1 to M9 over
+the whole outline: M1 to M7 carry the block's own signals, and M8 and M9 its
+supply straps. Nets that must cross the strip go round its ends.
 
 Resets
 ======
@@ -73,9 +227,36 @@ Programming sequence
 Test
 ====
 
-In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at up to
-250 MHz; ``cfg_clk`` is not used, because the configuration domain is moved
-onto ``clk``. For capture, ``scan_en`` falls and ``test_mode`` stays 1. There
-are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The chains invert where
-the kit's scan flop has only an inverted output, so the test program must use
-the chain order and polarity that the flow writes with the netlist.
+There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
+12,776 flops. Chain 7 holds the configuration domain's 307 flops, and the
+other 15 hold 831 or 832 flops each of the ``clk`` domain. The 92 flops of the
+spare cells are in no chain.
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and ``clk`` runs at up to
+250 MHz (4.0 ns). ``cfg_clk`` is not used, because ``test_mode`` moves the
+configuration domain onto ``clk``, so every chain shifts on ``clk``. For
+capture, ``scan_en`` falls to 0 and ``test_mode`` stays 1. Every clock gate is
+then open and each flop takes its functional input at the next ``clk`` edge,
+again at 4.0 ns. Both modes were closed with 27 ps of setup and 8 ps of hold
+uncertainty and 1.0 ns budgets on every port, and the worst hold slack in
+either mode is 6.9 ps (sign-off ``slack``, run ``signoff-5``).
+
+A test program reads the chains from ``vence_gmc_scan.txt``. Each chain
+starts with a line that gives its pins, domain and length, and lists its
+flops in shift order, position 1 next to ``scan_in``. For each flop the file
+gives the polarity of the link into its scan input and the total polarity
+from ``scan_in`` to it. The kit's scan flop has only an inverted output, so
+every link after the first inverts. The last line of a chain gives the
+polarity from ``scan_in`` to ``scan_out``. To load a value v into the flop at
+position p, the program shifts in v inverted wherever that flop's total
+polarity is inverting, and the first bit shifted in ends in the last flop. A
+value c captured in the flop at position p leaves ``scan_out`` as c, inverted
+once for the flop's total polarity and once more for the chain's.
+
+Known limits
+============
+
+The README lists the points that stay open. Those that touch the top are the
+IR drop, which must be redone with the chip's bump plan, the SRAM figures,
+which are estimates from typical-only views, and antennas, which ASAP7 has no
+rules for.
