@@ -27,10 +27,13 @@ report_tns -min
 write_path_levels slow 40 $build_dir/route_levels.rpt
 
 # Each round repairs what extraction shows, then routes the nets whose
-# pins changed. Rounds end when setup is met and hold has 10 ps in hand.
+# pins changed. Rounds end when setup is met and hold has 15 ps in hand.
 # The sign-off extraction has read hold about 4 ps worse than ours, and a
-# chip top times the block's flops 4 to 6 ps worse again.
-set hold_target 10.0
+# chip top times the block's flops 4 to 6 ps worse again. The AXI4-Lite
+# inputs also read 4 ps worse in shift and capture, where the configuration
+# registers are clocked from clk through the test clock mux, than in the
+# functional constraints that this repair sees.
+set hold_target 15.0
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
