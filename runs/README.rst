@@ -18,6 +18,7 @@ signoff-2   ac090f9  sign-off        +26.2      0          +4.1        n/a      
 signoff-3   ac090f9  sign-off, PASS  +26.2      0          +6.5        n/a         0          16,992        `signoff-3 <signoff-3.rst>`_
 signoff-4   a3c132d  sign-off, PASS  +26.2      0          +6.5        n/a         0          16,992        `signoff-4 <signoff-4.rst>`_
 signoff-5   34c602b  sign-off, PASS  +28.7      0          +6.9        n/a         0          17,119        `signoff-5 <signoff-5.rst>`_
+signoff-6   5e0c22b  sign-off, PASS  +27.3      0          +10.6       n/a         0          17,328        `signoff-6 <signoff-6.rst>`_
 ==========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -25,4 +26,4 @@ repair, and the placed slack uses ideal clocks. Rows cts-1 and route-1 are the
 layout tool's own timer; the sign-off rows are the sign-off command's, from its
 own extraction. Commit ``ac090f9`` covers runs that changed the layout scripts
 on the way to it; each record says what was changed. ``runs/signoff.csv`` holds
-the figures recorded by ``signoff-5``.
+the figures recorded by ``signoff-6``.

@@ -3,15 +3,15 @@ vence_gmc,bench_gapped_pixels_per_cycle,0.7998
 vence_gmc,bench_latency_cycles,45
 vence_gmc,bench_pixels_per_cycle,0.7964
 vence_gmc,bench_stall_ratio,1.0482
-vence_gmc,cell_area_um2,10678.3
+vence_gmc,cell_area_um2,10887.1
 vence_gmc,core_area_um2,28846.7
 vence_gmc,die_area_um2,30831
 vence_gmc,excepted_endpoints,0
 vence_gmc,exceptions,5
-vence_gmc,hold_slack_ns,0.006919
+vence_gmc,hold_slack_ns,0.010646
 vence_gmc,period_ns,0.889
-vence_gmc,power_mw,73.7801
-vence_gmc,setup_slack_ns,0.028698
+vence_gmc,power_mw,74.0236
+vence_gmc,setup_slack_ns,0.027276
 vence_gmc,synth_cells,59856
 vence_gmc,timed_endpoints,92596
-vence_gmc,wire_length_um,416416
+vence_gmc,wire_length_um,418579
