@@ -45,4 +45,10 @@ T4     high      Admission to the first free slot locks at 4 pixels    A fixed 2
 T5     medium    In scan capture (``test_mode`` 1, ``scan_en`` 0) the  A capture mode in the constraints, with ``clk`` at    sign-off mode ``capture``: setup and hold  
                  configuration flops run on ``clk`` through the mux,   4.0 ns on both domains, timed at the slow and fast    at SS and FF (run ``signoff-3``)      
                  and no mode times those paths.                        corners.
+T6     medium    The bench never ran with ``test_mode`` 1 or with      A bench run stops ``cfg_clk`` low in mid-frame, then  bench ``test=cfg_clock``; the mutant is
+                 ``cfg_clk`` stopped, so the configuration clock mux   runs the configuration domain on ``clk`` in test      caught
+                 with its select stuck at 1 survived the mutants.      mode.
+T7     medium    The AXI4-Lite inputs had 6.9 ps of hold in shift and  The ECO's hold target is 15 ps instead of 10.         run ``signoff-6``: +10.6 ps at FF
+                 capture, about 4 ps less than in ``func``, where the
+                 ECO repairs hold.
 =====  ========  ====================================================  ====================================================  ==========================================

@@ -42,7 +42,7 @@ file                            content
 ``vence_gmc_crossing_FF.txt``   ``clk`` and ``cfg_clk``, each corner in a session of its own
 ==============================  ==============================================================
 
-The constraint files source the sign-off command's helper for the port
+The constraint files source the sign-off command's procedure for the port
 reference (``at_mean_arrival``), which sets each port budget against the mean
 clock arrival at the block's registers. At the top, the block is timed from
 its Liberty views or flat from its netlist and SPEF, and these files serve as
