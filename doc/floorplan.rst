@@ -48,8 +48,9 @@ which is on M4, lands on a track. In x the macros snap to 0.432 um, a whole
 number of placement sites (0.054 um) and M5 tracks (0.048 um).
 
 Scan replacement adds 0.073 um2 to every flop (SDFHx1 against DFFHQNx1), which
-for 12,776 flops is 933 um2, or 3.2 points of utilization. Taps, port buffers
-and repair bring the placed design to 57%.
+for 12,776 flops is 933 um2, or 3.2 points of utilization. Taps, port buffers,
+the spare cells and repair bring the placed design to 57% (run
+``signoff-6``).
 
 Regions and macros
 ==================
@@ -236,15 +237,16 @@ synchronous paths.
 Clock wires are estimated on M4 and M5, where the tree is routed, and not at
 the platform's default, which is three times as resistive as M5.
 ``flow/clock_report.tcl`` writes the insertion delay and skew of each clock
-at each corner after every stage. The routed figures are:
+at each corner after every stage. The figures after the ECO of run
+``signoff-6`` are below; the ``clk`` count includes the 92 spare flops.
 
 =========  ======  ======================  =========  =========
 clock      corner  flops, min to max (ps)  mean       flop skew
 =========  ======  ======================  =========  =========
-``clk``    slow    12,479, 247.0 to 279.6  265.9 ps   32.6 ps
-``clk``    fast    12,479, 140.0 to 164.4  153.8 ps   24.5 ps
-cfg_clk    slow    307, 263.2 to 278.3     268.4 ps   15.1 ps
-cfg_clk    fast    307, 149.4 to 159.5     154.3 ps   10.1 ps
+``clk``    slow    12,571, 244.2 to 285.2  261.6 ps   41.0 ps
+``clk``    fast    12,571, 142.4 to 164.6  151.6 ps   22.2 ps
+cfg_clk    slow    307, 260.6 to 268.8     264.9 ps   8.2 ps
+cfg_clk    fast    307, 147.6 to 155.2     152.0 ps   7.6 ps
 =========  ======  ======================  =========  =========
 
 Once the tree stands, the constraints are read again, so that the port
@@ -252,7 +254,7 @@ budgets count from the mean clock arrival at the flops, and setup and hold
 are repaired. Hold is repaired with 10 ps in hand after the clock tree and
 5 ps on the global routes. The SRAM inputs need 50 ps of hold by their own
 timing view, and the banks' early clock provides most of it, so the tree
-stage added 2,352 hold buffers over the whole block.
+stage added 2,737 hold buffers over the whole block in run ``signoff-6``.
 
 Scan
 ====
@@ -306,27 +308,31 @@ rules, so the antenna check has nothing to repair.
 
 ``scripts/report_stall_broadcast.tcl`` reads the final DEF, extracts it and
 reports the setup slack of the stall and of the broadcast into each engine at
-the slow corner, and fails on any negative slack. The routed figures are:
+the slow corner, and fails on any negative slack. The figures of run
+``signoff-6`` are:
 
 =============  ================  ====================
 engine         stall slack (ps)  broadcast slack (ps)
 =============  ================  ====================
-``u_lane[0]``  415.7             518.7
-``u_lane[1]``  421.6             535.2
-``u_lane[2]``  461.6             527.5
-``u_lane[3]``  467.9             543.4
+``u_lane[0]``  438.4             517.7
+``u_lane[1]``  413.5             497.3
+``u_lane[2]``  479.4             495.1
+``u_lane[3]``  467.1             504.5
 =============  ================  ====================
 
-The stall reaches the far west end (``u_ingress``) with 367 ps to spare.
+The stall reaches the far west end (``u_ingress``) with 354 ps to spare.
 
 ECO and final layout
 ====================
 
 The ECO stage extracts the routed layout, and repairs setup and hold in
 rounds, routing the changed nets again after each round, until setup is met
-and hold has 10 ps in hand, or three rounds have passed. The sign-off
-extraction reads hold about 4 ps worse than ours, and a chip top that times
-the block flat reads it worse again, so the margin is kept in the block. The final stage fills every gap in the rows
+and hold has 15 ps in hand, or three rounds have passed. The sign-off
+extraction reads hold about 4 ps worse than ours, a chip top that times the
+block flat reads it worse again, and the AXI4-Lite inputs read 4 ps worse in
+shift and capture than in the functional constraints that the repair sees,
+so the margin is kept in the block. In run ``signoff-6`` the ECO added 4,278
+hold buffers in its first round and ended after the second. The final stage fills every gap in the rows
 with filler cells of the row's flavour, joins their supply pins, checks the
 placement, the supply nets and the routing rules, and writes the final DEF,
 database and netlist. Decap cells are left out, because cells placed after
@@ -334,20 +340,20 @@ routing can break spacing to the wires around them. The GDS is streamed by
 KLayout with the platform's layer map, over the library's cell layouts. The
 SRAMs have no layout in the kit and stay black boxes.
 
-The table gives the worst slack after each stage, from the router's own
-timer in the functional mode and from the sign-off command over all three
-modes in the last row, with setup at the slow corner and hold at the fast
-one.
+The table gives the worst slack after each stage of run ``signoff-6``, from
+the router's own timer in the functional mode and from the sign-off command
+over all three modes in the last row, with setup at the slow corner and hold
+at the fast one.
 
 =========================  ==========  =====  =========  ===========
 stage                      setup (ps)  TNS    hold (ps)  utilization
 =========================  ==========  =====  =========  ===========
-placement, ideal clocks    +26.7       0                 57%
-clock tree                 +2.7        0      +9.9       58%
-global route               +13.0       0      +8.9       58%
-detailed route             +14.9       0      +7.7       58%
-ECO                        +14.9       0      +12.0      59%
-sign-off                   +26.2       0      +6.5       58.9%
+placement, ideal clocks    +12.9       0                 57%
+clock tree                 +19.7       0      +10.0      59%
+global route               +18.8       0      +8.5       59%
+detailed route             +24.8       0      +8.0       59%
+ECO                        +24.6       0      +16.3      60%
+sign-off                   +27.3       0      +10.6      60.1%
 =========================  ==========  =====  =========  ===========
 
 Hand-off views
@@ -380,8 +386,11 @@ hand-off views, runs the sign-off command on the final layout and then these
 checks with the four-state simulation of the control outputs and the scan
 shift simulation. It fails if any of them fails or cannot run.
 
-The last sign-off run passed every check of the command on the final layout
-but the run record, which waits for the run to be entered under ``runs/``.
-Timing passed in all three modes at the SS, TT and FF corners, with 26.2 ps
-of setup slack at SS and 6.5 ps of hold slack at FF, 13.9 ps of port skew,
-1.33% of static IR drop and no DRC or routing violations.
+Run ``signoff-6`` passed every check of the sign-off command on the final
+layout, in all three modes at the SS, TT and FF corners, with 27.3 ps of
+setup slack at SS and 10.6 ps of hold slack at FF, 24.4 ps of port skew,
+1.33% of static IR drop and no DRC or routing violations, and every one of
+these checks passed with it. The same checks also describe the spare cells
+and the fixed die: ``make check-floorplan`` fails a layout whose die is not
+383.184 x 80.46 um or whose spare clusters are missing, moved out of FIRM,
+untied or off ``clk``.
