@@ -78,11 +78,35 @@ and ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved
 bits read as zero. Writes to read-only registers are ignored with OKAY. A row
 write refused with SLVERR leaves ``TABLE_ADDR`` unchanged.
 
-``FRAME_LINES`` is sampled at the first pixel of each frame. After it is
-raised, the first longer frame compares block rows that the previous frame
-never wrote, so its block difference (and with it the choice of coefficient or
-a scene cut) depends on what those statistics words held. Raise it together
-with a ``rst_n`` pulse, which makes the next frame a scene cut.
+``FRAME_LINES`` is sampled when the first pixel of a frame is admitted. Every
+write to ``FRAME_LINES`` makes the next frame that starts a scene cut, whatever
+the value and the byte strobes, even a write that leaves the value unchanged.
+That frame has no valid predecessor, ``FRAME_DIFF`` reads 0 for it, and at its
+end every strength is set to its target. The line count can therefore be
+raised or lowered in mid-stream without a reset, and a frame never compares
+its block means with statistics words that its predecessor did not write.
+
+Exact timing of a ``FRAME_LINES`` write:
+
+* The write takes effect at the ``cfg_clk`` edge at which ``s_axil_bvalid``
+  rises for it.
+* A frame starts at the ``clk`` edge at which its first pixel is admitted.
+  That is the edge at which the pixel is accepted, or, if a stall holds it in
+  the skid, the first edge after the stall.
+* A frame that starts at the edge where the write takes effect, or earlier,
+  samples the old value and is not a scene cut on account of the write. The
+  write then applies to the next frame.
+* A frame that starts one ``clk`` cycle or more after the write takes effect
+  samples the new value and is the scene cut. Several writes before it make
+  one scene cut, with the last value.
+* ``STATUS[0]`` reads 0 from the cycle after the scene cut starts.
+
+A reset of the configuration domain returns ``FRAME_LINES`` to 2160 and counts
+as a write as well. Let R1 and Rk be the first and the last ``cfg_clk`` edges at
+which the reset acts (see Resets). Every frame that starts at a ``clk`` edge from
+one cycle before R1 to one cycle before Rk is a scene cut, and so is the first
+frame that starts after that. A frame that starts one cycle before R1 still
+samples the old value.
 
 =========  =================  ======  =============  ==============================================
 offset     name               access  reset          fields
@@ -100,9 +124,9 @@ offset     name               access  reset          fields
 0x00C      ``FOCUS``          RW      2048           [11:0] focus lightness If
 0x010      ``FRAME_LINES``    RW      2160           [11:0] lines in a complete frame
 0x014      ``STRENGTH_INIT``  RW      128            [7:0] strength of every sector after ``rst_n``
-0x018      ``ALPHA``          RW      0x0000C02 0    [7:0] ALPHA_STILL, [15:8] ALPHA_MOTION
-0x01C      ``DIFF_GATE``      RW      0x0001000  0   block difference up to which ALPHA_STILL is used
-0x020      ``CUT_LEVEL``      RW      0x0010000   0  block difference above which a frame is a scene cut
+0x018      ``ALPHA``          RW      0x0000C020     [7:0] ALPHA_STILL, [15:8] ALPHA_MOTION
+0x01C      ``DIFF_GATE``      RW      0x00010000     block difference up to which ALPHA_STILL is used
+0x020      ``CUT_LEVEL``      RW      0x00100000     block difference above which a frame is a scene cut
 0x024      ``EXCESS_SHIFT``   RW      16             [4:0] shift of the excess sum into a target
 0x030      ``TABLE_ADDR``     RW      0              [8] bank (0 even, 1 odd), [7:0] row address
 0x034      ``TABLE_DATA_LO``  RW      0              row bits 31:0
@@ -110,7 +134,7 @@ offset     name               access  reset          fields
                                                      and increments ``TABLE_ADDR`` (9 bits, wraps)
 0x040      ``FRAME_DIFF``     RO      0              block difference D of the last complete frame
 0x080+4s   ``EXCESS[s]``      RO      0              excess sum of sector s, last complete frame
-0x0C0+4 n  ``STRENGTH[n]``    RO      *              active strengths of sectors 4n..4n+3, one per
+0x0C0+4n   ``STRENGTH[n]``    RO      *              active strengths of sectors 4n..4n+3, one per
                                                      byte, low byte first
 =========  =================  ======  =============  ==============================================
 
@@ -139,8 +163,15 @@ Table window requested in mid-frame             Opens at the next frame boundary
 Strength update against a frame start           The ``tuser`` pixel waits until the update has
                                                 reached every lane; the new set is active from
                                                 that pixel on.
-``FOCUS`` or any filter register written in      Sampled at the end of the frame; the current
+``FOCUS`` or any filter register written in     Sampled at the end of the frame; the current
 mid-frame                                       frame is unaffected.
+``FRAME_LINES`` written against a frame start   The frame samples the new value and is a scene
+                                                cut only if it starts one ``clk`` cycle or more
+                                                after the write takes effect; otherwise the next
+                                                frame is (see Registers).
+``FRAME_LINES`` written twice before a frame    One scene cut, with the last value.
+starts
+``FRAME_LINES`` written in a table window       The frame that COMMIT releases is the scene cut.
 Statistics read against its update              Each register changes in one cycle; see above.
 COMMIT with no window open                      Ignored.
 ==============================================  ==================================================
@@ -186,7 +217,8 @@ reset                  min. length    effect
                                       AXI4-Lite transfer in progress; no ready is high until three
                                       cycles after release. The pixel path runs on; values already
                                       sampled for the current frame stay in use. An open table window
-                                      closes as if committed.
+                                      closes as if committed. It counts as a write to ``FRAME_LINES``
+                                      (see Registers).
 both                   8 ``clk``      Both of the above.
 =====================  =============  ===================================================================
 

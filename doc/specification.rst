@@ -268,9 +268,10 @@ A frame starts with the first pixel admitted after reset or after a frame
 boundary, whether or not it carries ``tuser``, and ``FRAME_LINES`` is sampled
 then (0 means 4096). A frame is complete when ``FRAME_LINES`` lines
 (``tlast``) have been admitted. A ``tuser`` pixel that arrives after any pixel
-of the frame has been admitted cuts the frame short. The previous-frame-valid bit is cleared by ``rst_n`` and by
-a frame cut short, and set by a complete frame. At the end of a complete frame
-the controller updates each sector s::
+of the frame has been admitted cuts the frame short. The previous-frame-valid bit is cleared by ``rst_n``, by
+a frame cut short, and by the start of a frame after ``FRAME_LINES`` was
+written, and it is set by a complete frame. At the end of a complete frame the
+controller updates each sector s::
 
    target = min(255, excess[s] >> EXCESS_SHIFT)
    cut    = (not prev_valid) or (D > CUT_LEVEL)
@@ -286,6 +287,21 @@ and the next frame's first; a write in that interval may or may not be seen
 by it (the order is free). A frame
 cut short updates nothing and leaves the strengths as they were. After
 ``rst_n`` every sector's strength is ``STRENGTH_INIT``.
+
+A change of ``FRAME_LINES`` changes the number of block rows that a frame
+writes. After a raise, the first longer frame would compare rows that its
+predecessor never wrote, so every write to ``FRAME_LINES`` makes the next frame
+a scene cut. The controller keeps a lines-written flag for this. The register
+file decodes the write, and the flag is set one ``clk`` cycle after the write
+takes effect (a ``clk`` flop holds the decode for one cycle, and the flag is set
+when the decode has just fallen), because the decode is high in the
+``cfg_clk`` cycle before the register changes. It is also held set while the
+configuration domain's reset is seen in the ``clk`` domain, since that reset
+returns ``FRAME_LINES`` to 2160. One cycle after each frame's first pixel is
+admitted, the controller takes the flag and, if it was set, clears
+previous-frame-valid. That frame then completes as a scene cut with
+``FRAME_DIFF`` 0. The exact cycles at the ports are in the interface
+specification (Registers).
 
 The new set (16 strengths and ``FOCUS``, sampled at the update) travels over
 the broadcast bus into each lane's shadow registers and becomes active when
