@@ -9,13 +9,18 @@ read_liberty -dont_use $dont_use_cells {*}[corner_libs SS] {*}$macro_libs
 read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 flow_source $rc_file
 
-# Sources in the order of rtl/files.f, paths from the repository root
+# Sources in the order of rtl/files.f, paths from the repository root, or from RTL_ROOT when
+# it names a patched copy of the sources (the release 1.1 ECO)
+set rtl_root ""
+if {[info exists ::env(RTL_ROOT)]} {
+  set rtl_root $::env(RTL_ROOT)/
+}
 set rtl_files {}
-set list_file [open rtl/files.f]
+set list_file [open ${rtl_root}rtl/files.f]
 foreach line [split [read $list_file] \n] {
   set line [string trim $line]
   if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
-  lappend rtl_files $line
+  lappend rtl_files $rtl_root$line
 }
 close $list_file
 read_rtl -top vence_gmc -ignore_assertions {*}$rtl_files
