@@ -46,7 +46,8 @@ ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.
 FINAL_INPUTS := $(BUILD)/eco.odb $(VIEWS) flow/final.tcl
 GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/handoff_liberty.tcl \
-  flow/pin_order.tcl flow/scan_description.tcl flow/scan_plan.tcl flow/clock_crossing_slack.tcl
+  flow/pin_order.tcl flow/scan_description.tcl flow/scan_plan.tcl flow/clock_crossing_slack.tcl \
+  flow/handoff_sdc.tcl
 MODE_SDC := constraints/vence_gmc.sdc constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
 
 .PHONY: synth floorplan place cts route eco final gds handoff signoff early check-floorplan \
@@ -131,8 +132,9 @@ $(BUILD)/final.gds: $(BUILD)/gds.sums
 # Hand-off: SPEF and LEF from one session, then a Liberty view per corner,
 # each in a session of its own. The pin order, the scan chains and the slack
 # between the two clocks come from the final database as well, the slack in
-# one session a corner. The netlist, GDS and the constraints of each mode are
-# copied beside them.
+# one session a corner. The constraints of each mode are written from the
+# final database too, one session a mode, so that they source nothing. The
+# netlist and GDS are copied beside them.
 $(BUILD)/handoff.sums: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call checksums,$(HANDOFF_INPUTS) $(MODE_SDC) $(BUILD)/final.gds,$(LAYOUT_VERSION))
 
@@ -148,11 +150,14 @@ $(HANDOFF)/views.done: $(BUILD)/handoff.sums
 	$(call logged,CROSS_CORNER=FF $(call layout,flow/clock_crossing_slack.tcl),crossing_ff)
 	cp $(BUILD)/final.gds $(HANDOFF)/vence_gmc.gds
 	cp $(BUILD)/final.v $(HANDOFF)/vence_gmc.v
-	cp $(MODE_SDC) $(HANDOFF)/
+	$(call logged,SDC_MODE=func $(call layout,flow/handoff_sdc.tcl),handoff_sdc_func)
+	$(call logged,SDC_MODE=shift $(call layout,flow/handoff_sdc.tcl),handoff_sdc_shift)
+	$(call logged,SDC_MODE=capture $(call layout,flow/handoff_sdc.tcl),handoff_sdc_capture)
 	@touch $@
 
 # make handoff ends by checking that every view the top takes is there and
-# not empty, each time, not only when the views are rebuilt.
+# not empty, and that each mode's constraints read cleanly on the hand-off
+# netlist, each time, not only when the views are rebuilt.
 HANDOFF_VIEWS := vence_gmc.gds vence_gmc.lef vence_gmc_ss.lib vence_gmc_tt.lib vence_gmc_ff.lib \
   vence_gmc.v vence_gmc.spef vence_gmc.sdc vence_gmc_shift.sdc vence_gmc_capture.sdc \
   vence_gmc_pins.txt vence_gmc_scan.txt vence_gmc_crossing_SS.txt vence_gmc_crossing_FF.txt
@@ -166,6 +171,7 @@ handoff: $(HANDOFF)/views.done
 	done; \
 	if [ -n "$$missing" ]; then echo "make handoff: FAILED:$$missing"; exit 1; fi; \
 	echo "make handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	BUILD_DIR=$(BUILD) sta -no_splash -exit scripts/check_handoff_sdc.tcl
 
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
