@@ -29,11 +29,12 @@ file                            content
 ``vence_gmc.v``                 the routed netlist, with scan and the spare cells
 ``vence_gmc.spef``              parasitics; the kit has one set of extraction rules, so one
                                 file serves every corner
-``vence_gmc.sdc``               functional constraints
-``vence_gmc_shift.sdc``,        scan shift and scan capture constraints
+``vence_gmc.sdc``               functional constraints, standalone
+``vence_gmc_shift.sdc``,        scan shift and scan capture constraints, standalone
 ``vence_gmc_capture.sdc``
 ``vence_gmc_views.sdc``         the functional constraints without the port driving cell,
-                                from which the Liberty views were written
+                                from which the Liberty views were written; a record only,
+                                since it still sources the sign-off procedure
 ``vence_gmc_pins.txt``          pin order: every signal pin with its edge, layer and position
                                 along the edge, edge by edge from the die's origin
 ``vence_gmc_scan.txt``          scan chains: each chain's pins, clock domain and length, and
@@ -42,11 +43,37 @@ file                            content
 ``vence_gmc_crossing_FF.txt``   ``clk`` and ``cfg_clk``, each corner in a session of its own
 ==============================  ==============================================================
 
-The constraint files source the sign-off command's procedure for the port
-reference (``at_mean_arrival``), which sets each port budget against the mean
-clock arrival at the block's registers. At the top, the block is timed from
-its Liberty views or flat from its netlist and SPEF, and these files serve as
-the record of how it was closed.
+The constraints in the repository source the sign-off command's procedure
+for the port reference (``at_mean_arrival``), which sets each port budget
+against the mean clock arrival at the block's registers. The three mode files
+of the hand-off are standalone instead. Each is written from the final
+database with the extracted parasitics, in a session of its own: the mode's
+constraints are read there and written back as the timer holds them, so each
+port budget is a plain ``set_input_delay`` or ``set_output_delay`` against
+its clock with the register clock pin that the procedure chose as
+``-reference_pin``. They source nothing and name no file, and the clocks are
+propagated.
+
+=========  ===========  ===================================================
+mode       clock        reference pin of the port delays (run ``signoff-6``)
+=========  ===========  ===================================================
+func       ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
+func       ``cfg_clk``  ``u_regs.table_data_lo[31]$_SDFFE_PP0P_/CLK``
+shift      ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
+capture    ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
+=========  ===========  ===================================================
+
+The pin is chosen at the slow and fast corners together, as the one nearest
+the mean arrival at both, whereas sign-off chooses one at each corner. Timed
+with the routed database and SPEF, the written files give the same worst
+setup and hold slack as the repository's constraints in every mode.
+
+``make handoff`` reads each file with the plain timer on the hand-off netlist
+and the kit's Liberty at all three corners, in a session of its own, and
+fails on any warning or error while reading, on a ``source`` or a path
+outside the hand-off, and on a clock that the mode's constraints create but
+the file lacks. At the top, the block is timed from its Liberty views or flat
+from its netlist and SPEF with these files.
 
 Outline and pins
 ================

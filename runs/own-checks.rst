@@ -29,7 +29,23 @@ check                      bad input                                   result
                            tie net                                     tied"), exit 1
 ``make handoff``           hand-off folder with the scan description   "FAIL ... vence_gmc_scan.txt is missing or
                            emptied, then the LEF removed as well       empty", then both named, exit 1
+``make handoff``           hand-off shift constraints with one port    FAIL on that file, "Warning 366:
+                           misspelt (``s_axil_wdat[9]``)               vence_gmc_shift.sdc line 134, port
+                                                                       's_axil_wdat[9]' not found" and two more,
+                                                                       make exits with an error
+``check_handoff_sdc.tcl``  scratch hand-off folder with the source     FAIL on all three: "line 35 sources a
+                           functional constraints, the shift file      file" (and "sources
+                           above and the capture file's clock          /opt/signoff/sdc.tcl" while reading), the
+                           renamed to ``tck``                          misspelt port, "clock clk missing";
+                                                                       exit 1
 =========================  ==========================================  ===========================================
+
+The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
+every file when the hand-off netlist is missing ("the timer stopped before
+the file was read") and when the timer is not on the path. Note that the
+source functional constraints read without a single warning in the plain
+timer, which then takes the port delays against the bare clock, so only the
+``source`` line gives them away.
 
 The scan description of the hand-off (``flow/scan_description.tcl``) stops
 with an error and writes no file on three broken copies of the final
