@@ -25,9 +25,18 @@
 BUILD := build/vence_gmc
 SIGNOFF_OUT := build/signoff/vence_gmc.early
 SIGNOFF_FULL := build/signoff/vence_gmc
-HANDOFF := $(BUILD)/handoff
+# The layout that is handed off: release 1.1, the ECO on the release 1.0 layout
+LAYOUT_BUILD := build/vence_gmc_eco
+HANDOFF := $(LAYOUT_BUILD)/handoff
 
 include tools/tools.mk
+
+# The four-state check and the scan shift run take release 1.1: the patched
+# sources and the ECO's netlist
+XCHECK_FILES ?= $(ECO_SRC)/files.f
+XCHECK_DIR ?= $(ECO_BUILD)/xcheck
+NETLIST ?= $(ECO_BUILD)/final.v
+SCAN_DIR ?= $(ECO_BUILD)/scan
 -include tools/sim.mk tools/equivalence.mk tools/scan.mk
 
 RTL := $(shell sed -e 's/#.*//' rtl/files.f)
@@ -45,7 +54,7 @@ ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_repor
 ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl
 FINAL_INPUTS := $(BUILD)/eco.odb $(VIEWS) flow/final.tcl
 GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py
-HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/handoff_liberty.tcl \
+HANDOFF_INPUTS := $(LAYOUT_BUILD)/final.odb $(VIEWS) $(SDC) flow/handoff.tcl flow/handoff_liberty.tcl \
   flow/pin_order.tcl flow/scan_description.tcl flow/scan_plan.tcl flow/clock_crossing_slack.tcl \
   flow/handoff_sdc.tcl
 MODE_SDC := constraints/vence_gmc.sdc constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
@@ -77,6 +86,12 @@ endef
 define logged
 @echo "$(2): see $(BUILD)/$(2).log"
 @$(1) > $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
+endef
+
+# The same with the log in another build folder: folder, command, name
+define logged_in
+@echo "$(3): see $(1)/$(3).log"
+@$(2) > $(1)/$(3).log 2>&1 || { tail -30 $(1)/$(3).log; exit 1; }
 endef
 
 $(BUILD)/synth.sums: FORCE
@@ -135,24 +150,24 @@ $(BUILD)/final.gds: $(BUILD)/gds.sums
 # one session a corner. The constraints of each mode are written from the
 # final database too, one session a mode, so that they source nothing. The
 # netlist and GDS are copied beside them.
-$(BUILD)/handoff.sums: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
-	$(call checksums,$(HANDOFF_INPUTS) $(MODE_SDC) $(BUILD)/final.gds,$(LAYOUT_VERSION))
+$(LAYOUT_BUILD)/handoff.sums: $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUILD)/final.gds FORCE
+	$(call checksums,$(HANDOFF_INPUTS) $(MODE_SDC) $(LAYOUT_BUILD)/final.gds,$(LAYOUT_VERSION))
 
-$(HANDOFF)/views.done: $(BUILD)/handoff.sums
+$(HANDOFF)/views.done: $(LAYOUT_BUILD)/handoff.sums
 	@mkdir -p $(HANDOFF)
-	$(call logged,$(call layout,flow/handoff.tcl),handoff)
-	$(call logged,VIEW_CORNER=SS $(call layout,flow/handoff_liberty.tcl),handoff_ss)
-	$(call logged,VIEW_CORNER=TT $(call layout,flow/handoff_liberty.tcl),handoff_tt)
-	$(call logged,VIEW_CORNER=FF $(call layout,flow/handoff_liberty.tcl),handoff_ff)
-	$(call logged,$(call layout,flow/pin_order.tcl),handoff_pins)
-	$(call logged,$(call layout,flow/scan_description.tcl),handoff_scan)
-	$(call logged,CROSS_CORNER=SS $(call layout,flow/clock_crossing_slack.tcl),crossing_ss)
-	$(call logged,CROSS_CORNER=FF $(call layout,flow/clock_crossing_slack.tcl),crossing_ff)
-	cp $(BUILD)/final.gds $(HANDOFF)/vence_gmc.gds
-	cp $(BUILD)/final.v $(HANDOFF)/vence_gmc.v
-	$(call logged,SDC_MODE=func $(call layout,flow/handoff_sdc.tcl),handoff_sdc_func)
-	$(call logged,SDC_MODE=shift $(call layout,flow/handoff_sdc.tcl),handoff_sdc_shift)
-	$(call logged,SDC_MODE=capture $(call layout,flow/handoff_sdc.tcl),handoff_sdc_capture)
+	$(call logged_in,$(LAYOUT_BUILD),$(call layout_at,$(LAYOUT_BUILD),flow/handoff.tcl),handoff)
+	$(call logged_in,$(LAYOUT_BUILD),VIEW_CORNER=SS $(call layout_at,$(LAYOUT_BUILD),flow/handoff_liberty.tcl),handoff_ss)
+	$(call logged_in,$(LAYOUT_BUILD),VIEW_CORNER=TT $(call layout_at,$(LAYOUT_BUILD),flow/handoff_liberty.tcl),handoff_tt)
+	$(call logged_in,$(LAYOUT_BUILD),VIEW_CORNER=FF $(call layout_at,$(LAYOUT_BUILD),flow/handoff_liberty.tcl),handoff_ff)
+	$(call logged_in,$(LAYOUT_BUILD),$(call layout_at,$(LAYOUT_BUILD),flow/pin_order.tcl),handoff_pins)
+	$(call logged_in,$(LAYOUT_BUILD),$(call layout_at,$(LAYOUT_BUILD),flow/scan_description.tcl),handoff_scan)
+	$(call logged_in,$(LAYOUT_BUILD),CROSS_CORNER=SS $(call layout_at,$(LAYOUT_BUILD),flow/clock_crossing_slack.tcl),crossing_ss)
+	$(call logged_in,$(LAYOUT_BUILD),CROSS_CORNER=FF $(call layout_at,$(LAYOUT_BUILD),flow/clock_crossing_slack.tcl),crossing_ff)
+	cp $(LAYOUT_BUILD)/final.gds $(HANDOFF)/vence_gmc.gds
+	cp $(LAYOUT_BUILD)/final.v $(HANDOFF)/vence_gmc.v
+	$(call logged_in,$(LAYOUT_BUILD),SDC_MODE=func $(call layout_at,$(LAYOUT_BUILD),flow/handoff_sdc.tcl),handoff_sdc_func)
+	$(call logged_in,$(LAYOUT_BUILD),SDC_MODE=shift $(call layout_at,$(LAYOUT_BUILD),flow/handoff_sdc.tcl),handoff_sdc_shift)
+	$(call logged_in,$(LAYOUT_BUILD),SDC_MODE=capture $(call layout_at,$(LAYOUT_BUILD),flow/handoff_sdc.tcl),handoff_sdc_capture)
 	@touch $@
 
 # make handoff ends by checking that every view the top takes is there and
@@ -171,7 +186,81 @@ handoff: $(HANDOFF)/views.done
 	done; \
 	if [ -n "$$missing" ]; then echo "make handoff: FAILED:$$missing"; exit 1; fi; \
 	echo "make handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
-	BUILD_DIR=$(BUILD) sta -no_splash -exit scripts/check_handoff_sdc.tcl
+	BUILD_DIR=$(LAYOUT_BUILD) sta -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# Release 1.1: a metal-only ECO on the release 1.0 layout
+#
+# The release's sources and scripts stay as they are and rebuild its layout,
+# whose final DEF must equal the released one. eco/frame_lines.patch holds
+# the RTL, model, bench and case generator of 1.1, applied to a copy of the
+# sources in $(ECO_SRC), whose test cases are generated there. The ECO
+# stage connects spare cells of the released layout and routes the changed
+# nets again.
+ECO_BUILD := build/vence_gmc_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/frame_lines.patch
+RELEASE_DEF_MD5 := 324e0e9398d9412f2548a988ba8a4fa0
+ECO_SOURCES := $(RTL) rtl/files.f $(wildcard tb/*.sv) tests/gen_cases.py $(wildcard model/*.py) $(ECO_PATCH)
+ECO_SYNTH_INPUTS := tools/synth.tcl flow/platform.tcl $(SDC)
+ECO_STAGE_INPUTS := $(BUILD)/final.odb $(VIEWS) $(SDC) flow/frame_lines_eco.tcl
+
+.PHONY: eco-sources eco-synth eco-final eco-gds check-release eco-model-test verify-eco
+
+eco-sources: $(ECO_SRC)/patched
+eco-synth: $(ECO_BUILD)/synth.v
+eco-final: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/src.sums: FORCE
+	$(call checksums,$(ECO_SOURCES),$(shell patch --version | head -1))
+
+$(ECO_SRC)/patched: $(ECO_BUILD)/src.sums
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model $(ECO_SRC)/
+	rm -f $(ECO_SRC)/tests/cases/*
+	patch -s -d $(ECO_SRC) -p1 < $(ECO_PATCH)
+	cd $(ECO_SRC) && python3 tests/gen_cases.py > gen_cases.log
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
+	@touch $@
+
+$(ECO_BUILD)/synth.sums: $(ECO_SRC)/patched FORCE
+	$(call checksums,$(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/files.f $(ECO_SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sums
+	@echo "eco synthesis: see $(ECO_BUILD)/synth.log"
+	@$(call synthesize_copy,$(ECO_BUILD),$(ECO_SRC)) > $(ECO_BUILD)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/synth.log; exit 1; }
+
+# The release 1.0 layout must come back byte for byte, or the ECO is not
+# metal-only against what was taped out
+check-release: $(BUILD)/final.def
+	@sum=$$(md5sum < $(BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_DEF_MD5)" ]; then \
+	  echo "FAIL  release 1.0 final DEF md5 $$sum, expected $(RELEASE_DEF_MD5)"; exit 1; fi; \
+	echo "release 1.0 final DEF rebuilt: md5 $$sum"
+
+$(ECO_BUILD)/eco.sums: $(BUILD)/final.odb FORCE
+	$(call checksums,$(ECO_STAGE_INPUTS),$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/eco.sums
+	@echo "frame_lines_eco: see $(ECO_BUILD)/frame_lines_eco.log"
+	@RELEASE_DIR=$(BUILD) $(call layout_at,$(ECO_BUILD),flow/frame_lines_eco.tcl) \
+	  > $(ECO_BUILD)/frame_lines_eco.log 2>&1 || { tail -30 $(ECO_BUILD)/frame_lines_eco.log; exit 1; }
+
+$(ECO_BUILD)/gds.sums: $(ECO_BUILD)/final.def FORCE
+	$(call checksums,$(ECO_BUILD)/final.def flow/stream_gds.py,KLayout $(KLAYOUT_VERSION))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.sums
+	@$(PYTHON_EXE) flow/stream_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/gds.log; exit 1; }
+
+eco-model-test: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+# Bench, coverage and mutants of 1.1 on the patched sources
+verify-eco: $(ECO_SRC)/patched
+	signoff run signoff/vence_gmc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc_eco.ci
 
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
@@ -179,39 +268,43 @@ early: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/check_floorplan.tcl
 
-stall-broadcast: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def openroad -no_splash -exit scripts/report_stall_broadcast.tcl \
-	  > $(BUILD)/stall_broadcast.rpt 2>&1; status=$$?; \
-	  sed -n '/^engine/,$$p' $(BUILD)/stall_broadcast.rpt; exit $$status
+stall-broadcast: $(LAYOUT_BUILD)/final.def
+	LAYOUT_DEF=$(LAYOUT_BUILD)/final.def openroad -no_splash -exit scripts/report_stall_broadcast.tcl \
+	  > $(LAYOUT_BUILD)/stall_broadcast.rpt 2>&1; status=$$?; \
+	  sed -n '/^engine/,$$p' $(LAYOUT_BUILD)/stall_broadcast.rpt; exit $$status
 
-check-final: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def openroad -no_splash -exit scripts/check_final.tcl
+check-final: $(LAYOUT_BUILD)/final.def
+	LAYOUT_DEF=$(LAYOUT_BUILD)/final.def openroad -no_splash -exit scripts/check_final.tcl
 
-final-picture: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+final-picture: $(LAYOUT_BUILD)/final.def
+	LAYOUT_DEF=$(LAYOUT_BUILD)/final.def LAYOUT_PICTURE=$(LAYOUT_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
 # The small picture that the README and the run records show
-readme-picture: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=runs/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+readme-picture: $(LAYOUT_BUILD)/final.def
+	LAYOUT_DEF=$(LAYOUT_BUILD)/final.def LAYOUT_PICTURE=runs/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Sign-off rebuilds everything from the sources, runs the sign-off command
-# and then our own checks, each to its end, and fails if any of them fails.
-# A check whose target is missing counts as a failure.
+# Sign-off rebuilds everything from the sources: the release 1.0 layout,
+# which must come back byte for byte, then the ECO of release 1.1 and its
+# hand-off views. It runs the sign-off command on release 1.1 and then our
+# own checks, each to its end, and fails if any of them fails. A check whose
+# target is missing counts as a failure.
 SIGNOFF_CHECKS := check-floorplan stall-broadcast check-final xcheck scan-shift
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO := build/signoff/vence_gmc_eco
 
 signoff:
-	rm -rf $(BUILD) $(SIGNOFF_FULL)
-	$(MAKE) gds handoff final-picture
+	rm -rf $(BUILD) $(ECO_BUILD) $(SIGNOFF_FULL) $(SIGNOFF_ECO)
+	$(MAKE) check-release
+	$(MAKE) eco-synth eco-gds handoff final-picture
 	@failed=""; \
-	signoff run signoff/vence_gmc.toml --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 \
+	signoff run signoff/vence_gmc_eco.toml --out $(SIGNOFF_ECO) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff.log 2>&1 \
 	  || failed="$$failed signoff"; \
-	tail -40 $(BUILD)/signoff.log; \
+	tail -40 $(ECO_BUILD)/signoff.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then \
 	    echo "FAIL  $$check: no such target"; failed="$$failed $$check"; \
