@@ -278,8 +278,15 @@ lassign [use_spare NOR2x2$suffix "kept = written & ~first admit" [list $written_
   [list A $written_n B $first] eco_lines_kept] kept_gate kept
 lassign [use_spare NOR2x2$suffix "~(landed | kept)" [list $kept_gate $landed_gate] \
   [list A $landed B $kept] eco_lines_idle] idle_gate idle
-lassign [use_spare NAND2x2$suffix "next = cfg reset | landed | kept" [list $idle_gate $reset_flop $written_flop] \
-  [list A $cfg_reset_n B $idle] eco_lines_written_next] next_gate written_next
+# The reset flop is clocked by cfg_clk, whose edge the top may deliver up to 28.6 ps early
+# (the skew budget of release 1.0). Two spare buffers keep this new path between the
+# clocks from lowering that budget.
+lassign [use_spare BUFx4$suffix "configuration reset delay 1" [list $reset_flop $idle_gate] \
+  [list A $cfg_reset_n] eco_cfg_reset_n_1] reset_buffer reset_delayed
+lassign [use_spare BUFx4$suffix "configuration reset delay 2" [list $reset_buffer $idle_gate] \
+  [list A $reset_delayed] eco_cfg_reset_n_2] reset_buffer_2 reset_delayed_2
+lassign [use_spare NAND2x2$suffix "next = cfg reset | landed | kept" [list $idle_gate $reset_buffer_2 $written_flop] \
+  [list A $reset_delayed_2 B $idle] eco_lines_written_next] next_gate written_next
 connect_input $written_flop D $written_next
 lassign [use_spare INVx4$suffix "~first admit" [list $first_gate] \
   [list A $first] eco_frame_first_n] first_inverter first_n
