@@ -76,7 +76,9 @@ The register file is on ``cfg_clk``. Registers are decoded by word address
 (``addr[11:2]``); ``addr[1:0]`` is ignored. Addresses not listed read as zero
 and ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved
 bits read as zero. Writes to read-only registers are ignored with OKAY. A row
-write refused with SLVERR leaves ``TABLE_ADDR`` unchanged.
+write refused with SLVERR leaves ``TABLE_ADDR`` unchanged. A read returns the
+register as it stood in the ``clk`` cycle before the edge at which
+``s_axil_rvalid`` rises.
 
 ``FRAME_LINES`` is sampled when the first pixel of a frame is admitted. Every
 write to ``FRAME_LINES`` makes the next frame that starts a scene cut, whatever
@@ -92,20 +94,25 @@ Exact timing of a ``FRAME_LINES`` write:
   rises for it.
 * A frame starts at the ``clk`` edge at which its first pixel is admitted.
   That is the edge at which the pixel is accepted, or, if a stall holds it in
-  the skid, the first edge after the stall.
+  the skid, the first edge after the stall. A pixel with ``tuser`` that cuts a
+  frame short is accepted but held in the skid until its frame is released,
+  and it is admitted at the edge at which ``s_axis_tready`` rises again. A
+  write that takes effect while it waits applies to its frame.
 * A frame that starts at the edge where the write takes effect, or earlier,
   samples the old value and is not a scene cut on account of the write. The
   write then applies to the next frame.
 * A frame that starts one ``clk`` cycle or more after the write takes effect
   samples the new value and is the scene cut. Several writes before it make
   one scene cut, with the last value.
-* ``STATUS[0]`` reads 0 from the cycle after the scene cut starts.
+* ``STATUS[0]`` falls one ``clk`` cycle after the scene cut starts, so a read
+  whose ``s_axil_rvalid`` rises two or more ``clk`` cycles after that start
+  returns 0.
 
 A reset of the configuration domain returns ``FRAME_LINES`` to 2160 and counts
 as a write as well. Let R1 and Rk be the first and the last ``cfg_clk`` edges at
 which the reset acts (see Resets). Every frame that starts at a ``clk`` edge from
 one cycle before R1 to one cycle before Rk is a scene cut, and so is the first
-frame that starts after that. A frame that starts one cycle before R1 still
+frame that starts after that. A frame that starts at R1 or earlier still
 samples the old value.
 
 =========  =================  ======  =============  ==============================================
