@@ -3,9 +3,16 @@ Design review results
 =====================
 
 The plan was reviewed twice before the RTL was written, by reviewers who had
-only the requirements and the plan. Each finding below has a failing case that
-was worked by hand through the plan. The fixes are in the specification, and
-the last column names the test or run that covers each one.
+only the requirements and the plan. Rows R1 to R7 and T1 to T5 come from those
+two reviews. Rows T6 and T7 came later, from the built design of release 1.0:
+T6 from a mutant that survived the sign-off runs, and T7 from the hold margin
+of run ``signoff-5``. Rows E1 to E5 come from the review of the release 1.1
+change (``FRAME_LINES`` without ``rst_n``), by a reviewer who had the
+requirements, the specification and the change, and rows E6 and E7 from
+writing that change's testbench. Each failing case was worked by hand, and
+for E1 to E5 also in a short simulation of the RTL. The fixes are in the
+specification, and the last column names the test or run that covers each
+one.
 
 =====  ========  ====================================================  ====================================================  ==========================================
 id     severity  failing case                                          fix                                                   covered by
@@ -51,4 +58,30 @@ T6     medium    The bench never ran with ``test_mode`` 1 or with      A bench r
 T7     medium    The AXI4-Lite inputs had 6.9 ps of hold in shift and  The ECO's hold target is 15 ps instead of 10.         run ``signoff-6``: +10.6 ps at FF
                  capture, about 4 ps less than in ``func``, where the
                  ECO repairs hold.
+E1     medium    A tuser pixel that cuts a frame short is accepted     The interface specification says when such a pixel    no bench run times a write against a frame
+                 and then waits in the skid until the frame is         is admitted and that a write landing while it waits   cut short; worked by hand and in a
+                 released, so its frame starts 35 to 50 cycles after   applies to its frame.                                 simulation of the RTL
+                 acceptance. A write landing in between applied to
+                 that frame, where the specification's words gave the
+                 next.
+E2     low       A frame starting at R1, the first edge at which a     The specification says a frame starting at R1 or      no bench run starts a frame inside a
+                 configuration reset acts, keeps the old FRAME_LINES;  earlier keeps the old value.                          configuration reset
+                 the specification implied 2160.
+E3     low       STATUS[0] was said to read 0 from the cycle after     The interface specification gives the sampling edge   bench test=frames reads STATUS early in
+                 the cut starts, but no rule said when a read samples  of a read and when STATUS[0] reads 0.                 every cut frame; the exact edge is not
+                 a clk register; a read whose rvalid rises one cycle                                                         checked
+                 after the start returns 1.
+E4     low       The model applies a configuration reset at one        None to the design. The case generator keeps frame    not covered
+                 stream position, so it cannot express a frame that    starts out of configuration resets.
+                 starts at R1-1 or R1 (old value, cut, next frame cut
+                 as well).
+E5     low       The two flops of the 1.1 change are spare flops       None, since joining a chain would change its length   make scan-shift: the 16 chains unchanged
+                 outside the scan chains, so scan can neither set nor  and the scan description. The specification and the
+                 observe them and the gates behind them are untested.  README list it.
+E6     low       STRENGTH was called the active set, but between       The interface specification says when the new set     bench test=frames reads STRENGTH while a
+                 frames it changes before the next frame's first       becomes readable.                                     frame runs
+                 pixel, and a table window holds the old set.
+E7     low       The delay from a write's handshake to bvalid was not  The interface specification gives bvalid one cfg_clk  bench test=frames: timed writes at offsets
+                 given, so a bench could not place a write against a   cycle after the later of address and data.            -4 to +4, each checked as made
+                 frame start from the specification alone.
 =====  ========  ====================================================  ====================================================  ==========================================

@@ -103,7 +103,8 @@ Exact timing of a ``FRAME_LINES`` write:
   write then applies to the next frame.
 * A frame that starts one ``clk`` cycle or more after the write takes effect
   samples the new value and is the scene cut. Several writes before it make
-  one scene cut, with the last value.
+  one scene cut, with the last value. ``rst_n`` leaves a pending write in
+  place, and the first frame after ``rst_n`` has no valid predecessor anyway.
 * ``STATUS[0]`` falls one ``clk`` cycle after the scene cut starts, so a read
   whose ``s_axil_rvalid`` rises two or more ``clk`` cycles after that start
   returns 0.
@@ -146,7 +147,9 @@ offset     name               access  reset          fields
 =========  =================  ======  =============  ==============================================
 
 ``STRENGTH[n]`` reads ``STRENGTH_INIT`` in every byte after ``rst_n`` until the
-first frame's update becomes active. ``FRAME_DIFF``, ``EXCESS`` and
+first frame's update becomes active. A new set becomes active after any table
+window has closed and before the ingress releases the next frame, so once
+``STATUS[2]`` reads 0 ``STRENGTH`` reads the set that the next frame uses. ``FRAME_DIFF``, ``EXCESS`` and
 ``STRENGTH`` are each updated in one ``clk`` cycle, so every read returns one
 frame's value, but two reads can straddle an update. Read ``STATUS[31:16]``
 before and after to tell.
@@ -160,9 +163,12 @@ case                                            outcome
 AXI4-Lite read and write of one register in     The read returns the value before the write.
 the same cycle
 Write address before write data, or the         Both orders are accepted; the write takes effect
-reverse                                         when both have been received. One write and one
-                                                read are outstanding at most; ``bvalid`` and
-                                                ``rvalid`` hold until taken.
+reverse                                         when both have been received, and ``bvalid``
+                                                rises one ``cfg_clk`` cycle after the edge at
+                                                which the later of the two was taken (for
+                                                ``TABLE_DATA_HI``, once the row is written). One
+                                                write and one read are outstanding at most;
+                                                ``bvalid`` and ``rvalid`` hold until taken.
 Table row write with no window open             Dropped, answered SLVERR. The table is unchanged.
 Table row write in a window                     Written to all four lanes before ``bvalid``.
 Table window requested in mid-frame             Opens at the next frame boundary; the current

@@ -258,3 +258,617 @@ index 1db67c9..5b91c62 100644
    );
  
    // Ingress and CORDIC
+diff --git a/tb/vence_gmc_tb.sv b/tb/vence_gmc_tb.sv
+index 668b06c..69bf491 100644
+--- a/tb/vence_gmc_tb.sv
++++ b/tb/vence_gmc_tb.sv
+@@ -29,6 +29,7 @@ module vence_gmc_tb;
+   localparam int REQUIRE = 22;
+   localparam int CFG_CLOCK = 23;
+   localparam int TEST = 24;
++  localparam int TIMED_WRITE = 25;
+ 
+   localparam int READY_HIGH = 0;
+   localparam int READY_RANDOM = 1;
+@@ -47,7 +48,7 @@ module vence_gmc_tb;
+   localparam int CFG_STOP = 1;
+   localparam int CFG_HIGH = 2;
+ 
+-  localparam int PIXEL_MAX = 32768;
++  localparam int PIXEL_MAX = 65536;
+   localparam int COMMAND_WORDS = 16384;
+   localparam int TABLE_WORDS = 1024;
+   localparam int MEASURE_MAX = 16;
+@@ -61,6 +62,15 @@ module vence_gmc_tb;
+   localparam int TABLE_DATA_LO = 'h034;
+   localparam int TABLE_DATA_HI = 'h038;
+ 
++  localparam int CALENDAR = 25;
++  localparam int CALENDAR_IDLE = 5;
++  localparam int CALENDAR_MARGIN = 2;
++
++  localparam int TIMED_IDLE = 0;
++  localparam int TIMED_ARMED = 1;
++  localparam int TIMED_PLANNED = 2;
++  localparam int TIMED_STARTED = 3;
++
+   localparam int WAIT_LIMIT = 60000;
+   localparam int AXI_LIMIT = 4000;
+   localparam int RUN_LIMIT = 1500000;
+@@ -270,6 +280,27 @@ module vence_gmc_tb;
+   int          pulse_count [2][2][2];
+   int          first_access [2];
+ 
++  // write timed against a held frame start
++  int          held_pixel;
++  int          release_cycle;
++  int          timed_state;
++  logic [11:0] timed_address;
++  logic [31:0] timed_data;
++  logic [3:0]  timed_strobe;
++  int          timed_offset;
++  int          timed_start;
++  int          timed_effect;
++  int          write_drive_cycle;
++  int          write_effect_cycle;
++  int          write_latency;
++  int          cfg_sample_cycle;
++
++  // calendar phase, from the edges of s_axis_tready
++  bit          last_tready;
++  int          ready_fall;
++  int          ready_rise;
++  int          ready_period;
++
+   // throughput windows
+   int          measure_first [MEASURE_MAX];
+   int          measure_count [MEASURE_MAX];
+@@ -318,6 +349,7 @@ module vence_gmc_tb;
+ 
+   always begin
+     @(negedge clk);
++    plan_timed();
+     drive_stream();
+     drive_ready();
+     if (cfg_rose || cfg_stopped()) begin
+@@ -381,7 +413,7 @@ module vence_gmc_tb;
+       presenting = 0;
+     end else if (!presenting && gap_left > 0) begin
+       gap_left = gap_left - 1;
+-    end else if (!presenting && feed_index < feed_end) begin
++    end else if (!presenting && feed_index < feed_end && (feed_index != held_pixel || cycle == release_cycle)) begin
+       presenting = 1;
+     end
+ 
+@@ -394,6 +426,38 @@ module vence_gmc_tb;
+     end
+   endtask
+ 
++  // The held first pixel is accepted inside the calendar's admitting run, and the write starts at
++  // the cfg_clk edge that makes it take effect timed_offset cycles earlier. Its latency is the one
++  // measured on the last write, so the realized offset is checked when both have happened.
++  task automatic plan_timed();
++    int position;
++    int start;
++    if (timed_state == TIMED_PLANNED && cycle > timed_start) begin
++      fail("timed write missed its start");
++    end
++    if (timed_state != TIMED_ARMED || feed_index != held_pixel || presenting) begin
++      return;
++    end
++
++    // a full calendar period seen, with tready low for nothing else
++    if (ready_period != CALENDAR || ready_rise - ready_fall != CALENDAR_IDLE) begin
++      return;
++    end
++
++    for (int at = cycle + 1; at < cycle + 4 * CALENDAR + 32; at++) begin
++      position = (at - ready_fall) % CALENDAR;
++      start = at - timed_offset - write_latency;
++      if (position >= CALENDAR_IDLE + CALENDAR_MARGIN && position < CALENDAR - CALENDAR_MARGIN && start > cycle &&
++          (start - cfg_sample_cycle) % 2 == 1) begin
++        release_cycle = at;
++        timed_start = start;
++        timed_effect = start + write_latency;
++        timed_state = TIMED_PLANNED;
++        break;
++      end
++    end
++  endtask
++
+   // Output receiver
+ 
+   task automatic drive_ready();
+@@ -433,6 +497,16 @@ module vence_gmc_tb;
+     logic [37:0] beat;
+     logic [37:0] expected;
+ 
++    if (s_axis_tready != last_tready) begin
++      if (s_axis_tready) begin
++        ready_rise = cycle;
++      end else begin
++        ready_period = cycle - ready_fall;
++        ready_fall = cycle;
++      end
++    end
++    last_tready = s_axis_tready;
++
+     if (!rst_n && !clk_in_reset) begin
+       clk_in_reset = 1;
+       clk_fall = cycle;
+@@ -520,7 +594,29 @@ module vence_gmc_tb;
+       return;
+     end
+ 
++    if (timed_state == TIMED_PLANNED && cycle == timed_start) begin
++      if (write_busy) begin
++        fail("write slot busy at the start of a timed write");
++      end
++      write_address = timed_address;
++      write_data = timed_data;
++      write_strobe = timed_strobe;
++      write_allowed = 'b0001;
++      write_order = 0;
++      write_delay = 0;
++      write_ready_delay = 0;
++      write_aw_done = 0;
++      write_w_done = 0;
++      write_age = 0;
++      write_b_wait = 0;
++      write_busy = 1;
++      timed_state = TIMED_STARTED;
++    end
++
+     if (write_busy) begin
++      if (write_age == 0) begin
++        write_drive_cycle = cycle;
++      end
+       s_axil_awvalid = !write_aw_done && (write_order != 2 || write_age >= write_delay);
+       s_axil_wvalid = !write_w_done && (write_order != 1 || write_age >= write_delay);
+       s_axil_bready = write_aw_done && write_w_done && write_b_wait >= write_ready_delay;
+@@ -551,6 +647,7 @@ module vence_gmc_tb;
+     bit quiet;
+     logic [33:0] rbeat;
+ 
++    cfg_sample_cycle = cycle;
+     if (!s_axil_aresetn && !cfg_in_reset) begin
+       cfg_in_reset = 1;
+       cfg_fall = cfg_cycle;
+@@ -597,6 +694,13 @@ module vence_gmc_tb;
+     end
+ 
+     if (write_busy && s_axil_aresetn) begin
++      // bvalid rose, and so the write took effect, at the cfg_clk edge before this sample
++      if (s_axil_bvalid && !last_bvalid && !test_mode && cfg_control == CFG_RUN) begin
++        write_effect_cycle = cycle - 2;
++        if (write_order == 0) begin
++          write_latency = write_effect_cycle - write_drive_cycle;
++        end
++      end
+       if (s_axil_awvalid && s_axil_awready) begin
+         write_aw_done = 1;
+       end
+@@ -936,6 +1040,44 @@ module vence_gmc_tb;
+     end
+   endtask
+ 
++  // Timed writes
++
++  task automatic timed_write(input int pixel, input logic [11:0] address, input logic [31:0] data,
++                             input logic [3:0] strobe, input int offset);
++    int start;
++    int realized;
++    wait_idle();
++    if (held_pixel != pixel) begin
++      fail($sformatf("timed write: pixel %0d is not held", pixel));
++    end
++    if (write_latency < 0 || test_mode || cfg_control != CFG_RUN) begin
++      fail("timed write: no write latency measured with cfg_clk running");
++    end
++    timed_address = address;
++    timed_data = data;
++    timed_strobe = strobe;
++    timed_offset = offset;
++    release_cycle = -1;
++    timed_state = TIMED_ARMED;
++
++    start = cycle;
++    while (timed_state != TIMED_STARTED || write_busy || !accepted[pixel]) begin
++      @(negedge clk);
++      if (cycle - start > WAIT_LIMIT) begin
++        fail($sformatf("watchdog: timed write 0x%03h never made (pixel %0d)", address, pixel));
++      end
++    end
++    realized = accept_cycle[pixel] - write_effect_cycle;
++    $display("write 0x%03h = 0x%08h strobe %h at cycle %0d, frame at pixel %0d started at cycle %0d: offset %0d",
++             address, data, strobe, write_effect_cycle, pixel, accept_cycle[pixel], realized);
++    if (realized != offset || write_effect_cycle != timed_effect) begin
++      fail($sformatf("timed write: offset %0d made as %0d (write at cycle %0d, planned %0d)", offset, realized,
++                     write_effect_cycle, timed_effect));
++    end
++    timed_state = TIMED_IDLE;
++    held_pixel = -1;
++  endtask
++
+   // Figures
+ 
+   task automatic report_figures();
+@@ -1089,6 +1231,12 @@ module vence_gmc_tb;
+           end
+         end
+         QUEUE: begin
++          if (flags[0]) begin
++            if (held_pixel >= 0) begin
++              fail("a second frame held for a timed write");
++            end
++            held_pixel = first;
++          end
+           queue_first.push_back(first);
+           queue_count.push_back(second);
+           queue_gap.push_back(third);
+@@ -1209,6 +1357,9 @@ module vence_gmc_tb;
+           @(negedge clk);
+           test_mode = first[0];
+         end
++        TIMED_WRITE: begin
++          timed_write(first, third[11:0], second, third[15:12], int'($signed(third[23:16])));
++        end
+         default: begin
+           fail($sformatf("unknown command %0d", code));
+         end
+@@ -1268,6 +1419,20 @@ module vence_gmc_tb;
+     axi_outputs = '0;
+     measures = 0;
+     write_response = 0;
++    held_pixel = -1;
++    release_cycle = -1;
++    timed_state = TIMED_IDLE;
++    timed_offset = 0;
++    timed_start = 0;
++    timed_effect = 0;
++    write_drive_cycle = 0;
++    write_effect_cycle = 0;
++    write_latency = -1;
++    cfg_sample_cycle = 0;
++    last_tready = 0;
++    ready_fall = 0;
++    ready_rise = 0;
++    ready_period = 0;
+     for (int pin = 0; pin < 2; pin++) begin
+       pulse_start[pin] = 0;
+       pulse_phase[pin] = 0;
+@@ -1312,9 +1477,9 @@ module vence_gmc_tb;
+     if ($value$plusargs("seed=%d", random_state)) begin
+       random_state = random_state * 32'h9E3779B1 + 32'h2545F491;
+     end
+-    $readmemh($sformatf("tests/cases/%s.cmd", test), command_memory);
+-    $readmemh($sformatf("tests/cases/%s.pix", test), pixel_memory);
+-    $readmemh("tests/cases/tables.hex", table_memory);
++    $readmemh($sformatf("build/vence_gmc_eco/src/tests/cases/%s.cmd", test), command_memory);
++    $readmemh($sformatf("build/vence_gmc_eco/src/tests/cases/%s.pix", test), pixel_memory);
++    $readmemh("build/vence_gmc_eco/src/tests/cases/tables.hex", table_memory);
+ 
+     repeat (16) @(negedge clk);
+     rst_n = 1;
+diff --git a/tests/gen_cases.py b/tests/gen_cases.py
+index 6259dee..b226b37 100755
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
+@@ -101,6 +101,7 @@ CHECK_ROW = 21
+ REQUIRE = 22
+ CFG_CLOCK = 23
+ TEST = 24
++TIMED_WRITE = 25
+ 
+ OKAY = 1 << 0
+ SLVERR = 1 << 2
+@@ -270,6 +271,10 @@ class Case:
+     def model_reset(self):
+         self.at(self.position, ("reset",))
+ 
++    def configuration_reset(self, position=None):
++        self.registers = dict(RESET_VALUES)
++        self.at(self.position if position is None else position, ("configuration",))
++
+     def set_table(self, table_id, position=None):
+         self.at(self.position if position is None else position, ("table", table_id))
+ 
+@@ -283,16 +288,24 @@ class Case:
+         if model and responses == OKAY:
+             self.note_write(address, data, strobe, position)
+ 
++    def merged(self, address, data, strobe=0xF):
++        byte_mask = sum(0xFF << (8 * b) for b in range(4) if strobe >> b & 1)
++        return ((self.registers[address] & ~byte_mask) | (data & byte_mask)) & WRITABLE_MASKS[address]
++
+     def note_write(self, address, data, strobe=0xF, position=None):
+         if address not in WRITABLE_MASKS:
+             return
+-        byte_mask = sum(0xFF << (8 * b) for b in range(4) if strobe >> b & 1)
+-        old = self.registers[address]
+-        value = ((old & ~byte_mask) | (data & byte_mask)) & WRITABLE_MASKS[address]
++        value = self.merged(address, data, strobe)
+         self.registers[address] = value
+         if address in MODEL_REGISTERS or address == ALPHA:
+             self.at(self.position if position is None else position, ("register", address, value))
+ 
++    def timed_write(self, address, data, first, offset, strobe=0xF):
++        # takes effect `offset` clk cycles before the held pixel `first` is accepted, so the
++        # model sees it before that pixel only if the frame starts at least one cycle later
++        self.command(TIMED_WRITE, first, data, address | strobe << 12 | (offset & 0xFF) << 16)
++        self.note_write(address, data, strobe, first if offset >= 1 else first + 1)
++
+     def read(self, address, expect, mask=0xFFFFFFFF, ready_delay=0, background=False):
+         self.command(READ, address | (ready_delay << 16), expect & mask, mask, int(background))
+ 
+@@ -307,7 +320,7 @@ class Case:
+     # pixels
+ 
+     def frame(self, scene, width, lines, gap=0, cut_after=None, exempt=2, measure=0,
+-              measure_skip=0):
++              measure_skip=0, hold=False):
+         first = self.position
+         for y in range(lines):
+             for x in range(width):
+@@ -319,7 +332,7 @@ class Case:
+                 continue
+             break
+         count = self.position - first
+-        self.command(QUEUE, first, count, gap)
++        self.command(QUEUE, first, count, gap, flags=int(hold))
+         if measure:
+             self.command(MEASURE, first + measure_skip, count - measure_skip, measure)
+         return first, count
+@@ -336,7 +349,7 @@ class Case:
+ 
+     def snapshot(self, name, position):
+         # model state just after the pixel at position has been pushed
+-        self.snapshot_points[position] = name
++        self.snapshot_points.setdefault(position, []).append(name)
+ 
+     def check_readback(self, name, strengths=True, count=True, running=True):
+         self.later(lambda case: case.readback(case.states[name], strengths, count, running))
+@@ -368,6 +381,20 @@ class Case:
+         self.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16,
+                                   0xFFFF0000)])
+ 
++    def check_running(self, name):
++        # previous-frame-valid and the strengths in use, early in a frame
++        def commands(case):
++            readback = case.readback(case.states[name], True, True, True)
++            return readback[:1] + readback[-4:]
++        self.later(commands)
++
++    def check_between(self, name, released=True):
++        # The last frame's results, read before the next frame starts. Strengths are read early
++        # in the next frame instead, where the set in use is defined.
++        mask = 0xFFFF0004 if released else 0xFFFF0000
++        self.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16, mask)])
++        self.check_readback(name, strengths=False, running=False)
++
+     def mode(self, ready, arrival=ARRIVE_CONTINUOUS, latency=LATENCY_OFF):
+         self.command(MODE, ready, arrival, latency)
+ 
+@@ -413,6 +440,8 @@ class Case:
+                     model.reset()
+                     last_complete = None
+                     count_base = model.complete_count
++                elif action[0] == "configuration":
++                    model.configuration_reset()
+                 elif action[0] == "table":
+                     model.set_table(TABLES[action[1]])
+                 elif action[0] == "register":
+@@ -429,8 +458,8 @@ class Case:
+             word_in = tuser << 37 | tlast << 36 | tdata
+             word_out = out_user << 37 | out_last << 36 | out
+             self.expected.append(int(exempt) << 79 | word_in << 38 | word_out)
+-            if position in self.snapshot_points:
+-                self.states[self.snapshot_points[position]] = state()
++            for name in self.snapshot_points.get(position, []):
++                self.states[name] = state()
+         self.states["end"] = state() if model is not None else None
+ 
+     def save(self):
+@@ -595,9 +624,105 @@ def frames():
+     case.command(WAIT_OUT, first)
+     case.check_readback("edges")
+     case.command(WAIT_OUT, first + count - 1)
++
++    frame_lines_changes(case)
+     return case
+ 
+ 
++def frame_lines_changes(case):
++    # only a frame without a valid predecessor is a scene cut
++    case.write(CUT_LEVEL, 0x00FFFFFF)
++    case.write(EXCESS_SHIFT, 5)
++
++    # Narrow frames over 128 lines write block row 1. The raise after the shorter pair meets
++    # the row that the tall pair left in the other bank, and must not compare with it.
++    case.write(FRAME_LINES, 100)
++    plan = [(100, None), (100, 160), (160, None), (160, 100), (100, None), (100, 160), (160, None),
++            (160, 3)]
++    placed = []
++    for number, (lines, _) in enumerate(plan):
++        scene = Scene(520 + number, 1800 + 150 * (number % 3))
++        placed.append(case.frame(scene, 4, lines, gap=40 if number == 0 else 0))
++        case.snapshot(("tall", number), placed[-1][0])
++    for number, (_, change) in enumerate(plan):
++        first, count = placed[number]
++        case.command(WAIT_OUT, first)
++        if change is not None:
++            case.write(FRAME_LINES, change, position=first + 1)
++        if number > 0:
++            case.check_readback(("tall", number))
++    case.command(WAIT_OUT, first + count - 1)
++    case.snapshot("tall", first + count - 1)
++    case.check_between("tall")
++
++    # The cut after the last lowering, then one step for each write around a frame start. A step
++    # holds the frame's first pixel and writes at a chosen offset from its acceptance, so the
++    # frame samples the new value and is the cut only from offset 1 on. Otherwise the frame after
++    # it is, and is sent once the first one's results have been read.
++    width = 32
++    first, count = case.frame(Scene(530, 2000), width, 3)
++    case.command(WAIT_OUT, first + count - 1)
++    other = {3: 5, 5: 4, 4: 3}
++    steps = [(offset, None, "new", 0xF) for offset in range(-4, 5)]
++    steps += [(offset, None, "same", 0xF) for offset in (-1, 0, 1, 2)]
++    steps += [(1, None, "same", 0x0), (0, None, "same", 0x0), (1, None, 0xA5A50000, 0xE),
++              (-1, None, 0x5A5A5A00, 0x1)]
++    steps += [(1, "new", "new", 0xF), (0, "new", "new", 0xF), (-2, "same", "new", 0xF)]
++    for number, (offset, early, data, strobe) in enumerate(steps):
++        case.snapshot(("before", number), case.position - 1)
++        case.check_between(("before", number))
++
++        # two writes before one frame start
++        old = case.registers[FRAME_LINES]
++        if early is not None:
++            case.write(FRAME_LINES, old if early == "same" else other[old])
++        current = case.registers[FRAME_LINES]
++        if data == "same":
++            data = current
++        elif data == "new":
++            data = other[current]
++        else:
++            data |= current if strobe == 0xE else other[current]
++        after = case.merged(FRAME_LINES, data, strobe)
++
++        scene = Scene(531 + 2 * number, 1700 + 60 * (number % 7))
++        first, count = case.frame(scene, width, after if offset >= 1 else current, exempt=0, hold=True)
++        case.timed_write(FRAME_LINES, data, first, offset, strobe)
++        case.snapshot(("held", number), first + 8)
++        case.command(WAIT_IN, first + 8)
++        case.check_running(("held", number))
++        case.command(WAIT_OUT, first + count - 1)
++        if offset >= 1:
++            continue
++
++        case.snapshot(("after", number), first + count - 1)
++        case.check_between(("after", number))
++        first, count = case.frame(Scene(532 + 2 * number, 2200), width, after)
++        case.snapshot(("next", number), first + 8)
++        case.command(WAIT_IN, first + 8)
++        case.check_running(("next", number))
++        case.command(WAIT_OUT, first + count - 1)
++
++    case.snapshot("steps", case.position - 1)
++    case.check_between("steps")
++
++    # a frame that starts with no tuser, after a write in the frame before it
++    case.write(FRAME_LINES, 4)
++    first, count = case.frame(Scene(600, 2000), width, 4)
++    case.command(WAIT_OUT, first + count - 1)
++    case.snapshot("untagged", first + count - 1)
++    case.check_between("untagged")
++    first, count = case.frame(Scene(601, 2300), width, 8)
++    case.command(WAIT_IN, first + 20)
++    case.write(FRAME_LINES, 4, position=first + 21)
++    case.snapshot(("untagged", 1), first + 4 * width + 8)
++    case.command(WAIT_IN, first + 4 * width + 8)
++    case.check_running(("untagged", 1))
++    case.command(WAIT_OUT, first + count - 1)
++    case.snapshot(("untagged", 2), first + count - 1)
++    case.check_between(("untagged", 2))
++
++
+ def write_read_only(case):
+     # read-only registers ignore writes, with OKAY
+     for address in [ID, STATUS, FRAME_DIFF] + [EXCESS + 4 * s for s in range(SECTORS)] + \
+@@ -827,10 +952,10 @@ def reset_cfg():
+     case.command(ASSERT, CFG_RESET)
+     case.command(WAIT_CYCLES, 7)
+     case.command(RELEASE, CFG_RESET)
++    case.configuration_reset(first0 + 901)
+     case.read(ID, RESET_VALUES[ID])
+-    case.registers = dict(RESET_VALUES)
+     case.read(FRAME_LINES, 2160)
+-    case.write(FRAME_LINES, 8, model=False)
++    case.write(FRAME_LINES, 8, position=first0 + 901)
+     case.read(DIFF_GATE, RESET_VALUES[DIFF_GATE])
+ 
+     # and again with a read outstanding, in the other phase
+@@ -841,23 +966,52 @@ def reset_cfg():
+     case.command(ASSERT, CFG_RESET)
+     case.command(WAIT_CYCLES, 7)
+     case.command(RELEASE, CFG_RESET)
++    case.configuration_reset(first0 + 3001)
+     case.read(TABLE_CTRL, 0, 0x7)
+-    case.write(FRAME_LINES, 8, model=False)
++    case.write(FRAME_LINES, 8, position=first0 + 3001)
+ 
+     # s_axil_aresetn alone in a table window closes it as if committed
+     first2, count2 = case.frame(Scene(902, 2100), 1024, 8, gap=300)
+     case.command(WAIT_IN, first1 + 2000)
+     case.write(TABLE_CTRL, 1)
+     case.poll(TABLE_CTRL, 0x2, 0x7)
++
++    # frame 1 follows the resets in frame 0, so it had no valid predecessor
++    case.snapshot("window", first2 - 1)
++    case.check_between("window", released=False)
++
+     case.command(ROWS, 0, 0, 512, (OKAY << 4) | 1)
+     case.command(WAIT_CYCLES, case.rng.randrange(300, 700))
+     case.command(ASSERT, CFG_RESET)
+     case.command(WAIT_CYCLES, 7)
+     case.command(RELEASE, CFG_RESET)
+-    case.write(FRAME_LINES, 8, model=False)
++    case.configuration_reset(first2)
++    case.write(FRAME_LINES, 8, position=first2)
+     case.command(JOIN)
+     case.read(TABLE_CTRL, 0, 0x7)
+     case.command(WAIT_OUT, first2 + count2 - 1)
++
++    # and frame 2, released by the reset in the window
++    case.snapshot("last", first2 + count2 - 1)
++    case.check_between("last")
++
++    # frames of 2160 lines, the reset value, so that only the reset makes the cut
++    case.write(FRAME_LINES, 2160)
++    placed = [case.frame(Scene(903 + number, 2000 + 300 * number), 1, 2160, gap=40 if number == 0 else 0)
++              for number in range(3)]
++    (_, _), (first4, _), (first5, count5) = placed
++    case.snapshot("reset value", first4)
++    case.snapshot("reset alone", first5)
++    case.command(WAIT_OUT, first4)
++    case.check_readback("reset value")
++    case.command(WAIT_IN, first4 + 1000)
++    case.pulse(CFG_RESET, RESET_MINIMUM)
++    case.configuration_reset(first4 + 1001)
++    case.command(WAIT_OUT, first5)
++    case.check_readback("reset alone")
++    case.command(WAIT_OUT, first5 + count5 - 1)
++    case.snapshot("after reset", first5 + count5 - 1)
++    case.check_between("after reset")
+     return case
+ 
+ 
+@@ -917,6 +1071,9 @@ def reset_step(case, which, transfer, offset, seed):
+         case.start_model(0)
+     elif which == CLK_RESET:
+         case.model_reset()
++    else:
++        # Every frame here is cut short, so it does not show which frame takes the cut.
++        case.configuration_reset()
+     first = short_frame(case, seed + 1)
+     if which & CFG_RESET:
+         case.read(ID, RESET_VALUES[ID], background=True)
+@@ -989,7 +1146,8 @@ def reset_both():
+     case.command(WAIT_OUT, first1 + count1 - 1)
+     case.command(WAIT_CYCLES, 400)
+ 
+-    # two lines past the last block column, compared with the tall frame's words
++    # Two lines past the last block column. The write makes the first frame a cut, so the
++    # second one's difference, read at the end, is the one over the wide words.
+     case.write(FRAME_LINES, 2)
+     first2, count2 = case.frame(Scene(1102, 2100), 4000, 2, gap=10)
+     first3, count3 = case.frame(Scene(1103, 2100), 4000, 2, gap=0)
+@@ -1000,6 +1158,8 @@ def reset_both():
+     case.command(WAIT_OUT, first3)
+     case.check_readback("wider")
+     case.command(WAIT_OUT, first3 + count3 - 1)
++    case.snapshot("widest", first3 + count3 - 1)
++    case.check_between("widest")
+     return case
+ 
+ 
