@@ -7,17 +7,23 @@
 #   make route       global and detailed routing
 #   make eco         repair on extracted wires, incremental routing
 #   make final       fillers, final DEF, database and netlist
-#   make gds         GDS of the final layout
-#   make handoff     GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode,
-#                    pin order, scan chains and the slack between the clocks
-#   make signoff     clean rebuild to GDS, the sign-off command and our own checks
-#                    (SIGNOFF_ARGS=--record records its figures in runs/)
+#   make gds         GDS of the final layout (release 1.0)
+#   make check-release     the rebuilt release 1.0 DEF against the released one
+#   make eco-final   release 1.1: the FRAME_LINES ECO on the release 1.0 layout
+#   make eco-gds     GDS of release 1.1
+#   make handoff     views of release 1.1: GDS, LEF, Liberty per corner, netlist,
+#                    SPEF, SDC per mode, pin order, scan chains and the slack
+#                    between the clocks
+#   make signoff     clean rebuild of both releases, the sign-off command on 1.1
+#                    and our own checks (SIGNOFF_ARGS=--record records its
+#                    figures in runs/)
 #   make early       sign-off's early checks on the placed layout
 #   make check-floorplan   placed layout against the floorplan and scan plan
 #   make stall-broadcast   routed slack of the stall and the broadcast
 #   make check-final       SLVT share and utilization of the final layout
 #   make picture     picture of the placed layout
-#   make ci          model tests, bench, layout through placement and its checks
+#   make ci          model tests, bench of both releases, layout through placement
+#                    and its checks
 #
 # Each stage saves its database under build/. A stage reruns when the content
 # of one of its inputs changes, not its time stamp.
@@ -326,7 +332,9 @@ model-test:
 verify:
 	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
-ci: model-test verify place check-floorplan equivalence early
+# Release 1.0's design is the base of the layout, and release 1.1 its patched
+# sources, so CI holds both to their bench, coverage and mutants.
+ci: model-test verify place check-floorplan equivalence early eco-model-test verify-eco
 
 clean:
-	rm -rf $(BUILD) $(SIGNOFF_OUT)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SIGNOFF_OUT)

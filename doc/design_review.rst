@@ -58,18 +58,18 @@ T6     medium    The bench never ran with ``test_mode`` 1 or with      A bench r
 T7     medium    The AXI4-Lite inputs had 6.9 ps of hold in shift and  The ECO's hold target is 15 ps instead of 10.         run ``signoff-6``: +10.6 ps at FF
                  capture, about 4 ps less than in ``func``, where the
                  ECO repairs hold.
-E1     medium    A tuser pixel that cuts a frame short is accepted     The interface specification says when such a pixel    no bench run times a write against a frame
-                 and then waits in the skid until the frame is         is admitted and that a write landing while it waits   cut short; worked by hand and in a
-                 released, so its frame starts 35 to 50 cycles after   applies to its frame.                                 simulation of the RTL
-                 acceptance. A write landing in between applied to
+E1     medium    A tuser pixel that cuts a frame short is accepted     The interface specification says when such a pixel    bench test=frames: writes 0, 1, 2 and 31
+                 and then waits in the skid until the frame is         is admitted and that a write landing while it waits   cycles after that pixel's acceptance, 16
+                 released, so its frame starts 35 to 50 cycles after   applies to its frame.                                 to 50 cycles before its admission; the
+                 acceptance. A write landing in between applied to                                                           last cycles of the wait are not timed
                  that frame, where the specification's words gave the
                  next.
-E2     low       A frame starting at R1, the first edge at which a     The specification says a frame starting at R1 or      no bench run starts a frame inside a
-                 configuration reset acts, keeps the old FRAME_LINES;  earlier keeps the old value.                          configuration reset
+E2     low       A frame starting at R1, the first edge at which a     The specification says a frame starting at R1 or      not covered: no bench run starts a frame
+                 configuration reset acts, keeps the old FRAME_LINES;  earlier keeps the old value.                          inside a configuration reset
                  the specification implied 2160.
-E3     low       STATUS[0] was said to read 0 from the cycle after     The interface specification gives the sampling edge   bench test=frames reads STATUS early in
-                 the cut starts, but no rule said when a read samples  of a read and when STATUS[0] reads 0.                 every cut frame; the exact edge is not
-                 a clk register; a read whose rvalid rises one cycle                                                         checked
+E3     low       STATUS[0] was said to read 0 from the cycle after     The interface specification gives the sampling edge   bench test=frames: STATUS reads whose
+                 the cut starts, but no rule said when a read samples  of a read and when STATUS[0] reads 0.                 rvalid rises 1 and 2 cycles after a cut
+                 a clk register; a read whose rvalid rises one cycle                                                         starts
                  after the start returns 1.
 E4     low       The model applies a configuration reset at one        None to the design. The case generator keeps frame    not covered
                  stream position, so it cannot express a frame that    starts out of configuration resets.

@@ -6,15 +6,33 @@ VENCE-GMC is delivered as a hardened block for one channel of the converter.
 The chip carries four copies along the channels, each between its channel's
 tone mapper (north) and the next channel's converter (south). This page is
 what the chip top needs to place, connect, time, supply, test and program one
-copy. Figures come from run ``signoff-6`` (``make signoff`` from a clean build)
+copy. Figures come from run ``signoff-7`` (``make signoff`` from a clean build)
 unless a row names another run, and the run records are in ``runs/``.
+
+Release 1.1
+===========
+
+Release 1.1 changes the register behaviour only. Every write to
+``FRAME_LINES``, and a reset of the configuration domain, makes the next frame
+a scene cut, so the host can change the line count in mid-stream without a
+``rst_n`` pulse (interface specification, section Registers, which gives the
+exact cycles). Nothing else that the top sees changes.
+
+The layout is release 1.0's with a metal-only change made from its spare
+cells. Sign-off compared the two (its ``frozen`` check): the same cells in the
+same places, fill included, the same clock tree, ports, pin shapes, pin order
+and outline, with 22 nets routed again. The LEF abstract, the pin order and
+the scan description are byte for byte those of release 1.0, so a top built
+for 1.0 needs no change of floorplan, routing or test program. The GDS,
+netlist, SPEF, Liberty and SDC views are new and replace 1.0's. The two flops
+of the change are spare flops outside the scan chains (see Test).
 
 Hand-off views
 ==============
 
-``make handoff`` writes every view from the routed database into
-``build/vence_gmc/handoff/``, and fails when one of them is missing or empty.
-``make signoff`` runs it as part of the clean rebuild.
+``make handoff`` writes every view from the routed database of release 1.1
+into ``build/vence_gmc_eco/handoff/``, and fails when one of them is missing
+or empty. ``make signoff`` runs it as part of the clean rebuild.
 
 ==============================  ==============================================================
 file                            content
@@ -244,7 +262,9 @@ Programming sequence
 ====================
 
 1. Release both resets. Set ``FRAME_LINES`` and ``FOCUS``, and the filter
-   registers if the defaults do not suit.
+   registers if the defaults do not suit. ``FRAME_LINES`` may be written
+   again at any time, for example at a source or format switch; the next
+   frame to start is then a scene cut.
 2. Write 1 to ``TABLE_CTRL.REQUEST``, wait for ``TABLE_CTRL.OPEN``, write the
    512 rows (``TABLE_ADDR`` once, then ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``
    for each row), then write 1 to ``TABLE_CTRL.COMMIT``.
@@ -257,7 +277,11 @@ Test
 There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
 12,776 flops. Chain 7 holds the configuration domain's 307 flops, and the
 other 15 hold 831 or 832 flops each of the ``clk`` domain. The 92 flops of the
-spare cells are in no chain.
+spare cells are in no chain. Two of them carry the release 1.1 change (the
+lines-written flag and its copy of the ``FRAME_LINES`` write decode), so scan
+can neither set nor observe them, and the twelve gates of the change up to the
+previous-frame-valid flop are not covered by scan patterns. Joining them to
+a chain would have changed the chains and this file.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and ``clk`` runs at up to
 250 MHz (4.0 ns). ``cfg_clk`` is not used, because ``test_mode`` moves the

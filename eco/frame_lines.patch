@@ -259,18 +259,19 @@ index 1db67c9..5b91c62 100644
  
    // Ingress and CORDIC
 diff --git a/tb/vence_gmc_tb.sv b/tb/vence_gmc_tb.sv
-index 668b06c..69bf491 100644
+index 668b06c..6dfc223 100644
 --- a/tb/vence_gmc_tb.sv
 +++ b/tb/vence_gmc_tb.sv
-@@ -29,6 +29,7 @@ module vence_gmc_tb;
+@@ -29,6 +29,8 @@ module vence_gmc_tb;
    localparam int REQUIRE = 22;
    localparam int CFG_CLOCK = 23;
    localparam int TEST = 24;
 +  localparam int TIMED_WRITE = 25;
++  localparam int TIMED_READ = 26;
  
    localparam int READY_HIGH = 0;
    localparam int READY_RANDOM = 1;
-@@ -47,7 +48,7 @@ module vence_gmc_tb;
+@@ -47,7 +49,7 @@ module vence_gmc_tb;
    localparam int CFG_STOP = 1;
    localparam int CFG_HIGH = 2;
  
@@ -279,7 +280,7 @@ index 668b06c..69bf491 100644
    localparam int COMMAND_WORDS = 16384;
    localparam int TABLE_WORDS = 1024;
    localparam int MEASURE_MAX = 16;
-@@ -61,6 +62,15 @@ module vence_gmc_tb;
+@@ -61,6 +63,15 @@ module vence_gmc_tb;
    localparam int TABLE_DATA_LO = 'h034;
    localparam int TABLE_DATA_HI = 'h038;
  
@@ -295,23 +296,28 @@ index 668b06c..69bf491 100644
    localparam int WAIT_LIMIT = 60000;
    localparam int AXI_LIMIT = 4000;
    localparam int RUN_LIMIT = 1500000;
-@@ -270,6 +280,27 @@ module vence_gmc_tb;
+@@ -270,6 +281,32 @@ module vence_gmc_tb;
    int          pulse_count [2][2][2];
    int          first_access [2];
  
-+  // write timed against a held frame start
++  // write or read timed against a held frame start
 +  int          held_pixel;
 +  int          release_cycle;
 +  int          timed_state;
++  int          timed_kind;
 +  logic [11:0] timed_address;
 +  logic [31:0] timed_data;
-+  logic [3:0]  timed_strobe;
++  logic [31:0] timed_mask;
 +  int          timed_offset;
++  int          timed_latency;
 +  int          timed_start;
 +  int          timed_effect;
 +  int          write_drive_cycle;
 +  int          write_effect_cycle;
 +  int          write_latency;
++  int          read_drive_cycle;
++  int          read_valid_cycle;
++  int          read_latency [int];
 +  int          cfg_sample_cycle;
 +
 +  // calendar phase, from the edges of s_axis_tready
@@ -323,7 +329,7 @@ index 668b06c..69bf491 100644
    // throughput windows
    int          measure_first [MEASURE_MAX];
    int          measure_count [MEASURE_MAX];
-@@ -318,6 +349,7 @@ module vence_gmc_tb;
+@@ -318,6 +355,7 @@ module vence_gmc_tb;
  
    always begin
      @(negedge clk);
@@ -331,7 +337,7 @@ index 668b06c..69bf491 100644
      drive_stream();
      drive_ready();
      if (cfg_rose || cfg_stopped()) begin
-@@ -381,7 +413,7 @@ module vence_gmc_tb;
+@@ -381,7 +419,7 @@ module vence_gmc_tb;
        presenting = 0;
      end else if (!presenting && gap_left > 0) begin
        gap_left = gap_left - 1;
@@ -340,18 +346,19 @@ index 668b06c..69bf491 100644
        presenting = 1;
      end
  
-@@ -394,6 +426,38 @@ module vence_gmc_tb;
+@@ -394,6 +432,39 @@ module vence_gmc_tb;
      end
    endtask
  
-+  // The held first pixel is accepted inside the calendar's admitting run, and the write starts at
-+  // the cfg_clk edge that makes it take effect timed_offset cycles earlier. Its latency is the one
-+  // measured on the last write, so the realized offset is checked when both have happened.
++  // The held first pixel is accepted inside the calendar's admitting run, and the transfer starts at
++  // the cfg_clk edge that makes it take effect (bvalid or rvalid rising) timed_offset cycles earlier.
++  // Its latency is the one measured on the last write, or the last read of the same register, so the
++  // realized offset is checked when both have happened.
 +  task automatic plan_timed();
 +    int position;
 +    int start;
 +    if (timed_state == TIMED_PLANNED && cycle > timed_start) begin
-+      fail("timed write missed its start");
++      fail("timed transfer missed its start");
 +    end
 +    if (timed_state != TIMED_ARMED || feed_index != held_pixel || presenting) begin
 +      return;
@@ -364,12 +371,12 @@ index 668b06c..69bf491 100644
 +
 +    for (int at = cycle + 1; at < cycle + 4 * CALENDAR + 32; at++) begin
 +      position = (at - ready_fall) % CALENDAR;
-+      start = at - timed_offset - write_latency;
++      start = at - timed_offset - timed_latency;
 +      if (position >= CALENDAR_IDLE + CALENDAR_MARGIN && position < CALENDAR - CALENDAR_MARGIN && start > cycle &&
 +          (start - cfg_sample_cycle) % 2 == 1) begin
 +        release_cycle = at;
 +        timed_start = start;
-+        timed_effect = start + write_latency;
++        timed_effect = start + timed_latency;
 +        timed_state = TIMED_PLANNED;
 +        break;
 +      end
@@ -379,7 +386,7 @@ index 668b06c..69bf491 100644
    // Output receiver
  
    task automatic drive_ready();
-@@ -433,6 +497,16 @@ module vence_gmc_tb;
+@@ -433,6 +504,16 @@ module vence_gmc_tb;
      logic [37:0] beat;
      logic [37:0] expected;
  
@@ -396,26 +403,38 @@ index 668b06c..69bf491 100644
      if (!rst_n && !clk_in_reset) begin
        clk_in_reset = 1;
        clk_fall = cycle;
-@@ -520,7 +594,29 @@ module vence_gmc_tb;
+@@ -520,7 +601,41 @@ module vence_gmc_tb;
        return;
      end
  
 +    if (timed_state == TIMED_PLANNED && cycle == timed_start) begin
-+      if (write_busy) begin
-+        fail("write slot busy at the start of a timed write");
++      if (write_busy || read_busy) begin
++        fail("AXI4-Lite slot busy at the start of a timed transfer");
 +      end
-+      write_address = timed_address;
-+      write_data = timed_data;
-+      write_strobe = timed_strobe;
-+      write_allowed = 'b0001;
-+      write_order = 0;
-+      write_delay = 0;
-+      write_ready_delay = 0;
-+      write_aw_done = 0;
-+      write_w_done = 0;
-+      write_age = 0;
-+      write_b_wait = 0;
-+      write_busy = 1;
++      if (timed_kind == TIMED_WRITE) begin
++        write_address = timed_address;
++        write_data = timed_data;
++        write_strobe = timed_mask[3:0];
++        write_allowed = 'b0001;
++        write_order = 0;
++        write_delay = 0;
++        write_ready_delay = 0;
++        write_aw_done = 0;
++        write_w_done = 0;
++        write_age = 0;
++        write_b_wait = 0;
++        write_busy = 1;
++      end else begin
++        read_address = timed_address;
++        read_expect = timed_data;
++        read_mask = timed_mask;
++        read_start_delay = 0;
++        read_ready_delay = 0;
++        read_ar_done = 0;
++        read_age = 0;
++        read_r_wait = 0;
++        read_busy = 1;
++      end
 +      timed_state = TIMED_STARTED;
 +    end
 +
@@ -426,7 +445,17 @@ index 668b06c..69bf491 100644
        s_axil_awvalid = !write_aw_done && (write_order != 2 || write_age >= write_delay);
        s_axil_wvalid = !write_w_done && (write_order != 1 || write_age >= write_delay);
        s_axil_bready = write_aw_done && write_w_done && write_b_wait >= write_ready_delay;
-@@ -551,6 +647,7 @@ module vence_gmc_tb;
+@@ -532,6 +647,9 @@ module vence_gmc_tb;
+     end
+ 
+     if (read_busy) begin
++      if (read_age == read_start_delay) begin
++        read_drive_cycle = cycle;
++      end
+       s_axil_arvalid = !read_ar_done && read_age >= read_start_delay;
+       s_axil_rready = read_ar_done && read_r_wait >= read_ready_delay;
+       read_age = read_age + 1;
+@@ -551,6 +669,7 @@ module vence_gmc_tb;
      bit quiet;
      logic [33:0] rbeat;
  
@@ -434,7 +463,7 @@ index 668b06c..69bf491 100644
      if (!s_axil_aresetn && !cfg_in_reset) begin
        cfg_in_reset = 1;
        cfg_fall = cfg_cycle;
-@@ -597,6 +694,13 @@ module vence_gmc_tb;
+@@ -597,6 +716,13 @@ module vence_gmc_tb;
      end
  
      if (write_busy && s_axil_aresetn) begin
@@ -448,43 +477,87 @@ index 668b06c..69bf491 100644
        if (s_axil_awvalid && s_axil_awready) begin
          write_aw_done = 1;
        end
-@@ -936,6 +1040,44 @@ module vence_gmc_tb;
+@@ -625,6 +751,10 @@ module vence_gmc_tb;
+     end
+ 
+     if (read_busy && s_axil_aresetn) begin
++      if (s_axil_rvalid && !last_rvalid && !test_mode && cfg_control == CFG_RUN) begin
++        read_valid_cycle = cycle - 2;
++        read_latency[read_address] = read_valid_cycle - read_drive_cycle;
++      end
+       if (s_axil_arvalid && s_axil_arready) begin
+         read_ar_done = 1;
+         read_ar_cycle = cfg_cycle;
+@@ -936,6 +1066,77 @@ module vence_gmc_tb;
      end
    endtask
  
-+  // Timed writes
++  // Timed transfers
 +
-+  task automatic timed_write(input int pixel, input logic [11:0] address, input logic [31:0] data,
-+                             input logic [3:0] strobe, input int offset);
++  // A held pixel that cuts a frame short waits in the skid from its acceptance until s_axis_tready
++  // rises again, and the frame starts at that edge. With waits set, the transfer must take effect
++  // inside that wait, at least one cycle before the frame starts.
++  task automatic timed_transfer(input int kind, input int pixel, input logic [11:0] address, input logic [31:0] data,
++                                input logic [31:0] mask, input int offset, input bit waits);
++    string name;
++    string field;
 +    int start;
++    int effect;
 +    int realized;
++    int admitted;
++    name = "write";
++    field = "strobe";
++    if (kind == TIMED_READ) begin
++      name = "read";
++      field = "mask";
++    end
 +    wait_idle();
 +    if (held_pixel != pixel) begin
-+      fail($sformatf("timed write: pixel %0d is not held", pixel));
++      fail($sformatf("timed %s: pixel %0d is not held", name, pixel));
 +    end
-+    if (write_latency < 0 || test_mode || cfg_control != CFG_RUN) begin
-+      fail("timed write: no write latency measured with cfg_clk running");
++    if (test_mode || cfg_control != CFG_RUN ||
++        (kind == TIMED_WRITE ? write_latency < 0 : !read_latency.exists(address))) begin
++      fail($sformatf("timed %s: no latency measured with cfg_clk running", name));
 +    end
++    timed_kind = kind;
 +    timed_address = address;
 +    timed_data = data;
-+    timed_strobe = strobe;
++    timed_mask = mask;
 +    timed_offset = offset;
++    timed_latency = kind == TIMED_WRITE ? write_latency : read_latency[address];
 +    release_cycle = -1;
 +    timed_state = TIMED_ARMED;
 +
 +    start = cycle;
-+    while (timed_state != TIMED_STARTED || write_busy || !accepted[pixel]) begin
++    while (timed_state != TIMED_STARTED || write_busy || read_busy || !accepted[pixel]) begin
 +      @(negedge clk);
 +      if (cycle - start > WAIT_LIMIT) begin
-+        fail($sformatf("watchdog: timed write 0x%03h never made (pixel %0d)", address, pixel));
++        fail($sformatf("watchdog: timed %s of 0x%03h never made (pixel %0d)", name, address, pixel));
 +      end
 +    end
-+    realized = accept_cycle[pixel] - write_effect_cycle;
-+    $display("write 0x%03h = 0x%08h strobe %h at cycle %0d, frame at pixel %0d started at cycle %0d: offset %0d",
-+             address, data, strobe, write_effect_cycle, pixel, accept_cycle[pixel], realized);
-+    if (realized != offset || write_effect_cycle != timed_effect) begin
-+      fail($sformatf("timed write: offset %0d made as %0d (write at cycle %0d, planned %0d)", offset, realized,
-+                     write_effect_cycle, timed_effect));
++    effect = kind == TIMED_WRITE ? write_effect_cycle : read_valid_cycle;
++    realized = accept_cycle[pixel] - effect;
++    $display("%s 0x%03h = 0x%08h %s %0h at cycle %0d, frame at pixel %0d accepted at cycle %0d: offset %0d", name,
++             address, data, field, mask, effect, pixel, accept_cycle[pixel], realized);
++    if (realized != offset || effect != timed_effect) begin
++      fail($sformatf("timed %s: offset %0d made as %0d (at cycle %0d, planned %0d)", name, offset, realized, effect,
++                     timed_effect));
++    end
++
++    // tready rises one sample after the edge that admits the waiting pixel
++    if (waits) begin
++      while (ready_rise <= accept_cycle[pixel]) begin
++        @(negedge clk);
++        if (cycle - start > WAIT_LIMIT) begin
++          fail($sformatf("watchdog: pixel %0d never admitted", pixel));
++        end
++      end
++      admitted = ready_rise - 1;
++      $display("pixel %0d admitted at cycle %0d, %0d cycles after the %s", pixel, admitted,
++               admitted - effect, name);
++      if (ready_rise - ready_fall <= CALENDAR_IDLE || effect >= admitted) begin
++        fail($sformatf("timed %s: pixel %0d did not wait in the skid until after cycle %0d", name, pixel, effect));
++      end
 +    end
 +    timed_state = TIMED_IDLE;
 +    held_pixel = -1;
@@ -493,7 +566,7 @@ index 668b06c..69bf491 100644
    // Figures
  
    task automatic report_figures();
-@@ -1089,6 +1231,12 @@ module vence_gmc_tb;
+@@ -1089,6 +1290,12 @@ module vence_gmc_tb;
            end
          end
          QUEUE: begin
@@ -506,29 +579,37 @@ index 668b06c..69bf491 100644
            queue_first.push_back(first);
            queue_count.push_back(second);
            queue_gap.push_back(third);
-@@ -1209,6 +1357,9 @@ module vence_gmc_tb;
+@@ -1209,6 +1416,12 @@ module vence_gmc_tb;
            @(negedge clk);
            test_mode = first[0];
          end
 +        TIMED_WRITE: begin
-+          timed_write(first, third[11:0], second, third[15:12], int'($signed(third[23:16])));
++          timed_transfer(TIMED_WRITE, first, third[11:0], second, third[15:12], int'($signed(third[23:16])), flags[0]);
++        end
++        TIMED_READ: begin
++          timed_transfer(TIMED_READ, first, flags[19:8], second, third, int'($signed(flags[7:0])), 0);
 +        end
          default: begin
            fail($sformatf("unknown command %0d", code));
          end
-@@ -1268,6 +1419,20 @@ module vence_gmc_tb;
+@@ -1268,6 +1481,25 @@ module vence_gmc_tb;
      axi_outputs = '0;
      measures = 0;
      write_response = 0;
 +    held_pixel = -1;
 +    release_cycle = -1;
 +    timed_state = TIMED_IDLE;
++    timed_kind = TIMED_WRITE;
++    timed_mask = 0;
 +    timed_offset = 0;
++    timed_latency = 0;
 +    timed_start = 0;
 +    timed_effect = 0;
 +    write_drive_cycle = 0;
 +    write_effect_cycle = 0;
 +    write_latency = -1;
++    read_drive_cycle = 0;
++    read_valid_cycle = 0;
 +    cfg_sample_cycle = 0;
 +    last_tready = 0;
 +    ready_fall = 0;
@@ -537,7 +618,7 @@ index 668b06c..69bf491 100644
      for (int pin = 0; pin < 2; pin++) begin
        pulse_start[pin] = 0;
        pulse_phase[pin] = 0;
-@@ -1312,9 +1477,9 @@ module vence_gmc_tb;
+@@ -1312,9 +1544,9 @@ module vence_gmc_tb;
      if ($value$plusargs("seed=%d", random_state)) begin
        random_state = random_state * 32'h9E3779B1 + 32'h2545F491;
      end
@@ -551,18 +632,19 @@ index 668b06c..69bf491 100644
      repeat (16) @(negedge clk);
      rst_n = 1;
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 6259dee..b226b37 100755
+index 6259dee..efe530b 100755
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -101,6 +101,7 @@ CHECK_ROW = 21
+@@ -101,6 +101,8 @@ CHECK_ROW = 21
  REQUIRE = 22
  CFG_CLOCK = 23
  TEST = 24
 +TIMED_WRITE = 25
++TIMED_READ = 26
  
  OKAY = 1 << 0
  SLVERR = 1 << 2
-@@ -270,6 +271,10 @@ class Case:
+@@ -270,6 +272,10 @@ class Case:
      def model_reset(self):
          self.at(self.position, ("reset",))
  
@@ -573,7 +655,7 @@ index 6259dee..b226b37 100755
      def set_table(self, table_id, position=None):
          self.at(self.position if position is None else position, ("table", table_id))
  
-@@ -283,16 +288,24 @@ class Case:
+@@ -283,16 +289,38 @@ class Case:
          if model and responses == OKAY:
              self.note_write(address, data, strobe, position)
  
@@ -592,16 +674,30 @@ index 6259dee..b226b37 100755
          if address in MODEL_REGISTERS or address == ALPHA:
              self.at(self.position if position is None else position, ("register", address, value))
  
-+    def timed_write(self, address, data, first, offset, strobe=0xF):
-+        # takes effect `offset` clk cycles before the held pixel `first` is accepted, so the
-+        # model sees it before that pixel only if the frame starts at least one cycle later
-+        self.command(TIMED_WRITE, first, data, address | strobe << 12 | (offset & 0xFF) << 16)
-+        self.note_write(address, data, strobe, first if offset >= 1 else first + 1)
++    def timed_write(self, address, data, first, offset, strobe=0xF, waits=False):
++        # Takes effect `offset` clk cycles before the held pixel `first` is accepted, so the
++        # model sees it before that pixel only if the frame starts at least one cycle later.
++        # A pixel that cuts a frame short waits in the skid, and its frame starts only when it
++        # leaves, so a write in that wait comes before it. The bench checks that it does.
++        self.command(TIMED_WRITE, first, data, address | strobe << 12 | (offset & 0xFF) << 16,
++                     flags=int(waits))
++        self.note_write(address, data, strobe, first if offset >= 1 or waits else first + 1)
++
++    def timed_status(self, name, first, offset):
++        # STATUS read whose rvalid rises `offset` clk cycles before the held pixel `first` is
++        # accepted, against the model state `name`
++        mask = 0xFFFF0007
++
++        def commands(case):
++            state = case.states[name]
++            status = int(state["prev_valid"]) | (state["count"] & 0xFFFF) << 16
++            return [(TIMED_READ | (offset & 0xFF) << 8 | STATUS << 16, first, status & mask, mask)]
++        self.later(commands)
 +
      def read(self, address, expect, mask=0xFFFFFFFF, ready_delay=0, background=False):
          self.command(READ, address | (ready_delay << 16), expect & mask, mask, int(background))
  
-@@ -307,7 +320,7 @@ class Case:
+@@ -307,7 +335,7 @@ class Case:
      # pixels
  
      def frame(self, scene, width, lines, gap=0, cut_after=None, exempt=2, measure=0,
@@ -610,7 +706,7 @@ index 6259dee..b226b37 100755
          first = self.position
          for y in range(lines):
              for x in range(width):
-@@ -319,7 +332,7 @@ class Case:
+@@ -319,7 +347,7 @@ class Case:
                  continue
              break
          count = self.position - first
@@ -619,7 +715,7 @@ index 6259dee..b226b37 100755
          if measure:
              self.command(MEASURE, first + measure_skip, count - measure_skip, measure)
          return first, count
-@@ -336,7 +349,7 @@ class Case:
+@@ -336,7 +364,7 @@ class Case:
  
      def snapshot(self, name, position):
          # model state just after the pixel at position has been pushed
@@ -628,7 +724,7 @@ index 6259dee..b226b37 100755
  
      def check_readback(self, name, strengths=True, count=True, running=True):
          self.later(lambda case: case.readback(case.states[name], strengths, count, running))
-@@ -368,6 +381,20 @@ class Case:
+@@ -368,6 +396,20 @@ class Case:
          self.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16,
                                    0xFFFF0000)])
  
@@ -649,7 +745,7 @@ index 6259dee..b226b37 100755
      def mode(self, ready, arrival=ARRIVE_CONTINUOUS, latency=LATENCY_OFF):
          self.command(MODE, ready, arrival, latency)
  
-@@ -413,6 +440,8 @@ class Case:
+@@ -413,6 +455,8 @@ class Case:
                      model.reset()
                      last_complete = None
                      count_base = model.complete_count
@@ -658,7 +754,7 @@ index 6259dee..b226b37 100755
                  elif action[0] == "table":
                      model.set_table(TABLES[action[1]])
                  elif action[0] == "register":
-@@ -429,8 +458,8 @@ class Case:
+@@ -429,8 +473,8 @@ class Case:
              word_in = tuser << 37 | tlast << 36 | tdata
              word_out = out_user << 37 | out_last << 36 | out
              self.expected.append(int(exempt) << 79 | word_in << 38 | word_out)
@@ -669,12 +765,14 @@ index 6259dee..b226b37 100755
          self.states["end"] = state() if model is not None else None
  
      def save(self):
-@@ -595,9 +624,105 @@ def frames():
+@@ -595,9 +639,158 @@ def frames():
      case.command(WAIT_OUT, first)
      case.check_readback("edges")
      case.command(WAIT_OUT, first + count - 1)
 +
 +    frame_lines_changes(case)
++    frame_lines_in_skid(case)
++    status_at_cut(case)
      return case
  
  
@@ -772,10 +870,61 @@ index 6259dee..b226b37 100755
 +    case.check_between(("untagged", 2))
 +
 +
++def frame_lines_in_skid(case):
++    # A tuser pixel that cuts a frame short waits in the skid until that frame has drained, and a
++    # write in the wait applies to the frame that the pixel starts. That frame is a cut anyway, so
++    # its line count and the frame after it, which is no cut, tell whether the write was taken.
++    width = 32
++    other = {3: 5, 5: 4, 4: 3}
++    for number, delay in enumerate((0, 1, 2, 31)):
++        case.snapshot(("skid before", number), case.position - 1)
++        case.check_between(("skid before", number))
++
++        current = case.registers[FRAME_LINES]
++        data = other[current]
++        case.frame(Scene(620 + 3 * number, 1900), width, current, cut_after=(1, 6))
++        first, count = case.frame(Scene(621 + 3 * number, 2100), width, data, hold=True)
++        case.timed_write(FRAME_LINES, data, first, -delay, waits=True)
++        case.snapshot(("skid", number), first + 8)
++        case.command(WAIT_IN, first + 8)
++        case.check_running(("skid", number))
++        case.command(WAIT_OUT, first + count - 1)
++
++        case.snapshot(("skid after", number), first + count - 1)
++        case.check_between(("skid after", number))
++        first, count = case.frame(Scene(622 + 3 * number, 2300), width, data)
++        case.snapshot(("skid next", number), first + 8)
++        case.command(WAIT_IN, first + 8)
++        case.check_running(("skid next", number))
++        case.command(WAIT_OUT, first + count - 1)
++
++    case.snapshot("skid", case.position - 1)
++    case.check_between("skid")
++
++
++def status_at_cut(case):
++    # STATUS[0] falls one cycle after a cut starts. A read whose rvalid rises one cycle after the
++    # start still returns the bit of the complete frame before it, and one at two cycles returns 0.
++    # The first write raises FRAME_LINES from 3 and the second leaves it at 5.
++    width = 32
++    for number, delay in enumerate((1, 2)):
++        case.write(FRAME_LINES, 5)
++        first, count = case.frame(Scene(640 + number, 2000), width, 5, exempt=0, hold=True)
++        case.snapshot(("cut", number, "before"), first - 1)
++        case.snapshot(("cut", number, "started"), first)
++        case.timed_status(("cut", number, "before" if delay == 1 else "started"), first, -delay)
++        case.snapshot(("cut", number), first + 8)
++        case.command(WAIT_IN, first + 8)
++        case.check_running(("cut", number))
++        case.command(WAIT_OUT, first + count - 1)
++        case.snapshot(("cut", number, "end"), first + count - 1)
++        case.check_between(("cut", number, "end"))
++
++
  def write_read_only(case):
      # read-only registers ignore writes, with OKAY
      for address in [ID, STATUS, FRAME_DIFF] + [EXCESS + 4 * s for s in range(SECTORS)] + \
-@@ -827,10 +952,10 @@ def reset_cfg():
+@@ -827,10 +1020,10 @@ def reset_cfg():
      case.command(ASSERT, CFG_RESET)
      case.command(WAIT_CYCLES, 7)
      case.command(RELEASE, CFG_RESET)
@@ -788,7 +937,7 @@ index 6259dee..b226b37 100755
      case.read(DIFF_GATE, RESET_VALUES[DIFF_GATE])
  
      # and again with a read outstanding, in the other phase
-@@ -841,23 +966,52 @@ def reset_cfg():
+@@ -841,23 +1034,52 @@ def reset_cfg():
      case.command(ASSERT, CFG_RESET)
      case.command(WAIT_CYCLES, 7)
      case.command(RELEASE, CFG_RESET)
@@ -843,7 +992,7 @@ index 6259dee..b226b37 100755
      return case
  
  
-@@ -917,6 +1071,9 @@ def reset_step(case, which, transfer, offset, seed):
+@@ -917,6 +1139,9 @@ def reset_step(case, which, transfer, offset, seed):
          case.start_model(0)
      elif which == CLK_RESET:
          case.model_reset()
@@ -853,7 +1002,7 @@ index 6259dee..b226b37 100755
      first = short_frame(case, seed + 1)
      if which & CFG_RESET:
          case.read(ID, RESET_VALUES[ID], background=True)
-@@ -989,7 +1146,8 @@ def reset_both():
+@@ -989,7 +1214,8 @@ def reset_both():
      case.command(WAIT_OUT, first1 + count1 - 1)
      case.command(WAIT_CYCLES, 400)
  
@@ -863,7 +1012,7 @@ index 6259dee..b226b37 100755
      case.write(FRAME_LINES, 2)
      first2, count2 = case.frame(Scene(1102, 2100), 4000, 2, gap=10)
      first3, count3 = case.frame(Scene(1103, 2100), 4000, 2, gap=0)
-@@ -1000,6 +1158,8 @@ def reset_both():
+@@ -1000,6 +1226,8 @@ def reset_both():
      case.command(WAIT_OUT, first3)
      case.check_readback("wider")
      case.command(WAIT_OUT, first3 + count3 - 1)
