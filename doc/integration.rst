@@ -279,7 +279,7 @@ There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
 other 15 hold 831 or 832 flops each of the ``clk`` domain. The 92 flops of the
 spare cells are in no chain. Two of them carry the release 1.1 change (the
 lines-written flag and its copy of the ``FRAME_LINES`` write decode), so scan
-can neither set nor observe them, and the twelve gates of the change up to the
+can neither set nor observe them, and the thirteen gates of the change up to the
 previous-frame-valid flop are not covered by scan patterns. Joining them to
 a chain would have changed the chains and this file.
 

@@ -270,8 +270,13 @@ lassign [use_spare NOR2x2$suffix "write landed = seen & ~decode" [list $seen_flo
   [list A $seen_n B $write_decode] eco_lines_write_landed] landed_gate landed
 lassign [use_spare INVx4$suffix "frame started" [list $started_flop] \
   [list A $started_n] eco_frame_started] started_gate started
-lassign [use_spare NOR2x2$suffix "first admit = admit & ~started" [list $started_gate $admit_flop $started_flop] \
-  [list A $admit_n B $started] eco_frame_first] first_gate first
+# The admit flop sits at the west end, far from the frame sequencing. Its own output would
+# drive that wire too slowly (0.336 ns of slew at SS against the 0.32 ns limit, in a first
+# trial), so a spare buffer beside the flop drives it.
+lassign [use_spare BUFx4$suffix "admit, inverted, to the middle" [list $admit_flop] \
+  [list A $admit_n] eco_admit_n] admit_buffer admit_n_far
+lassign [use_spare NOR2x2$suffix "first admit = admit & ~started" [list $started_gate $admit_buffer $started_flop] \
+  [list A $admit_n_far B $started] eco_frame_first] first_gate first
 lassign [use_spare SDFHx1$suffix "lines_written <= next" [list $first_gate $reset_flop] \
   {} eco_lines_written_n] written_flop written_n
 lassign [use_spare NOR2x2$suffix "kept = written & ~first admit" [list $written_flop $first_gate] \
@@ -333,6 +338,7 @@ foreach inst [list $seen_flop $written_flop $valid_flop] {
 report_checks -path_delay max -corner slow -to $eco_pins -group_path_count 3 > $build_dir/frame_lines_eco_setup.rpt
 report_checks -path_delay min -corner fast -to $eco_pins -group_path_count 3 > $build_dir/frame_lines_eco_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout} > $build_dir/frame_lines_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/frame_lines_eco_electrical.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 > $build_dir/frame_lines_eco_hold_worst.rpt
 
 set file [open $build_dir/frame_lines_eco.txt w]
