@@ -160,6 +160,23 @@ cells a cluster, FIRM, inputs on the tie cell, flops on ``clk``, at least one
 cluster in every region, and a share of 0.8 to 1.3% of the synthesized cell
 area.
 
+Release 1.1 used 15 of the 552 free spare cells for its ``FRAME_LINES``
+change (``flow/frame_lines_eco.tcl``, which takes the nearest free cell of
+each kind to the logic it connects). The previous-frame-valid flop and the
+frame sequencing sit near the middle of the strip, so most of them came from
+the lane 1 and middle clusters, and one buffer at the west end drives the
+admit flop's output to them.
+
+==========  =====  =====================================================
+region      cells  cells used
+==========  =====  =====================================================
+west        1      BUFx4 (cluster 2)
+lane 1      9      2 NOR2x2, INVx4 (clusters 2 and 3); SDFHx1, 2 NOR2x2,
+                   NAND2x2, BUFx4 (cluster 5); BUFx4 (cluster 7)
+middle      4      SDFHx1, NOR2x2 (cluster 2); INVx4, NOR2x2 (cluster 3)
+lane 2      1      INVx4 (cluster 4)
+==========  =====  =====================================================
+
 Pins
 ====
 

@@ -6,7 +6,7 @@ VENCE-GMC is delivered as a hardened block for one channel of the converter.
 The chip carries four copies along the channels, each between its channel's
 tone mapper (north) and the next channel's converter (south). This page is
 what the chip top needs to place, connect, time, supply, test and program one
-copy. Figures come from run ``signoff-7`` (``make signoff`` from a clean build)
+copy. Figures come from run ``signoff-8`` (``make signoff`` from a clean build)
 unless a row names another run, and the run records are in ``runs/``.
 
 Release 1.1
@@ -73,7 +73,7 @@ its clock with the register clock pin that the procedure chose as
 propagated.
 
 =========  ===========  ===================================================
-mode       clock        reference pin of the port delays (run ``signoff-6``)
+mode       clock        reference pin of the port delays (run ``signoff-8``)
 =========  ===========  ===================================================
 func       ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
 func       ``cfg_clk``  ``u_regs.table_data_lo[31]$_SDFFE_PP0P_/CLK``
@@ -105,7 +105,7 @@ edge, each chain's pair above the part of the strip that the chain covers.
 No pin is on the south edge.
 
 The pin order below is by group, from ``vence_gmc_pins.txt`` of run
-``signoff-6``. Positions are pin centres in um, along the edge from the die's
+``signoff-8``, equal to that of release 1.0. Positions are pin centres in um, along the edge from the die's
 origin (y on the west and east edges, x on the north edge), and bits are in
 order with a pitch of 0.096 um inside each group. The pin constraints of the
 flow are the one source of this order, and the file is rewritten from the
@@ -156,23 +156,24 @@ specification describes in its section Clocks.
 
 The mean clock arrival at the registers, from the pin, is 264 ps at SS,
 194 ps at TT and 154 ps at FF for ``clk``, and 263 ps, 192 ps and 151 ps for
-``cfg_clk`` (sign-off ``clocks``, run ``signoff-6``). The top balances both
+``cfg_clk`` (sign-off ``clocks``, run ``signoff-8``). The top balances both
 clock pins to one arrival.
 
 The skew allowed between ``clk`` and ``cfg_clk`` at the block's pins follows
 from the worst slack of the paths between the two domains, measured from the
 routed database with extracted parasitics, 5% OCV and the full setup (27 ps)
 and hold (8 ps) uncertainty (``vence_gmc_crossing_*.txt``, run
-``signoff-6``).
+``signoff-8``). The release 1.1 change adds paths between the two domains
+and keeps clear of these figures (at least 43 ps of hold at FF).
 
 ==================  ===========  ========================================  =====================================
 path                check        worst slack                               end points
 ==================  ===========  ========================================  =====================================
-clk to cfg_clk      setup, SS    311.4 ps                                  ``u_control.table_write_ack`` to
+clk to cfg_clk      setup, SS    310.7 ps                                  ``u_control.table_write_ack`` to
                                                                            ``u_regs.table_address[4]``
 cfg_clk to clk      setup, SS    95.2 ps                                   ``u_regs.diff_gate[2]`` to
                                                                            ``u_control.alpha[5]``
-clk to cfg_clk      hold, FF     36.4 ps                                   ``u_control.window_open`` to
+clk to cfg_clk      hold, FF     36.7 ps                                   ``u_control.window_open`` to
                                                                            ``u_regs.window_commit``
 cfg_clk to clk      hold, FF     28.6 ps                                   ``u_regs.focus[1]`` to
                                                                            ``u_control.focus_sampled[1]``
@@ -180,10 +181,10 @@ cfg_clk to clk      hold, FF     28.6 ps                                   ``u_r
 
 If ``cfg_clk`` arrives later than ``clk``, the paths from ``clk`` to
 ``cfg_clk`` lose hold margin and those from ``cfg_clk`` to ``clk`` lose setup
-margin, so the late skew may be at most min(36.4, 95.2) = 36.4 ps. If it
+margin, so the late skew may be at most min(36.7, 95.2) = 36.7 ps. If it
 arrives earlier, the paths from ``clk`` lose setup margin and those into
 ``clk`` lose hold margin, so the early skew may be at most
-min(311.4, 28.6) = 28.6 ps. The top must therefore keep ``cfg_clk`` within
+min(310.7, 28.6) = 28.6 ps. The top must therefore keep ``cfg_clk`` within
 28 ps before and 36 ps after ``clk`` at the pins, at every corner, and less
 where its own timing of the block (flat or from the views) reads these paths
 worse than the block's. These figures leave out the paths that start or end
@@ -216,8 +217,8 @@ ports                               clock      input delay       output delay   
 every port, shift and capture       ``clk``    0 to 1,000 ps     0 to 1,000 ps     1,000 ps each way, of 4,000 ps
 ==================================  =========  ================  ================  ======================================
 
-The worst port skew at the registers is 24.4 ps (sign-off ``clocks``, run
-``signoff-6``).
+The worst port skew at the registers is 25.1 ps (sign-off ``clocks``, run
+``signoff-8``).
 
 Supply
 ======
@@ -241,7 +242,7 @@ the two add.
 The block's power at the workload (the bench's sustained run at 1.125 GHz) is
 74.0 mW at TT, of which the SRAMs take 49.6 mW and the clock 4.6 mW. It is an
 estimate, because the SRAMs have a typical view only (sign-off ``power``,
-run ``signoff-6``).
+run ``signoff-8``).
 
 Routing over the block
 ======================
@@ -290,7 +291,7 @@ capture, ``scan_en`` falls to 0 and ``test_mode`` stays 1. Every clock gate is
 then open and each flop takes its functional input at the next ``clk`` edge,
 again at 4.0 ns. Both modes were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 1.0 ns budgets on every port, and the worst hold slack in
-either mode is 10.6 ps (sign-off ``slack``, run ``signoff-6``).
+either mode is 11.0 ps (sign-off ``slack``, run ``signoff-8``).
 
 A test program reads the chains from ``vence_gmc_scan.txt``. Each chain
 starts with a line that gives its pins, domain and length, and lists its

@@ -20,6 +20,8 @@ signoff-4    a3c132d  sign-off, PASS  +26.2      0          +6.5        n/a     
 signoff-5    34c602b  sign-off, PASS  +28.7      0          +6.9        n/a         0          17,119        `signoff-5 <signoff-5.rst>`_
 signoff-6    5e0c22b  sign-off, PASS  +27.3      0          +10.6       n/a         0          17,328        `signoff-6 <signoff-6.rst>`_
 release-1.0  bf38dd6  sign-off, PASS  +27.3      0          +10.6       n/a         0          17,328        `release-1.0 <release-1.0.rst>`_
+signoff-7    80d1d24  sign-off, FAIL  +28.0      0          +10.7       n/a         0          17,328        `signoff-7 <signoff-7.rst>`_
+signoff-8    c10254b  sign-off, PASS  +27.5      0          +11.0       n/a         0          17,328        `signoff-8 <signoff-8.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -27,5 +29,8 @@ repair, and the placed slack uses ideal clocks. Rows cts-1 and route-1 are the
 layout tool's own timer; the sign-off rows are the sign-off command's, from its
 own extraction. Commit ``ac090f9`` covers runs that changed the layout scripts
 on the way to it; each record says what was changed. ``runs/signoff.csv`` holds
-the figures recorded by ``signoff-6``.
+the figures recorded by ``signoff-6`` for the release 1.0 layout
+(``vence_gmc``) and by ``signoff-8`` for release 1.1 (``vence_gmc-eco``).
+Runs ``signoff-7`` and later are release 1.1: the ECO on the release 1.0
+layout, whose area and placement are those of 1.0.
 

@@ -38,6 +38,17 @@ check                      bad input                                   result
                            above and the capture file's clock          /opt/signoff/sdc.tcl" while reading), the
                            renamed to ``tck``                          misspelt port, "clock clk missing";
                                                                        exit 1
+``make check-release``     the expected MD5 of the release 1.0 final   "FAIL release 1.0 final DEF md5
+                           DEF given as                                324e0e93..., expected 01234567...", make
+                           0123456789abcdef0123456789abcdef            exits with an error
+bench ``test=frames``,     the release 1.0 RTL                         "BENCH FAIL read 0x004: expected 0x00020000
+1.1 part                                                               (mask 0xffff0007), got 0x00020001 (cycle
+                                                                       46341, test frames)"; reset_cfg and
+                                                                       reset_both fail too
+bench timed writes         the generator's cut moved from offset +1    fails at offsets 0 and +1; "offset -4 made
+                           to 0 or +2; the write start skewed by 2     as -2"; "did not wait in the skid"
+                           cycles; a skid write 80 cycles after
+                           acceptance
 =========================  ==========================================  ===========================================
 
 The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
@@ -61,3 +72,9 @@ clock mux with its select stuck at 1 at the AO22's B2 input, patched into a
 scratch copy of the RTL: "AXI4-Lite outputs changed at a clk edge while
 cfg_clk was stopped". With the mux's A2 input stuck at 1 instead, its test
 mode part fails on a read that gets no response.
+
+The ECO stage (``flow/frame_lines_eco.tcl``) stops with an error when a
+query finds other than one match (the write decode, a register, a free
+spare of a kind); its first version stopped on the dont-touch tie nets
+(ODB-0372) before any change was made. Those error paths were not otherwise
+driven with a bad database.
