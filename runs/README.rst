@@ -22,6 +22,7 @@ signoff-6    5e0c22b  sign-off, PASS  +27.3      0          +10.6       n/a     
 release-1.0  bf38dd6  sign-off, PASS  +27.3      0          +10.6       n/a         0          17,328        `release-1.0 <release-1.0.rst>`_
 signoff-7    80d1d24  sign-off, FAIL  +28.0      0          +10.7       n/a         0          17,328        `signoff-7 <signoff-7.rst>`_
 signoff-8    c10254b  sign-off, PASS  +27.5      0          +11.0       n/a         0          17,328        `signoff-8 <signoff-8.rst>`_
+release-1.1  7dbf1a1  sign-off, PASS  +27.5      0          +11.0       n/a         0          17,328        `release-1.1 <release-1.1.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
