@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/vence_gmc_eco/src/tests/cases"
     ],
     "seconds": 6,
     "plusargs": [
@@ -79,6 +79,7 @@
   "flow": {
     "config": null,
     "sdc": [
+      "constraints/vence_gmc_clocks.sdc",
       "constraints/vence_gmc.sdc"
     ]
   },

@@ -1,13 +1,6 @@
-# vence_gmc, functional mode (times in ps, loads in fF)
+# vence_gmc, functional mode, after the clocks of the grade (times in ps, loads in fF)
 
-# Clocks
-create_clock -name clk -period 889 [get_ports clk]
-
-# cfg_clk is the chip's divide-by-two of the same source, with rising edges
-# aligned to clk at the ports, so paths between the two are timed as
-# ordinary synchronous paths.
-create_clock -name cfg_clk -period 1778 -waveform {0 889} [get_ports cfg_clk]
-
+# Uncertainty, the same at both grades
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,7 +1,7 @@
 # Clock tree: trunk, leaf trees, SRAM clocks, then repair on the built tree
 source flow/views.tcl
 read_db $build_dir/place.odb
-read_constraints constraints/vence_gmc.sdc
+read_func_constraints
 source flow/rc.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
@@ -169,7 +169,7 @@ detailed_placement
 
 # The port budgets follow the tree from here on.
 set ::clock_tree_built 1
-read_constraints constraints/vence_gmc.sdc
+read_func_constraints
 estimate_parasitics -placement
 source flow/clock_report.tcl
 write_clock_report $build_dir/cts_clocks_unrepaired.rpt

@@ -2,7 +2,7 @@
 source flow/views.tcl
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_constraints constraints/vence_gmc.sdc
+read_func_constraints
 source flow/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -2,7 +2,7 @@
 source flow/views.tcl
 read_verilog $build_dir/synth.v
 link_design vence_gmc
-read_constraints constraints/vence_gmc.sdc
+read_func_constraints
 source flow/rc.tcl
 
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 # detailed placement
 source flow/views.tcl
 read_db $build_dir/floorplan.odb
-read_constraints constraints/vence_gmc.sdc
+read_func_constraints
 source flow/rc.tcl
 set block [ord::get_db_block]
 

@@ -2,7 +2,7 @@
 source flow/views.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/vence_gmc.sdc
+read_func_constraints
 source flow/rc.tcl
 source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
@@ -67,7 +67,7 @@ write_db $build_dir/groute.odb
 # Detailed routing goes ahead only with setup within 2% of the period. It
 # gained no more than a few picoseconds over the global routes in our runs.
 set setup [sta::worst_slack -max]
-if {$setup < -0.02 * 889} {
+if {$setup < -0.02 * [get_property [get_clocks clk] period]} {
   error [format "setup %.1f ps after repair on the global routes" $setup]
 }
 

@@ -11,6 +11,7 @@ foreach lib [concat [corner_libs SS] $macro_libs] {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
+read_sdc constraints/vence_gmc_fast_clocks.sdc
 read_sdc constraints/vence_gmc.sdc
 set block [ord::get_db_block]
 

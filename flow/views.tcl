@@ -26,3 +26,12 @@ proc read_constraints {file_name} {
     error "$file_name: $line"
   }
 }
+
+# The layout closes at the 1.25 GHz grade. The 1.125 GHz grade has the same
+# budgets in ps at a longer period, so it is met on the way.
+set func_constraints {constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc}
+proc read_func_constraints {} {
+  foreach file_name $::func_constraints {
+    read_constraints $file_name
+  }
+}

@@ -330,12 +330,21 @@ class Block:
         self.frames = []
         self.complete_count = 0
         self.pending_table = None
+        self.lines_written = False
         self.reset()
 
     def set_register(self, name, value):
         if name not in REGISTER_WIDTHS:
             raise KeyError(name)
         self.registers[name] = value & ((1 << REGISTER_WIDTHS[name]) - 1)
+        # any write to FRAME_LINES makes the next frame a scene cut
+        if name == "FRAME_LINES":
+            self.lines_written = True
+
+    def configuration_reset(self):
+        # every register back to its reset value; counts as a FRAME_LINES write
+        self.registers = dict(REGISTER_DEFAULTS)
+        self.lines_written = True
 
     def set_table(self, table):
         # a window requested in mid-frame opens at the frame's end
@@ -361,6 +370,9 @@ class Block:
     def _start_frame(self):
         self._apply_table()
         self.in_frame = True
+        if self.lines_written:
+            self.prev_valid = False
+            self.lines_written = False
         self.frame_lines = self.registers["FRAME_LINES"]
         self.line = 0
         self.column = 0

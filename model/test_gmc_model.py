@@ -320,3 +320,50 @@ def test_focus_sampled_at_update_and_reset(smooth):
     assert block.focus == 3000
     assert block.strengths == [9] * 16
     assert not block.prev_valid
+
+
+def test_frame_lines_write_makes_next_frame_a_cut(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 2, "CUT_LEVEL": 0xFFFFFFFF})
+    frame(block, 2, 4, grey(1000))
+    frame(block, 2, 4, grey(1000))
+    assert block.frames[-1]["cut"] is False
+
+    # a write in mid-frame applies to the next frame, even with the same value
+    block.push(gmc.join(1000, 2048, 2048), True, False)
+    block.set_register("FRAME_LINES", 2)
+    block.set_register("FRAME_LINES", 2)
+    for _ in range(7):
+        block.push(gmc.join(1000, 2048, 2048), False, block.column == 3)
+    assert block.frames[-1]["cut"] is False and block.prev_valid
+
+    frame(block, 2, 4, grey(1000))
+    assert block.frames[-1]["cut"] is True and block.frames[-1]["frame_diff"] == 0
+    frame(block, 2, 4, grey(1000))
+    assert block.frames[-1]["cut"] is False
+
+
+def test_raised_frame_lines_never_reads_stale_rows(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 200, "CUT_LEVEL": 0xFFFFFFFF})
+    frame(block, 200, 1, grey(1000))
+    frame(block, 200, 1, grey(3000))
+    block.set_register("FRAME_LINES", 100)
+    frame(block, 100, 1, grey(1000))
+    frame(block, 100, 1, grey(1000))
+    block.set_register("FRAME_LINES", 200)
+    frame(block, 200, 1, grey(1000))
+    raised = block.frames[-1]
+    assert raised["cut"] is True and raised["frame_diff"] == 0
+    frame(block, 200, 1, grey(1000))
+    assert block.frames[-1]["cut"] is False and block.frames[-1]["block_diff"] == 0
+
+
+def test_configuration_reset_counts_as_a_write(smooth):
+    block = gmc.Block(smooth, {"CUT_LEVEL": 0xFFFFFFFF})
+    frame(block, 2160, 1, grey(1000))
+    frame(block, 2160, 1, grey(1000))
+    assert block.frames[-1]["cut"] is False
+    block.set_register("FOCUS", 1000)
+    block.configuration_reset()
+    assert block.registers["FRAME_LINES"] == 2160 and block.registers["FOCUS"] == 2048
+    frame(block, 2160, 1, grey(1000))
+    assert block.frames[-1]["cut"] is True

@@ -35,6 +35,7 @@ module gmc_control
   input  logic [31:0]       diff_gate,
   input  logic [31:0]       cut_level,
   input  logic [4:0]        excess_shift,
+  input  logic              frame_lines_write,
   input  logic              window_request,
   input  logic              window_commit,
   input  logic              table_write_request,
@@ -48,6 +49,7 @@ module gmc_control
   output logic [15:0][31:0] excess,
   output logic [15:0][7:0]  strength,
   output logic              prev_valid,
+  output logic              predecessor_lost,
   output logic              frame_held,
   output logic [15:0]       frame_count,
 
@@ -89,6 +91,24 @@ module gmc_control
       frame_started <= 1'b1;
     end
   end
+
+  // FRAME_LINES written since the last frame start
+  // The write decode is high in the cfg_clk cycle before the register changes, so the flag
+  // is set once the decode has fallen. The configuration reset returns FRAME_LINES to 2160
+  // and holds the flag set. Neither flop is reset: rst_n makes the next frame a cut anyway.
+  logic lines_write_seen;
+  logic lines_written;
+  logic frame_first;
+
+  assign frame_first = admit & ~frame_started;
+
+  always_ff @(posedge clk) begin
+    lines_write_seen <= frame_lines_write;
+    lines_written    <= (lines_write_seen & ~frame_lines_write) | cfg_reset
+                      | (lines_written & ~frame_first);
+  end
+
+  assign predecessor_lost = frame_first & lines_written;
 
   // Frame results and filter settings, sampled when a complete frame is done
   logic        sample;

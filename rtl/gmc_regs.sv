@@ -38,6 +38,7 @@ module gmc_regs (
   output logic [31:0]         diff_gate,
   output logic [31:0]         cut_level,
   output logic [4:0]          excess_shift,
+  output logic                frame_lines_write,
 
   // Table window and row writes
   output logic                window_request,
@@ -152,7 +153,8 @@ module gmc_regs (
   assign alpha_still  = alpha_word[7:0];
   assign alpha_motion = alpha_word[15:8];
 
-  assign row_start = write_start & (aw_word == ADDR_TABLE_DATA_HI);
+  assign row_start         = write_start & (aw_word == ADDR_TABLE_DATA_HI);
+  assign frame_lines_write = write_start & (aw_word == ADDR_FRAME_LINES);
 
   always_ff @(posedge clk) begin
     if (reset) begin

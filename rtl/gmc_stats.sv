@@ -15,6 +15,7 @@ module gmc_stats
   input  lane_result_t      in,
   input  logic              frame_end,
   input  logic              frame_abort,
+  input  logic              predecessor_lost,
   output logic              frame_done,
   output logic              prev_valid,
   output logic [15:0][31:0] excess_sum,
@@ -494,8 +495,12 @@ module gmc_stats
         abort_pending <= 1'b0;
       end
       if (frame_done) begin
-        prev_valid   <= done_complete;
         current_bank <= ~current_bank;
+      end
+      if (predecessor_lost) begin
+        prev_valid <= 1'b0;
+      end else if (frame_done) begin
+        prev_valid <= done_complete;
       end
     end
   end

@@ -80,6 +80,7 @@ module vence_gmc
   logic [31:0]       diff_gate;
   logic [31:0]       cut_level;
   logic [4:0]        excess_shift;
+  logic              frame_lines_write;
   logic              window_request;
   logic              window_commit;
   logic              window_open;
@@ -124,6 +125,7 @@ module vence_gmc
     .diff_gate           (diff_gate),
     .cut_level           (cut_level),
     .excess_shift        (excess_shift),
+    .frame_lines_write   (frame_lines_write),
     .window_request      (window_request),
     .window_commit       (window_commit),
     .window_open         (window_open),
@@ -150,6 +152,7 @@ module vence_gmc
   logic              hold_request;
   logic              frame_end;
   logic              frame_abort;
+  logic              predecessor_lost;
   logic              frame_done;
   logic              stats_prev_valid;
   logic [15:0][31:0] stats_excess;
@@ -182,6 +185,7 @@ module vence_gmc
     .diff_gate           (diff_gate),
     .cut_level           (cut_level),
     .excess_shift        (excess_shift),
+    .frame_lines_write   (frame_lines_write),
     .window_request      (window_request),
     .window_commit       (window_commit),
     .table_write_request (table_write_request),
@@ -194,24 +198,26 @@ module vence_gmc
     .excess              (excess),
     .strength            (strength),
     .prev_valid          (prev_valid),
+    .predecessor_lost    (predecessor_lost),
     .frame_held          (frame_held),
     .frame_count         (frame_count),
     .bcast_out           (bcast)
   );
 
   gmc_stats u_stats (
-    .clk         (clk),
-    .reset       (clk_reset),
-    .advance     (advance),
-    .test_enable (test_enable),
-    .in_valid    (merge_valid),
-    .in          (merge_result),
-    .frame_end   (frame_end),
-    .frame_abort (frame_abort),
-    .frame_done  (frame_done),
-    .prev_valid  (stats_prev_valid),
-    .excess_sum  (stats_excess),
-    .block_diff  (stats_block_diff)
+    .clk              (clk),
+    .reset            (clk_reset),
+    .advance          (advance),
+    .test_enable      (test_enable),
+    .in_valid         (merge_valid),
+    .in               (merge_result),
+    .frame_end        (frame_end),
+    .frame_abort      (frame_abort),
+    .predecessor_lost (predecessor_lost),
+    .frame_done       (frame_done),
+    .prev_valid       (stats_prev_valid),
+    .excess_sum       (stats_excess),
+    .block_diff       (stats_block_diff)
   );
 
   // Ingress and CORDIC

@@ -23,6 +23,7 @@ if {[catch {
     read_lef $lef
   }
   read_def $build_dir/place.def
+  read_sdc constraints/vence_gmc_fast_clocks.sdc
   read_sdc constraints/vence_gmc.sdc
 } message]} {
   puts "FAIL  inputs                       $message"

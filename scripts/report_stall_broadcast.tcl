@@ -1,5 +1,6 @@
 # Routed setup slack of the stall and the broadcast at the slow corner
-# LAYOUT_DEF=build/vence_gmc/final.def openroad -exit scripts/report_stall_broadcast.tcl
+# LAYOUT_DEF=build/vence_gmc/final.def GRADE_CLOCKS=constraints/vence_gmc_fast_clocks.sdc \
+#   openroad -exit scripts/report_stall_broadcast.tcl
 
 set failures 0
 if {[catch {
@@ -13,6 +14,7 @@ if {[catch {
   }
   read_def $::env(LAYOUT_DEF)
   set ::clock_tree_built 1
+  read_sdc $::env(GRADE_CLOCKS)
   read_sdc constraints/vence_gmc.sdc
   source flow/rc.tcl
   define_process_corner -ext_model_index 0 X

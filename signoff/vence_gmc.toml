@@ -1,4 +1,5 @@
-# vence_gmc, hardened flat
+# vence_gmc, hardened flat, at the 1.125 GHz grade. The 1.25 GHz grade signs
+# off the same layout in signoff/vence_gmc_fast.toml.
 include = "signoff/vence_gmc.limits.toml"
 design = "design.json"
 
@@ -7,10 +8,14 @@ design = "design.json"
 # paths between them are synchronous.
 related_clocks = [["cfg_clk", "clk"]]
 
+# The layout's build folder
+[vars]
+layout = "build/vence_gmc"
+
 [files]
-synth = "build/vence_gmc/synth.v"
-def = "build/vence_gmc/final.def"
-gds = "build/vence_gmc/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -32,7 +37,7 @@ reason = "every read answers OKAY"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vence_gmc.sdc"]
+sdc = ["constraints/vence_gmc_clocks.sdc", "constraints/vence_gmc.sdc"]
 
 [[mode]]
 name = "shift"

@@ -29,6 +29,8 @@ module vence_gmc_tb;
   localparam int REQUIRE = 22;
   localparam int CFG_CLOCK = 23;
   localparam int TEST = 24;
+  localparam int TIMED_WRITE = 25;
+  localparam int TIMED_READ = 26;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -47,7 +49,7 @@ module vence_gmc_tb;
   localparam int CFG_STOP = 1;
   localparam int CFG_HIGH = 2;
 
-  localparam int PIXEL_MAX = 32768;
+  localparam int PIXEL_MAX = 65536;
   localparam int COMMAND_WORDS = 16384;
   localparam int TABLE_WORDS = 1024;
   localparam int MEASURE_MAX = 16;
@@ -60,6 +62,15 @@ module vence_gmc_tb;
   localparam int TABLE_ADDR = 'h030;
   localparam int TABLE_DATA_LO = 'h034;
   localparam int TABLE_DATA_HI = 'h038;
+
+  localparam int CALENDAR = 25;
+  localparam int CALENDAR_IDLE = 5;
+  localparam int CALENDAR_MARGIN = 2;
+
+  localparam int TIMED_IDLE = 0;
+  localparam int TIMED_ARMED = 1;
+  localparam int TIMED_PLANNED = 2;
+  localparam int TIMED_STARTED = 3;
 
   localparam int WAIT_LIMIT = 60000;
   localparam int AXI_LIMIT = 4000;
@@ -270,6 +281,32 @@ module vence_gmc_tb;
   int          pulse_count [2][2][2];
   int          first_access [2];
 
+  // write or read timed against a held frame start
+  int          held_pixel;
+  int          release_cycle;
+  int          timed_state;
+  int          timed_kind;
+  logic [11:0] timed_address;
+  logic [31:0] timed_data;
+  logic [31:0] timed_mask;
+  int          timed_offset;
+  int          timed_latency;
+  int          timed_start;
+  int          timed_effect;
+  int          write_drive_cycle;
+  int          write_effect_cycle;
+  int          write_latency;
+  int          read_drive_cycle;
+  int          read_valid_cycle;
+  int          read_latency [int];
+  int          cfg_sample_cycle;
+
+  // calendar phase, from the edges of s_axis_tready
+  bit          last_tready;
+  int          ready_fall;
+  int          ready_rise;
+  int          ready_period;
+
   // throughput windows
   int          measure_first [MEASURE_MAX];
   int          measure_count [MEASURE_MAX];
@@ -318,6 +355,7 @@ module vence_gmc_tb;
 
   always begin
     @(negedge clk);
+    plan_timed();
     drive_stream();
     drive_ready();
     if (cfg_rose || cfg_stopped()) begin
@@ -381,7 +419,7 @@ module vence_gmc_tb;
       presenting = 0;
     end else if (!presenting && gap_left > 0) begin
       gap_left = gap_left - 1;
-    end else if (!presenting && feed_index < feed_end) begin
+    end else if (!presenting && feed_index < feed_end && (feed_index != held_pixel || cycle == release_cycle)) begin
       presenting = 1;
     end
 
@@ -391,6 +429,39 @@ module vence_gmc_tb;
       {s_axis_tuser, s_axis_tlast, s_axis_tdata} = pixel_memory[feed_index][75:38];
     end else begin
       {s_axis_tuser, s_axis_tlast, s_axis_tdata} = {next_random(), next_random()};
+    end
+  endtask
+
+  // The held first pixel is accepted inside the calendar's admitting run, and the transfer starts at
+  // the cfg_clk edge that makes it take effect (bvalid or rvalid rising) timed_offset cycles earlier.
+  // Its latency is the one measured on the last write, or the last read of the same register, so the
+  // realized offset is checked when both have happened.
+  task automatic plan_timed();
+    int position;
+    int start;
+    if (timed_state == TIMED_PLANNED && cycle > timed_start) begin
+      fail("timed transfer missed its start");
+    end
+    if (timed_state != TIMED_ARMED || feed_index != held_pixel || presenting) begin
+      return;
+    end
+
+    // a full calendar period seen, with tready low for nothing else
+    if (ready_period != CALENDAR || ready_rise - ready_fall != CALENDAR_IDLE) begin
+      return;
+    end
+
+    for (int at = cycle + 1; at < cycle + 4 * CALENDAR + 32; at++) begin
+      position = (at - ready_fall) % CALENDAR;
+      start = at - timed_offset - timed_latency;
+      if (position >= CALENDAR_IDLE + CALENDAR_MARGIN && position < CALENDAR - CALENDAR_MARGIN && start > cycle &&
+          (start - cfg_sample_cycle) % 2 == 1) begin
+        release_cycle = at;
+        timed_start = start;
+        timed_effect = start + timed_latency;
+        timed_state = TIMED_PLANNED;
+        break;
+      end
     end
   endtask
 
@@ -432,6 +503,16 @@ module vence_gmc_tb;
     int latency;
     logic [37:0] beat;
     logic [37:0] expected;
+
+    if (s_axis_tready != last_tready) begin
+      if (s_axis_tready) begin
+        ready_rise = cycle;
+      end else begin
+        ready_period = cycle - ready_fall;
+        ready_fall = cycle;
+      end
+    end
+    last_tready = s_axis_tready;
 
     if (!rst_n && !clk_in_reset) begin
       clk_in_reset = 1;
@@ -520,7 +601,41 @@ module vence_gmc_tb;
       return;
     end
 
+    if (timed_state == TIMED_PLANNED && cycle == timed_start) begin
+      if (write_busy || read_busy) begin
+        fail("AXI4-Lite slot busy at the start of a timed transfer");
+      end
+      if (timed_kind == TIMED_WRITE) begin
+        write_address = timed_address;
+        write_data = timed_data;
+        write_strobe = timed_mask[3:0];
+        write_allowed = 'b0001;
+        write_order = 0;
+        write_delay = 0;
+        write_ready_delay = 0;
+        write_aw_done = 0;
+        write_w_done = 0;
+        write_age = 0;
+        write_b_wait = 0;
+        write_busy = 1;
+      end else begin
+        read_address = timed_address;
+        read_expect = timed_data;
+        read_mask = timed_mask;
+        read_start_delay = 0;
+        read_ready_delay = 0;
+        read_ar_done = 0;
+        read_age = 0;
+        read_r_wait = 0;
+        read_busy = 1;
+      end
+      timed_state = TIMED_STARTED;
+    end
+
     if (write_busy) begin
+      if (write_age == 0) begin
+        write_drive_cycle = cycle;
+      end
       s_axil_awvalid = !write_aw_done && (write_order != 2 || write_age >= write_delay);
       s_axil_wvalid = !write_w_done && (write_order != 1 || write_age >= write_delay);
       s_axil_bready = write_aw_done && write_w_done && write_b_wait >= write_ready_delay;
@@ -532,6 +647,9 @@ module vence_gmc_tb;
     end
 
     if (read_busy) begin
+      if (read_age == read_start_delay) begin
+        read_drive_cycle = cycle;
+      end
       s_axil_arvalid = !read_ar_done && read_age >= read_start_delay;
       s_axil_rready = read_ar_done && read_r_wait >= read_ready_delay;
       read_age = read_age + 1;
@@ -551,6 +669,7 @@ module vence_gmc_tb;
     bit quiet;
     logic [33:0] rbeat;
 
+    cfg_sample_cycle = cycle;
     if (!s_axil_aresetn && !cfg_in_reset) begin
       cfg_in_reset = 1;
       cfg_fall = cfg_cycle;
@@ -597,6 +716,13 @@ module vence_gmc_tb;
     end
 
     if (write_busy && s_axil_aresetn) begin
+      // bvalid rose, and so the write took effect, at the cfg_clk edge before this sample
+      if (s_axil_bvalid && !last_bvalid && !test_mode && cfg_control == CFG_RUN) begin
+        write_effect_cycle = cycle - 2;
+        if (write_order == 0) begin
+          write_latency = write_effect_cycle - write_drive_cycle;
+        end
+      end
       if (s_axil_awvalid && s_axil_awready) begin
         write_aw_done = 1;
       end
@@ -625,6 +751,10 @@ module vence_gmc_tb;
     end
 
     if (read_busy && s_axil_aresetn) begin
+      if (s_axil_rvalid && !last_rvalid && !test_mode && cfg_control == CFG_RUN) begin
+        read_valid_cycle = cycle - 2;
+        read_latency[read_address] = read_valid_cycle - read_drive_cycle;
+      end
       if (s_axil_arvalid && s_axil_arready) begin
         read_ar_done = 1;
         read_ar_cycle = cfg_cycle;
@@ -936,6 +1066,77 @@ module vence_gmc_tb;
     end
   endtask
 
+  // Timed transfers
+
+  // A held pixel that cuts a frame short waits in the skid from its acceptance until s_axis_tready
+  // rises again, and the frame starts at that edge. With waits set, the transfer must take effect
+  // inside that wait, at least one cycle before the frame starts.
+  task automatic timed_transfer(input int kind, input int pixel, input logic [11:0] address, input logic [31:0] data,
+                                input logic [31:0] mask, input int offset, input bit waits);
+    string name;
+    string field;
+    int start;
+    int effect;
+    int realized;
+    int admitted;
+    name = "write";
+    field = "strobe";
+    if (kind == TIMED_READ) begin
+      name = "read";
+      field = "mask";
+    end
+    wait_idle();
+    if (held_pixel != pixel) begin
+      fail($sformatf("timed %s: pixel %0d is not held", name, pixel));
+    end
+    if (test_mode || cfg_control != CFG_RUN ||
+        (kind == TIMED_WRITE ? write_latency < 0 : !read_latency.exists(address))) begin
+      fail($sformatf("timed %s: no latency measured with cfg_clk running", name));
+    end
+    timed_kind = kind;
+    timed_address = address;
+    timed_data = data;
+    timed_mask = mask;
+    timed_offset = offset;
+    timed_latency = kind == TIMED_WRITE ? write_latency : read_latency[address];
+    release_cycle = -1;
+    timed_state = TIMED_ARMED;
+
+    start = cycle;
+    while (timed_state != TIMED_STARTED || write_busy || read_busy || !accepted[pixel]) begin
+      @(negedge clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("watchdog: timed %s of 0x%03h never made (pixel %0d)", name, address, pixel));
+      end
+    end
+    effect = kind == TIMED_WRITE ? write_effect_cycle : read_valid_cycle;
+    realized = accept_cycle[pixel] - effect;
+    $display("%s 0x%03h = 0x%08h %s %0h at cycle %0d, frame at pixel %0d accepted at cycle %0d: offset %0d", name,
+             address, data, field, mask, effect, pixel, accept_cycle[pixel], realized);
+    if (realized != offset || effect != timed_effect) begin
+      fail($sformatf("timed %s: offset %0d made as %0d (at cycle %0d, planned %0d)", name, offset, realized, effect,
+                     timed_effect));
+    end
+
+    // tready rises one sample after the edge that admits the waiting pixel
+    if (waits) begin
+      while (ready_rise <= accept_cycle[pixel]) begin
+        @(negedge clk);
+        if (cycle - start > WAIT_LIMIT) begin
+          fail($sformatf("watchdog: pixel %0d never admitted", pixel));
+        end
+      end
+      admitted = ready_rise - 1;
+      $display("pixel %0d admitted at cycle %0d, %0d cycles after the %s", pixel, admitted,
+               admitted - effect, name);
+      if (ready_rise - ready_fall <= CALENDAR_IDLE || effect >= admitted) begin
+        fail($sformatf("timed %s: pixel %0d did not wait in the skid until after cycle %0d", name, pixel, effect));
+      end
+    end
+    timed_state = TIMED_IDLE;
+    held_pixel = -1;
+  endtask
+
   // Figures
 
   task automatic report_figures();
@@ -1089,6 +1290,12 @@ module vence_gmc_tb;
           end
         end
         QUEUE: begin
+          if (flags[0]) begin
+            if (held_pixel >= 0) begin
+              fail("a second frame held for a timed write");
+            end
+            held_pixel = first;
+          end
           queue_first.push_back(first);
           queue_count.push_back(second);
           queue_gap.push_back(third);
@@ -1209,6 +1416,12 @@ module vence_gmc_tb;
           @(negedge clk);
           test_mode = first[0];
         end
+        TIMED_WRITE: begin
+          timed_transfer(TIMED_WRITE, first, third[11:0], second, third[15:12], int'($signed(third[23:16])), flags[0]);
+        end
+        TIMED_READ: begin
+          timed_transfer(TIMED_READ, first, flags[19:8], second, third, int'($signed(flags[7:0])), 0);
+        end
         default: begin
           fail($sformatf("unknown command %0d", code));
         end
@@ -1268,6 +1481,25 @@ module vence_gmc_tb;
     axi_outputs = '0;
     measures = 0;
     write_response = 0;
+    held_pixel = -1;
+    release_cycle = -1;
+    timed_state = TIMED_IDLE;
+    timed_kind = TIMED_WRITE;
+    timed_mask = 0;
+    timed_offset = 0;
+    timed_latency = 0;
+    timed_start = 0;
+    timed_effect = 0;
+    write_drive_cycle = 0;
+    write_effect_cycle = 0;
+    write_latency = -1;
+    read_drive_cycle = 0;
+    read_valid_cycle = 0;
+    cfg_sample_cycle = 0;
+    last_tready = 0;
+    ready_fall = 0;
+    ready_rise = 0;
+    ready_period = 0;
     for (int pin = 0; pin < 2; pin++) begin
       pulse_start[pin] = 0;
       pulse_phase[pin] = 0;
@@ -1312,9 +1544,9 @@ module vence_gmc_tb;
     if ($value$plusargs("seed=%d", random_state)) begin
       random_state = random_state * 32'h9E3779B1 + 32'h2545F491;
     end
-    $readmemh($sformatf("tests/cases/%s.cmd", test), command_memory);
-    $readmemh($sformatf("tests/cases/%s.pix", test), pixel_memory);
-    $readmemh("tests/cases/tables.hex", table_memory);
+    $readmemh($sformatf("build/vence_gmc_eco/src/tests/cases/%s.cmd", test), command_memory);
+    $readmemh($sformatf("build/vence_gmc_eco/src/tests/cases/%s.pix", test), pixel_memory);
+    $readmemh("build/vence_gmc_eco/src/tests/cases/tables.hex", table_memory);
 
     repeat (16) @(negedge clk);
     rst_n = 1;

@@ -101,6 +101,8 @@ CHECK_ROW = 21
 REQUIRE = 22
 CFG_CLOCK = 23
 TEST = 24
+TIMED_WRITE = 25
+TIMED_READ = 26
 
 OKAY = 1 << 0
 SLVERR = 1 << 2
@@ -270,6 +272,10 @@ class Case:
     def model_reset(self):
         self.at(self.position, ("reset",))
 
+    def configuration_reset(self, position=None):
+        self.registers = dict(RESET_VALUES)
+        self.at(self.position if position is None else position, ("configuration",))
+
     def set_table(self, table_id, position=None):
         self.at(self.position if position is None else position, ("table", table_id))
 
@@ -283,15 +289,37 @@ class Case:
         if model and responses == OKAY:
             self.note_write(address, data, strobe, position)
 
+    def merged(self, address, data, strobe=0xF):
+        byte_mask = sum(0xFF << (8 * b) for b in range(4) if strobe >> b & 1)
+        return ((self.registers[address] & ~byte_mask) | (data & byte_mask)) & WRITABLE_MASKS[address]
+
     def note_write(self, address, data, strobe=0xF, position=None):
         if address not in WRITABLE_MASKS:
             return
-        byte_mask = sum(0xFF << (8 * b) for b in range(4) if strobe >> b & 1)
-        old = self.registers[address]
-        value = ((old & ~byte_mask) | (data & byte_mask)) & WRITABLE_MASKS[address]
+        value = self.merged(address, data, strobe)
         self.registers[address] = value
         if address in MODEL_REGISTERS or address == ALPHA:
             self.at(self.position if position is None else position, ("register", address, value))
+
+    def timed_write(self, address, data, first, offset, strobe=0xF, waits=False):
+        # Takes effect `offset` clk cycles before the held pixel `first` is accepted, so the
+        # model sees it before that pixel only if the frame starts at least one cycle later.
+        # A pixel that cuts a frame short waits in the skid, and its frame starts only when it
+        # leaves, so a write in that wait comes before it. The bench checks that it does.
+        self.command(TIMED_WRITE, first, data, address | strobe << 12 | (offset & 0xFF) << 16,
+                     flags=int(waits))
+        self.note_write(address, data, strobe, first if offset >= 1 or waits else first + 1)
+
+    def timed_status(self, name, first, offset):
+        # STATUS read whose rvalid rises `offset` clk cycles before the held pixel `first` is
+        # accepted, against the model state `name`
+        mask = 0xFFFF0007
+
+        def commands(case):
+            state = case.states[name]
+            status = int(state["prev_valid"]) | (state["count"] & 0xFFFF) << 16
+            return [(TIMED_READ | (offset & 0xFF) << 8 | STATUS << 16, first, status & mask, mask)]
+        self.later(commands)
 
     def read(self, address, expect, mask=0xFFFFFFFF, ready_delay=0, background=False):
         self.command(READ, address | (ready_delay << 16), expect & mask, mask, int(background))
@@ -307,7 +335,7 @@ class Case:
     # pixels
 
     def frame(self, scene, width, lines, gap=0, cut_after=None, exempt=2, measure=0,
-              measure_skip=0):
+              measure_skip=0, hold=False):
         first = self.position
         for y in range(lines):
             for x in range(width):
@@ -319,7 +347,7 @@ class Case:
                 continue
             break
         count = self.position - first
-        self.command(QUEUE, first, count, gap)
+        self.command(QUEUE, first, count, gap, flags=int(hold))
         if measure:
             self.command(MEASURE, first + measure_skip, count - measure_skip, measure)
         return first, count
@@ -336,7 +364,7 @@ class Case:
 
     def snapshot(self, name, position):
         # model state just after the pixel at position has been pushed
-        self.snapshot_points[position] = name
+        self.snapshot_points.setdefault(position, []).append(name)
 
     def check_readback(self, name, strengths=True, count=True, running=True):
         self.later(lambda case: case.readback(case.states[name], strengths, count, running))
@@ -367,6 +395,20 @@ class Case:
     def poll_count(self, name):
         self.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16,
                                   0xFFFF0000)])
+
+    def check_running(self, name):
+        # previous-frame-valid and the strengths in use, early in a frame
+        def commands(case):
+            readback = case.readback(case.states[name], True, True, True)
+            return readback[:1] + readback[-4:]
+        self.later(commands)
+
+    def check_between(self, name, released=True):
+        # The last frame's results, read before the next frame starts. Strengths are read early
+        # in the next frame instead, where the set in use is defined.
+        mask = 0xFFFF0004 if released else 0xFFFF0000
+        self.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16, mask)])
+        self.check_readback(name, strengths=False, running=False)
 
     def mode(self, ready, arrival=ARRIVE_CONTINUOUS, latency=LATENCY_OFF):
         self.command(MODE, ready, arrival, latency)
@@ -413,6 +455,8 @@ class Case:
                     model.reset()
                     last_complete = None
                     count_base = model.complete_count
+                elif action[0] == "configuration":
+                    model.configuration_reset()
                 elif action[0] == "table":
                     model.set_table(TABLES[action[1]])
                 elif action[0] == "register":
@@ -429,8 +473,8 @@ class Case:
             word_in = tuser << 37 | tlast << 36 | tdata
             word_out = out_user << 37 | out_last << 36 | out
             self.expected.append(int(exempt) << 79 | word_in << 38 | word_out)
-            if position in self.snapshot_points:
-                self.states[self.snapshot_points[position]] = state()
+            for name in self.snapshot_points.get(position, []):
+                self.states[name] = state()
         self.states["end"] = state() if model is not None else None
 
     def save(self):
@@ -595,7 +639,156 @@ def frames():
     case.command(WAIT_OUT, first)
     case.check_readback("edges")
     case.command(WAIT_OUT, first + count - 1)
+
+    frame_lines_changes(case)
+    frame_lines_in_skid(case)
+    status_at_cut(case)
     return case
+
+
+def frame_lines_changes(case):
+    # only a frame without a valid predecessor is a scene cut
+    case.write(CUT_LEVEL, 0x00FFFFFF)
+    case.write(EXCESS_SHIFT, 5)
+
+    # Narrow frames over 128 lines write block row 1. The raise after the shorter pair meets
+    # the row that the tall pair left in the other bank, and must not compare with it.
+    case.write(FRAME_LINES, 100)
+    plan = [(100, None), (100, 160), (160, None), (160, 100), (100, None), (100, 160), (160, None),
+            (160, 3)]
+    placed = []
+    for number, (lines, _) in enumerate(plan):
+        scene = Scene(520 + number, 1800 + 150 * (number % 3))
+        placed.append(case.frame(scene, 4, lines, gap=40 if number == 0 else 0))
+        case.snapshot(("tall", number), placed[-1][0])
+    for number, (_, change) in enumerate(plan):
+        first, count = placed[number]
+        case.command(WAIT_OUT, first)
+        if change is not None:
+            case.write(FRAME_LINES, change, position=first + 1)
+        if number > 0:
+            case.check_readback(("tall", number))
+    case.command(WAIT_OUT, first + count - 1)
+    case.snapshot("tall", first + count - 1)
+    case.check_between("tall")
+
+    # The cut after the last lowering, then one step for each write around a frame start. A step
+    # holds the frame's first pixel and writes at a chosen offset from its acceptance, so the
+    # frame samples the new value and is the cut only from offset 1 on. Otherwise the frame after
+    # it is, and is sent once the first one's results have been read.
+    width = 32
+    first, count = case.frame(Scene(530, 2000), width, 3)
+    case.command(WAIT_OUT, first + count - 1)
+    other = {3: 5, 5: 4, 4: 3}
+    steps = [(offset, None, "new", 0xF) for offset in range(-4, 5)]
+    steps += [(offset, None, "same", 0xF) for offset in (-1, 0, 1, 2)]
+    steps += [(1, None, "same", 0x0), (0, None, "same", 0x0), (1, None, 0xA5A50000, 0xE),
+              (-1, None, 0x5A5A5A00, 0x1)]
+    steps += [(1, "new", "new", 0xF), (0, "new", "new", 0xF), (-2, "same", "new", 0xF)]
+    for number, (offset, early, data, strobe) in enumerate(steps):
+        case.snapshot(("before", number), case.position - 1)
+        case.check_between(("before", number))
+
+        # two writes before one frame start
+        old = case.registers[FRAME_LINES]
+        if early is not None:
+            case.write(FRAME_LINES, old if early == "same" else other[old])
+        current = case.registers[FRAME_LINES]
+        if data == "same":
+            data = current
+        elif data == "new":
+            data = other[current]
+        else:
+            data |= current if strobe == 0xE else other[current]
+        after = case.merged(FRAME_LINES, data, strobe)
+
+        scene = Scene(531 + 2 * number, 1700 + 60 * (number % 7))
+        first, count = case.frame(scene, width, after if offset >= 1 else current, exempt=0, hold=True)
+        case.timed_write(FRAME_LINES, data, first, offset, strobe)
+        case.snapshot(("held", number), first + 8)
+        case.command(WAIT_IN, first + 8)
+        case.check_running(("held", number))
+        case.command(WAIT_OUT, first + count - 1)
+        if offset >= 1:
+            continue
+
+        case.snapshot(("after", number), first + count - 1)
+        case.check_between(("after", number))
+        first, count = case.frame(Scene(532 + 2 * number, 2200), width, after)
+        case.snapshot(("next", number), first + 8)
+        case.command(WAIT_IN, first + 8)
+        case.check_running(("next", number))
+        case.command(WAIT_OUT, first + count - 1)
+
+    case.snapshot("steps", case.position - 1)
+    case.check_between("steps")
+
+    # a frame that starts with no tuser, after a write in the frame before it
+    case.write(FRAME_LINES, 4)
+    first, count = case.frame(Scene(600, 2000), width, 4)
+    case.command(WAIT_OUT, first + count - 1)
+    case.snapshot("untagged", first + count - 1)
+    case.check_between("untagged")
+    first, count = case.frame(Scene(601, 2300), width, 8)
+    case.command(WAIT_IN, first + 20)
+    case.write(FRAME_LINES, 4, position=first + 21)
+    case.snapshot(("untagged", 1), first + 4 * width + 8)
+    case.command(WAIT_IN, first + 4 * width + 8)
+    case.check_running(("untagged", 1))
+    case.command(WAIT_OUT, first + count - 1)
+    case.snapshot(("untagged", 2), first + count - 1)
+    case.check_between(("untagged", 2))
+
+
+def frame_lines_in_skid(case):
+    # A tuser pixel that cuts a frame short waits in the skid until that frame has drained, and a
+    # write in the wait applies to the frame that the pixel starts. That frame is a cut anyway, so
+    # its line count and the frame after it, which is no cut, tell whether the write was taken.
+    width = 32
+    other = {3: 5, 5: 4, 4: 3}
+    for number, delay in enumerate((0, 1, 2, 31)):
+        case.snapshot(("skid before", number), case.position - 1)
+        case.check_between(("skid before", number))
+
+        current = case.registers[FRAME_LINES]
+        data = other[current]
+        case.frame(Scene(620 + 3 * number, 1900), width, current, cut_after=(1, 6))
+        first, count = case.frame(Scene(621 + 3 * number, 2100), width, data, hold=True)
+        case.timed_write(FRAME_LINES, data, first, -delay, waits=True)
+        case.snapshot(("skid", number), first + 8)
+        case.command(WAIT_IN, first + 8)
+        case.check_running(("skid", number))
+        case.command(WAIT_OUT, first + count - 1)
+
+        case.snapshot(("skid after", number), first + count - 1)
+        case.check_between(("skid after", number))
+        first, count = case.frame(Scene(622 + 3 * number, 2300), width, data)
+        case.snapshot(("skid next", number), first + 8)
+        case.command(WAIT_IN, first + 8)
+        case.check_running(("skid next", number))
+        case.command(WAIT_OUT, first + count - 1)
+
+    case.snapshot("skid", case.position - 1)
+    case.check_between("skid")
+
+
+def status_at_cut(case):
+    # STATUS[0] falls one cycle after a cut starts. A read whose rvalid rises one cycle after the
+    # start still returns the bit of the complete frame before it, and one at two cycles returns 0.
+    # The first write raises FRAME_LINES from 3 and the second leaves it at 5.
+    width = 32
+    for number, delay in enumerate((1, 2)):
+        case.write(FRAME_LINES, 5)
+        first, count = case.frame(Scene(640 + number, 2000), width, 5, exempt=0, hold=True)
+        case.snapshot(("cut", number, "before"), first - 1)
+        case.snapshot(("cut", number, "started"), first)
+        case.timed_status(("cut", number, "before" if delay == 1 else "started"), first, -delay)
+        case.snapshot(("cut", number), first + 8)
+        case.command(WAIT_IN, first + 8)
+        case.check_running(("cut", number))
+        case.command(WAIT_OUT, first + count - 1)
+        case.snapshot(("cut", number, "end"), first + count - 1)
+        case.check_between(("cut", number, "end"))
 
 
 def write_read_only(case):
@@ -827,10 +1020,10 @@ def reset_cfg():
     case.command(ASSERT, CFG_RESET)
     case.command(WAIT_CYCLES, 7)
     case.command(RELEASE, CFG_RESET)
+    case.configuration_reset(first0 + 901)
     case.read(ID, RESET_VALUES[ID])
-    case.registers = dict(RESET_VALUES)
     case.read(FRAME_LINES, 2160)
-    case.write(FRAME_LINES, 8, model=False)
+    case.write(FRAME_LINES, 8, position=first0 + 901)
     case.read(DIFF_GATE, RESET_VALUES[DIFF_GATE])
 
     # and again with a read outstanding, in the other phase
@@ -841,23 +1034,52 @@ def reset_cfg():
     case.command(ASSERT, CFG_RESET)
     case.command(WAIT_CYCLES, 7)
     case.command(RELEASE, CFG_RESET)
+    case.configuration_reset(first0 + 3001)
     case.read(TABLE_CTRL, 0, 0x7)
-    case.write(FRAME_LINES, 8, model=False)
+    case.write(FRAME_LINES, 8, position=first0 + 3001)
 
     # s_axil_aresetn alone in a table window closes it as if committed
     first2, count2 = case.frame(Scene(902, 2100), 1024, 8, gap=300)
     case.command(WAIT_IN, first1 + 2000)
     case.write(TABLE_CTRL, 1)
     case.poll(TABLE_CTRL, 0x2, 0x7)
+
+    # frame 1 follows the resets in frame 0, so it had no valid predecessor
+    case.snapshot("window", first2 - 1)
+    case.check_between("window", released=False)
+
     case.command(ROWS, 0, 0, 512, (OKAY << 4) | 1)
     case.command(WAIT_CYCLES, case.rng.randrange(300, 700))
     case.command(ASSERT, CFG_RESET)
     case.command(WAIT_CYCLES, 7)
     case.command(RELEASE, CFG_RESET)
-    case.write(FRAME_LINES, 8, model=False)
+    case.configuration_reset(first2)
+    case.write(FRAME_LINES, 8, position=first2)
     case.command(JOIN)
     case.read(TABLE_CTRL, 0, 0x7)
     case.command(WAIT_OUT, first2 + count2 - 1)
+
+    # and frame 2, released by the reset in the window
+    case.snapshot("last", first2 + count2 - 1)
+    case.check_between("last")
+
+    # frames of 2160 lines, the reset value, so that only the reset makes the cut
+    case.write(FRAME_LINES, 2160)
+    placed = [case.frame(Scene(903 + number, 2000 + 300 * number), 1, 2160, gap=40 if number == 0 else 0)
+              for number in range(3)]
+    (_, _), (first4, _), (first5, count5) = placed
+    case.snapshot("reset value", first4)
+    case.snapshot("reset alone", first5)
+    case.command(WAIT_OUT, first4)
+    case.check_readback("reset value")
+    case.command(WAIT_IN, first4 + 1000)
+    case.pulse(CFG_RESET, RESET_MINIMUM)
+    case.configuration_reset(first4 + 1001)
+    case.command(WAIT_OUT, first5)
+    case.check_readback("reset alone")
+    case.command(WAIT_OUT, first5 + count5 - 1)
+    case.snapshot("after reset", first5 + count5 - 1)
+    case.check_between("after reset")
     return case
 
 
@@ -917,6 +1139,9 @@ def reset_step(case, which, transfer, offset, seed):
         case.start_model(0)
     elif which == CLK_RESET:
         case.model_reset()
+    else:
+        # Every frame here is cut short, so it does not show which frame takes the cut.
+        case.configuration_reset()
     first = short_frame(case, seed + 1)
     if which & CFG_RESET:
         case.read(ID, RESET_VALUES[ID], background=True)
@@ -989,7 +1214,8 @@ def reset_both():
     case.command(WAIT_OUT, first1 + count1 - 1)
     case.command(WAIT_CYCLES, 400)
 
-    # two lines past the last block column, compared with the tall frame's words
+    # Two lines past the last block column. The write makes the first frame a cut, so the
+    # second one's difference, read at the end, is the one over the wide words.
     case.write(FRAME_LINES, 2)
     first2, count2 = case.frame(Scene(1102, 2100), 4000, 2, gap=10)
     first3, count3 = case.frame(Scene(1103, 2100), 4000, 2, gap=0)
@@ -1000,6 +1226,8 @@ def reset_both():
     case.command(WAIT_OUT, first3)
     case.check_readback("wider")
     case.command(WAIT_OUT, first3 + count3 - 1)
+    case.snapshot("widest", first3 + count3 - 1)
+    case.check_between("widest")
     return case
 
 

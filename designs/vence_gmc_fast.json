@@ -1,35 +1,35 @@
 {
   "top": "vence_gmc",
   "files": [
-    "build/vence_gmc_eco/src/rtl/gmc_pkg.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_clock_gate.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_clock_mux.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_clock_reset.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_sram_256x64.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_sram_256x32.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_regs.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_ingress.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_cordic.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_dispatch.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_engine.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_compress.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_merge.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_egress.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_stats.sv",
-    "build/vence_gmc_eco/src/rtl/gmc_control.sv",
-    "build/vence_gmc_eco/src/rtl/vence_gmc.sv"
+    "rtl/gmc_pkg.sv",
+    "rtl/gmc_clock_gate.sv",
+    "rtl/gmc_clock_mux.sv",
+    "rtl/gmc_clock_reset.sv",
+    "rtl/gmc_sram_256x64.sv",
+    "rtl/gmc_sram_256x32.sv",
+    "rtl/gmc_regs.sv",
+    "rtl/gmc_ingress.sv",
+    "rtl/gmc_cordic.sv",
+    "rtl/gmc_dispatch.sv",
+    "rtl/gmc_engine.sv",
+    "rtl/gmc_compress.sv",
+    "rtl/gmc_merge.sv",
+    "rtl/gmc_egress.sv",
+    "rtl/gmc_stats.sv",
+    "rtl/gmc_control.sv",
+    "rtl/vence_gmc.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
+      "period_ns": 1.6,
+      "target_ns": 1.6
     }
   ],
   "reset": {
@@ -47,7 +47,7 @@
   "bench": {
     "top": "vence_gmc_tb",
     "files": [
-      "build/vence_gmc_eco/src/tb/vence_gmc_tb.sv"
+      "tb/vence_gmc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -70,7 +70,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/vence_gmc_eco/src/model/gmc_model.py",
+  "model": "model/gmc_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32"
@@ -79,6 +79,7 @@
   "flow": {
     "config": null,
     "sdc": [
+      "constraints/vence_gmc_fast_clocks.sdc",
       "constraints/vence_gmc.sdc"
     ]
   },

@@ -1,0 +1,90 @@
+# Clock insertion at the port registers, per clock, at one corner
+#   LAYOUT_DEF=build/vence_gmc/final.def GRADE_CLOCKS=constraints/vence_gmc_fast_clocks.sdc \
+#   INSERTION_CORNER=SS openroad -exit scripts/report_clock_insertion.tcl
+#
+# The registers behind the input ports and in front of the output ports must
+# see their clock within 300 ps at the slow corner, or the 355 ps output
+# budget at 0.8 ns is lost to the launch (specification, Clocks and timing).
+# The fast corner is reported without a limit.
+
+set corner $::env(INSERTION_CORNER)
+set limit_ps [dict get {SS 300.0 FF inf} $corner]
+
+if {[catch {
+  source flow/platform.tcl
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty $lib
+  }
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $::env(LAYOUT_DEF)
+  source flow/rc.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set ::clock_tree_built 1
+  read_sdc $::env(GRADE_CLOCKS)
+  read_sdc constraints/vence_gmc.sdc
+  set_propagated_clock [all_clocks]
+} message]} {
+  puts "FAIL  inputs  $message"
+  exit 1
+}
+
+# Port registers, by instance: every register that an input reaches or that
+# drives an output, clock ports aside
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk cfg_clk}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [all_fanout -from $data_inputs -flat -endpoints_only] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [all_fanin -to [all_outputs] -flat -startpoints_only] {
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+# Latency of each register's active edge, midway between early and late,
+# from the same measure that places the port budgets
+set failures 0
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+puts [format "%-8s %-4s %9s %9s %9s %9s  %s" clock corner registers "min (ps)" "mean (ps)" "max (ps)" "latest register"]
+foreach clock {clk cfg_clk} {
+  if {![dict exists $latencies $clock]} {
+    puts "FAIL  $clock reaches no register"
+    incr failures
+    continue
+  }
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set register [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $register]} continue
+    dict for {name seconds} $corners {
+      lappend times [list [expr {$seconds * 1e12}] $register]
+    }
+  }
+  if {![llength $times]} {
+    puts "FAIL  no port register on $clock"
+    incr failures
+    continue
+  }
+  set times [lsort -real -index 0 $times]
+  set values [lmap entry $times {lindex $entry 0}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lassign [lindex $times end] latest latest_register
+  puts [format "%-8s %-4s %9d %9.1f %9.1f %9.1f  %s" $clock $corner [llength $times] [lindex $values 0] \
+    $mean $latest $latest_register]
+  if {$latest > $limit_ps} {
+    puts [format "FAIL  %s insertion %.1f ps at %s over %.0f ps" $clock $latest $corner $limit_ps]
+    incr failures
+  }
+}
+
+puts [expr {$failures ? "CLOCK INSERTION FAILED ($failures)" : "CLOCK INSERTION PASSED"}]
+exit [expr {$failures ? 1 : 0}]
