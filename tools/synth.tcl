@@ -9,18 +9,13 @@ read_liberty -dont_use $dont_use_cells {*}[corner_libs SS] {*}$macro_libs
 read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 flow_source $rc_file
 
-# Sources in the order of rtl/files.f, paths from the repository root, or from RTL_ROOT when
-# it names a patched copy of the sources (the release 1.1 ECO)
-set rtl_root ""
-if {[info exists ::env(RTL_ROOT)]} {
-  set rtl_root $::env(RTL_ROOT)/
-}
+# Sources in the order of rtl/files.f
 set rtl_files {}
-set list_file [open ${rtl_root}rtl/files.f]
+set list_file [open rtl/files.f]
 foreach line [split [read $list_file] \n] {
   set line [string trim $line]
   if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
-  lappend rtl_files $rtl_root$line
+  lappend rtl_files $line
 }
 close $list_file
 read_rtl -top vence_gmc -ignore_assertions {*}$rtl_files
@@ -38,6 +33,8 @@ set_keep_hierarchy -in_place gmc_*
 set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 set_layout_estimate -port_buffer BUFx2_ASAP7_75t_L
 
+# Timed at the 1.25 GHz grade, which the layout closes at
+read_sdc -read_dir /opt/signoff constraints/vence_gmc_fast_clocks.sdc
 read_sdc -read_dir /opt/signoff constraints/vence_gmc.sdc
 synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt

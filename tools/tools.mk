@@ -4,15 +4,9 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 synthesize = gatesyn tools/synth.tcl $(1)
 
-# Synthesis of a patched copy of the sources: output folder, then the copy's root
-synthesize_copy = RTL_ROOT=$(2) gatesyn tools/synth.tcl $(1)
-
 # Layout: laypnr runs OpenROAD's Tcl. OpenROAD can't read its database, so
 # every stage also writes DEF for the pictures and checks. The layout scripts
 # reach laypnr's own commands through the procedures of the hook file.
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout = BUILD_DIR=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads 8 -no_splash -exit $(1)
-
-# The same in another build folder, such as the ECO's: folder, then script
-layout_at = BUILD_DIR=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads 8 -no_splash -exit $(2)
