@@ -6,6 +6,7 @@
 #   make cts         clock tree, and repair on it
 #   make route       global and detailed routing
 #   make eco         repair on extracted wires, incremental routing
+#   make hold        hold repair of shift, then capture, each on its own constraints
 #   make final       fillers, final DEF, database and netlist
 #   make gds         GDS of the final layout
 #   make handoff     views for the top: GDS, LEF, netlist, SPEF, pin order and
@@ -55,13 +56,16 @@ CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.
 ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_report.tcl \
   flow/path_levels.tcl $(LAYOUT_HOOKS)
 ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl
-FINAL_INPUTS := $(BUILD)/eco.odb $(VIEWS) flow/final.tcl
+HOLD_SHIFT_INPUTS := $(BUILD)/eco.odb $(VIEWS) constraints/vence_gmc_shift.sdc flow/hold.tcl flow/path_levels.tcl
+HOLD_CAPTURE_INPUTS := $(BUILD)/hold_shift.odb $(VIEWS) constraints/vence_gmc_capture.sdc flow/hold.tcl \
+  flow/path_levels.tcl
+FINAL_INPUTS := $(BUILD)/hold_capture.odb $(VIEWS) flow/final.tcl
 GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/handoff_liberty.tcl \
   flow/pin_order.tcl flow/scan_description.tcl flow/scan_plan.tcl flow/clock_crossing_slack.tcl \
   flow/handoff_sdc.tcl
 
-.PHONY: synth floorplan place cts route eco final gds handoff signoff early check-floorplan \
+.PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion picture final-picture readme-picture model-test \
   verify bench-cases release-1.1 ci clean FORCE
 .DEFAULT_GOAL := place
@@ -72,6 +76,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+hold: $(BUILD)/hold_capture.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -132,7 +137,19 @@ $(BUILD)/eco.sums: $(BUILD)/route.odb FORCE
 $(BUILD)/eco.odb: $(BUILD)/eco.sums
 	$(call logged,$(call layout,flow/eco.tcl),eco)
 
-$(BUILD)/final.sums: $(BUILD)/eco.odb FORCE
+$(BUILD)/hold_shift.sums: $(BUILD)/eco.odb FORCE
+	$(call checksums,$(HOLD_SHIFT_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/hold_shift.odb: $(BUILD)/hold_shift.sums
+	$(call logged,HOLD_MODE=shift HOLD_FROM=eco $(call layout,flow/hold.tcl),hold_shift)
+
+$(BUILD)/hold_capture.sums: $(BUILD)/hold_shift.odb FORCE
+	$(call checksums,$(HOLD_CAPTURE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/hold_capture.odb: $(BUILD)/hold_capture.sums
+	$(call logged,HOLD_MODE=capture HOLD_FROM=hold_shift $(call layout,flow/hold.tcl),hold_capture)
+
+$(BUILD)/final.sums: $(BUILD)/hold_capture.odb FORCE
 	$(call checksums,$(FINAL_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.sums

@@ -217,6 +217,13 @@ route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry nothing but supply.
 Clocking
 ========
 
+One layout serves both speed grades (*VENCE-GMC specification*, section
+Clocks, resets and modes). The flow closes it against the 1.25 GHz
+constraints. The 1.125 GHz grade has the same budgets in ps and a longer
+period, so it is met on the way, and it is signed off on the same database.
+The figures of run ``signoff-6`` in this document are those of the release
+1.0 layout, which was closed at 1.125 GHz.
+
 ``clk`` and ``cfg_clk`` enter at the centre of the north edge, next to the
 clocks-and-resets unit, which holds the test clock mux of the configuration
 domain. In functional mode ``test_mode`` is held low and the mux passes
@@ -257,14 +264,14 @@ the platform's default, which is three times as resistive as M5.
 at each corner after every stage. The figures after the ECO of run
 ``signoff-6`` are below; the ``clk`` count includes the 92 spare flops.
 
-=========  ======  ======================  =========  =========
-clock      corner  flops, min to max (ps)  mean       flop skew
-=========  ======  ======================  =========  =========
-``clk``    slow    12,571, 244.2 to 285.2  261.6 ps   41.0 ps
-``clk``    fast    12,571, 142.4 to 164.6  151.6 ps   22.2 ps
-cfg_clk    slow    307, 260.6 to 268.8     264.9 ps   8.2 ps
-cfg_clk    fast    307, 147.6 to 155.2     152.0 ps   7.6 ps
-=========  ======  ======================  =========  =========
+===========  ======  ======================  =========  =========
+clock        corner  flops, min to max (ps)  mean       flop skew
+===========  ======  ======================  =========  =========
+``clk``      slow    12,571, 244.2 to 285.2  261.6 ps   41.0 ps
+``clk``      fast    12,571, 142.4 to 164.6  151.6 ps   22.2 ps
+``cfg_clk``  slow    307, 260.6 to 268.8     264.9 ps   8.2 ps
+``cfg_clk``  fast    307, 147.6 to 155.2     152.0 ps   7.6 ps
+===========  ======  ======================  =========  =========
 
 Once the tree stands, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the flops, and setup and hold
@@ -272,6 +279,58 @@ are repaired. Hold is repaired with 10 ps in hand after the clock tree and
 5 ps on the global routes. The SRAM inputs need 50 ps of hold by their own
 timing view, and the banks' early clock provides most of it, so the tree
 stage added 2,737 hold buffers over the whole block in run ``signoff-6``.
+
+Port budgets at 0.8 ns
+----------------------
+
+The port budgets are the same in ps at both grades, so the whole cut in the
+period comes out of the block's share of every port path. A path from a video
+input has the period less the 355 ps input budget and the 27 ps setup
+uncertainty, and it must also leave the setup of the scan flop that captures
+it. A registered output has the same share, and that share
+must hold the launch flop's clock insertion with its late derate and the
+flop's clock-to-output. The setup (about 25 ps) and clock-to-output (about
+90 ps) are estimates from the kit's views.
+
+=========================================  =========  ========
+quantity (ps)                              1.125 GHz  1.25 GHz
+=========================================  =========  ========
+``clk`` period                             889        800
+port budget                                355        355
+setup uncertainty                          27         27
+share of a port path                       507        418
+input logic, after the scan flop's setup   482        393
+output, after the clock-to-output          417        328
+clock insertion at SS, after the derate    397        312
+=========================================  =========  ========
+
+The faster grade sets the limits. For example, the release 1.1 path from
+``s_axis_tuser`` to the line counter of the ingress has 13 cells behind the
+pin, which at about 30 ps a cell with the port wire does not fit in 393 ps,
+so the grade computes the counter's decisions a cycle early from registered
+state and leaves only the handshake gates behind the pin. ``m_axis_tready``
+has 400 ps and is registered at the pin, so its share holds the wire alone.
+
+The clock insertion at the port registers must therefore stay under about
+300 ps at SS, and the ``cfg_clk`` tree with it, since it is matched to
+``clk`` at the test clock mux. ``make clock-insertion`` reports the
+insertion at the port registers for each grade, clock and corner, and fails
+where it is over 300 ps at SS.
+
+Crossing between the clocks
+---------------------------
+
+Paths between ``clk`` and ``cfg_clk`` are timed as ordinary synchronous paths
+at both grades. A ``cfg_clk`` launch at 0 is captured by ``clk`` one ``clk``
+period later, at 0.8 ns in the 1.25 GHz grade, so that direction loses 89 ps
+against the 1.125 GHz grade. On the release 1.1 layout its worst setup slack
+of 95.2 ps at 0.889 ns becomes about 6 ps, which leaves the top almost no
+room for skew between the clocks. A ``clk`` launch is also captured one
+``clk`` period later, by the next ``cfg_clk`` edge, and its 310.7 ps become
+about 222 ps. Hold is checked between edges that coincide, in either
+direction, so it does not change with the grade. The skew that the top may
+allow between the two clocks at the pins follows from these slacks, and
+*Integration notes* give it per grade in the section Clocks.
 
 Scan
 ====
@@ -338,6 +397,26 @@ engine         stall slack (ps)  broadcast slack (ps)
 =============  ================  ====================
 
 The stall reaches the far west end (``u_ingress``) with 354 ps to spare.
+These figures are at 0.889 ns. On the same layout at 0.8 ns each of them is
+89 ps smaller, which leaves the stall at least 324 ps and the broadcast at
+least 406 ps. ``make stall-broadcast`` reports both grades.
+
+Threshold voltages and hold
+===========================
+
+LVT is the base flavour, and synthesis, placement and clock tree repair use
+LVT and RVT only. SLVT enters at one step on the global routes. Once sizing
+and buffering are done, a threshold step swaps to SLVT the cells of paths
+that still fail setup, and no other cell. ``make check-final`` counts the
+share against the specification's limit of 28% of cells.
+
+A swapped cell is faster at the fast corner as well, so it takes hold margin
+(an SLVT BUFx2 gains about 5 ps at SS and loses about 1.8 ps of hold at FF).
+Hold is therefore repaired after the swaps, at the fast corner, and SLVT is
+kept out of the hold buffers. Each mode is repaired against its own
+constraints. ``func`` is repaired in the main flow, and ``shift`` and
+``capture`` in sessions of their own on the routed database. Hold does not
+depend on the period, so one repair serves both grades.
 
 ECO and final layout
 ====================
@@ -345,17 +424,21 @@ ECO and final layout
 The ECO stage extracts the routed layout, and repairs setup and hold in
 rounds, routing the changed nets again after each round, until setup is met
 and hold has 15 ps in hand, or three rounds have passed. The sign-off
-extraction reads hold about 4 ps worse than ours, a chip top that times the
-block flat reads it worse again, and the AXI4-Lite inputs read 4 ps worse in
-shift and capture than in the functional constraints that the repair sees,
-so the margin is kept in the block. In run ``signoff-6`` the ECO added 4,278
-hold buffers in its first round and ended after the second. The final stage fills every gap in the rows
-with filler cells of the row's flavour, joins their supply pins, checks the
-placement, the supply nets and the routing rules, and writes the final DEF,
-database and netlist. Decap cells are left out, because cells placed after
-routing can break spacing to the wires around them. The GDS is streamed by
-KLayout with the platform's layer map, over the library's cell layouts. The
-SRAMs have no layout in the kit and stay black boxes.
+extraction reads hold about 4 ps worse than ours, and a chip top that times
+the block flat reads it worse again, so the margin is kept in the block. In
+release 1.0 the margin also covered the AXI4-Lite inputs, which read 4 ps
+worse in shift and capture than in the functional constraints that the
+repair sees. Shift and capture now have a hold repair of their own (see
+Threshold voltages and hold). In run ``signoff-6`` the ECO added 4,278 hold
+buffers in its first round and ended after the second.
+
+The final stage fills every gap in the rows with filler cells of the row's
+flavour, joins their supply pins, checks the placement, the supply nets and
+the routing rules, and writes the final DEF, database and netlist. Decap
+cells are left out, because cells placed after routing can break spacing to
+the wires around them. The GDS is streamed by KLayout with the platform's
+layer map, over the library's cell layouts. The SRAMs have no layout in the
+kit and stay black boxes.
 
 The table gives the worst slack after each stage of run ``signoff-6``, from
 the router's own timer in the functional mode and from the sign-off command
@@ -395,19 +478,21 @@ traced from every ``scan_in`` to its ``scan_out`` through every scan flop,
 with the scan enable tree. Any failure, or a check that cannot run, makes it
 fail.
 
-``make stall-broadcast`` reports the routed stall and broadcast slack, as
-shown under Routing, and ``make check-final`` counts the SLVT cells of the
-final layout against the limit of 28% and reports its utilization. ``make
+``make stall-broadcast`` reports the routed stall and broadcast slack at
+both grades, as shown under Routing, ``make clock-insertion`` the clock
+insertion at the port registers (see Clocking), and ``make check-final``
+counts the SLVT cells of the final layout and reports its utilization. ``make
 signoff`` rebuilds the block from its sources through the GDS and the
-hand-off views, runs the sign-off command on the final layout and then these
-checks with the four-state simulation of the control outputs and the scan
-shift simulation. It fails if any of them fails or cannot run.
+hand-off views, runs the sign-off command on the final layout at both
+grades, and then these checks with the four-state simulation of the control
+outputs and the scan shift simulation. It fails if any of them fails or
+cannot run.
 
 Run ``signoff-6`` passed every check of the sign-off command on the final
-layout, in all three modes at the SS, TT and FF corners, with 27.3 ps of
-setup slack at SS and 10.6 ps of hold slack at FF, 24.4 ps of port skew,
-1.33% of static IR drop and no DRC or routing violations, and every one of
-these checks passed with it. The same checks also describe the spare cells
+layout at 1.125 GHz, in all three modes at the SS, TT and FF corners, with
+27.3 ps of setup slack at SS and 10.6 ps of hold slack at FF, 24.4 ps of
+port skew, 1.33% of static IR drop and no DRC or routing violations, and
+every one of these checks passed with it. The same checks also describe the spare cells
 and the fixed die: ``make check-floorplan`` fails a layout whose die is not
 383.184 x 80.46 um or whose spare clusters are missing, moved out of FIRM,
 untied or off ``clk``.

@@ -12,9 +12,9 @@ Ports
 =======================  =====  =====  =========  =============================================
 port                     dir    width  clock      meaning
 =======================  =====  =====  =========  =============================================
-``clk``                  in     1                 main clock, 0.889 ns
-``cfg_clk``              in     1                 configuration clock, 1.778 ns, ``clk`` / 2,
-                                                  rising edges aligned with ``clk``
+``clk``                  in     1                 main clock, period by grade (see Clocks)
+``cfg_clk``              in     1                 configuration clock, ``clk`` / 2, rising edges
+                                                  aligned with ``clk``
 ``rst_n``                in     1      clk        synchronous reset of the ``clk`` domain
 ``s_axil_aresetn``       in     1      cfg_clk    synchronous reset of the ``cfg_clk`` domain
 ``s_axis_tdata``         in     36     clk        {I[35:24], Ct[23:12], Cp[11:0]}
@@ -191,6 +191,16 @@ COMMIT with no window open                      Ignored.
 
 Clocks
 ======
+
+The block has two speed grades, which differ in their clocks alone. What is
+seen at the ports and registers counts in cycles and is the same at both.
+
+=========  ========  ===========
+grade      ``clk``   ``cfg_clk``
+=========  ========  ===========
+1.125 GHz  0.889 ns  1.778 ns
+1.25 GHz   0.8 ns    1.6 ns
+=========  ========  ===========
 
 ``cfg_clk`` can be stopped while the registers are not in use, as a clock gate
 in the chip would stop it. It must stop low and restart with a rising edge at

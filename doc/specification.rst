@@ -7,8 +7,9 @@ converter. Pixels arrive as BT.2100 ICtCp, 12 bits per component, at up to one
 per cycle. Each pixel is moved along its constant-hue line toward a focus point
 on the neutral axis until it lies inside the target gamut, with a soft knee
 whose strength is set per hue sector and follows the content from frame to
-frame. Pixels leave in order on the same kind of stream. The block runs at
-1.125 GHz on ASAP7 and is hardened flat as one level, ``vence_gmc``.
+frame. Pixels leave in order on the same kind of stream. The block is
+hardened flat on ASAP7 as one level, ``vence_gmc``, and one layout serves two
+speed grades, with ``clk`` at 1.125 GHz or at 1.25 GHz.
 
 This document is the plan of record. Ports and registers are in *VENCE-GMC
 interface*, the floorplan and clocking in *VENCE-GMC floorplan and clocking*.
@@ -336,10 +337,18 @@ no window open is dropped and answered with SLVERR.
 Clocks, resets and modes
 ========================
 
-``clk`` (0.889 ns) clocks everything but the registers. ``cfg_clk``
-(1.778 ns) is the chip's divide-by-two of the same source, rising edges
-aligned with ``clk`` at the ports, and clocks ``gmc_regs``. Paths between them
-are ordinary synchronous paths. There is no asynchronous input.
+``clk`` clocks everything but the registers. ``cfg_clk`` is the chip's
+divide-by-two of the same source, rising edges aligned with ``clk`` at the
+ports, and clocks ``gmc_regs``. Paths between them are ordinary synchronous
+paths. There is no asynchronous input. The block has two speed grades, which
+differ in their clocks alone:
+
+=========  ========  ===========  ============  ======================
+grade      ``clk``   ``cfg_clk``  pixel rate    sign-off configuration
+=========  ========  ===========  ============  ======================
+1.125 GHz  0.889 ns  1.778 ns     0.9 Gpixel/s  ``vence_gmc``
+1.25 GHz   0.8 ns    1.6 ns       1.0 Gpixel/s  ``vence_gmc_fast``
+=========  ========  ===========  ============  ======================
 
 Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
 domain and ``s_axil_aresetn`` the ``cfg_clk`` domain. Each is registered at its
@@ -361,7 +370,50 @@ between them and previous-frame-valid are not tested by scan.
 ==========  ===========  =============  ===========================================
 mode        ``scan_en``  ``test_mode``   clocks
 ==========  ===========  =============  ===========================================
-func        0            0              ``clk`` 0.889 ns, ``cfg_clk`` 1.778 ns
+func        0            0              ``clk`` and ``cfg_clk`` of the grade
 shift       1            1              ``clk`` 4.0 ns drives both domains
 capture     0            1              ``clk`` 4.0 ns drives both domains
 ==========  ===========  =============  ===========================================
+
+1.25 GHz grade
+==============
+
+The 1.25 GHz grade runs ``clk`` at 1.25 GHz and ``cfg_clk`` at 625 MHz,
+still the chip's divide-by-two with rising edges aligned at the ports. The
+block keeps its 0.8 pixels per cycle, so the pixel rate rises with the clock.
+Every other requirement is the same as at 1.125 GHz, the port budgets in ps,
+the uncertainty and the limits included.
+
+Both grades use one layout. It is built against the 1.25 GHz constraints and
+signed off on the same database as ``vence_gmc`` and as ``vence_gmc_fast``,
+under the same mode names, so the chip can run the part at either clock.
+
+The constraints come per grade. The clocks of each grade stand in a file of
+their own (``constraints/vence_gmc_clocks.sdc`` and
+``constraints/vence_gmc_fast_clocks.sdc``), and the functional budgets,
+derates, case analysis and port delays are one file that both grades read
+after their clocks. The shift and capture constraints are the same at both
+grades.
+
+The grade is cycle-compatible with release 1.1. Every pixel and every
+register access happens at the same cycle at the ports as in release 1.1, and
+the latency stays at 45 cycles, so the chip's latency compensation and its
+firmware need no change. The release 1.1 testbench checks those cycles
+exactly and is used unchanged. The shorter period is therefore met without
+adding a cycle anywhere between the ports. Logic moves between neighbouring
+stages where one of them has slack, decisions are computed a cycle early from
+registered state, and deep arithmetic is restructured. The arithmetic above
+stays bit-exact.
+
+RTL changes for the grade: this paragraph is a placeholder. The list of
+changes follows here, module by module, and is filled in from the RTL once
+the changes are in.
+
+LVT is the base flavour. Synthesis maps to LVT and RVT only. SLVT goes only
+on cells of paths that still fail after sizing and buffering, by a threshold
+step on the global routes, and no other cell is swapped. At most 28% of the
+cells may be SLVT, and ``make check-final`` counts the share on the final
+layout. The power figure at each clock shows the leakage that SLVT adds. A
+swapped cell is faster at the fast corner as well, so it takes hold margin.
+Hold is therefore repaired after the swaps, at the fast corner, with SLVT kept
+out of hold buffers, and each mode is repaired against its own constraints.

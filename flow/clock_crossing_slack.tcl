@@ -1,10 +1,11 @@
-# Worst slack between clk and cfg_clk at one corner (CROSS_CORNER = SS for
-# setup or FF for hold)
+# Worst slack between clk and cfg_clk at one grade (GRADE = vence_gmc or
+# vence_gmc_fast) and one corner (CROSS_CORNER = SS for setup or FF for hold)
 
 # Each corner has a session of its own, as the Liberty views do, so that no
 # slow-corner delay reaches the fast corner's figures.
 source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
+set grade $::env(GRADE)
 set corner $::env(CROSS_CORNER)
 set handoff_dir $build_dir/handoff
 set delay [dict get {SS max FF min} $corner]
@@ -14,10 +15,14 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
+
+# Parasitics before constraints, so that the port delays take their
+# reference pin with the wires in, as the hand-off constraints do
+read_spef $handoff_dir/vence_gmc.spef
 set ::clock_tree_built 1
+read_sdc constraints/${grade}_clocks.sdc
 read_sdc constraints/vence_gmc.sdc
 set_propagated_clock [all_clocks]
-read_spef $handoff_dir/vence_gmc.spef
 
 # Derate and uncertainty as the functional constraints set them
 set source [open constraints/vence_gmc.sdc]
@@ -72,9 +77,9 @@ foreach {launch capture} {clk cfg_clk cfg_clk clk} {
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
-set file_name $handoff_dir/vence_gmc_crossing_$corner.txt
+set file_name $handoff_dir/${grade}_crossing_$corner.txt
 set out [open $file_name w]
-puts $out "# [[ord::get_db_block] getName] worst $check slack between clk and cfg_clk at $corner, in ps, between registers with ports left out"
+puts $out "# [[ord::get_db_block] getName] worst $check slack between clk and cfg_clk at $corner, $grade clocks ([get_property [get_clocks clk] period] and [get_property [get_clocks cfg_clk] period] ps), between registers with ports left out"
 puts $out "# final database, extracted SPEF, functional constraints, propagated clocks"
 puts $out [format "# derate early %s late %s (SRAM cell delay %s and %s), %s uncertainty %s ps" \
   $applied(early) $applied(late) $applied(sram_early) $applied(sram_late) $check $applied($check)]

@@ -4,7 +4,7 @@ read_db $build_dir/place.odb
 read_func_constraints
 source flow/rc.tcl
 set block [ord::get_db_block]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
+set_dont_use [concat $layout_dont_use $slvt_cells]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Clock wires are estimated on M4 and M5, where the tree is routed, and not

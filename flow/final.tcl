@@ -1,12 +1,13 @@
 # Final layout: filler cells, supply connections, checks, DEF, database and
 # netlist
 source flow/views.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/hold_capture.odb
 
 # Fillers of both flavours, so every gap matches its neighbours. Decap
 # cells are left out, since cells placed after routing can break spacing to
 # the wires around them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

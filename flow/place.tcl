@@ -7,7 +7,7 @@ source flow/rc.tcl
 set block [ord::get_db_block]
 
 # From here on the flops are scan flops, and repair may size them.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
+set_dont_use [concat $layout_dont_use $slvt_cells]
 
 source flow/scan_swap.tcl
 

@@ -6,7 +6,7 @@ read_func_constraints
 source flow/rc.tcl
 source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
+set_dont_use [concat $layout_dont_use $slvt_cells]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -46,9 +46,14 @@ report_tns -max
 report_worst_slack -min
 write_path_levels slow 40 $build_dir/groute_unrepaired.rpt
 
-# Repair on the global routes
+# Repair on the global routes: sizes and buffers in LVT and RVT first, then
+# the threshold step, which may swap a cell of a path that still fails to
+# SLVT and touches no other. Hold is repaired last, with SLVT kept out.
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $slvt_cells
+repair_timing -setup -sequence vt_swap -few_cells
+set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt

@@ -27,6 +27,12 @@ proc read_constraints {file_name} {
   }
 }
 
+# Cells that repair never takes: the flops are scan flops from placement on,
+# and clock gates come from the RTL. SLVT is kept for the threshold step,
+# which swaps cells on failing paths alone, and never for hold buffers.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
+set slvt_cells {*_SL}
+
 # The layout closes at the 1.25 GHz grade. The 1.125 GHz grade has the same
 # budgets in ps at a longer period, so it is met on the way.
 set func_constraints {constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc}

@@ -4,9 +4,7 @@
 if {[catch {
   source flow/platform.tcl
   read_lef $tech_lef
-  # The flow maps to LVT and RVT only; the SLVT cells are read as well, so
-  # that a layout that holds some is counted rather than refused.
-  foreach lef [concat $cell_lefs $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $macro_lefs] {
+  foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
   read_def $::env(LAYOUT_DEF)

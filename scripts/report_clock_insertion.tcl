@@ -23,6 +23,11 @@ if {[catch {
   source flow/rc.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The timer takes extracted wires only through SPEF.
+  set spef_file [file rootname $::env(LAYOUT_DEF)]_clock_insertion_[pid].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
   set ::clock_tree_built 1
   read_sdc $::env(GRADE_CLOCKS)
   read_sdc constraints/vence_gmc.sdc
@@ -33,7 +38,8 @@ if {[catch {
 }
 
 # Port registers, by instance: every register that an input reaches or that
-# drives an output, clock ports aside
+# drives an output, clock ports aside. Every output's worst path starts at a
+# register, so the paths to the outputs find them all.
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk cfg_clk}} {
@@ -41,10 +47,15 @@ foreach port [all_inputs] {
   }
 }
 set port_registers {}
-foreach pin [all_fanout -from $data_inputs -flat -endpoints_only] {
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+foreach path_end [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path_end endpoint]
 }
-foreach pin [all_fanin -to [all_outputs] -flat -startpoints_only] {
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path_end startpoint]
+}
+foreach pin $port_pins {
   if {![get_property $pin is_port]} {
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
   }

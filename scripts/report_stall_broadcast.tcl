@@ -19,6 +19,11 @@ if {[catch {
   source flow/rc.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The timer takes extracted wires only through SPEF.
+  set spef_file [file rootname $::env(LAYOUT_DEF)]_stall_broadcast_[pid].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } message]} {
   puts "FAIL  inputs  $message"
   exit 1

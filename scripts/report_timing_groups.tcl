@@ -22,6 +22,11 @@ read_def $::env(LAYOUT_DEF)
 source flow/rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer takes extracted wires only through SPEF.
+set spef_file [file rootname $::env(LAYOUT_DEF)]_timing_groups_[pid].spef
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
 set ::clock_tree_built 1
 foreach file_name $::env(TIMING_SDC) {
   read_sdc $file_name
