@@ -22,6 +22,7 @@ options.lefdef_config.lef_files = [
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x64.lef",
         "fakeram7_256x32.lef",
     )
@@ -34,7 +35,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 design = layout.top_cell()
 gds_dir = os.path.join(platform, "gds")
-for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     layout.read(os.path.join(gds_dir, name))
 
 # Library cells that the design doesn't use

@@ -4,7 +4,8 @@
 #
 # The registers behind the input ports and in front of the output ports must
 # see their clock within 300 ps at the slow corner, or the 355 ps output
-# budget at 0.8 ns is lost to the launch (specification, Clocks and timing).
+# budget at 0.8 ns is lost to the launch (VENCE-GMC floorplan and clocking,
+# section Clocking).
 # The fast corner is reported without a limit.
 
 set corner $::env(INSERTION_CORNER)
@@ -37,13 +38,19 @@ if {[catch {
   exit 1
 }
 
-# Port registers, by instance: every register that an input reaches or that
-# drives an output, clock ports aside. Every output's worst path starts at a
-# register, so the paths to the outputs find them all.
+# Port registers, by instance: every register that a functional input
+# reaches or that drives a functional output. The clock and test ports reach
+# every flop through the scan enable and the chains, so they are left out.
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk cfg_clk}} {
+  if {![regexp {^(clk|cfg_clk|scan_en|scan_in.*|test_mode)$} [get_full_name $port]]} {
     lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
   }
 }
 set port_registers {}
@@ -51,7 +58,7 @@ foreach path_end [find_timing_paths -from $data_inputs -group_path_count 100000 
     -unique_paths_to_endpoint] {
   lappend port_pins [get_property $path_end endpoint]
 }
-foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+foreach path_end [find_timing_paths -to $data_outputs -group_path_count 100000 -endpoint_path_count 20 \
     -unique_paths_to_endpoint] {
   lappend port_pins [get_property $path_end startpoint]
 }
