@@ -1,9 +1,11 @@
-# Liberty view of the final layout at one corner (VIEW_CORNER = SS, TT or FF)
+# Liberty view of the final layout at one grade (GRADE = vence_gmc or
+# vence_gmc_fast) and one corner (VIEW_CORNER = SS, TT or FF)
 
 # Each corner has a session of its own, since a session with several gives
 # the fast view the slow clock-to-output.
 source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
+set grade $::env(GRADE)
 set corner $::env(VIEW_CORNER)
 set handoff_dir $build_dir/handoff
 
@@ -16,18 +18,25 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_db $build_dir/final.odb
 
-# The functional constraints without the port driving cells, which the
-# model would otherwise count into every arc of the chip's own drivers
-set source [open constraints/vence_gmc.sdc]
-set text [read $source]
-close $source
+# The grade's clocks and the functional constraints without the port
+# driving cells, which the model would otherwise count into every arc of the
+# chip's own drivers
+set text ""
+foreach file_name [list constraints/${grade}_clocks.sdc constraints/vence_gmc.sdc] {
+  set source [open $file_name]
+  append text [read $source] \n
+  close $source
+}
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set views_sdc $handoff_dir/vence_gmc_views.sdc
+set views_sdc $handoff_dir/${grade}_views.sdc
 set target [open $views_sdc w]
 puts -nonewline $target $text
 close $target
 
+# Parasitics before constraints, so that the port delays take their
+# reference pin with the wires in, as the hand-off constraints do
+read_spef $handoff_dir/vence_gmc.spef
 set ::clock_tree_built 1
 read_sdc $views_sdc
-read_spef $handoff_dir/vence_gmc.spef
-write_timing_model -library_name vence_gmc_[string tolower $corner] $handoff_dir/vence_gmc_[string tolower $corner].lib
+set name ${grade}_[string tolower $corner]
+write_timing_model -library_name $name $handoff_dir/$name.lib

@@ -3,7 +3,7 @@
 # The script plays two parts. Run by make, it checks the text of each file
 # and starts one timer a file with HANDOFF_SDC set, which then reads the
 # file and reports what happened.
-set sdc_names {vence_gmc vence_gmc_shift vence_gmc_capture}
+set sdc_names {vence_gmc vence_gmc_fast vence_gmc_shift vence_gmc_capture}
 set prefix "sdc-check:"
 
 # Reading one file
@@ -66,9 +66,11 @@ proc text_faults {text} {
   return $faults
 }
 
-# Clocks that the mode's own constraints create
+# Clocks that the mode's own constraints create: the grade's clock file for
+# the functional constraints
 proc source_clocks {name} {
-  set source [open constraints/$name.sdc]
+  set file_name [expr {$name in {vence_gmc vence_gmc_fast} ? "constraints/${name}_clocks.sdc" : "constraints/$name.sdc"}]
+  set source [open $file_name]
   set text [read $source]
   close $source
   set clocks [regexp -all -inline -line {^\s*create_(?:generated_)?clock\s.*-name\s+(\S+)} $text]
@@ -127,7 +129,7 @@ foreach name $sdc_names {
       lappend faults "no clocks to compare with: $expected"
     } else {
       if {![llength $expected]} {
-        lappend faults "constraints/$name.sdc creates no clock to compare with"
+        lappend faults "the source constraints of $name create no clock to compare with"
       }
       foreach clock $expected {
         if {$clock ni $clocks} {
@@ -136,7 +138,7 @@ foreach name $sdc_names {
       }
       foreach clock $clocks {
         if {$clock ni $expected} {
-          lappend faults "clock $clock not created by constraints/$name.sdc"
+          lappend faults "clock $clock not created by the source constraints of $name"
         }
       }
     }
