@@ -55,7 +55,8 @@ PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_
 CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_report.tcl \
   flow/path_levels.tcl $(LAYOUT_HOOKS)
-ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl
+ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl \
+  $(LAYOUT_HOOKS)
 HOLD_SHIFT_INPUTS := $(BUILD)/eco.odb $(VIEWS) constraints/vence_gmc_shift.sdc flow/hold.tcl flow/path_levels.tcl
 HOLD_CAPTURE_INPUTS := $(BUILD)/hold_shift.odb $(VIEWS) constraints/vence_gmc_capture.sdc flow/hold.tcl \
   flow/path_levels.tcl

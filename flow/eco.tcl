@@ -4,6 +4,7 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_func_constraints
 source flow/rc.tcl
+source $::env(LAYOUT_HOOKS)
 set_dont_use [concat $layout_dont_use $slvt_cells]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/path_levels.tcl
@@ -39,9 +40,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$setup >= 0 && $hold >= $hold_target} break
 
   global_route -start_incremental
-  repair_timing -setup -few_cells
+  repair_setup_of_failing_paths
   unset_dont_use $slvt_cells
-  repair_timing -setup -sequence vt_swap -few_cells
+  repair_setup_of_failing_paths -sequence vt_swap
   set_dont_use $slvt_cells
   repair_timing -hold -hold_margin [expr {$hold_target + 2.0}]
   detailed_placement

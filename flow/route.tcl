@@ -52,7 +52,7 @@ write_path_levels slow 40 $build_dir/groute_unrepaired.rpt
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $slvt_cells
-repair_timing -setup -sequence vt_swap -few_cells
+repair_setup_of_failing_paths -sequence vt_swap
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
