@@ -134,16 +134,28 @@ module gmc_ingress
   assign early_sof     = early;
 
   // Line count, down from FRAME_LINES
+  // Both outcomes of a line end are prepared from the registered count and FRAME_LINES, so
+  // that only the handshake gates and tlast stand between the pins and these flops.
+  logic        line_count_load;
+  logic [11:0] lines_after_line;
+  logic        final_after_line;
+  logic [11:0] lines_next;
+  logic        final_next;
+
+  assign lines_after_line = started ? lines_left - 12'd1 : frame_lines - 12'd1;
+  assign final_after_line = started ? (lines_left == 12'd2) : (frame_lines == 12'd2);
+
+  assign lines_next      = head_beat.tlast ? lines_after_line : frame_lines;
+  assign final_next      = head_beat.tlast ? final_after_line : (frame_lines == 12'd1);
+  assign line_count_load = admit_now & (~started | head_beat.tlast);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lines_left <= 12'd0;
       final_line <= 1'b0;
-    end else if (admit_now && !started) begin
-      lines_left <= frame_lines - 12'(head_beat.tlast);
-      final_line <= (frame_lines == (head_beat.tlast ? 12'd2 : 12'd1));
-    end else if (admit_now && head_beat.tlast) begin
-      lines_left <= lines_left - 12'd1;
-      final_line <= (lines_left == 12'd2);
+    end else if (line_count_load) begin
+      lines_left <= lines_next;
+      final_line <= final_next;
     end
   end
 
