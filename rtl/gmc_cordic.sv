@@ -32,39 +32,51 @@ module gmc_cordic
   // Stage s performs rotations FIRST_ROTATION[s-1] up to FIRST_ROTATION[s]-1
   localparam int FIRST_ROTATION [7] = '{0, 2, 4, 6, 8, 10, 12};
 
-  // Half-plane turn
+  // Half-plane turn and the first rotation
+  // Both are sign changes and one sum without a shift, so they are folded into one adder per
+  // axis: x1 = a*x + b*y and y1 = a*y - b*x, with a the turn's sign and b = a * sign(a*y).
 
-  function automatic vector_t turn(logic [11:0] ct, logic [11:0] cp);
+  function automatic vector_t turn_and_rotate(logic [11:0] ct, logic [11:0] cp);
     vector_t result;
     logic signed [16:0] x;
     logic signed [16:0] y;
-    x = 17'($signed({~ct[11], ct[10:0]}));
-    y = 17'($signed({~cp[11], cp[10:0]}));
-    if (x < 0) begin
-      result.x = -(x <<< 3);
-      result.y = -(y <<< 3);
-      result.z = 17'sd32768;
-    end else begin
-      result.x = x <<< 3;
-      result.y = y <<< 3;
-      result.z = 17'sd0;
-    end
+    logic               x_negative;
+    logic               y_negative;
+    logic               y_zero;
+    logic               turned_y_negative;
+    logic               negate_x;
+    logic               negate_y;
+    logic               subtract_x;
+    x = 17'($signed({~ct[11], ct[10:0]})) <<< 3;
+    y = 17'($signed({~cp[11], cp[10:0]})) <<< 3;
+    x_negative = ~ct[11];
+    y_negative = ~cp[11];
+    y_zero = (cp == 12'h800);
+    turned_y_negative = x_negative ? ~(y_negative | y_zero) : y_negative;
+    negate_x = x_negative;
+    negate_y = x_negative ^ turned_y_negative;
+    subtract_x = ~negate_y;
+    result.x = (x ^ {17{negate_x}}) + (y ^ {17{negate_y}}) + 17'(negate_x) + 17'(negate_y);
+    result.y = (y ^ {17{negate_x}}) + (x ^ {17{subtract_x}}) + 17'(negate_x) + 17'(subtract_x);
+    result.z = (x_negative ? 17'sd32768 : 17'sd0) + (turned_y_negative ? -ANGLE[0] : ANGLE[0]);
     return result;
   endfunction
 
-  // Micro-rotation
+  // Micro-rotations, for y not negative (toward) and for y negative (away)
 
-  function automatic vector_t rotate(vector_t v, int step);
+  function automatic vector_t rotate_toward(vector_t v, int step);
     vector_t result;
-    if (v.y >= 0) begin
-      result.x = v.x + (v.y >>> step);
-      result.y = v.y - (v.x >>> step);
-      result.z = v.z + ANGLE[step];
-    end else begin
-      result.x = v.x - (v.y >>> step);
-      result.y = v.y + (v.x >>> step);
-      result.z = v.z - ANGLE[step];
-    end
+    result.x = v.x + (v.y >>> step);
+    result.y = v.y - (v.x >>> step);
+    result.z = v.z + ANGLE[step];
+    return result;
+  endfunction
+
+  function automatic vector_t rotate_away(vector_t v, int step);
+    vector_t result;
+    result.x = v.x - (v.y >>> step);
+    result.y = v.y + (v.x >>> step);
+    result.z = v.z - ANGLE[step];
     return result;
   endfunction
 
@@ -83,24 +95,36 @@ module gmc_cordic
   // Stages 1 to 6: rotations, with the pixel fields alongside
 
   for (genvar stage = 1; stage <= 6; stage++) begin : g_stage
+    localparam int STEP = FIRST_ROTATION[stage - 1];
+
     logic               load;
     logic               stage_clk;
     ingress_pixel_t     pixel;
-    vector_t            start;
-    vector_t            result;
+    vector_t            first;
     ingress_pixel_t     pixel_q;
     logic signed [16:0] x_q;
     logic signed [16:0] z_q;
 
+    // The first stage's first rotation is folded into the turn
     if (stage == 1) begin : g_first
       assign load = advance && in_valid;
       assign pixel = in;
-      assign start = turn(in.ct, in.cp);
+      assign first = turn_and_rotate(in.ct, in.cp);
     end else begin : g_later
+      vector_t start;
+      vector_t start_toward;
+      vector_t start_away;
+
       assign load = advance && valid_q[stage - 1];
       assign pixel = g_stage[stage - 1].pixel_q;
       assign start = '{x: g_stage[stage - 1].x_q, y: g_stage[stage - 1].g_y.y_q,
                        z: g_stage[stage - 1].z_q};
+      assign start_toward = rotate_toward(start, STEP);
+      assign start_away = rotate_away(start, STEP);
+
+      assign first.x = g_stage[stage - 1].g_y.x_direction_q ? start_away.x : start_toward.x;
+      assign first.y = g_stage[stage - 1].g_y.yz_direction_q ? start_away.y : start_toward.y;
+      assign first.z = g_stage[stage - 1].g_y.yz_direction_q ? start_away.z : start_toward.z;
     end
 
     gmc_clock_gate u_clock_gate (
@@ -110,25 +134,47 @@ module gmc_cordic
       .gated_clk   (stage_clk)
     );
 
-    always_comb begin
-      result = start;
-      for (int step = FIRST_ROTATION[stage - 1]; step < FIRST_ROTATION[stage]; step++) begin
-        result = rotate(result, step);
-      end
-    end
+    // Second rotation
+    // For y, both directions are summed and the sign of y picks one at the end, so that the
+    // sign does not wait for its fanout before the second adder starts. The two sums are kept
+    // apart, because merging them into one adder with a steered operand would undo this.
+    vector_t second_toward;
+    vector_t second_away;
+
+    assign second_toward = rotate_toward(first, STEP + 1);
+    assign second_away = rotate_away(first, STEP + 1);
 
     always_ff @(posedge stage_clk) begin
       pixel_q <= pixel;
-      x_q <= result.x;
-      z_q <= result.z;
+      x_q <= first.y[16] ? second_away.x : second_toward.x;
+      z_q <= first.y[16] ? second_away.z : second_toward.z;
     end
 
     // The last rotation's y is not needed
     if (stage < 6) begin : g_y
-      logic signed [16:0] y_q;
+      (* keep *) logic signed [16:0] y_toward;
+      (* keep *) logic signed [16:0] y_away;
+      logic signed [16:0]            y_next;
+      logic signed [16:0]            y_q;
+
+      assign y_toward = second_toward.y;
+      assign y_away = second_away.y;
+      assign y_next = first.y[16] ? y_away : y_toward;
 
       always_ff @(posedge stage_clk) begin
-        y_q <= result.y;
+        y_q <= y_next;
+      end
+
+      // Sign of y, copied per axis to split its fanout
+      (* keep *) logic x_direction_q;
+      (* keep *) logic yz_direction_q;
+
+      always_ff @(posedge stage_clk) begin
+        x_direction_q <= y_next[16];
+      end
+
+      always_ff @(posedge stage_clk) begin
+        yz_direction_q <= y_next[16];
       end
     end
   end
