@@ -121,24 +121,6 @@ module gmc_control
 
   assign sample = (state == FINISH) & frame_done & finishing_complete;
 
-  // Local copy of the block difference
-  // The statistics unit leaves its block difference unchanged from the cycle before
-  // frame_done until frame_done clears it, so a copy taken in FINISH equals it at the sample.
-  // The copy keeps the long wire from the statistics unit out of the compares.
-  logic        copy_clk;
-  logic [31:0] block_diff;
-
-  gmc_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (state == FINISH),
-    .test_enable (test_enable),
-    .gated_clk   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk) begin
-    block_diff <= stats_block_diff;
-  end
-
   // Unsigned a > b as a tree of 2-bit merges, five merges deep
   function automatic logic greater(logic [31:0] a, logic [31:0] b);
     logic [31:0] above;
@@ -167,7 +149,7 @@ module gmc_control
       frame_diff <= '0;
     end else begin
       excess     <= stats_excess;
-      frame_diff <= stats_prev_valid ? block_diff : 32'd0;
+      frame_diff <= stats_prev_valid ? stats_block_diff : 32'd0;
     end
   end
 
@@ -176,8 +158,8 @@ module gmc_control
       focus_sampled <= focus;
       frame_count   <= 16'd0;
     end else if (sample) begin
-      cut           <= ~stats_prev_valid | greater(block_diff, cut_level);
-      alpha         <= greater(block_diff, diff_gate) ? alpha_motion : alpha_still;
+      cut           <= ~stats_prev_valid | greater(stats_block_diff, cut_level);
+      alpha         <= greater(stats_block_diff, diff_gate) ? alpha_motion : alpha_still;
       shift         <= excess_shift;
       focus_sampled <= focus;
       frame_count   <= frame_count + 16'd1;
@@ -472,9 +454,6 @@ module gmc_control
     end
     if (!reset && frame_done && state != FINISH) begin
       $error("control: statistics finished a frame that was not ended");
-    end
-    if (!reset && sample && block_diff != stats_block_diff) begin
-      $error("control: block difference changed in the cycle before the sample");
     end
   end
 `endif
