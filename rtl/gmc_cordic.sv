@@ -1,8 +1,8 @@
 // Vectoring CORDIC from (Ct, Cp) to hue and chroma.
 // The vector is first turned into the right half-plane, then twelve micro-rotations drive
-// y to zero while z collects the angle in units of 2pi/65536. The last stage rounds z to a
-// 12-bit hue and removes the CORDIC gain from x. Seven register stages, and the rest of the
-// pixel travels alongside.
+// y to zero while z collects the angle in units of 2pi/65536. The last stage applies the
+// last rotation, rounds z to a 12-bit hue and removes the CORDIC gain from x. Seven register
+// stages, and the rest of the pixel travels alongside.
 
 module gmc_cordic
   import gmc_pkg::*;
@@ -29,7 +29,7 @@ module gmc_cordic
     17'sd163, 17'sd81, 17'sd41, 17'sd20, 17'sd10, 17'sd5
   };
 
-  // Stage s performs rotations FIRST_ROTATION[s-1] up to FIRST_ROTATION[s]-1
+  // Stage s starts at rotation FIRST_ROTATION[s-1] and performs two, stage 6 only one
   localparam int FIRST_ROTATION [7] = '{0, 2, 4, 6, 8, 10, 12};
 
   // Half-plane turn and the first rotation
@@ -134,35 +134,32 @@ module gmc_cordic
       .gated_clk   (stage_clk)
     );
 
+    always_ff @(posedge stage_clk) begin
+      pixel_q <= pixel;
+    end
+
     // Second rotation
     // For y, both directions are summed and the sign of y picks one at the end, so that the
     // sign does not wait for its fanout before the second adder starts. The two sums are kept
     // apart, because merging them into one adder with a steered operand would undo this.
-    vector_t second_toward;
-    vector_t second_away;
-
-    assign second_toward = rotate_toward(first, STEP + 1);
-    assign second_away = rotate_away(first, STEP + 1);
-
-    always_ff @(posedge stage_clk) begin
-      pixel_q <= pixel;
-      x_q <= first.y[16] ? second_away.x : second_toward.x;
-      z_q <= first.y[16] ? second_away.z : second_toward.z;
-    end
-
-    // The last rotation's y is not needed
     if (stage < 6) begin : g_y
+      vector_t                       second_toward;
+      vector_t                       second_away;
       (* keep *) logic signed [16:0] y_toward;
       (* keep *) logic signed [16:0] y_away;
       logic signed [16:0]            y_next;
       logic signed [16:0]            y_q;
 
+      assign second_toward = rotate_toward(first, STEP + 1);
+      assign second_away = rotate_away(first, STEP + 1);
       assign y_toward = second_toward.y;
       assign y_away = second_away.y;
       assign y_next = first.y[16] ? y_away : y_toward;
 
       always_ff @(posedge stage_clk) begin
+        x_q <= first.y[16] ? second_away.x : second_toward.x;
         y_q <= y_next;
+        z_q <= first.y[16] ? second_away.z : second_toward.z;
       end
 
       // Sign of y, copied per axis to split its fanout
@@ -176,13 +173,30 @@ module gmc_cordic
       always_ff @(posedge stage_clk) begin
         yz_direction_q <= y_next[16];
       end
+
+    end else begin : g_last
+      // The output stage applies the last rotation, so only the sign of y is kept
+      logic y_negative_q;
+
+      always_ff @(posedge stage_clk) begin
+        x_q <= first.x;
+        z_q <= first.z;
+        y_negative_q <= first.y[16];
+      end
     end
   end
 
-  // Stage 7: hue rounding and gain
+  // Stage 7: last rotation, hue rounding and gain
 
-  // x never goes negative, and 19898 / 2^18 is the inverse of the CORDIC gain.
+  // Before the last rotation |y| stays below 2^11 for every input (the unit testbench sweeps
+  // all of them), so that rotation adds 1 to x when y is negative and nothing otherwise, and
+  // adds -5 or +5 to z. Both go into the constants of the sums below. x never goes negative,
+  // and 19898 / 2^18 is the inverse of the CORDIC gain.
+  localparam logic [31:0] GAIN = 32'd19898;
+  localparam logic [31:0] GAIN_ROUND = 32'd131072;
+
   logic           output_clk;
+  logic           y_negative;
   ingress_pixel_t last_pixel;
   logic [16:0]    hue_sum;
   logic [31:0]    gain_product;
@@ -195,9 +209,11 @@ module gmc_cordic
     .gated_clk   (output_clk)
   );
 
+  assign y_negative = g_stage[6].g_last.y_negative_q;
   assign last_pixel = g_stage[6].pixel_q;
-  assign hue_sum = g_stage[6].z_q + 17'sd8;
-  assign gain_product = 32'(unsigned'(g_stage[6].x_q)) * 32'd19898 + 32'd131072;
+  assign hue_sum = g_stage[6].z_q + (y_negative ? 17'sd3 : 17'sd13);
+  assign gain_product = 32'(unsigned'(g_stage[6].x_q)) * GAIN
+                      + (y_negative ? GAIN_ROUND + GAIN : GAIN_ROUND);
   assign chroma = (gain_product[31:30] != 2'd0) ? 12'd4095 : gain_product[29:18];
 
   always_ff @(posedge output_clk) begin
