@@ -35,6 +35,8 @@ module gmc_cordic
   // Half-plane turn and the first rotation
   // Both are sign changes and one sum without a shift, so they are folded into one adder per
   // axis: x1 = a*x + b*y and y1 = a*y - b*x, with a the turn's sign and b = a * sign(a*y).
+  // The sums take y = 0 as positive. With x negative that gives the wrong b, so y1 and z1
+  // are replaced at the end for that case, which keeps the zero test off the adders' inputs.
 
   function automatic vector_t turn_and_rotate(logic [11:0] ct, logic [11:0] cp);
     vector_t result;
@@ -42,23 +44,27 @@ module gmc_cordic
     logic signed [16:0] y;
     logic               x_negative;
     logic               y_negative;
-    logic               y_zero;
     logic               turned_y_negative;
-    logic               negate_x;
     logic               negate_y;
     logic               subtract_x;
+    logic               turned_y_zero;
     x = 17'($signed({~ct[11], ct[10:0]})) <<< 3;
     y = 17'($signed({~cp[11], cp[10:0]})) <<< 3;
     x_negative = ~ct[11];
     y_negative = ~cp[11];
-    y_zero = (cp == 12'h800);
-    turned_y_negative = x_negative ? ~(y_negative | y_zero) : y_negative;
-    negate_x = x_negative;
+    turned_y_negative = x_negative ^ y_negative;
     negate_y = x_negative ^ turned_y_negative;
     subtract_x = ~negate_y;
-    result.x = (x ^ {17{negate_x}}) + (y ^ {17{negate_y}}) + 17'(negate_x) + 17'(negate_y);
-    result.y = (y ^ {17{negate_x}}) + (x ^ {17{subtract_x}}) + 17'(negate_x) + 17'(subtract_x);
+    result.x = (x ^ {17{x_negative}}) + (y ^ {17{negate_y}}) + 17'(x_negative) + 17'(negate_y);
+    result.y = (y ^ {17{x_negative}}) + (x ^ {17{subtract_x}}) + 17'(x_negative) + 17'(subtract_x);
     result.z = (x_negative ? 17'sd32768 : 17'sd0) + (turned_y_negative ? -ANGLE[0] : ANGLE[0]);
+
+    // Turned y of zero rotates toward, so y1 = -a*x = x and z1 = 32768 + ANGLE[0]
+    turned_y_zero = x_negative & (cp == 12'h800);
+    if (turned_y_zero) begin
+      result.y = x;
+      result.z = 17'sd32768 + ANGLE[0];
+    end
     return result;
   endfunction
 
