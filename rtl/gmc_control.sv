@@ -200,8 +200,21 @@ module gmc_control
   logic [15:0][7:0] strength_next;
   logic             filter_busy;
 
+  // Excess of the sector issued next
+  // Selected a cycle ahead, from the new sums at the sample and from the next index while
+  // issuing, so that the sector select does not stand in front of the shift.
+  logic [31:0] issue_excess;
+
+  always_ff @(posedge clk) begin
+    if (sample) begin
+      issue_excess <= stats_excess[0];
+    end else if (issue) begin
+      issue_excess <= excess[issue_count[3:0] + 4'd1];
+    end
+  end
+
   assign issue          = (state == UPDATE) & ~issue_count[4];
-  assign shifted_excess = excess[issue_count[3:0]] >> shift;
+  assign shifted_excess = issue_excess >> shift;
   assign filter_busy    = target_valid | step_valid | partial_valid | product_valid;
 
   always_ff @(posedge clk) begin
