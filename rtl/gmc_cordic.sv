@@ -179,7 +179,6 @@ module gmc_cordic
       always_ff @(posedge stage_clk) begin
         yz_direction_q <= y_next[16];
       end
-
     end else begin : g_last
       // The output stage applies the last rotation, so only the sign of y is kept
       logic y_negative_q;
