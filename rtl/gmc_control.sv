@@ -121,6 +121,21 @@ module gmc_control
 
   assign sample = (state == FINISH) & frame_done & finishing_complete;
 
+  // Unsigned a > b as a tree of 2-bit merges, five merges deep
+  function automatic logic greater(logic [31:0] a, logic [31:0] b);
+    logic [31:0] above;
+    logic [31:0] equal;
+    above = a & ~b;
+    equal = ~(a ^ b);
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int low = 0; low < 32; low = low + 2 * width) begin
+        above[low] = above[low + width] | (equal[low + width] & above[low]);
+        equal[low] = equal[low + width] & equal[low];
+      end
+    end
+    return above[0];
+  endfunction
+
   gmc_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (reset | sample),
@@ -143,8 +158,8 @@ module gmc_control
       focus_sampled <= focus;
       frame_count   <= 16'd0;
     end else if (sample) begin
-      cut           <= ~stats_prev_valid | (stats_block_diff > cut_level);
-      alpha         <= (stats_block_diff <= diff_gate) ? alpha_still : alpha_motion;
+      cut           <= ~stats_prev_valid | greater(stats_block_diff, cut_level);
+      alpha         <= greater(stats_block_diff, diff_gate) ? alpha_motion : alpha_still;
       shift         <= excess_shift;
       focus_sampled <= focus;
       frame_count   <= frame_count + 16'd1;
@@ -185,8 +200,21 @@ module gmc_control
   logic [15:0][7:0] strength_next;
   logic             filter_busy;
 
+  // Excess of the sector issued next
+  // Selected a cycle ahead, from the new sums at the sample and from the next index while
+  // issuing, so that the sector select does not stand in front of the shift.
+  logic [31:0] issue_excess;
+
+  always_ff @(posedge clk) begin
+    if (sample) begin
+      issue_excess <= stats_excess[0];
+    end else if (issue) begin
+      issue_excess <= excess[issue_count[3:0] + 4'd1];
+    end
+  end
+
   assign issue          = (state == UPDATE) & ~issue_count[4];
-  assign shifted_excess = excess[issue_count[3:0]] >> shift;
+  assign shifted_excess = issue_excess >> shift;
   assign filter_busy    = target_valid | step_valid | partial_valid | product_valid;
 
   always_ff @(posedge clk) begin
