@@ -9,7 +9,11 @@ T6 from a mutant that survived the sign-off runs, and T7 from the hold margin
 of run ``signoff-5``. Rows E1 to E5 come from the review of the release 1.1
 change (``FRAME_LINES`` without ``rst_n``), by a reviewer who had the
 requirements, the specification and the change, and rows E6 and E7 from
-writing that change's testbench. Each failing case was worked by hand, and
+writing that change's testbench. Rows S1 to S3 come from the review of the
+plan for the 1.25 GHz grade, and rows S4 to S10 from the review of its change
+plan, by a reviewer who had only the requirements and that plan and worked
+its cases against the budgets at 0.8 and 1.6 ns. Row S11 came from timing the
+release 1.1 layout for the grade. Each failing case was worked by hand, and
 for E1 to E5 also in a short simulation of the RTL. The fixes are in the
 specification, and the last column names the test or run that covers each
 one.
@@ -84,4 +88,40 @@ E6     low       STRENGTH was called the active set, but between       The inter
 E7     low       The delay from a write's handshake to bvalid was not  The interface specification gives bvalid one cfg_clk  bench test=frames: timed writes at offsets
                  given, so a bench could not place a write against a   cycle after the later of address and data.            -4 to +4, each checked as made
                  frame start from the specification alone.
+S1     medium    ``cfg_clk`` shrinks from 1.778 to 1.6 ns while the    The work list comes from the release 1.1 layout       run ``worklist-1``; sign-off of
+                 AXI4-Lite budget stays at 890 ps, so its paths lose   timed with the grade's constraints at SS and FF, and  ``vence_gmc_fast`` in ``func``
+                 178 ps, and a screen at 89 ps misses a decode path    ``cfg_clk`` paths are screened at 178 ps.
+                 with 120 ps of slack that ends at -58 ps.
+S2     low       The plan gave ``s_axis_tuser`` 445 ps; it has         The budgets are stated with uncertainty and setup,    sign-off of ``vence_gmc_fast``, ports in
+                 800 - 355 - 27 = 418 ps less the flop's setup, which  and the port registers' clock insertion is held       ``func`` at SS; ``make clock-insertion``
+                 its 13 cells do not meet.                             under 300 ps at SS.
+S3     low       An SLVT swap gains about 5 ps at SS and loses about   Hold is repaired after the threshold swaps, at FF,    hold in every mode at FF at both grades;
+                 1.8 ps of hold at FF, so five swapped cells before    with SLVT kept out of hold buffers.                   hold buffers counted in the run record
+                 an SRAM input lose 9 of its 63 ps of hold.
+S4     high      The ``cfg_clk`` to ``clk`` crossing keeps about       The crossing is closed with margin in the layout,     ``make handoff`` crossing slacks per
+                 6 ps at 0.8 ns, less than the 5% OCV on the chip's    and the top's skew budget per grade is the crossing   grade; integration notes, section Clocks
+                 own divider paths (about 11 ps), so the top has no    slack that the integration notes give.
+                 skew left between the two clocks.
+S5     high      The SRAM views are typical only with a 10% derate,    No logic moves into the stages next to the SRAM       sign-off, SRAM paths at SS (estimates);
+                 while the cells' SS to TT delay ratio is 1.3 to 1.5,  pins, and the engine loop is balanced between its     engine stages in the run record
+                 so a loop stage that moves logic next to the SRAM     other stages. SRAM figures stay marked as
+                 rests on an estimate as large as its deficit.         estimates.
+S6     medium    ``scan_en`` to the scan-enable pins misses by 15 ps   The scan-enable tree is repaired by the layout        sign-off of ``vence_gmc_fast`` in
+                 in ``func``, where it is timed like video in, and     against the 355 ps budget; no case analysis hides     ``func``: ``scan_en`` endpoints at SS
+                 the plan had no fix for it.                           it.
+S7     medium    With port delays counted from the mean clock          The floorplan document derives the limit from the     ``make clock-insertion``
+                 arrival, insertion cancels in the block except for    top's view, where the chip's clock meets the block's
+                 its derate, so the 300 ps limit did not follow from   pin, and keeps it at 300 ps at SS.
+                 the block's own budgets.
+S8     medium    A ``clk``-side copy of FRAME_LINES would take a       The line counter's outcomes are computed from the     bench ``test=frames`` (writes at -4 to +4
+                 write that lands on the edge of a last-line           registered count and the configuration register       cycles from a frame start)
+                 ``tlast`` one cycle late, moving a frame boundary.    itself, with no copy in the ``clk`` domain.
+S9     medium    Dynamic power rises by 11% at 1.25 GHz and SLVT adds  Static IR drop is checked at each grade with its own  sign-off ``ir`` at both grades
+                 leakage, so a rail near 2.7% today could pass 3%.     SRAM power.
+S10    low       The 393 ps input budget leaves out the capture        The floorplan document gives about 380 ps.            sign-off of ``vence_gmc_fast``, ports at
+                 clock's early derate and the RVT flop's setup.                                                              SS
+S11    medium    The routed stall and broadcast report extracted the   The report reads its extraction through SPEF. At      ``make stall-broadcast`` at both grades;
+                 wires but timed without them, so releases 1.0 and     0.889 ns release 1.1 has 176.9 ps of stall at worst,  run ``worklist-1``
+                 1.1 recorded 413.5 ps of stall where the layout had   and 87.9 ps at 0.8 ns.
+                 176.9 ps.
 =====  ========  ====================================================  ====================================================  ==========================================

@@ -81,8 +81,7 @@ dict for {region places} $spare_places {
   foreach {fraction y} $places {
     set name spare_${region}_$cluster
 
-    # Lower row of the cluster on the row grid, then slide east by sites
-    # until both rows are clear
+    # Lower row of the cluster on the row grid
     set row_index [expr {round(($y - $core_y0) / $row_height)}]
     set y0 [expr {$core_y0 + $row_index * $row_height}]
     set width 0.0
@@ -95,14 +94,16 @@ dict for {region places} $spare_places {
       set width [expr {max($width, $row_width)}]
     }
     set x0 [expr {round(($west + $fraction * ($east - $west) - $width / 2) / $site_width) * $site_width}]
-    for {set step 0} {$step < 400} {incr step} {
-      set x [expr {$x0 + $step * $site_width}]
+    # Then the nearest place, east or west of the aim, where both rows are
+    # clear, so that a narrow region at the core's edge still finds one
+    for {set step 0} {$step < 800} {incr step} {
+      set x [expr {$x0 + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
       if {[blocked $x $y0 [expr {$x + $width}] [expr {$y0 + 2 * $row_height}]]} continue
       if {[row_at $x $y0 [expr {$x + $width}]] eq "NULL"} continue
       if {[row_at $x [expr {$y0 + $row_height}] [expr {$x + $width}]] eq "NULL"} continue
       break
     }
-    if {$step == 400} {
+    if {$step == 800} {
       error "no room for $name near x [format %.2f $x0], y [format %.2f $y0]"
     }
 
