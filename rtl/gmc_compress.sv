@@ -207,18 +207,32 @@ module gmc_compress
 
   // Stage 2: knee region and square of the offset
 
+  // The inverse is recoded here into radix-4 Booth digits (one, two, negative), so
+  // that stage 3 starts its rows from registered selects.
   logic        below_knee_2;
   logic        in_knee_2;
   logic [15:0] square_2;
-  logic [12:0] inverse_2;
+  logic [6:0]  booth_one_2;
+  logic [6:0]  booth_two_2;
+  logic [6:0]  booth_negative_2;
   logic [9:0]  ratio_2;
   logic [9:0]  boundary_2;
+  logic [14:0] inverse_extended;
+
+  assign inverse_extended = {1'b0, inverse_1, 1'b0};
 
   always_ff @(posedge stage_clk[2]) begin
     below_knee_2 <= (offset_1 <= 0);
     in_knee_2 <= (offset_1 > 0) && (offset_1 < $signed({4'b0, width_1, 1'b0}));
     square_2 <= offset_1[7:0] * offset_1[7:0];
-    inverse_2 <= inverse_1;
+    for (int digit = 0; digit < 7; digit++) begin
+      booth_one_2[digit] <= inverse_extended[2 * digit + 1] ^ inverse_extended[2 * digit];
+      booth_two_2[digit] <= (inverse_extended[2 * digit + 2] && !inverse_extended[2 * digit + 1]
+                             && !inverse_extended[2 * digit])
+                            || (!inverse_extended[2 * digit + 2] && inverse_extended[2 * digit + 1]
+                                && inverse_extended[2 * digit]);
+      booth_negative_2[digit] <= inverse_extended[2 * digit + 2];
+    end
     ratio_2 <= ratio_1;
     boundary_2 <= boundary_1;
   end
@@ -226,15 +240,39 @@ module gmc_compress
   // Stage 3: knee correction
 
   // Inside the knee the offset is below 2w, so the rounded product stays below 2^21 and
-  // the correction fits in 7 bits. Outside the knee the correction is not used.
-  logic [28:0] knee_product;
-  logic        below_knee_3;
-  logic        in_knee_3;
-  logic [6:0]  correction_3;
-  logic [9:0]  ratio_3;
-  logic [9:0]  boundary_3;
+  // the correction fits in 7 bits. Outside the knee the correction is not used, so the
+  // product is formed modulo 2^21, from one row per Booth digit and a row that holds
+  // the digits' negation bits and the rounding constant.
+  logic [20:0]        knee_rows [8];
+  logic [20:0]        knee_magnitude [7];
+  logic [20:0]        knee_product;
+  logic signed [10:0] ratio_product;
+  logic               below_knee_3;
+  logic               in_knee_3;
+  logic [6:0]         correction_3;
+  logic [9:0]         ratio_3;
+  logic [9:0]         boundary_3;
+  logic signed [10:0] ratio_product_3;
+  logic signed [10:0] negative_boundary_3;
+  logic signed [12:0] negative_triple_3;
 
-  assign knee_product = square_2 * inverse_2 + 29'd8192;
+  always_comb begin
+    knee_rows[7] = 21'd8192;
+    for (int digit = 0; digit < 7; digit++) begin
+      knee_magnitude[digit] = (booth_one_2[digit] ? 21'(square_2) : 21'd0)
+                              | (booth_two_2[digit] ? 21'(square_2) << 1 : 21'd0);
+      knee_rows[digit] = (knee_magnitude[digit] ^ {21{booth_negative_2[digit]}}) << (2 * digit);
+      knee_rows[7][2 * digit] = booth_negative_2[digit];
+    end
+    knee_product = '0;
+    for (int row = 0; row < 8; row++) begin
+      knee_product = knee_product + knee_rows[row];
+    end
+  end
+
+  // The ratio times t_b lies within 1024 of 65536 wherever the knee is used, so
+  // its low 11 bits, taken as signed, give it exactly.
+  assign ratio_product = ratio_2 * boundary_2;
 
   always_ff @(posedge stage_clk[3]) begin
     below_knee_3 <= below_knee_2;
@@ -242,65 +280,155 @@ module gmc_compress
     correction_3 <= knee_product[20:14];
     ratio_3 <= ratio_2;
     boundary_3 <= boundary_2;
+    ratio_product_3 <= ratio_product;
+    negative_boundary_3 <= -$signed({1'b0, boundary_2});
+    negative_triple_3 <= -$signed({2'b0, boundary_2, 1'b0}) - $signed({3'b0, boundary_2});
   end
 
   // Stage 4: knee output times t_b, and the excess
 
+  // The knee output times t_b is the ratio times t_b less the correction times t_b,
+  // so the subtraction runs beside the multiplication and only selects. The product
+  // of the correction and -t_b takes one row per two bits of the correction. The sum
+  // is formed modulo 2^19, and it lies below 2^18 whenever it is selected.
   logic [9:0]         knee_difference;
-  logic [8:0]         knee_output;
-  logic [18:0]        scaled;
+  logic               knee_selected;
+  logic [1:0]         correction_digit [4];
+  logic [18:0]        correction_rows [4];
+  logic [18:0]        knee_scaled;
   logic               below_knee_4;
   logic [18:8]        scaled_4;
   logic [9:0]         excess_4;
   logic signed [12:0] focus_distance_4;
 
   assign knee_difference = ratio_3 - 10'(correction_3);
-  assign knee_output = (in_knee_3 && knee_difference < 10'd256) ? 9'(knee_difference) : 9'd256;
-  assign scaled = knee_output * boundary_3 + 19'd128;
+  assign knee_selected = in_knee_3 && knee_difference < 10'd256;
+
+  assign correction_digit[0] = correction_3[1:0];
+  assign correction_digit[1] = correction_3[3:2];
+  assign correction_digit[2] = correction_3[5:4];
+  assign correction_digit[3] = {1'b0, correction_3[6]};
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      case (correction_digit[row])
+        2'd0: correction_rows[row] = '0;
+        2'd1: correction_rows[row] = 19'(negative_boundary_3) << (2 * row);
+        2'd2: correction_rows[row] = 19'(negative_boundary_3) << (2 * row + 1);
+        default: correction_rows[row] = 19'(negative_triple_3) << (2 * row);
+      endcase
+    end
+    knee_scaled = 19'(65536 + 128) + 19'(ratio_product_3);
+    for (int row = 0; row < 4; row++) begin
+      knee_scaled = knee_scaled + correction_rows[row];
+    end
+  end
 
   always_ff @(posedge stage_clk[4]) begin
     below_knee_4 <= below_knee_3;
-    scaled_4 <= scaled[18:8];
+    scaled_4 <= knee_selected ? knee_scaled[18:8] : {1'b0, boundary_3};
     excess_4 <= (ratio_3 > 10'd256) ? ratio_3 - 10'd256 : 10'd0;
     focus_distance_4 <= $signed({1'b0, g_pixel[3].pixel_q.i}) - $signed({1'b0, active_focus});
   end
 
   // Stage 5: gain and scaling
 
-  // The gain never exceeds 256, so every result lies between its base and the input
-  // component and needs no clamp.
-  logic [8:0]         gain;
-  logic signed [11:0] ct_offset;
-  logic signed [11:0] cp_offset;
-  logic signed [21:0] scaled_i;
-  logic signed [21:0] scaled_ct;
-  logic signed [21:0] scaled_cp;
-  logic [11:0]        i_5;
-  logic [11:0]        ct_5;
-  logic [11:0]        cp_5;
+  // A full gain of 256 returns every component unchanged, so the products use the low
+  // eight bits of the gain and the full case selects the input instead. Every other
+  // result lies between its base and the input component and needs no clamp. Each
+  // product takes one row per two bits of the gain and leaves in carry-save form, with
+  // the carry out of its low eight bits, and stage 6 adds the rows. The focus is added
+  // to I in stage 6 as well, since it is a whole multiple of 256 in the sum.
+  typedef logic [19:0] scale_row_t;
+
+  function automatic scale_row_t majority(scale_row_t a, scale_row_t b, scale_row_t c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  logic               full_gain;
+  logic [7:0]         gain;
+  logic signed [12:0] multiplicand [3];
+  logic [11:0]        unchanged [3];
+  scale_row_t         base [3];
   logic [9:0]         excess_5;
 
-  assign gain = (below_knee_4 || scaled_4[18:16] != 3'd0) ? 9'd256 : 9'(scaled_4[15:8]);
-  assign ct_offset = {~g_chroma[4].ct_q[11], g_chroma[4].ct_q[10:0]};
-  assign cp_offset = {~g_chroma[4].cp_q[11], g_chroma[4].cp_q[10:0]};
+  assign full_gain = below_knee_4 || scaled_4[18:16] != 3'd0;
+  assign gain = scaled_4[15:8];
 
-  assign scaled_i = $signed({1'b0, gain}) * focus_distance_4 + $signed({2'b0, active_focus, 8'd128});
-  assign scaled_ct = $signed({1'b0, gain}) * ct_offset + $signed({2'b0, 12'd2048, 8'd128});
-  assign scaled_cp = $signed({1'b0, gain}) * cp_offset + $signed({2'b0, 12'd2048, 8'd128});
+  // I, Ct and Cp
+  assign multiplicand[0] = focus_distance_4;
+  assign multiplicand[1] = $signed({~g_chroma[4].ct_q[11], g_chroma[4].ct_q[10:0]});
+  assign multiplicand[2] = $signed({~g_chroma[4].cp_q[11], g_chroma[4].cp_q[10:0]});
+  assign unchanged[0] = focus_distance_4[11:0];
+  assign unchanged[1] = g_chroma[4].ct_q;
+  assign unchanged[2] = g_chroma[4].cp_q;
+  assign base[0] = 20'd128;
+  assign base[1] = {12'd2048, 8'd128};
+  assign base[2] = {12'd2048, 8'd128};
+
+  for (genvar index = 0; index < 3; index++) begin : g_scale
+    logic signed [14:0] triple;
+    scale_row_t         rows [5];
+    scale_row_t         first_sum;
+    scale_row_t         first_carry;
+    scale_row_t         second_sum;
+    scale_row_t         second_carry;
+    scale_row_t         sum;
+    scale_row_t         carry;
+    logic [8:0]         low;
+    logic [11:0]        sum_5;
+    logic [11:0]        carry_5;
+    logic               carry_in_5;
+
+    assign triple = 15'(multiplicand[index]) + (15'(multiplicand[index]) <<< 1);
+
+    always_comb begin
+      for (int row = 0; row < 4; row++) begin
+        case (gain[2 * row +: 2])
+          2'd0: rows[row] = '0;
+          2'd1: rows[row] = 20'(multiplicand[index]) << (2 * row);
+          2'd2: rows[row] = 20'(multiplicand[index]) << (2 * row + 1);
+          default: rows[row] = 20'(triple) << (2 * row);
+        endcase
+      end
+      rows[4] = base[index];
+    end
+
+    // Five rows to two
+    assign first_sum = rows[0] ^ rows[1] ^ rows[2];
+    assign first_carry = majority(rows[0], rows[1], rows[2]) << 1;
+    assign second_sum = first_sum ^ first_carry ^ rows[3];
+    assign second_carry = majority(first_sum, first_carry, rows[3]) << 1;
+    assign sum = second_sum ^ second_carry ^ rows[4];
+    assign carry = majority(second_sum, second_carry, rows[4]) << 1;
+
+    assign low = {1'b0, sum[7:0]} + {1'b0, carry[7:0]};
+
+    always_ff @(posedge stage_clk[5]) begin
+      sum_5 <= full_gain ? unchanged[index] : sum[19:8];
+      carry_5 <= full_gain ? 12'd0 : carry[19:8];
+      carry_in_5 <= !full_gain && low[8];
+    end
+  end
 
   always_ff @(posedge stage_clk[5]) begin
-    i_5 <= scaled_i[19:8];
-    ct_5 <= scaled_ct[19:8];
-    cp_5 <= scaled_cp[19:8];
     excess_5 <= excess_4;
   end
 
   // Stage 6: result
 
+  logic [11:0] i_result;
+  logic [11:0] ct_result;
+  logic [11:0] cp_result;
+
+  assign i_result = g_scale[0].sum_5 + g_scale[0].carry_5 + active_focus + 12'(g_scale[0].carry_in_5);
+  assign ct_result = g_scale[1].sum_5 + g_scale[1].carry_5 + 12'(g_scale[1].carry_in_5);
+  assign cp_result = g_scale[2].sum_5 + g_scale[2].carry_5 + 12'(g_scale[2].carry_in_5);
+
   always_ff @(posedge stage_clk[6]) begin
     out.tuser <= g_pixel[5].pixel_q.tuser;
     out.tlast <= g_pixel[5].pixel_q.tlast;
-    out.tdata <= {i_5, ct_5, cp_5};
+    out.tdata <= {i_result, ct_result, cp_result};
     out.i_in <= g_pixel[5].pixel_q.i;
     out.sector <= g_pixel[5].pixel_q.sector;
     out.excess <= excess_5;
