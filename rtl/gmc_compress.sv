@@ -180,7 +180,7 @@ module gmc_compress
     end
   end
 
-  // Stage 1: reciprocal, knee offset and strength lookups
+  // Stage 1: reciprocal, knee offset and strength lookup
 
   logic [7:0]         strength;
   logic [6:0]         knee_width;
@@ -189,7 +189,6 @@ module gmc_compress
   logic [9:0]         ratio_1;
   logic signed [11:0] offset_1;
   logic [6:0]         width_1;
-  logic [12:0]        inverse_1;
   logic [9:0]         boundary_1;
 
   assign strength = active_strength[in.sector];
@@ -201,38 +200,38 @@ module gmc_compress
     ratio_1 <= ratio;
     offset_1 <= knee_offset;
     width_1 <= knee_width;
-    inverse_1 <= INVERSE[knee_width];
     boundary_1 <= in.boundary_t;
   end
 
   // Stage 2: knee region and square of the offset
 
-  // The inverse is recoded here into radix-4 Booth digits (one, two, negative), so
-  // that stage 3 starts its rows from registered selects.
+  // The square leaves as one-hot selects of its radix-4 digits, and the inverse and its
+  // triple are looked up beside it, so that stage 3 starts its rows from registers.
+  logic [15:0] square;
+  logic [12:0] inverse;
   logic        below_knee_2;
   logic        in_knee_2;
-  logic [15:0] square_2;
-  logic [6:0]  booth_one_2;
-  logic [6:0]  booth_two_2;
-  logic [6:0]  booth_negative_2;
+  logic [7:0]  square_one_2;
+  logic [7:0]  square_two_2;
+  logic [7:0]  square_three_2;
+  logic [12:0] inverse_2;
+  logic [14:0] inverse_triple_2;
   logic [9:0]  ratio_2;
   logic [9:0]  boundary_2;
-  logic [14:0] inverse_extended;
 
-  assign inverse_extended = {1'b0, inverse_1, 1'b0};
+  assign square = offset_1[7:0] * offset_1[7:0];
+  assign inverse = INVERSE[width_1];
 
   always_ff @(posedge stage_clk[2]) begin
     below_knee_2 <= (offset_1 <= 0);
     in_knee_2 <= (offset_1 > 0) && (offset_1 < $signed({4'b0, width_1, 1'b0}));
-    square_2 <= offset_1[7:0] * offset_1[7:0];
-    for (int digit = 0; digit < 7; digit++) begin
-      booth_one_2[digit] <= inverse_extended[2 * digit + 1] ^ inverse_extended[2 * digit];
-      booth_two_2[digit] <= (inverse_extended[2 * digit + 2] && !inverse_extended[2 * digit + 1]
-                             && !inverse_extended[2 * digit])
-                            || (!inverse_extended[2 * digit + 2] && inverse_extended[2 * digit + 1]
-                                && inverse_extended[2 * digit]);
-      booth_negative_2[digit] <= inverse_extended[2 * digit + 2];
+    for (int digit = 0; digit < 8; digit++) begin
+      square_one_2[digit] <= square[2 * digit +: 2] == 2'd1;
+      square_two_2[digit] <= square[2 * digit +: 2] == 2'd2;
+      square_three_2[digit] <= square[2 * digit +: 2] == 2'd3;
     end
+    inverse_2 <= inverse;
+    inverse_triple_2 <= {2'b0, inverse} + {1'b0, inverse, 1'b0};
     ratio_2 <= ratio_1;
     boundary_2 <= boundary_1;
   end
@@ -241,34 +240,41 @@ module gmc_compress
 
   // Inside the knee the offset is below 2w, so the rounded product stays below 2^21 and
   // the correction fits in 7 bits. Outside the knee the correction is not used, so the
-  // product is formed modulo 2^21, from one row per Booth digit and a row that holds
-  // the digits' negation bits and the rounding constant.
+  // product is formed modulo 2^21, from one row per radix-4 digit of the square. The
+  // correction also leaves as one-hot selects of its radix-4 digits, for stage 4.
   logic [20:0]        knee_rows [8];
-  logic [20:0]        knee_magnitude [7];
   logic [20:0]        knee_product;
+  logic [6:0]         correction;
+  logic [1:0]         correction_digit [3];
   logic signed [10:0] ratio_product;
   logic               below_knee_3;
   logic               in_knee_3;
   logic [6:0]         correction_3;
+  logic [2:0]         correction_one_3;
+  logic [2:0]         correction_two_3;
+  logic [2:0]         correction_three_3;
+  logic               correction_top_3;
   logic [9:0]         ratio_3;
   logic [9:0]         boundary_3;
   logic signed [10:0] ratio_product_3;
-  logic signed [10:0] negative_boundary_3;
-  logic signed [12:0] negative_triple_3;
+  logic [11:0]        boundary_triple_3;
 
   always_comb begin
-    knee_rows[7] = 21'd8192;
-    for (int digit = 0; digit < 7; digit++) begin
-      knee_magnitude[digit] = (booth_one_2[digit] ? 21'(square_2) : 21'd0)
-                              | (booth_two_2[digit] ? 21'(square_2) << 1 : 21'd0);
-      knee_rows[digit] = (knee_magnitude[digit] ^ {21{booth_negative_2[digit]}}) << (2 * digit);
-      knee_rows[7][2 * digit] = booth_negative_2[digit];
+    for (int digit = 0; digit < 8; digit++) begin
+      knee_rows[digit] = ((square_one_2[digit] ? 21'(inverse_2) : 21'd0)
+                          | (square_two_2[digit] ? 21'(inverse_2) << 1 : 21'd0)
+                          | (square_three_2[digit] ? 21'(inverse_triple_2) : 21'd0)) << (2 * digit);
     end
-    knee_product = '0;
+    knee_product = 21'd8192;
     for (int row = 0; row < 8; row++) begin
       knee_product = knee_product + knee_rows[row];
     end
   end
+
+  assign correction = knee_product[20:14];
+  assign correction_digit[0] = correction[1:0];
+  assign correction_digit[1] = correction[3:2];
+  assign correction_digit[2] = correction[5:4];
 
   // The ratio times t_b lies within 1024 of 65536 wherever the knee is used, so
   // its low 11 bits, taken as signed, give it exactly.
@@ -277,24 +283,33 @@ module gmc_compress
   always_ff @(posedge stage_clk[3]) begin
     below_knee_3 <= below_knee_2;
     in_knee_3 <= in_knee_2;
-    correction_3 <= knee_product[20:14];
+    correction_3 <= correction;
+    for (int digit = 0; digit < 3; digit++) begin
+      correction_one_3[digit] <= correction_digit[digit] == 2'd1;
+      correction_two_3[digit] <= correction_digit[digit] == 2'd2;
+      correction_three_3[digit] <= correction_digit[digit] == 2'd3;
+    end
+    correction_top_3 <= correction[6];
     ratio_3 <= ratio_2;
     boundary_3 <= boundary_2;
     ratio_product_3 <= ratio_product;
-    negative_boundary_3 <= -$signed({1'b0, boundary_2});
-    negative_triple_3 <= -$signed({2'b0, boundary_2, 1'b0}) - $signed({3'b0, boundary_2});
+    boundary_triple_3 <= {2'b0, boundary_2} + {1'b0, boundary_2, 1'b0};
   end
 
   // Stage 4: knee output times t_b, and the excess
 
   // The knee output times t_b is the ratio times t_b less the correction times t_b,
   // so the subtraction runs beside the multiplication and only selects. The product
-  // of the correction and -t_b takes one row per two bits of the correction. The sum
-  // is formed modulo 2^19, and it lies below 2^18 whenever it is selected.
+  // of the correction and -t_b takes one row per radix-4 digit of the correction, each
+  // the complement of t_b, 2t_b or 3t_b, and one row that adds back the ones that the
+  // complements leave out. The sum is formed modulo 2^19, and it lies below 2^18
+  // whenever it is selected.
   logic [9:0]         knee_difference;
   logic               knee_selected;
-  logic [1:0]         correction_digit [4];
+  logic [18:0]        boundary_complement;
+  logic [18:0]        triple_complement;
   logic [18:0]        correction_rows [4];
+  logic [18:0]        complement_ones;
   logic [18:0]        knee_scaled;
   logic               below_knee_4;
   logic [18:8]        scaled_4;
@@ -303,22 +318,22 @@ module gmc_compress
 
   assign knee_difference = ratio_3 - 10'(correction_3);
   assign knee_selected = in_knee_3 && knee_difference < 10'd256;
-
-  assign correction_digit[0] = correction_3[1:0];
-  assign correction_digit[1] = correction_3[3:2];
-  assign correction_digit[2] = correction_3[5:4];
-  assign correction_digit[3] = {1'b0, correction_3[6]};
+  assign boundary_complement = ~19'(boundary_3);
+  assign triple_complement = ~19'(boundary_triple_3);
 
   always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      case (correction_digit[row])
-        2'd0: correction_rows[row] = '0;
-        2'd1: correction_rows[row] = 19'(negative_boundary_3) << (2 * row);
-        2'd2: correction_rows[row] = 19'(negative_boundary_3) << (2 * row + 1);
-        default: correction_rows[row] = 19'(negative_triple_3) << (2 * row);
-      endcase
+    complement_ones = '0;
+    for (int digit = 0; digit < 3; digit++) begin
+      correction_rows[digit] = ((correction_one_3[digit] ? boundary_complement : 19'd0)
+                                | (correction_two_3[digit] ? boundary_complement << 1 : 19'd0)
+                                | (correction_three_3[digit] ? triple_complement : 19'd0))
+                               << (2 * digit);
+      complement_ones[2 * digit] = correction_one_3[digit] || correction_three_3[digit];
+      complement_ones[2 * digit + 1] = correction_two_3[digit];
     end
-    knee_scaled = 19'(65536 + 128) + 19'(ratio_product_3);
+    correction_rows[3] = correction_top_3 ? boundary_complement << 6 : 19'd0;
+    complement_ones[6] = correction_top_3;
+    knee_scaled = 19'(65536 + 128) + complement_ones + 19'(ratio_product_3);
     for (int row = 0; row < 4; row++) begin
       knee_scaled = knee_scaled + correction_rows[row];
     end
@@ -417,13 +432,32 @@ module gmc_compress
 
   // Stage 6: result
 
+  // The rows are added in two halves, the upper one for both carries, so that no
+  // carry ripples across all 12 bits.
+  function automatic logic [11:0] add_halves(logic [11:0] a, logic [11:0] b, logic carry_in);
+    logic [6:0] low;
+    logic [5:0] high_without;
+    logic [5:0] high_with;
+    low = {1'b0, a[5:0]} + {1'b0, b[5:0]} + 7'(carry_in);
+    high_without = a[11:6] + b[11:6];
+    high_with = a[11:6] + b[11:6] + 6'd1;
+    return {low[6] ? high_with : high_without, low[5:0]};
+  endfunction
+
+  logic [11:0] focus_sum;
+  logic [11:0] focus_carry;
   logic [11:0] i_result;
   logic [11:0] ct_result;
   logic [11:0] cp_result;
 
-  assign i_result = g_scale[0].sum_5 + g_scale[0].carry_5 + active_focus + 12'(g_scale[0].carry_in_5);
-  assign ct_result = g_scale[1].sum_5 + g_scale[1].carry_5 + 12'(g_scale[1].carry_in_5);
-  assign cp_result = g_scale[2].sum_5 + g_scale[2].carry_5 + 12'(g_scale[2].carry_in_5);
+  // Focus into the I rows
+  assign focus_sum = g_scale[0].sum_5 ^ g_scale[0].carry_5 ^ active_focus;
+  assign focus_carry = ((g_scale[0].sum_5 & g_scale[0].carry_5) | (g_scale[0].sum_5 & active_focus)
+                        | (g_scale[0].carry_5 & active_focus)) << 1;
+
+  assign i_result = add_halves(focus_sum, focus_carry, g_scale[0].carry_in_5);
+  assign ct_result = add_halves(g_scale[1].sum_5, g_scale[1].carry_5, g_scale[1].carry_in_5);
+  assign cp_result = add_halves(g_scale[2].sum_5, g_scale[2].carry_5, g_scale[2].carry_in_5);
 
   always_ff @(posedge stage_clk[6]) begin
     out.tuser <= g_pixel[5].pixel_q.tuser;
