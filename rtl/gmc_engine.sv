@@ -2,7 +2,8 @@
 // to five pixels, one per phase, and every trip round it is one pass with one read of
 // each bank: the cusp pass estimates t from the cusp triangle, then four halving passes
 // move t toward the boundary. The stages are A (address at the banks), M (bank read),
-// P (lightness rows in carry-save), Q (lightness sums, hue rows) and R (compare, next t).
+// P (lightness rows in carry-save), Q (lightness sums, hue rows, both outcomes of the
+// step) and R (compare, next t).
 module gmc_engine
   import gmc_pkg::*;
 (
@@ -95,12 +96,54 @@ module gmc_engine
     logic [23:0]        n2;
   } cusp_r_t;
 
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } wide_carry_save_t;
+
   function automatic carry_save_t add3(input logic [19:0] a, input logic [19:0] b,
                                        input logic [19:0] c);
     carry_save_t result;
     result.sum   = a ^ b ^ c;
     result.carry = {(a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0]), 1'b0};
     return result;
+  endfunction
+
+  function automatic wide_carry_save_t add3_wide(input logic [31:0] a, input logic [31:0] b,
+                                                 input logic [31:0] c);
+    wide_carry_save_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+    return result;
+  endfunction
+
+  // Sign of a + b, with the carry into the top bit from a tree of generate and
+  // propagate pairs
+  function automatic logic sign_of_sum(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+
+    carry_generate  = {1'b0, a[30:0] & b[30:0]};
+    carry_propagate = {1'b1, a[30:0] | b[30:0]};
+    for (int width = 16; width >= 1; width /= 2) begin
+      for (int k = 0; k < width; k++) begin
+        carry_generate[k]  = carry_generate[2 * k + 1]
+                             | (carry_propagate[2 * k + 1] & carry_generate[2 * k]);
+        carry_propagate[k] = carry_propagate[2 * k + 1] & carry_propagate[2 * k];
+      end
+    end
+    return a[31] ^ b[31] ^ carry_generate[0];
+  endfunction
+
+  // One-hot value 1 to 3 of a bit pair, taken from the bank that holds the cusp field
+  function automatic logic [3:1] pair_pick(input logic [1:0] odd_pair,
+                                           input logic [1:0] even_pair,
+                                           input logic from_odd, input logic from_even);
+    logic [3:1] pick;
+    for (int v = 1; v <= 3; v++) begin
+      pick[v] = (from_odd && odd_pair == 2'(v)) || (from_even && even_pair == 2'(v));
+    end
+    return pick;
   endfunction
 
   // Row of the table for a line lightness, clamp(Iq, 0, 4095) >> 9
@@ -125,7 +168,8 @@ module gmc_engine
   // Lightness blend a * (128 - lf) + b * lf + 64 of one bank's row. Bit k of lf picks b
   // or a for row k, and one more row of a completes a * (128 - lf).
   function automatic carry_save_t lightness_tree(input logic [63:0] row,
-                                                 input logic [7:0][4:0] select);
+                                                 input logic [7:0][4:0] select,
+                                                 input logic round);
     logic [19:0]  rows [9];
     carry_save_t  level1 [3];
     carry_save_t  level2 [2];
@@ -135,7 +179,7 @@ module gmc_engine
       rows[k] = 20'(pick_field(row, select[k])) << k;
     end
     rows[7] = 20'(pick_field(row, select[7]));
-    rows[8] = 20'd64;
+    rows[8] = {13'd0, round, 6'd0};
 
     level1[0] = add3(rows[0], rows[1], rows[2]);
     level1[1] = add3(rows[3], rows[4], rows[5]);
@@ -356,16 +400,62 @@ module gmc_engine
   assign odd_addr   = table_write_odd ? bcast_index[7:0] : odd_address_a;
   assign odd_wdata  = {4'b0000, bcast_data};
 
-  // Start of the first halving pass, at t = 64 m for the cusp count m
+  // Start of the first halving pass, at t = 64 m for the cusp count m. The count is 1
+  // to 9, so m = 4 h + d with h = m[3:2] + m[1] from 0 to 2 and d = m[0] - 2 m[1] from
+  // -2 to 1, and each product m dI and m C is two rows. A negative row is inverted and
+  // its +1 goes into bit 0 of the constant row.
   slot_t              slot_a_out;
+  logic [1:0]         count_high;
+  logic [19:0]        lightness_rows [2];
+  logic [19:0]        chroma_rows [2];
+  carry_save_t        lightness_level;
+  carry_save_t        chroma_level;
   logic signed [16:0] first_lightness;
   logic [15:0]        first_chroma;
 
   always_comb begin
-    slot_a_out      = slot_a;
-    first_lightness = $signed({13'd0, cusp_count_a}) * 17'(slot_a.delta_i)
-                      + $signed({3'b000, active_focus, 2'b10});
-    first_chroma    = 16'(cusp_count_a) * 16'(slot_a.chroma) + 16'd2;
+    case (cusp_count_a[1:0])
+      2'd0: begin
+        lightness_rows[0] = '0;
+        chroma_rows[0]    = '0;
+      end
+      2'd1: begin
+        lightness_rows[0] = 20'(slot_a.delta_i);
+        chroma_rows[0]    = 20'(slot_a.chroma);
+      end
+      2'd2: begin
+        lightness_rows[0] = ~(20'(slot_a.delta_i) <<< 1);
+        chroma_rows[0]    = ~20'({slot_a.chroma, 1'b0});
+      end
+      default: begin
+        lightness_rows[0] = ~20'(slot_a.delta_i);
+        chroma_rows[0]    = ~20'(slot_a.chroma);
+      end
+    endcase
+
+    count_high = cusp_count_a[3:2] + 2'(cusp_count_a[1]);
+    case (count_high)
+      2'd0: begin
+        lightness_rows[1] = '0;
+        chroma_rows[1]    = '0;
+      end
+      2'd1: begin
+        lightness_rows[1] = 20'(slot_a.delta_i) <<< 2;
+        chroma_rows[1]    = 20'({slot_a.chroma, 2'b00});
+      end
+      default: begin
+        lightness_rows[1] = 20'(slot_a.delta_i) <<< 3;
+        chroma_rows[1]    = 20'({slot_a.chroma, 3'b000});
+      end
+    endcase
+
+    lightness_level = add3(lightness_rows[0], lightness_rows[1],
+                           {6'd0, active_focus, 1'b1, cusp_count_a[1]});
+    chroma_level    = add3(chroma_rows[0], chroma_rows[1], {18'd0, 1'b1, cusp_count_a[1]});
+    first_lightness = 17'(lightness_level.sum + lightness_level.carry);
+    first_chroma    = 16'(chroma_level.sum + chroma_level.carry);
+
+    slot_a_out = slot_a;
     if (slot_a.pass == PASS_FIRST) begin
       slot_a_out.position       = {cusp_count_a, 4'b0000};
       slot_a_out.line_lightness = {first_lightness, 4'b0000};
@@ -390,7 +480,7 @@ module gmc_engine
 
   // Field selects for the lightness rows. Row k takes point j + lf[k] of the row read
   // and row 7 takes point j. Field 0 of row 0 and field 4 of row 7 hold the cusp and
-  // read as zero here.
+  // read as zero here. No field is selected in a cusp pass.
   logic [11:0]     point_lightness;
   logic [2:0]      point_row;
   logic [1:0]      point_index;
@@ -417,16 +507,34 @@ module gmc_engine
 
     for (int k = 0; k < 8; k++) begin
       for (int f = 0; f < 5; f++) begin
-        row_select[k][f] = row_field[k] == 3'(f)
+        row_select[k][f] = slot_m.pass != PASS_CUSP
+                           && row_field[k] == 3'(f)
                            && !(f == 0 && point_row == 3'd0)
                            && !(f == 4 && point_row == 3'd7);
       end
     end
   end
 
+  // Multiples 3 C and 3 dI for the cusp products, and the bank of each cusp field
+  logic [13:0]        chroma_triple;
+  logic signed [14:0] delta_triple;
+  logic               cusp_from_odd;
+  logic               cusp_from_even;
+
+  always_comb begin
+    chroma_triple  = 14'(slot_m.chroma) + {1'b0, slot_m.chroma, 1'b0};
+    delta_triple   = 15'(slot_m.delta_i) + (15'(slot_m.delta_i) <<< 1);
+    cusp_from_odd  = slot_m.pass == PASS_CUSP && slot_m.hue_grid[0];
+    cusp_from_even = slot_m.pass == PASS_CUSP && !slot_m.hue_grid[0];
+  end
+
   // Stage P, lightness rows
 
-  logic stage_p_clk;
+  logic               stage_p_clk;
+  logic [13:0]        chroma_triple_p;
+  logic signed [14:0] delta_triple_p;
+  logic               cusp_from_odd_p;
+  logic               cusp_from_even_p;
 
   gmc_clock_gate u_stage_p_gate (
     .clk         (clk),
@@ -436,39 +544,70 @@ module gmc_engine
   );
 
   always_ff @(posedge stage_p_clk) begin
-    slot_p       <= slot_m;
-    row_select_p <= row_select;
+    slot_p                 <= slot_m;
+    row_select_p           <= row_select;
+    chroma_triple_p        <= chroma_triple;
+    delta_triple_p         <= delta_triple;
+    cusp_from_odd_p        <= cusp_from_odd;
+    cusp_from_even_p       <= cusp_from_even;
   end
 
-  // Lightness rows of both banks, and 32 - 64 Cq for the compare
+  // Lightness rows of both banks, and 32 - 64 Cq for the compare. Every row is zero in a
+  // cusp pass.
+  logic        cusp_in_p;
   carry_save_t halving_even;
   carry_save_t halving_odd;
   logic [11:0] point_chroma;
   halving_q_t  halving_q_next;
 
+  assign cusp_in_p = slot_p.pass == PASS_CUSP;
+
   always_comb begin
-    halving_even = lightness_tree(even_rdata, row_select_p);
-    halving_odd  = lightness_tree(odd_rdata, row_select_p);
+    halving_even = lightness_tree(even_rdata, row_select_p, !cusp_in_p);
+    halving_odd  = lightness_tree(odd_rdata, row_select_p, !cusp_in_p);
     point_chroma = (slot_p.line_chroma[19:18] != 2'b00) ? 12'd4095 : slot_p.line_chroma[17:6];
 
     halving_q_next.even_sum   = halving_even.sum[18:0];
     halving_q_next.even_carry = halving_even.carry[18:1];
     halving_q_next.odd_sum    = halving_odd.sum[18:0];
     halving_q_next.odd_carry  = halving_odd.carry[18:1];
-    halving_q_next.chroma_row = 20'd32 - {2'b00, point_chroma, 6'd0};
+    halving_q_next.chroma_row = cusp_in_p ? 20'd0 : 20'd32 - {2'b00, point_chroma, 6'd0};
   end
 
-  // Cusp products, as partial sums over 4-bit slices of the cusp fields
-  logic [11:0] cusp_l;
+  // Cusp products, as partial sums over 4-bit slices of the cusp fields. Each slice
+  // C Lc - dI Cc is four rows, one per bit pair of the slice, taken from the multiples
+  // of stage M. The two dI rows are inverted, and their two +1 go into the free low
+  // bits of the second C row. The cusp fields read as zero in a halving pass, which
+  // makes every cusp result zero then.
   logic [11:0] cusp_c;
+  logic [3:1]  lightness_pick [2];
+  logic [3:1]  chroma_pick [2];
+  logic [19:0] product_rows [4];
+  carry_save_t product_level1;
+  carry_save_t product_level2;
   cusp_q_t     cusp_q_next;
 
   always_comb begin
-    cusp_l = slot_p.hue_grid[0] ? odd_rdata[11:0] : even_rdata[11:0];
-    cusp_c = slot_p.hue_grid[0] ? even_rdata[59:48] : odd_rdata[59:48];
+    cusp_c = (even_rdata[59:48] & {12{cusp_from_odd_p}})
+             | (odd_rdata[59:48] & {12{cusp_from_even_p}});
     for (int s = 0; s < 3; s++) begin
-      cusp_q_next.d_part[s] = $signed({6'd0, slot_p.chroma}) * $signed({14'd0, cusp_l[4 * s +: 4]})
-                              - 18'(slot_p.delta_i) * $signed({14'd0, cusp_c[4 * s +: 4]});
+      for (int b = 0; b < 2; b++) begin
+        lightness_pick[b] = pair_pick(odd_rdata[4 * s + 2 * b +: 2],
+                                      even_rdata[4 * s + 2 * b +: 2],
+                                      cusp_from_odd_p, cusp_from_even_p);
+        chroma_pick[b]    = pair_pick(even_rdata[48 + 4 * s + 2 * b +: 2],
+                                      odd_rdata[48 + 4 * s + 2 * b +: 2],
+                                      cusp_from_odd_p, cusp_from_even_p);
+        product_rows[b]     = (20'(slot_p.chroma) & {20{lightness_pick[b][1]}})
+                              | (20'({slot_p.chroma, 1'b0}) & {20{lightness_pick[b][2]}})
+                              | (20'(chroma_triple_p) & {20{lightness_pick[b][3]}});
+        product_rows[b + 2] = (20'(slot_p.delta_i) & {20{chroma_pick[b][1]}})
+                              | ((20'(slot_p.delta_i) <<< 1) & {20{chroma_pick[b][2]}})
+                              | (20'(delta_triple_p) & {20{chroma_pick[b][3]}});
+      end
+      product_level1 = add3(product_rows[0], (product_rows[1] << 2) | 20'd2, ~product_rows[2]);
+      product_level2 = add3(product_level1.sum, product_level1.carry, ~(product_rows[3] << 2));
+      cusp_q_next.d_part[s] = 18'(product_level2.sum + product_level2.carry);
       cusp_q_next.n_part[s] = 16'(active_focus) * 16'(cusp_c[4 * s +: 4]);
     end
     cusp_q_next.cusp_chroma = cusp_c;
@@ -476,10 +615,9 @@ module gmc_engine
 
   // Stage Q, lightness sums and hue rows
 
-  logic cusp_in_p;
-  logic stage_q_clk;
-
-  assign cusp_in_p = slot_p.pass == PASS_CUSP;
+  logic       stage_q_clk;
+  halving_q_t halving_q;
+  cusp_q_t    cusp_q;
 
   gmc_clock_gate u_stage_q_gate (
     .clk         (clk),
@@ -488,13 +626,11 @@ module gmc_engine
     .gated_clk   (stage_q_clk)
   );
 
+  // One of the two results is zero in every pass, so an OR merges them.
   always_ff @(posedge stage_q_clk) begin
-    slot_q   <= slot_p;
-    q_data <= cusp_in_p ? Q_DATA_WIDTH'(cusp_q_next) : Q_DATA_WIDTH'(halving_q_next);
+    slot_q <= slot_p;
+    q_data <= Q_DATA_WIDTH'(cusp_q_next) | Q_DATA_WIDTH'(halving_q_next);
   end
-
-  halving_q_t halving_q;
-  cusp_q_t    cusp_q;
 
   assign halving_q = halving_q_t'(q_data[$bits(halving_q_t)-1:0]);
   assign cusp_q    = cusp_q_t'(q_data[$bits(cusp_q_t)-1:0]);
@@ -509,6 +645,9 @@ module gmc_engine
   carry_save_t hue_level1 [2];
   carry_save_t hue_level2 [2];
   halving_r_t  halving_r_next;
+  logic        cusp_in_q;
+
+  assign cusp_in_q = slot_q.pass == PASS_CUSP;
 
   always_comb begin
     lightness_even = halving_q.even_sum + {halving_q.even_carry, 1'b0};
@@ -534,28 +673,94 @@ module gmc_engine
     end
   end
 
-  // Cusp sums D1 = C Lc - dI Cc, D2 = 4096 C - D1, N1 = If Cc and N2 = 4096 Cc - N1
-  logic signed [26:0] cusp_d_sum;
-  logic [23:0]        cusp_n_sum;
-  cusp_r_t            cusp_r_next;
+  // Cusp sums D1 = C Lc - dI Cc, D2 = 4096 C - D1, N1 = If Cc and N2 = 4096 Cc - N1. D2
+  // and N2 add the inverted parts with 3 in the free low bits, so that each sum has a
+  // single carry chain. The signed parts of D enter with their sign bit inverted instead
+  // of extended, and the offset row takes back the 2^17 that each inversion adds, to
+  // keep the fanout of the sign bits low.
+  localparam logic [31:0] D_PART_OFFSET = 32'h0222_0000;
+
+  logic [31:0]      d_parts [3];
+  logic [31:0]      n_parts [3];
+  logic [31:0]      d2_offset;
+  wide_carry_save_t d1_level1;
+  wide_carry_save_t d1_level2;
+  wide_carry_save_t d2_level1;
+  wide_carry_save_t d2_level2;
+  wide_carry_save_t n1_level;
+  wide_carry_save_t n2_level1;
+  wide_carry_save_t n2_level2;
+  cusp_r_t          cusp_r_next;
 
   always_comb begin
-    cusp_d_sum = 27'($signed(cusp_q.d_part[0])) + (27'($signed(cusp_q.d_part[1])) <<< 4)
-                 + (27'($signed(cusp_q.d_part[2])) <<< 8);
-    cusp_n_sum = 24'(cusp_q.n_part[0]) + (24'(cusp_q.n_part[1]) << 4)
-                 + (24'(cusp_q.n_part[2]) << 8);
-    cusp_r_next.d1 = cusp_d_sum;
-    cusp_r_next.d2 = $signed({3'b000, slot_q.chroma, 12'd0}) - cusp_d_sum;
-    cusp_r_next.n1 = cusp_n_sum;
-    cusp_r_next.n2 = {cusp_q.cusp_chroma, 12'd0} - cusp_n_sum;
+    for (int s = 0; s < 3; s++) begin
+      d_parts[s] = 32'({~cusp_q.d_part[s][17], cusp_q.d_part[s][16:0]}) << (4 * s);
+      n_parts[s] = 32'(cusp_q.n_part[s]) << (4 * s);
+    end
+    d2_offset = {8'd0, slot_q.chroma, 12'd3} + D_PART_OFFSET;
+    d1_level1 = add3_wide(d_parts[0], d_parts[1], d_parts[2]);
+    d1_level2 = add3_wide(d1_level1.sum, d1_level1.carry, -D_PART_OFFSET);
+    d2_level1 = add3_wide(~d_parts[0], ~d_parts[1], ~d_parts[2]);
+    d2_level2 = add3_wide(d2_level1.sum, d2_level1.carry, d2_offset);
+    n1_level  = add3_wide(n_parts[0], n_parts[1], n_parts[2]);
+    n2_level1 = add3_wide(~n_parts[0], ~n_parts[1], ~n_parts[2]);
+    n2_level2 = add3_wide(n2_level1.sum, n2_level1.carry, {8'd0, cusp_q.cusp_chroma, 12'd3});
+
+    cusp_r_next.d1 = 27'(d1_level2.sum + d1_level2.carry);
+    cusp_r_next.d2 = 27'(d2_level2.sum + d2_level2.carry);
+    cusp_r_next.n1 = 24'(n1_level.sum + n1_level.carry);
+    cusp_r_next.n2 = 24'(n2_level2.sum + n2_level2.carry);
+  end
+
+  // Both outcomes of the halving step, formed from the registered slot a stage ahead
+  // of the compare that picks one. Their rows are zero in a cusp pass.
+  logic [1:0]         step_shift;
+  logic signed [20:0] lightness_step;
+  logic [19:0]        chroma_step;
+  logic [7:0]         position_step;
+  step_t              step_forward;
+  step_t              step_back;
+
+  always_comb begin
+    case (slot_q.pass)
+      3'd1:    step_shift = 2'd3;
+      3'd2:    step_shift = 2'd2;
+      3'd3:    step_shift = 2'd1;
+      default: step_shift = 2'd0;
+    endcase
+    lightness_step = 21'(slot_q.delta_i) <<< step_shift;
+    chroma_step    = 20'(slot_q.chroma) << step_shift;
+    position_step  = 8'd1 << step_shift;
+
+    step_forward.position       = slot_q.position + position_step;
+    step_forward.line_lightness = slot_q.line_lightness + lightness_step;
+    step_forward.line_chroma    = slot_q.line_chroma + chroma_step;
+    step_forward.row            = cusp_in_q ? 3'd0 : row_of(step_forward.line_lightness);
+
+    step_back.position       = slot_q.position - position_step;
+    step_back.line_lightness = slot_q.line_lightness - lightness_step;
+    step_back.line_chroma    = slot_q.line_chroma - chroma_step;
+    step_back.row            = cusp_in_q ? 3'd0 : row_of(step_back.line_lightness);
+  end
+
+  // Row that the first halving pass reads for each cusp count m, at t = 64 m, and zero
+  // in a halving pass
+  logic signed [16:0] count_lightness [9:1];
+  logic [9:1][2:0]    count_row;
+
+  always_comb begin
+    for (int m = 1; m <= 9; m++) begin
+      count_lightness[m] = 17'(slot_q.delta_i) * 17'(m) + $signed({3'b000, active_focus, 2'b10});
+      count_row[m]       = cusp_in_q ? row_of(21'(count_lightness[m]) <<< 4) : 3'd0;
+    end
   end
 
   // Stage R, compare and next t
 
-  logic cusp_in_q;
-  logic stage_r_clk;
-
-  assign cusp_in_q = slot_q.pass == PASS_CUSP;
+  logic            stage_r_clk;
+  step_t           step_forward_r;
+  step_t           step_back_r;
+  logic [9:1][2:0] count_row_r;
 
   gmc_clock_gate u_stage_r_gate (
     .clk         (clk),
@@ -565,8 +770,11 @@ module gmc_engine
   );
 
   always_ff @(posedge stage_r_clk) begin
-    slot_r   <= slot_q;
-    r_data <= cusp_in_q ? R_DATA_WIDTH'(cusp_r_next) : R_DATA_WIDTH'(halving_r_next);
+    slot_r         <= slot_q;
+    r_data         <= cusp_in_q ? R_DATA_WIDTH'(cusp_r_next) : R_DATA_WIDTH'(halving_r_next);
+    step_forward_r <= step_forward;
+    step_back_r    <= step_back;
+    count_row_r    <= count_row;
   end
 
   halving_r_t halving_r;
@@ -588,78 +796,78 @@ module gmc_engine
     step_up    = ~hue_margin[19];
   end
 
-  // Both outcomes of the halving step, formed beside the compare
-  logic [1:0]         step_shift;
-  logic signed [20:0] lightness_step;
-  logic [19:0]        chroma_step;
-  logic [7:0]         position_step;
-  step_t              step_forward;
-  step_t              step_back;
-  step_t              step_taken;
+  step_t step_taken;
 
-  always_comb begin
-    case (slot_r.pass)
-      3'd1:    step_shift = 2'd3;
-      3'd2:    step_shift = 2'd2;
-      3'd3:    step_shift = 2'd1;
-      default: step_shift = 2'd0;
+  assign step_taken = step_up ? step_forward_r : step_back_r;
+
+  // Cusp triangle. in_triangle[j] is the test j D <= 4 N at t = 64 j on both sides. It
+  // holds for every j up to some limit, so the first j that fails gives the count m. Each
+  // test is the sign of 4 N - j D, with j D as one or two shifted copies of D, so that it
+  // has a single carry chain.
+  logic [9:0] in_triangle;
+  logic [9:1] first_outside;
+  logic [2:0] cusp_row;
+
+  function automatic logic within_side(input logic signed [26:0] d, input logic [23:0] n,
+                                       input int scale);
+    logic [31:0]      d_wide;
+    logic [31:0]      first_term;
+    logic [31:0]      second_term;
+    logic [31:0]      limit;
+    wide_carry_save_t level;
+
+    d_wide      = 32'(d);
+    limit       = {6'd0, n, 2'b01};
+    second_term = '0;
+    case (scale)
+      1:       first_term = ~d_wide;
+      2:       first_term = ~(d_wide << 1);
+      3: begin
+        first_term  = ~(d_wide << 1);
+        second_term = ~d_wide;
+        limit       = {6'd0, n, 2'b10};
+      end
+      4:       first_term = ~(d_wide << 2);
+      5: begin
+        first_term  = ~(d_wide << 2);
+        second_term = ~d_wide;
+        limit       = {6'd0, n, 2'b10};
+      end
+      6: begin
+        first_term  = ~(d_wide << 2);
+        second_term = ~(d_wide << 1);
+        limit       = {6'd0, n, 2'b10};
+      end
+      7: begin
+        first_term  = ~(d_wide << 3);
+        second_term = d_wide;
+      end
+      default: first_term = ~(d_wide << 3);
     endcase
-    lightness_step = 21'(slot_r.delta_i) <<< step_shift;
-    chroma_step    = 20'(slot_r.chroma) << step_shift;
-    position_step  = 8'd1 << step_shift;
-
-    step_forward.position       = slot_r.position + position_step;
-    step_forward.line_lightness = slot_r.line_lightness + lightness_step;
-    step_forward.line_chroma    = slot_r.line_chroma + chroma_step;
-    step_forward.row            = row_of(step_forward.line_lightness);
-
-    step_back.position       = slot_r.position - position_step;
-    step_back.line_lightness = slot_r.line_lightness - lightness_step;
-    step_back.line_chroma    = slot_r.line_chroma - chroma_step;
-    step_back.row            = row_of(step_back.line_lightness);
-
-    step_taken = step_up ? step_forward : step_back;
-  end
-
-  // Cusp triangle. in_triangle[j] is the test at t = 64 j. It holds for every j up to
-  // some limit, so the first j that fails gives the count m, and the row that the first
-  // halving pass reads is formed for every m beside the tests.
-  logic [9:0]         in_triangle;
-  logic [9:1]         first_outside;
-  logic signed [16:0] count_lightness [9:1];
-  logic [9:1][2:0]    count_row;
-  logic [2:0]         cusp_row;
+    level = add3_wide(limit, first_term, second_term);
+    return ~sign_of_sum(level.sum, level.carry);
+  endfunction
 
   assign in_triangle[0] = 1'b1;
   assign in_triangle[9] = 1'b0;
 
   for (genvar j = 1; j <= 8; j++) begin : g_in_triangle
-    localparam logic signed [30:0] SCALE = 31'(j);
-    logic signed [30:0] left_side;
-    logic signed [30:0] right_side;
-    logic signed [30:0] left_limit;
-    logic signed [30:0] right_limit;
-
-    assign left_side      = 31'(cusp_r.d1) * SCALE;
-    assign right_side     = 31'(cusp_r.d2) * SCALE;
-    assign left_limit     = $signed({5'd0, cusp_r.n1, 2'b00});
-    assign right_limit    = $signed({5'd0, cusp_r.n2, 2'b00});
-    assign in_triangle[j] = (left_side <= left_limit) && (right_side <= right_limit);
+    assign in_triangle[j] = within_side(cusp_r.d1, cusp_r.n1, j)
+                            & within_side(cusp_r.d2, cusp_r.n2, j);
   end
 
   always_comb begin
     cusp_count = '0;
     cusp_row   = '0;
     for (int m = 1; m <= 9; m++) begin
-      count_lightness[m] = 17'(slot_r.delta_i) * 17'(m) + $signed({3'b000, active_focus, 2'b10});
-      count_row[m]       = row_of(21'(count_lightness[m]) <<< 4);
-      first_outside[m]   = in_triangle[m - 1] & ~in_triangle[m];
+      first_outside[m] = in_triangle[m - 1] & ~in_triangle[m];
       cusp_count |= first_outside[m] ? 4'(m) : 4'd0;
-      cusp_row   |= first_outside[m] ? count_row[m] : 3'd0;
+      cusp_row   |= first_outside[m] ? count_row_r[m] : 3'd0;
     end
   end
 
-  // Next pass, into stage A
+  // Next pass, into stage A. Of the cusp row and the step row, the one that the pass
+  // does not read is zero.
   logic [2:0] next_row;
   logic [4:0] even_pair;
 
@@ -669,7 +877,7 @@ module gmc_engine
     next_slot.position       = step_taken.position;
     next_slot.line_lightness = step_taken.line_lightness;
     next_slot.line_chroma    = step_taken.line_chroma;
-    next_row                 = (slot_r.pass == PASS_CUSP) ? cusp_row : step_taken.row;
+    next_row                 = cusp_row | step_taken.row;
     even_pair                = slot_r.hue_grid[5:1] + 5'(slot_r.hue_grid[0]);
     next_even_address        = {even_pair, next_row};
     next_odd_address         = {slot_r.hue_grid[5:1], next_row};
