@@ -165,8 +165,9 @@ module gmc_engine
     return field;
   endfunction
 
-  // Lightness blend a * (128 - lf) + b * lf + 64 of one bank's row. Bit k of lf picks b
-  // or a for row k, and one more row of a completes a * (128 - lf).
+  // Lightness blend a * (128 - lf) + b * lf + 64 of one bank's row, with the 64 added
+  // when round is set. Bit k of lf picks b or a for row k, and one more row of a
+  // completes a * (128 - lf).
   function automatic carry_save_t lightness_tree(input logic [63:0] row,
                                                  input logic [7:0][4:0] select,
                                                  input logic round);
@@ -348,7 +349,8 @@ module gmc_engine
 
   // A new pixel enters the slot that R hands on, and reads its own hue's cusp lightness
   // in row 0 and the pair's cusp chroma in row 7 of the other bank. Otherwise the slot
-  // takes its next pass from R (below).
+  // takes its next pass from R (below). A new pixel holds I in place of dI until the
+  // end of stage A, to keep the subtraction away from the input register.
   slot_t      next_slot;
   logic [7:0] next_even_address;
   logic [7:0] next_odd_address;
@@ -367,7 +369,7 @@ module gmc_engine
       load_slot.hue_grid     = in.hue[11:6];
       load_slot.hue_fraction = in.hue[5:0];
       load_slot.chroma       = in.chroma;
-      load_slot.delta_i      = $signed({1'b0, in.i}) - $signed({1'b0, active_focus});
+      load_slot.delta_i      = $signed({1'b0, in.i});
       load_even_address      = {in.hue[11:7], {3{in.hue[6]}}};
       load_odd_address       = {in.hue[11:7], {3{~in.hue[6]}}};
     end
@@ -456,6 +458,9 @@ module gmc_engine
     first_chroma    = 16'(chroma_level.sum + chroma_level.carry);
 
     slot_a_out = slot_a;
+    if (slot_a.pass == PASS_CUSP) begin
+      slot_a_out.delta_i = slot_a.delta_i - $signed({1'b0, active_focus});
+    end
     if (slot_a.pass == PASS_FIRST) begin
       slot_a_out.position       = {cusp_count_a, 4'b0000};
       slot_a_out.line_lightness = {first_lightness, 4'b0000};
