@@ -405,9 +405,45 @@ stages where one of them has slack, decisions are computed a cycle early from
 registered state, and deep arithmetic is restructured. The arithmetic above
 stays bit-exact.
 
-RTL changes for the grade: this paragraph is a placeholder. The list of
-changes follows here, module by module, and is filled in from the RTL once
-the changes are in.
+Each change below was made for a path of the work list (run record
+``worklist-1``), and none moves a register across a port or adds one to a
+pixel's way.
+
+=================  ==========================================================================
+module             change
+=================  ==========================================================================
+``gmc_ingress``    Both outcomes of a line end (the count less one, or ``FRAME_LINES`` for the
+                   first line of a frame, and the last-line flag) are formed from the
+                   registered count and the configuration register, so only the handshake
+                   gates and ``tlast`` stand between the pins and the counter. There is no
+                   copy of ``FRAME_LINES`` in the ``clk`` domain, so a write takes effect at the
+                   same edge as before.
+``gmc_cordic``     The half-plane turn and the first rotation share one adder per axis. The
+                   second rotation of each stage forms y both ways and selects by the sign at
+                   the end, and the sign of y is registered twice to split its fan-out. The
+                   last rotation is folded into the output stage, which is exact because
+                   \|y\| stays below 2^11 before it for every input (checked over all 2^24
+                   inputs by the arithmetic unit bench).
+``gmc_compress``   The knee correction and its product with t_b use radix-4 rows, with the
+                   digit selects registered a stage early. (x - c) t_b is formed as
+                   x t_b - c t_b, where x t_b is 65536 plus the signed low 11 bits of the
+                   product, computed a stage early. The three scalings leave stage 5 in
+                   carry-save form and are added in stage 6, where the focus is added to I.
+``gmc_engine``     The five loop stages are rebalanced around stage M, which had the spare
+                   time. The first pass's rows and both outcomes of a halving step are formed
+                   in stage Q from the registered slot, so stage R only selects between
+                   registered outcomes. The interpolation products use 3 C and 3 dI formed in
+                   stage M. A new pixel's dI is formed in stage A. No logic moved next to the
+                   bank pins, whose timing view is typical only.
+``gmc_control``    The block difference is compared by tree comparators, and the excess of the
+                   sector issued next is selected a cycle ahead from the next index.
+=================  ==========================================================================
+
+The engine and the compressor now read ``active_focus`` in other stages than
+before (the engine in stages A and Q, the compressor in stage 6 as well).
+Every stage sees the same value, because the focus changes only when a new
+parameter set is activated with the lane empty, which the lane's simulation
+check enforces.
 
 LVT is the base flavour. Synthesis maps to LVT and RVT only. SLVT goes only
 on cells of paths that still fail after sizing and buffering, by a threshold

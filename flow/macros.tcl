@@ -45,10 +45,26 @@ dict for {unit area} $unit_area {
   }
 }
 
+set region_width [dict create]
+foreach {name units banks} $regions {
+  dict set region_width $name [expr {([units_area $units] / $free_density + $banks * $bank_height) / $core_height}]
+}
+
+# The east region must hold two spare clusters (3.8 um wide) between the
+# statistics bank's keep-out and the core's edge, which its share of the
+# cells alone no longer gives once the lanes grow. It takes the difference
+# from the statistics region beside it.
+set east_min_width 6.5
+set shortfall [expr {$east_min_width - [dict get $region_width east]}]
+if {$shortfall > 0} {
+  dict set region_width east $east_min_width
+  dict set region_width stats [expr {[dict get $region_width stats] - $shortfall}]
+}
+
 set x $core_x0
 set region_span [dict create]
 foreach {name units banks} $regions {
-  set width [expr {([units_area $units] / $free_density + $banks * $bank_height) / $core_height}]
+  set width [dict get $region_width $name]
   dict set region_span $name [list $x [expr {$x + $width}]]
   puts [format "Region %-6s x %7.2f to %7.2f, cells %7.1f um2" $name $x [expr {$x + $width}] [units_area $units]]
   set x [expr {$x + $width}]

@@ -94,10 +94,20 @@ dict for {region places} $spare_places {
       set width [expr {max($width, $row_width)}]
     }
     set x0 [expr {round(($west + $fraction * ($east - $west) - $width / 2) / $site_width) * $site_width}]
+
     # Then the nearest place, east or west of the aim, where both rows are
-    # clear, so that a narrow region at the core's edge still finds one
+    # clear, so that a narrow region at the core's edge still finds one. A
+    # fenced region keeps its clusters inside its fence.
+    set lower -1e9
+    set upper 1e9
+    if {$group ne "NULL"} {
+      set fence [lindex [[$group getRegion] getBoundaries] 0]
+      set lower [ord::dbu_to_microns [$fence xMin]]
+      set upper [ord::dbu_to_microns [$fence xMax]]
+    }
     for {set step 0} {$step < 800} {incr step} {
       set x [expr {$x0 + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+      if {$x < $lower - 1e-6 || $x + $width > $upper + 1e-6} continue
       if {[blocked $x $y0 [expr {$x + $width}] [expr {$y0 + 2 * $row_height}]]} continue
       if {[row_at $x $y0 [expr {$x + $width}]] eq "NULL"} continue
       if {[row_at $x [expr {$y0 + $row_height}] [expr {$x + $width}]] eq "NULL"} continue
