@@ -18,7 +18,7 @@
 #   make early       sign-off's early checks on the placed layout
 #   make check-floorplan   placed layout against the floorplan and scan plan
 #   make stall-broadcast   routed slack of the stall and the broadcast, both grades
-#   make check-final       SLVT share and utilization of the final layout
+#   make check-final       SLVT share, utilization and SLVT leakage of the final layout
 #   make clock-insertion   clock insertion at the port registers, both grades
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make picture     picture of the placed layout
@@ -271,8 +271,13 @@ clock-insertion: $(BUILD)/final.def
 	  || status=1; echo "$(grade) $(corner):"; sed -n '/^clock /,$$p' $(BUILD)/clock_insertion_$(grade)_$(corner).rpt;)) \
 	exit $$status
 
+# SLVT share and utilization, then the leakage that the SLVT cells add
 check-final: $(BUILD)/final.def
 	LAYOUT_DEF=$(BUILD)/final.def openroad -no_splash -exit scripts/check_final.tcl
+	@LAYOUT_DEF=$(BUILD)/final.def openroad -no_splash -exit scripts/report_slvt_leakage.tcl \
+	  > $(BUILD)/slvt_leakage.rpt 2>&1; status=$$?; \
+	  grep -E '^(SLVT|FAIL)' $(BUILD)/slvt_leakage.rpt; \
+	  test $$status -eq 0 && grep -q '^SLVT cells' $(BUILD)/slvt_leakage.rpt
 
 final-picture: $(BUILD)/final.def
 	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \

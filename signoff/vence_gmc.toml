@@ -17,6 +17,14 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Release 1.1's layout, rebuilt at its own commit (make release-1.1). The new
+# layout keeps its ports, pin shapes, pin order and outline, so the top takes
+# the part without change.
+[frozen]
+start = "build/release-1.1/src/build/vence_gmc_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout behind release 1.1's abstract: pins, pin order and outline stay"
+
 [[macro]]
 name = "fakeram_256x64"
 
