@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Runs of the top-level testbench on the cases of tests/gen_extra_cases.py
+[[extra_bench]]
+top = "vence_gmc_tb"
+files = ["tb/vence_gmc_tb.sv"]
+plusargs = ["+test=short_lines", "+test=cut_level", "+test=cusp_carry"]
