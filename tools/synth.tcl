@@ -33,8 +33,11 @@ set_keep_hierarchy -in_place gmc_*
 set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 set_layout_estimate -port_buffer BUFx2_ASAP7_75t_L
 
-# Timed at the 1.25 GHz grade, which the layout closes at
-read_sdc -read_dir /opt/signoff constraints/vence_gmc_fast_clocks.sdc
+# Timed at the 1.125 GHz grade's clocks, though the layout closes at 1.25 GHz.
+# At 0.8 ns synthesis grew the cells by 172 um2 across the block, and the
+# layout's repair sized the same paths again; from this netlist the layout
+# closed with more slack, fewer hold buffers and fewer SLVT cells.
+read_sdc -read_dir /opt/signoff constraints/vence_gmc_clocks.sdc
 read_sdc -read_dir /opt/signoff constraints/vence_gmc.sdc
 synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
