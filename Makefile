@@ -47,7 +47,8 @@ SDC := constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc
 MODE_SDC := constraints/vence_gmc_clocks.sdc constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc \
   constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
 
-SYNTH_INPUTS := rtl/files.f $(RTL) tools/synth.tcl flow/platform.tcl $(SDC)
+SYNTH_INPUTS := rtl/files.f $(RTL) tools/synth.tcl flow/platform.tcl constraints/vence_gmc_clocks.sdc \
+  constraints/vence_gmc.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \

@@ -57,23 +57,28 @@ Regions and macros
 
 Each region of the strip gets a width for its own cells at the block's mean
 density in the free core area, plus the width of its banks. The mean density
-is the cell area over the core area less the macros,
-8,686 / (28,847 - 6,320) = 0.39, and the region widths then add up to the
-core width.
+is the cell area over the core area less the macros, and the region widths
+then add up to the core width. The east region keeps at least 6.5 um, taken
+from the statistics region, so that its two spare clusters fit between the
+statistics bank's keep-out and the core's edge. The outline was sized at 52%
+on the release 1.0 netlist (8,686 um2 of cells, density
+8,686 / (28,847 - 6,320) = 0.39) and is fixed since. The release 1.2 netlist
+has 9,011 um2 of cells, which fill the same core to 53.1% at the start.
+The table is that of release 1.2 (run ``signoff-10``).
 
 ==========  ======================  ===============  ==================  =======
 region      units                   cells (um2)      x (um)              fenced
 ==========  ======================  ===============  ==================  =======
-west        ingress, CORDIC,        663              2.2 to 24.7         yes
+west        ingress, CORDIC,        682              2.2 to 24.6         yes
             dispatcher
-lane 0      ``u_lane[0]``           1,563            24.7 to 96.4        no
-lane 1      ``u_lane[1]``           1,559            96.4 to 168.0       no
-middle      controller, registers,  802              168.0 to 195.3      no
+lane 0      ``u_lane[0]``           1,632            24.6 to 96.6        no
+lane 1      ``u_lane[1]``           1,622            96.6 to 168.3       no
+middle      controller, registers,  833              168.3 to 195.6      no
             clocks and resets
-lane 2      ``u_lane[2]``           1,559            195.3 to 266.8      no
-lane 3      ``u_lane[3]``           1,560            266.8 to 338.4      no
-statistics  ``u_stats``             827              338.4 to 375.8      no
-east        merge, egress           154              375.8 to 381.0      yes
+lane 2      ``u_lane[2]``           1,632            195.6 to 267.6      no
+lane 3      ``u_lane[3]``           1,633            267.6 to 339.7      no
+statistics  ``u_stats``             824              339.7 to 374.5      no
+east        merge, egress           154              374.5 to 381.0      yes
 ==========  ======================  ===============  ==================  =======
 
 The units at the two ends are held in their regions by exclusive fences. The
@@ -124,32 +129,33 @@ placer and every later repair work around them and never move them, and
 marks the gates and tie cells dont_touch. They sit in rows among the logic,
 outside the macro keep-outs and under no obstruction, so M2 to M4 reach them
 from the cells around. Each position is a fraction of its region's width and
-a height, moved east by whole sites where a tap is in the way. Each lane has
+a height, moved by whole sites to the nearest clear place, east or west,
+where a tap is in the way, and inside its fence in a fenced region. Each lane has
 four clusters in the channel between its banks and four in the rows above
 them, clear of the clock trunk's row at y 64 um.
 
 ==========  ========  ==========================================================
 region      clusters  lower-left corners (x, y in um)
 ==========  ========  ==========================================================
-west        4         (11.50, 11.88), (11.50, 29.97), (11.50, 49.95),
-                      (11.50, 69.93)
-lane 0      8         (51.46, 11.88), (67.93, 11.88), (51.46, 32.13),
-                      (67.93, 32.13), (31.43, 52.11), (85.86, 52.11),
-                      (31.43, 69.93), (85.86, 69.93)
-lane 1      8         (123.12, 11.88), (139.64, 11.88), (123.12, 32.13),
-                      (139.64, 32.13), (103.09, 52.11), (157.46, 52.11),
-                      (103.09, 69.93), (157.46, 69.93)
-middle      4         (174.20, 19.98), (185.17, 19.98), (176.90, 55.89),
-                      (185.17, 55.89)
-lane 2      8         (221.99, 11.88), (238.57, 11.88), (221.99, 32.13),
-                      (238.57, 32.13), (201.96, 52.11), (256.28, 52.11),
-                      (201.96, 69.93), (256.28, 69.93)
-lane 3      8         (293.54, 11.88), (309.85, 11.88), (293.54, 32.13),
-                      (309.85, 32.13), (276.70, 52.11), (327.89, 52.11),
-                      (276.70, 69.93), (327.89, 69.93)
-statistics  4         (355.16, 15.12), (355.16, 35.10), (343.93, 55.89),
-                      (366.39, 55.89)
-east        2         (376.76, 19.98), (376.49, 55.89)
+west        4         (11.45, 11.88), (11.45, 29.97), (11.45, 49.95),
+                      (11.45, 69.93)
+lane 0      8         (51.46, 11.88), (67.50, 11.88), (51.46, 32.13),
+                      (67.50, 32.13), (31.27, 52.11), (86.02, 52.11),
+                      (31.27, 69.93), (86.02, 69.93)
+lane 1      8         (123.34, 11.88), (135.70, 11.88), (123.34, 32.13),
+                      (135.70, 32.13), (103.25, 52.11), (157.73, 52.11),
+                      (103.25, 69.93), (157.73, 69.93)
+middle      4         (174.58, 19.98), (185.49, 19.98), (172.96, 55.89),
+                      (185.49, 55.89)
+lane 2      8         (222.53, 11.88), (238.57, 11.88), (222.53, 32.13),
+                      (238.57, 32.13), (202.34, 52.11), (257.09, 52.11),
+                      (202.34, 69.93), (257.09, 69.93)
+lane 3      8         (294.52, 11.88), (310.72, 11.88), (294.52, 32.13),
+                      (310.72, 32.13), (272.75, 52.11), (329.13, 52.11),
+                      (272.75, 69.93), (329.13, 69.93)
+statistics  4         (355.16, 15.12), (355.16, 35.10), (344.74, 55.89),
+                      (365.63, 55.89)
+east        2         (375.84, 19.98), (376.49, 55.89)
 ==========  ========  ==========================================================
 
 The clusters in the west and east regions belong to those regions' fences.
@@ -165,7 +171,8 @@ change (``flow/frame_lines_eco.tcl``, which takes the nearest free cell of
 each kind to the logic it connects). The previous-frame-valid flop and the
 frame sequencing sit near the middle of the strip, so most of them came from
 the lane 1 and middle clusters, and one buffer at the west end drives the
-admit flop's output to them.
+admit flop's output to them. Release 1.2 builds that change from its RTL, so every spare cell is free
+again.
 
 ==========  =====  =====================================================
 region      cells  cells used
@@ -405,7 +412,10 @@ Threshold voltages and hold
 ===========================
 
 LVT is the base flavour, and synthesis, placement and clock tree repair use
-LVT and RVT only. SLVT enters at one step on the global routes. Once sizing
+LVT and RVT only. Synthesis times the logic at the 1.125 GHz grade's clocks,
+since at 0.8 ns it grew the cells by 172 um2 for paths that the layout's
+repair sized again, and the layout from the smaller netlist closed with more
+slack, fewer hold buffers and fewer SLVT cells (run record ``grade-1``). SLVT enters at one step on the global routes. Once sizing
 and buffering are done, a threshold step swaps to SLVT the cells of paths
 that still fail setup, and no other cell. ``make check-final`` counts the
 share against the specification's limit of 28% of cells.

@@ -445,7 +445,8 @@ Every stage sees the same value, because the focus changes only when a new
 parameter set is activated with the lane empty, which the lane's simulation
 check enforces.
 
-LVT is the base flavour. Synthesis maps to LVT and RVT only. SLVT goes only
+LVT is the base flavour. Synthesis maps to LVT and RVT only, timed at the
+1.125 GHz grade's clocks, and the layout closes the rest. SLVT goes only
 on cells of paths that still fail after sizing and buffering, by a threshold
 step on the global routes, and no other cell is swapped. At most 28% of the
 cells may be SLVT, and ``make check-final`` counts the share on the final

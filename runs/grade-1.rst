@@ -21,6 +21,8 @@ run  change                      placed      tree        global route,    ECO   
      controller RTL                                                       hold 11.7
 5    all RTL changes             -16.2       -36.5       +9.3             +5.4,         run ``signoff-9``
                                                                           hold 12.0
+6    synthesis at the 1.125 GHz  -38.0       -44.0       +9.0             +12.0,        run
+     clocks                                                               hold 11.9     ``signoff-10``
 ===  ==========================  ==========  ==========  ===============  ============  ============
 
 Run 1 (LVT and RVT, as release 1.1) ended on the route stage's gate, which
@@ -44,7 +46,7 @@ read-data registers at 347 ps against 241 ps at the earliest flop. A trial
 with the tree's skew bounded to 40 ps read -157 ps and was not kept, since
 the repair on the global routes recovered the skew in every run.
 
-Runs 4 and 5 took the RTL changes (specification, section 1.25 GHz grade).
+Runs 4 to 6 took the RTL changes (specification, section 1.25 GHz grade).
 The first build with them stopped in the floorplan: the lanes had grown, the
 east region had shrunk to 4.97 um, and its spare clusters no longer fitted
 beside the statistics bank's keep-out. The east region now keeps at least
@@ -63,3 +65,13 @@ From run 5's placement, the worst paths were::
     -15.4     18  u_ingress.out[1]                                 u_cordic.g_stage[1].x_q[12]
     -15.1     14  u_lane[2].u_engine.cusp_count_a[1]               u_lane[2].u_engine.slot_m[40]
     -14.5     15  u_lane[0].u_bank_odd.rdata[7]                    u_lane[0].u_engine.q_data[95]
+
+Run 5's netlist, synthesized at 0.8 ns, had 9,184 um2 of cells and filled the
+fixed core to 53.7% at the start, against the 52% at which the outline was
+sized on the release 1.0 netlist (8,686 um2). At 1.125 GHz the same RTL came
+out 172 um2 smaller (53.1%); synthesis for area at that clock and at the
+highest effort gave 53.2% and 53.1%. Run 6 took the 1.125 GHz netlist. It
+placed 38.0 ps short (4.8% of the period, inside the 5% target), and the
+repair on the global routes and the ECO closed it with more slack than run 5
+(+12.0 ps), 7 SLVT cells and 5,681 hold buffers (5,072 BUFx2, 609 BUFx4);
+shift and capture needed no hold repair of their own. The layout is run 6's.
