@@ -59,9 +59,10 @@ T5     medium    In scan capture (``test_mode`` 1, ``scan_en`` 0) the  A capture
 T6     medium    The bench never ran with ``test_mode`` 1 or with      A bench run stops ``cfg_clk`` low in mid-frame, then  bench ``test=cfg_clock``; the mutant is
                  ``cfg_clk`` stopped, so the configuration clock mux   runs the configuration domain on ``clk`` in test      caught
                  with its select stuck at 1 survived the mutants.      mode.
-T7     medium    The AXI4-Lite inputs had 6.9 ps of hold in shift and  The ECO's hold target is 15 ps instead of 10.         run ``signoff-6``: +10.6 ps at FF
-                 capture, about 4 ps less than in ``func``, where the
-                 ECO repairs hold.
+T7     medium    The AXI4-Lite inputs had 6.9 ps of hold in shift and  The ECO's hold target is 15 ps instead of 10.         run ``signoff-6``: +10.6 ps at FF; run
+                 capture, about 4 ps less than in ``func``, where the  Release 1.2 repairs hold of shift and capture         signoff-10 for release 1.2
+                 ECO repairs hold.                                     against their own constraints, and the target is 10
+                                                                       ps again.
 E1     medium    A tuser pixel that cuts a frame short is accepted     The interface specification says when such a pixel    bench test=frames: writes 0, 1, 2 and 31
                  and then waits in the skid until the frame is         is admitted and that a write landing while it waits   cycles after that pixel's acceptance, 16
                  released, so its frame starts 35 to 50 cycles after   applies to its frame.                                 to 50 cycles before its admission; the
@@ -80,8 +81,9 @@ E4     low       The model applies a configuration reset at one        None to t
                  starts at R1-1 or R1 (old value, cut, next frame cut
                  as well).
 E5     low       The two flops of the 1.1 change are spare flops       None, since joining a chain would change its length   make scan-shift: the 16 chains unchanged
-                 outside the scan chains, so scan can neither set nor  and the scan description. The specification and the
-                 observe them and the gates behind them are untested.  README list it.
+                 outside the scan chains, so scan can neither set nor  and the scan description. The specification and the   (release 1.1); chain 6 holds both flops
+                 observe them and the gates behind them are untested.  README list it. Release 1.2 builds both flops from    (release 1.2)
+                                                                       the RTL, and they sit in chain 6.
 E6     low       STRENGTH was called the active set, but between       The interface specification says when the new set     bench test=frames reads STRENGTH while a
                  frames it changes before the next frame's first       becomes readable.                                     frame runs
                  pixel, and a table window holds the old set.

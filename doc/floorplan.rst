@@ -167,7 +167,7 @@ cluster in every region, and a share of 0.8 to 1.3% of the synthesized cell
 area.
 
 Release 1.1 used 15 of the 552 free spare cells for its ``FRAME_LINES``
-change (``flow/frame_lines_eco.tcl``, which takes the nearest free cell of
+change (its ECO script, which took the nearest free cell of
 each kind to the logic it connects). The previous-frame-valid flop and the
 frame sequencing sit near the middle of the strip, so most of them came from
 the lane 1 and middle clusters, and one buffer at the west end drives the
@@ -433,14 +433,16 @@ ECO and final layout
 
 The ECO stage extracts the routed layout, and repairs setup and hold in
 rounds, routing the changed nets again after each round, until setup is met
-and hold has 15 ps in hand, or three rounds have passed. The sign-off
-extraction reads hold about 4 ps worse than ours, and a chip top that times
-the block flat reads it worse again, so the margin is kept in the block. In
-release 1.0 the margin also covered the AXI4-Lite inputs, which read 4 ps
-worse in shift and capture than in the functional constraints that the
-repair sees. Shift and capture now have a hold repair of their own (see
-Threshold voltages and hold). In run ``signoff-6`` the ECO added 4,278 hold
-buffers in its first round and ended after the second.
+and hold has 10 ps in hand, or three rounds have passed. Each round sizes in
+LVT and RVT first, then runs the threshold step on the paths that still
+fail, then repairs hold with SLVT kept out. A chip top that times the block
+flat reads hold a few ps worse, so the margin is kept in the block. Two
+stages follow, one each for shift and capture, which extract the layout
+again, time it with that mode's constraints and repair hold only where it
+has less than 10 ps (see Threshold voltages and hold). Release 1.0 kept a
+15 ps functional margin instead, to cover the AXI4-Lite inputs, which read
+4 ps worse in shift and capture; in run ``signoff-6`` its ECO added 4,278
+hold buffers in its first round.
 
 The final stage fills every gap in the rows with filler cells of the row's
 flavour, joins their supply pins, checks the placement, the supply nets and

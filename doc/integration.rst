@@ -6,91 +6,90 @@ VENCE-GMC is delivered as a hardened block for one channel of the converter.
 The chip carries four copies along the channels, each between its channel's
 tone mapper (north) and the next channel's converter (south). This page is
 what the chip top needs to place, connect, time, supply, test and program one
-copy. Figures come from run ``signoff-8`` (``make signoff`` from a clean build)
-unless a row names another run, and the run records are in ``runs/``.
+copy. Figures come from run ``signoff-10`` (``make signoff`` from a clean
+build) unless a row names another run, and the run records are in ``runs/``.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 changes the register behaviour only. Every write to
-``FRAME_LINES``, and a reset of the configuration domain, makes the next frame
-a scene cut, so the host can change the line count in mid-stream without a
-``rst_n`` pulse (interface specification, section Registers, which gives the
-exact cycles). Nothing else that the top sees changes.
+Release 1.2 is a new layout of release 1.1's function, signed off at two
+clock grades: ``clk`` at 1.125 GHz with ``cfg_clk`` at 562.5 MHz, and ``clk``
+at 1.25 GHz with ``cfg_clk`` at 625 MHz. The chip picks the grade by its
+clock alone. Every pixel and register access happens at the same cycle at
+the pins as in release 1.1, so the latency (45 cycles), the programming
+sequence and the firmware stay as they are.
 
-The layout is release 1.0's with a metal-only change made from its spare
-cells. Sign-off compared the two (its ``frozen`` check): the same cells in the
-same places, fill included, the same clock tree, ports, pin shapes, pin order
-and outline, with 22 nets routed again. The LEF abstract, the pin order and
-the scan description are byte for byte those of release 1.0, so a top built
-for 1.0 needs no change of floorplan, routing or test program. The GDS,
-netlist, SPEF, Liberty and SDC views are new and replace 1.0's. The two flops
-of the change are spare flops outside the scan chains (see Test).
+The block's abstract is release 1.1's. Sign-off compared the new layout with
+release 1.1's (its ``frozen`` check on ports, pin shapes, pin order and
+outline), so a top built for 1.1 keeps its floorplan, its routing to the pins
+and its pin constraints. The GDS, netlist, SPEF, Liberty, SDC and scan
+description are new and replace 1.1's. What the top must change is its
+timing setup: it reads the Liberty views and the functional SDC of the grade
+it runs (``vence_gmc_*`` for 1.125 GHz, ``vence_gmc_fast_*`` for 1.25 GHz),
+and its skew budget between the two clocks (section Clocks). The scan chains
+are longer than in 1.1, and the two flops of the 1.1 change are now in a
+chain (section Test).
+
+Release 1.1 changed the register behaviour only: every write to
+``FRAME_LINES``, and a reset of the configuration domain, makes the next frame
+a scene cut (interface specification, section Registers).
 
 Hand-off views
 ==============
 
-``make handoff`` writes every view from the routed database of release 1.1
-into ``build/vence_gmc_eco/handoff/``, and fails when one of them is missing
-or empty. ``make signoff`` runs it as part of the clean rebuild.
+``make handoff`` writes every view from the final database into
+``build/vence_gmc/handoff/``, and fails when one of them is missing or empty.
+``make signoff`` runs it as part of the clean rebuild. The views that depend
+on the clock come once per grade, named ``vence_gmc`` (1.125 GHz) and
+``vence_gmc_fast`` (1.25 GHz); the rest serve both.
 
-==============================  ==============================================================
-file                            content
-==============================  ==============================================================
-``vence_gmc.gds``               GDS with the standard cells' layout; the ten SRAM macros are
-                                empty references, since the kit ships no layout for them,
-                                and the chip's GDS merge fills them
-``vence_gmc.lef``               LEF abstract with pins and obstructions
-``vence_gmc_ss.lib``,           one Liberty timing view per corner, each written in a session
-``vence_gmc_tt.lib``,           of its own and from constraints without the port driving cell,
-``vence_gmc_ff.lib``            so that no corner inherits another's clock-to-output
-``vence_gmc.v``                 the routed netlist, with scan and the spare cells
-``vence_gmc.spef``              parasitics; the kit has one set of extraction rules, so one
-                                file serves every corner
-``vence_gmc.sdc``               functional constraints, standalone
-``vence_gmc_shift.sdc``,        scan shift and scan capture constraints, standalone
-``vence_gmc_capture.sdc``
-``vence_gmc_views.sdc``         the functional constraints without the port driving cell,
-                                from which the Liberty views were written; a record only,
-                                since it still sources the sign-off procedure
-``vence_gmc_pins.txt``          pin order: every signal pin with its edge, layer and position
-                                along the edge, edge by edge from the die's origin
-``vence_gmc_scan.txt``          scan chains: each chain's pins, clock domain and length, and
-                                its flops in shift order with the polarity of each link
-``vence_gmc_crossing_SS.txt``,  worst setup (SS) and hold (FF) slack of the paths between
-``vence_gmc_crossing_FF.txt``   ``clk`` and ``cfg_clk``, each corner in a session of its own
-==============================  ==============================================================
+==================================  ==============================================================
+file                                content
+==================================  ==============================================================
+``vence_gmc.gds``                   GDS with the standard cells' layout; the ten SRAM macros are
+                                    empty references, since the kit ships no layout for them,
+                                    and the chip's GDS merge fills them
+``vence_gmc.lef``                   LEF abstract with pins and obstructions
+``GRADE_ss.lib``,                   one Liberty timing view per grade and corner, each written
+``GRADE_tt.lib``,                   in a session of its own, from the grade's constraints without
+``GRADE_ff.lib``                    the port driving cell, with the parasitics read first
+``vence_gmc.v``                     the routed netlist, with scan and the spare cells
+``vence_gmc.spef``                  parasitics; the kit has one set of extraction rules, so one
+                                    file serves every corner
+``GRADE.sdc``                       functional constraints of the grade, standalone
+``vence_gmc_shift.sdc``,            scan shift and scan capture constraints, standalone, the same
+``vence_gmc_capture.sdc``           at both grades
+``GRADE_views.sdc``                 the grade's functional constraints without the port driving
+                                    cell, from which its Liberty views were written; a record
+                                    only, since it still sources the sign-off procedure
+``vence_gmc_pins.txt``              pin order: every signal pin with its edge, layer and position
+                                    along the edge, edge by edge from the die's origin
+``vence_gmc_scan.txt``              scan chains: each chain's pins, clock domain and length, and
+                                    its flops in shift order with the polarity of each link
+``GRADE_crossing_SS.txt``,          worst setup (SS) and hold (FF) slack of the paths between
+``GRADE_crossing_FF.txt``           ``clk`` and ``cfg_clk`` at the grade's clocks, each corner in a
+                                    session of its own
+==================================  ==============================================================
 
 The constraints in the repository source the sign-off command's procedure
 for the port reference (``at_mean_arrival``), which sets each port budget
-against the mean clock arrival at the block's registers. The three mode files
-of the hand-off are standalone instead. Each is written from the final
-database with the extracted parasitics, in a session of its own: the mode's
-constraints are read there and written back as the timer holds them, so each
-port budget is a plain ``set_input_delay`` or ``set_output_delay`` against
-its clock with the register clock pin that the procedure chose as
-``-reference_pin``. They source nothing and name no file, and the clocks are
-propagated.
-
-=========  ===========  ===================================================
-mode       clock        reference pin of the port delays (run ``signoff-8``)
-=========  ===========  ===================================================
-func       ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
-func       ``cfg_clk``  ``u_regs.table_data_lo[31]$_SDFFE_PP0P_/CLK``
-shift      ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
-capture    ``clk``      ``u_cordic.g_stage[5].pixel_q[22]$_DFF_P_/CLK``
-=========  ===========  ===================================================
-
-The pin is chosen at the slow and fast corners together, as the one nearest
-the mean arrival at both, whereas sign-off chooses one at each corner. Timed
-with the routed database and SPEF, the written files give the same worst
-setup and hold slack as the repository's constraints in every mode.
+against the mean clock arrival at the block's registers. The functional
+constraints of each grade are its clock file followed by the functional
+budgets, which are the same in ps at both. The mode files of the hand-off
+are standalone instead. Each is written from the final database with the
+extracted parasitics, in a session of its own: the constraints are read
+there and written back as the timer holds them, so each port budget is a
+plain ``set_input_delay`` or ``set_output_delay`` against its clock with the
+register clock pin that the procedure chose as ``-reference_pin``. They
+source nothing and name no file, and the clocks are propagated. The Liberty
+views and the crossing slacks read the parasitics before the constraints as
+well, so every view takes its reference pin with the wires in.
 
 ``make handoff`` reads each file with the plain timer on the hand-off netlist
 and the kit's Liberty at all three corners, in a session of its own, and
 fails on any warning or error while reading, on a ``source`` or a path
-outside the hand-off, and on a clock that the mode's constraints create but
-the file lacks. At the top, the block is timed from its Liberty views or flat
+outside the hand-off, and on a clock that the constraints create but the
+file lacks. At the top, the block is timed from its Liberty views or flat
 from its netlist and SPEF with these files.
 
 Outline and pins
@@ -154,41 +153,50 @@ and no synchronizer, and its two trees are built to the same insertion delay.
 ``cfg_clk`` may be stopped low and restarted in phase, as the interface
 specification describes in its section Clocks.
 
-The mean clock arrival at the registers, from the pin, is 264 ps at SS,
-194 ps at TT and 154 ps at FF for ``clk``, and 263 ps, 192 ps and 151 ps for
-``cfg_clk`` (sign-off ``clocks``, run ``signoff-8``). The top balances both
-clock pins to one arrival.
+The mean clock arrival at the registers, from the pin, is @CLKSS@ ps at SS
+and @CLKFF@ ps at FF for ``clk``, and @CFGSS@ ps and @CFGFF@ ps for ``cfg_clk``
+(sign-off ``clocks``, run ``signoff-10``). The top balances both clock pins to
+one arrival. At the port registers the insertion stays under 300 ps at SS
+(``make clock-insertion``), the limit that the 1.25 GHz grade's output
+budgets set (*VENCE-GMC floorplan and clocking*, section Clocking).
 
 The skew allowed between ``clk`` and ``cfg_clk`` at the block's pins follows
 from the worst slack of the paths between the two domains, measured from the
 routed database with extracted parasitics, 5% OCV and the full setup (27 ps)
-and hold (8 ps) uncertainty (``vence_gmc_crossing_*.txt``, run
-``signoff-8``). The release 1.1 change adds paths between the two domains
-and keeps clear of these figures (at least 43 ps of hold at FF).
+and hold (8 ps) uncertainty, at each grade's clocks
+(``GRADE_crossing_*.txt``, run ``signoff-10``). Hold is checked between edges
+that coincide, so it is the same at both grades.
 
-==================  ===========  ========================================  =====================================
-path                check        worst slack                               end points
-==================  ===========  ========================================  =====================================
-clk to cfg_clk      setup, SS    310.7 ps                                  ``u_control.table_write_ack`` to
-                                                                           ``u_regs.table_address[4]``
-cfg_clk to clk      setup, SS    95.2 ps                                   ``u_regs.diff_gate[2]`` to
-                                                                           ``u_control.alpha[5]``
-clk to cfg_clk      hold, FF     36.7 ps                                   ``u_control.window_open`` to
-                                                                           ``u_regs.window_commit``
-cfg_clk to clk      hold, FF     28.6 ps                                   ``u_regs.focus[1]`` to
-                                                                           ``u_control.focus_sampled[1]``
-==================  ===========  ========================================  =====================================
+==================  ===========  ==========  ==========  =====================================
+path                check        1.125 GHz   1.25 GHz    end points
+==================  ===========  ==========  ==========  =====================================
+clk to cfg_clk      setup, SS    @CS1@ ps    @CS2@ ps    ``u_control.excess`` to
+                                                         ``u_regs.s_axil_rdata``
+cfg_clk to clk      setup, SS    @FS1@ ps    @FS2@ ps    ``u_regs.diff_gate`` to
+                                                         ``u_control.alpha``
+clk to cfg_clk      hold, FF     @CH@ ps     @CH@ ps     ``u_control.frame_diff`` to
+                                                         ``u_regs.s_axil_rdata``
+cfg_clk to clk      hold, FF     @FH@ ps     @FH@ ps     ``u_regs.table_data_hi`` to
+                                                         ``u_control.bcast_data``
+==================  ===========  ==========  ==========  =====================================
 
 If ``cfg_clk`` arrives later than ``clk``, the paths from ``clk`` to
 ``cfg_clk`` lose hold margin and those from ``cfg_clk`` to ``clk`` lose setup
-margin, so the late skew may be at most min(36.7, 95.2) = 36.7 ps. If it
-arrives earlier, the paths from ``clk`` lose setup margin and those into
-``clk`` lose hold margin, so the early skew may be at most
-min(310.7, 28.6) = 28.6 ps. The top must therefore keep ``cfg_clk`` within
-28 ps before and 36 ps after ``clk`` at the pins, at every corner, and less
-where its own timing of the block (flat or from the views) reads these paths
-worse than the block's. These figures leave out the paths that start or end
-at a port, which the port budgets below cover.
+margin, so the late skew may be at most the smaller of the two. If it arrives
+earlier, the paths from ``clk`` lose setup margin and those into ``clk`` lose
+hold margin. The top must therefore keep ``cfg_clk`` within these limits of
+``clk`` at the pins, at every corner, and less where its own timing of the
+block (flat or from the views) reads these paths worse than the block's:
+
+=========  ====================  ===================
+grade      ``cfg_clk`` early by  ``cfg_clk`` late by
+=========  ====================  ===================
+1.125 GHz  @E1@ ps               @L1@ ps
+1.25 GHz   @E2@ ps               @L2@ ps
+=========  ====================  ===================
+
+These figures leave out the paths that start or end at a port, which the port
+budgets below cover.
 
 Port environment
 ================
@@ -206,19 +214,21 @@ ports                               clock      input delay       output delay   
 ==================================  =========  ================  ================  ======================================
 ``s_axis_*`` (but ``tready``),      ``clk``    0 to 355 ps                         355 ps to deliver, from the edge
 ``rst_n``
-``s_axis_tready``                   ``clk``                      0 to 355 ps       355 ps to take, valid 534 ps after
-                                                                                   the edge
-``m_axis_*`` (but ``tready``)       ``clk``                      0 to 355 ps       355 ps to take, valid 534 ps after
-                                                                                   the edge
+``s_axis_tready``                   ``clk``                      0 to 355 ps       355 ps to take, valid 534 ps
+                                                                                   (1.125 GHz) or 445 ps (1.25 GHz)
+                                                                                   after the edge
+``m_axis_*`` (but ``tready``)       ``clk``                      0 to 355 ps       355 ps to take, valid 534 ps or
+                                                                                   445 ps after the edge
 ``m_axis_tready``                   ``clk``    0 to 400 ps                         400 ps to deliver, from the edge
-``s_axil_*``                        cfg_clk    0 to 890 ps       0 to 890 ps       890 ps each way, of 1,778 ps
+``s_axil_*``                        cfg_clk    0 to 890 ps       0 to 890 ps       890 ps each way, of 1,778 ps or
+                                                                                   1,600 ps
 ``scan_in*``, ``scan_en``,          ``clk``    0 to 355 ps       0 to 355 ps       355 ps each way; static in
 ``test_mode``, ``scan_out*``                                                       functional use
 every port, shift and capture       ``clk``    0 to 1,000 ps     0 to 1,000 ps     1,000 ps each way, of 4,000 ps
 ==================================  =========  ================  ================  ======================================
 
-The worst port skew at the registers is 25.1 ps (sign-off ``clocks``, run
-``signoff-8``).
+The worst port skew at the registers is @SKEW@ ps (sign-off ``clocks``, run
+``signoff-10``), against a limit of 5% of the period (40 ps at 1.25 GHz).
 
 Supply
 ======
@@ -232,17 +242,19 @@ and M2 followpin rails. The top connects its own grid to the M9 straps (and
 may use the M8 straps) by vias at the crossings, for example with M9 straps
 of its own on the block's 21.6 um pitch.
 
-The static IR drop is 1.33% per rail, an estimate: sign-off fed each rail at
-every M9 pin shape, because the chip's bump plan is not known yet, and took
-2 mW for each 256x64 SRAM and 1 mW for each 256x32. With real bumps the drop
-will be larger, and the top must redo it with its own feed points. The
-block's own share of the 3% limit has to leave room for the top's drop, since
-the two add.
+The static IR drop is @IR1@% per rail at 1.125 GHz and @IR2@% at 1.25 GHz, an
+estimate: sign-off fed each rail at every M9 pin shape, because the chip's
+bump plan is not known yet, and took 2 mW for each 256x64 SRAM and 1 mW for
+each 256x32 at 1.125 GHz, and 2.23 mW and 1.12 mW at 1.25 GHz. With real bumps
+the drop will be larger, and the top must redo it with its own feed points.
+The block's own share of the 3% limit has to leave room for the top's drop,
+since the two add.
 
-The block's power at the workload (the bench's sustained run at 1.125 GHz) is
-74.0 mW at TT, of which the SRAMs take 49.6 mW and the clock 4.6 mW. It is an
-estimate, because the SRAMs have a typical view only (sign-off ``power``,
-run ``signoff-8``).
+The block's power at the workload (the bench's sustained run) is @P1@ mW at
+1.125 GHz and @P2@ mW at 1.25 GHz, at TT (sign-off ``power``, run
+``signoff-10``). Of the leakage, the SLVT cells that the threshold step put in
+add @LEAK@ mW at TT over their LVT twins (``make check-final``). It is an
+estimate, because the SRAMs have a typical view only.
 
 Routing over the block
 ======================
@@ -276,13 +288,14 @@ Test
 ====
 
 There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
-12,776 flops. Chain 7 holds the configuration domain's 307 flops, and the
-other 15 hold 831 or 832 flops each of the ``clk`` domain. The 92 flops of the
-spare cells are in no chain. Two of them carry the release 1.1 change (the
-lines-written flag and its copy of the ``FRAME_LINES`` write decode), so scan
-can neither set nor observe them, and the thirteen gates of the change up to the
-previous-frame-valid flop are not covered by scan patterns. Joining them to
-a chain would have changed the chains and this file.
+13,604 flops. Chain 7 holds the configuration domain's 307 flops, and the
+other 15 hold 886 or 887 flops each of the ``clk`` domain. The 92 flops of the
+spare cells are in no chain. The chains are longer than release 1.1's (12,776
+flops), because the grade's RTL changes added registers, and the two flops of
+the release 1.1 change (the lines-written flag and the write-seen flag of
+``FRAME_LINES``) are now built from the RTL and sit in chain 6, so scan covers
+them and their gates. A test program for release 1.1 must therefore be
+regenerated from the new ``vence_gmc_scan.txt``.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and ``clk`` runs at up to
 250 MHz (4.0 ns). ``cfg_clk`` is not used, because ``test_mode`` moves the
@@ -290,8 +303,10 @@ configuration domain onto ``clk``, so every chain shifts on ``clk``. For
 capture, ``scan_en`` falls to 0 and ``test_mode`` stays 1. Every clock gate is
 then open and each flop takes its functional input at the next ``clk`` edge,
 again at 4.0 ns. Both modes were closed with 27 ps of setup and 8 ps of hold
-uncertainty and 1.0 ns budgets on every port, and the worst hold slack in
-either mode is 11.0 ps (sign-off ``slack``, run ``signoff-8``).
+uncertainty and 1.0 ns budgets on every port, at both grades, since the test
+clock does not change with the grade. Each mode had its own hold repair, and
+the worst hold slack in either mode is @TESTHOLD@ ps (sign-off ``slack``, run
+``signoff-10``).
 
 A test program reads the chains from ``vence_gmc_scan.txt``. Each chain
 starts with a line that gives its pins, domain and length, and lists its

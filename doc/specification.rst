@@ -361,11 +361,9 @@ interface specification.
 In test, ``test_mode`` moves the configuration domain onto ``clk`` in
 ``gmc_clock_mux``; ``scan_en`` shifts the 16 chains. Every flop is a scan flop
 and every clock gate has its test enable driven by ``scan_en | test_mode``.
-Two flops stay out of the chains: the lines-written flag and the copy of the
-``FRAME_LINES`` write decode, which release 1.1 built from spare flops by a
-metal-only change. Joining them to a chain would change the chains' lengths
-and the scan description, so scan cannot set or observe them, and the gates
-between them and previous-frame-valid are not tested by scan.
+The lines-written flag and the copy of the ``FRAME_LINES`` write decode are
+scan flops in the chains like every other. (Release 1.1 built them from spare
+flops by a metal-only change, outside the chains.)
 
 ==========  ===========  =============  ===========================================
 mode        ``scan_en``  ``test_mode``   clocks

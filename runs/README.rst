@@ -23,6 +23,14 @@ release-1.0  bf38dd6  sign-off, PASS  +27.3      0          +10.6       n/a     
 signoff-7    80d1d24  sign-off, FAIL  +28.0      0          +10.7       n/a         0          17,328        `signoff-7 <signoff-7.rst>`_
 signoff-8    c10254b  sign-off, PASS  +27.5      0          +11.0       n/a         0          17,328        `signoff-8 <signoff-8.rst>`_
 release-1.1  7dbf1a1  sign-off, PASS  +27.5      0          +11.0       n/a         0          17,328        `release-1.1 <release-1.1.rst>`_
+worklist-1   7dbf1a1  timing only     -61.5      -14,720    +14.4       n/a         not run    17,328        `worklist-1 <worklist-1.rst>`_
+grade-1/1    62fc4d1  global route    -64.3      not kept   not kept    none        not run    not kept      `grade-1 <grade-1.rst>`_
+grade-1/2    62fc4d1  placement       -204.0     -34,363    not timed   n/a         n/a        16,684        `grade-1 <grade-1.rst>`_
+grade-1/3    8170d27  timing only     -2.2       -2.2       +12.0       none        0          not kept      `grade-1 <grade-1.rst>`_
+grade-1/4    3cb2ec8  ECO             +9.3       0          +11.7       none        0          not kept      `grade-1 <grade-1.rst>`_
+grade-1/5    5f97eca  ECO             +5.4       0          +12.0       none        0          17,678        `grade-1 <grade-1.rst>`_
+signoff-9    d8ca23a  sign-off, FAIL  +4.3       0          +10.6       n/a         0          17,678        `signoff-9 <signoff-9.rst>`_
+grade-1/6    8da189c  ECO             +12.0      0          +11.9       none        0          not kept      `grade-1 <grade-1.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -32,6 +40,9 @@ own extraction. Commit ``ac090f9`` covers runs that changed the layout scripts
 on the way to it; each record says what was changed. ``runs/signoff.csv`` holds
 the figures recorded by ``signoff-6`` for the release 1.0 layout
 (``vence_gmc``) and by ``signoff-8`` for release 1.1 (``vence_gmc-eco``).
-Runs ``signoff-7`` and later are release 1.1: the ECO on the release 1.0
-layout, whose area and placement are those of 1.0.
+Runs ``signoff-7`` to ``release-1.1`` are release 1.1: the ECO on the
+release 1.0 layout, whose area and placement are those of 1.0. The rows from
+``worklist-1`` on are the 1.25 GHz grade: their slacks are at 0.8 ns, and the
+``grade-1`` rows are the flow's own timer. ``worklist-1`` timed the release
+1.1 layout with the grade's constraints.
 

@@ -49,6 +49,14 @@ bench timed writes         the generator's cut moved from offset +1    fails at 
                            to 0 or +2; the write start skewed by 2     as -2"; "did not wait in the skid"
                            cycles; a skid write 80 cycles after
                            acceptance
+``make clock-insertion``   the 1.25 GHz clocks with 100 ps of source   "FAIL clk insertion 373.4 ps at SS over
+                           latency on ``clk``, in a scratch copy       300 ps", CLOCK INSERTION FAILED (1),
+                                                                       exit 1
+SLVT leakage report        a final DEF that is not there               "FAIL inputs ORD-0003", exit 1, so
+(``make check-final``)                                                 ``make check-final`` fails
+extra bench runs           the three surviving mutants of the          ``short_lines`` catches the first line
+                           sign-off draw                               count, ``cut_level`` the scene-cut compare,
+                                                                       ``cusp_carry`` the triangle compare
 =========================  ==========================================  ===========================================
 
 The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
