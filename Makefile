@@ -50,7 +50,7 @@ MODE_SDC := constraints/vence_gmc_clocks.sdc constraints/vence_gmc_fast_clocks.s
 SYNTH_INPUTS := rtl/files.f $(RTL) tools/synth.tcl flow/platform.tcl constraints/vence_gmc_clocks.sdc \
   constraints/vence_gmc.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
+  flow/pins.tcl flow/release_pins.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/scan_plan.tcl flow/path_levels.tcl
 CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl

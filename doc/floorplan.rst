@@ -187,6 +187,13 @@ lane 2      1      INVx4 (cluster 4)
 Pins
 ====
 
+The pins stand where release 1.1 placed them, so that the top takes release
+1.2 behind the same abstract. ``flow/release_pins.tcl`` holds their places,
+written by ``scripts/release_pins.py`` from release 1.1's final DEF, and the
+floorplan places each pin there. Release 1.1 placed them by these rules,
+which release 1.0 set, and sign-off compares the pins, pin order and outline
+with release 1.1's layout at every run (its ``frozen`` check).
+
 ============================================  =========  ===========================================
 pins                                          edge       place
 ============================================  =========  ===========================================

@@ -3,7 +3,6 @@
 source flow/scan_plan.tcl
 
 set column_width 6.0
-set north [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set chain_domains [[odb::dbStringProperty_find $block scan_chain_domains] getValue]
 set flop_domains [scan_flops_by_domain]
 
@@ -25,40 +24,6 @@ proc port_net {name} {
   return $net
 }
 
-# An x on the north edge at least 0.5 um from every pin already there, as
-# near the wanted x as the M5 tracks allow. Other pins of the middle share
-# this edge, and two pins on one spot stop the global router.
-proc free_north_x {x} {
-  global block north
-  set taken {}
-  foreach port [$block getBTerms] {
-    foreach pin [$port getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[ord::dbu_to_microns [$box yMax]] >= $north - 0.01} {
-          lappend taken [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        }
-      }
-    }
-  }
-  set pitch 0.048
-  set base [expr {round($x / $pitch) * $pitch}]
-  for {set step 0} {$step < 200} {incr step} {
-    foreach candidate [list [expr {$base + $step * $pitch}] [expr {$base - $step * $pitch}]] {
-      set clear 1
-      foreach other $taken {
-        if {abs($other - $candidate) < 0.5} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        return $candidate
-      }
-    }
-  }
-  error "no free place on the north edge near x $x"
-}
-
 # A flop whose data comes straight from an input port is the first stage
 # behind that pin, and must not end a chain.
 proc first_stage {flop} {
@@ -68,8 +33,8 @@ proc first_stage {flop} {
 
 # Each domain's flops are sorted west to east and cut into as many equal
 # shares as the domain has chains, which are numbered west to east. Inside a
-# share the chain runs down and up columns of the strip, and its pins move
-# onto the north edge above its two ends.
+# share the chain runs down and up columns of the strip. Its pins keep their
+# places from the floorplan, above its part of the strip.
 foreach domain {clk cfg} {
   set chains [lsearch -all -exact $chain_domains $domain]
   set flops {}
@@ -125,8 +90,6 @@ foreach domain {clk cfg} {
         odb::dbNet_destroy $tied
       }
     }
-    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [free_north_x $west] $north] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [free_north_x [lindex $members end 0]] $north] -force_to_die_boundary
     puts [format "Scan chain %2d: %s domain, %d flops, x %.1f to %.1f" \
       $chain $domain [llength $order] $west [lindex $members end 0]]
   }
