@@ -1,8 +1,6 @@
 # ECO on the routed layout: repair on extracted wires, incremental route
 source flow/views.tcl
 read_db $build_dir/route.odb
-set ::clock_tree_built 1
-read_func_constraints
 source flow/rc.tcl
 source $::env(LAYOUT_HOOKS)
 set_dont_use [concat $layout_dont_use $slvt_cells]
@@ -21,6 +19,13 @@ proc extract_for_timing {} {
   read_spef -corner fast $build_dir/eco.spef
 }
 extract_for_timing
+
+# Constraints after the parasitics, so that the port delays take their
+# reference pin with the wires in, as sign-off does. Read before them, the
+# pin came from arrivals without wire delay, and the AXI4-Lite inputs read
+# hold about 5 ps better than in sign-off.
+set ::clock_tree_built 1
+read_func_constraints
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -3,8 +3,6 @@
 source flow/views.tcl
 set mode $::env(HOLD_MODE)
 read_db $build_dir/$::env(HOLD_FROM).odb
-set ::clock_tree_built 1
-read_constraints constraints/vence_gmc_$mode.sdc
 source flow/rc.tcl
 set block [ord::get_db_block]
 set_dont_use [concat $layout_dont_use $slvt_cells]
@@ -24,6 +22,11 @@ proc extract_for_timing {} {
   read_spef -corner fast $build_dir/hold_$mode.spef
 }
 extract_for_timing
+
+# Constraints after the parasitics, so that the port delays take their
+# reference pin with the wires in, as sign-off does
+set ::clock_tree_built 1
+read_constraints constraints/vence_gmc_$mode.sdc
 set hold_target 10.0
 set before [sta::worst_slack -min]
 puts [format "%s hold before repair: %.1f ps" $mode $before]
