@@ -475,6 +475,22 @@ ECO                        +24.6       0      +16.3      60%
 sign-off                   +27.3       0      +10.6      60.1%
 =========================  ==========  =====  =========  ===========
 
+The release 1.2 layout closes at 0.8 ns (run ``signoff-10``). Its stages
+read as follows, the sign-off row at 1.25 GHz. The tree stage reads worse
+than placement because the tree builder spends skew on timing, and the
+repair on the global routes takes it back.
+
+=========================  ==========  =====  =========  ===========
+stage                      setup (ps)  TNS    hold (ps)  utilization
+=========================  ==========  =====  =========  ===========
+placement, ideal clocks    -44.5       -7183             59%
+clock tree                 -55.5       -8157  +1.4       60%
+global route               +8.9        0      +8.8       61%
+detailed route             +8.6        0      +7.7       61%
+ECO                        +8.6        0      +11.5      61%
+sign-off                   +13.2       0      +9.7       61.7%
+=========================  ==========  =====  =========  ===========
+
 Hand-off views
 ==============
 

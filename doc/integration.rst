@@ -104,11 +104,13 @@ edge, each chain's pair above the part of the strip that the chain covers.
 No pin is on the south edge.
 
 The pin order below is by group, from ``vence_gmc_pins.txt`` of run
-``signoff-8``, equal to that of release 1.0. Positions are pin centres in um, along the edge from the die's
-origin (y on the west and east edges, x on the north edge), and bits are in
-order with a pitch of 0.096 um inside each group. The pin constraints of the
-flow are the one source of this order, and the file is rewritten from the
-final database at every hand-off.
+``signoff-10``, equal to that of releases 1.0 and 1.1. Positions are pin
+centres in um, along the edge from the die's origin (y on the west and east
+edges, x on the north edge), and bits are in order with a pitch of 0.096 um
+inside each group. The floorplan places every pin where release 1.1 has it,
+from the table that ``scripts/release_pins.py`` wrote from release 1.1's
+final DEF, and the file is rewritten from the final database at every
+hand-off.
 
 =====================  =====  =====  ==================  ==============================================
 group                  edge   layer  span (um)           order within the group
@@ -153,8 +155,8 @@ and no synchronizer, and its two trees are built to the same insertion delay.
 ``cfg_clk`` may be stopped low and restarted in phase, as the interface
 specification describes in its section Clocks.
 
-The mean clock arrival at the registers, from the pin, is @CLKSS@ ps at SS
-and @CLKFF@ ps at FF for ``clk``, and @CFGSS@ ps and @CFGFF@ ps for ``cfg_clk``
+The mean clock arrival at the registers, from the pin, is 264.5 ps at SS
+and 154.9 ps at FF for ``clk``, and 253.9 ps and 149.7 ps for ``cfg_clk``
 (sign-off ``clocks``, run ``signoff-10``). The top balances both clock pins to
 one arrival. At the port registers the insertion stays under 300 ps at SS
 (``make clock-insertion``), the limit that the 1.25 GHz grade's output
@@ -170,14 +172,14 @@ that coincide, so it is the same at both grades.
 ==================  ===========  ==========  ==========  =====================================
 path                check        1.125 GHz   1.25 GHz    end points
 ==================  ===========  ==========  ==========  =====================================
-clk to cfg_clk      setup, SS    @CS1@ ps    @CS2@ ps    ``u_control.excess`` to
+clk to cfg_clk      setup, SS    229.8 ps    140.8 ps    ``u_control.excess`` to
                                                          ``u_regs.s_axil_rdata``
-cfg_clk to clk      setup, SS    @FS1@ ps    @FS2@ ps    ``u_regs.diff_gate`` to
-                                                         ``u_control.alpha``
-clk to cfg_clk      hold, FF     @CH@ ps     @CH@ ps     ``u_control.frame_diff`` to
-                                                         ``u_regs.s_axil_rdata``
-cfg_clk to clk      hold, FF     @FH@ ps     @FH@ ps     ``u_regs.table_data_hi`` to
-                                                         ``u_control.bcast_data``
+cfg_clk to clk      setup, SS    176.6 ps    87.6 ps     ``u_regs.frame_lines`` to
+                                                         ``u_ingress.s_axis_tready``
+clk to cfg_clk      hold, FF     37.1 ps     37.1 ps     ``u_control.window_open`` to
+                                                         ``u_regs.window_request``
+cfg_clk to clk      hold, FF     29.8 ps     29.8 ps     ``u_regs.focus`` to
+                                                         ``u_control.focus_sampled``
 ==================  ===========  ==========  ==========  =====================================
 
 If ``cfg_clk`` arrives later than ``clk``, the paths from ``clk`` to
@@ -191,8 +193,8 @@ block (flat or from the views) reads these paths worse than the block's:
 =========  ====================  ===================
 grade      ``cfg_clk`` early by  ``cfg_clk`` late by
 =========  ====================  ===================
-1.125 GHz  @E1@ ps               @L1@ ps
-1.25 GHz   @E2@ ps               @L2@ ps
+1.125 GHz  29.8 ps               37.1 ps
+1.25 GHz   29.8 ps               37.1 ps
 =========  ====================  ===================
 
 These figures leave out the paths that start or end at a port, which the port
@@ -227,7 +229,7 @@ ports                               clock      input delay       output delay   
 every port, shift and capture       ``clk``    0 to 1,000 ps     0 to 1,000 ps     1,000 ps each way, of 4,000 ps
 ==================================  =========  ================  ================  ======================================
 
-The worst port skew at the registers is @SKEW@ ps (sign-off ``clocks``, run
+The worst port skew at the registers is 15.7 ps (sign-off ``clocks``, run
 ``signoff-10``), against a limit of 5% of the period (40 ps at 1.25 GHz).
 
 Supply
@@ -242,7 +244,7 @@ and M2 followpin rails. The top connects its own grid to the M9 straps (and
 may use the M8 straps) by vias at the crossings, for example with M9 straps
 of its own on the block's 21.6 um pitch.
 
-The static IR drop is @IR1@% per rail at 1.125 GHz and @IR2@% at 1.25 GHz, an
+The static IR drop is 1.50% per rail at 1.125 GHz and 1.66%% at 1.25 GHz, an
 estimate: sign-off fed each rail at every M9 pin shape, because the chip's
 bump plan is not known yet, and took 2 mW for each 256x64 SRAM and 1 mW for
 each 256x32 at 1.125 GHz, and 2.23 mW and 1.12 mW at 1.25 GHz. With real bumps
@@ -250,10 +252,10 @@ the drop will be larger, and the top must redo it with its own feed points.
 The block's own share of the 3% limit has to leave room for the top's drop,
 since the two add.
 
-The block's power at the workload (the bench's sustained run) is @P1@ mW at
-1.125 GHz and @P2@ mW at 1.25 GHz, at TT (sign-off ``power``, run
+The block's power at the workload (the bench's sustained run) is 75.3 mW at
+1.125 GHz and 83.6 mW mW at 1.25 GHz, at TT (sign-off ``power``, run
 ``signoff-10``). Of the leakage, the SLVT cells that the threshold step put in
-add @LEAK@ mW at TT over their LVT twins (``make check-final``). It is an
+add 0.0007 mW at TT over their LVT twins (``make check-final``). It is an
 estimate, because the SRAMs have a typical view only.
 
 Routing over the block
@@ -305,7 +307,7 @@ then open and each flop takes its functional input at the next ``clk`` edge,
 again at 4.0 ns. Both modes were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 1.0 ns budgets on every port, at both grades, since the test
 clock does not change with the grade. Each mode had its own hold repair, and
-the worst hold slack in either mode is @TESTHOLD@ ps (sign-off ``slack``, run
+the worst hold slack in either mode is 9.7 ps (sign-off ``slack``, run
 ``signoff-10``).
 
 A test program reads the chains from ``vence_gmc_scan.txt``. Each chain

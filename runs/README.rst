@@ -31,6 +31,9 @@ grade-1/4    3cb2ec8  ECO             +9.3       0          +11.7       none    
 grade-1/5    5f97eca  ECO             +5.4       0          +12.0       none        0          17,678        `grade-1 <grade-1.rst>`_
 signoff-9    d8ca23a  sign-off, FAIL  +4.3       0          +10.6       n/a         0          17,678        `signoff-9 <signoff-9.rst>`_
 grade-1/6    8da189c  ECO             +12.0      0          +11.9       none        0          not kept      `grade-1 <grade-1.rst>`_
+grade-1/7    3422012  ECO             +8.6       0          +11.5       none        0          not kept      `grade-1 <grade-1.rst>`_
+grade-1/8    dc6d2c8  ECO             +8.6       0          +11.5       none        0          17,666        `grade-1 <grade-1.rst>`_
+signoff-10   dc6d2c8  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `signoff-10 <signoff-10.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -38,11 +41,14 @@ repair, and the placed slack uses ideal clocks. Rows cts-1 and route-1 are the
 layout tool's own timer; the sign-off rows are the sign-off command's, from its
 own extraction. Commit ``ac090f9`` covers runs that changed the layout scripts
 on the way to it; each record says what was changed. ``runs/signoff.csv`` holds
-the figures recorded by ``signoff-6`` for the release 1.0 layout
-(``vence_gmc``) and by ``signoff-8`` for release 1.1 (``vence_gmc-eco``).
+the figures recorded by ``signoff-8`` for release 1.1 (``vence_gmc-eco``)
+and by ``signoff-10`` for release 1.2 at both grades (``vence_gmc`` and
+``vence_gmc_fast``); release 1.0's rows, from ``signoff-6``, were replaced
+by release 1.2's under the same name.
 Runs ``signoff-7`` to ``release-1.1`` are release 1.1: the ECO on the
 release 1.0 layout, whose area and placement are those of 1.0. The rows from
 ``worklist-1`` on are the 1.25 GHz grade: their slacks are at 0.8 ns, and the
 ``grade-1`` rows are the flow's own timer. ``worklist-1`` timed the release
-1.1 layout with the grade's constraints.
+1.1 layout with the grade's constraints. The ``signoff-10`` row is the
+1.25 GHz grade; at 1.125 GHz the same layout has +102.2 ps of setup.
 

@@ -21,8 +21,13 @@ run  change                      placed      tree        global route,    ECO   
      controller RTL                                                       hold 11.7
 5    all RTL changes             -16.2       -36.5       +9.3             +5.4,         run ``signoff-9``
                                                                           hold 12.0
-6    synthesis at the 1.125 GHz  -38.0       -44.0       +9.0             +12.0,        run
-     clocks                                                               hold 11.9     ``signoff-10``
+6    synthesis at the 1.125 GHz  -38.0       -44.0       +9.0             +12.0,        frozen check
+     clocks                                                               hold 11.9     failed
+7    pins as in release 1.1      -44.5       -55.5       +8.9             +8.6,         test-mode
+                                                                          hold 11.5     hold 5.6
+8    constraints after the       -44.5       -55.5       +8.9             +8.6,         run
+     parasitics in the ECO and                                            hold 11.5;    ``signoff-10``
+     hold stages                                                          shift 12.0
 ===  ==========================  ==========  ==========  ===============  ============  ============
 
 Run 1 (LVT and RVT, as release 1.1) ended on the route stage's gate, which
@@ -46,7 +51,7 @@ read-data registers at 347 ps against 241 ps at the earliest flop. A trial
 with the tree's skew bounded to 40 ps read -157 ps and was not kept, since
 the repair on the global routes recovered the skew in every run.
 
-Runs 4 to 6 took the RTL changes (specification, section 1.25 GHz grade).
+Runs 4 to 8 took the RTL changes (specification, section 1.25 GHz grade).
 The first build with them stopped in the floorplan: the lanes had grown, the
 east region had shrunk to 4.97 um, and its spare clusters no longer fitted
 beside the statistics bank's keep-out. The east region now keeps at least
@@ -74,4 +79,28 @@ highest effort gave 53.2% and 53.1%. Run 6 took the 1.125 GHz netlist. It
 placed 38.0 ps short (4.8% of the period, inside the 5% target), and the
 repair on the global routes and the ECO closed it with more slack than run 5
 (+12.0 ps), 7 SLVT cells and 5,681 hold buffers (5,072 BUFx2, 609 BUFx4);
-shift and capture needed no hold repair of their own. The layout is run 6's.
+shift and capture needed no hold repair of their own.
+
+The whole sign-off run of run 6's layout at 1.125 GHz passed every check but
+the frozen comparison with release 1.1, which found 117 pins moved
+(``clk`` from x 183.792 to 184.368 um, ``m_axis_tdata[0]`` from y 73.200 to
+53.904 um, and so on). The pin placer had placed each group anew from the new
+netlist and the middle region's new centre, and the scan stitch had moved the
+scan pins above the new chains' ends. Run 7 places all 224 signal pins where
+release 1.1 has them (``flow/release_pins.tcl``, written from release 1.1's
+final DEF), and the stitch leaves the scan pins in place. The floorplan's
+pins then equal release 1.1's in every shape. Run 7 placed 44.5 ps short
+(5.6% of the period), and closed in the ECO at +8.6 ps with 74 SLVT cells
+and 5,876 hold buffers (5,228 BUFx2, 648 BUFx4); shift and capture had
+10.3 ps of hold after the functional repair and needed none of their own.
+
+Sign-off of run 7's layout at 1.125 GHz passed all 29 checks, but read only
+5.6 ps of hold at FF in shift and capture, on the AXI4-Lite inputs
+(``s_axil_awaddr`` into ``u_regs.aw_word``), where our stages had read
+10.3 ps. The ECO and hold stages had read their constraints before the
+parasitics, so the port delays took a reference pin chosen without wire
+delay, as the release 1.1 views did (review finding L). Run 8 reads the
+constraints after the first extraction in both stages. Shift then read
+7.6 ps and its stage repaired it to 12.0 ps with 1,340 buffers. The final
+layout has 7,205 hold buffers (6,205 BUFx2, 1,000 BUFx4, 554 um2), against
+8,345 (638 um2) in release 1.1, and 74 SLVT cells. The layout is run 8's.
