@@ -34,6 +34,7 @@ grade-1/6    8da189c  ECO             +12.0      0          +11.9       none    
 grade-1/7    3422012  ECO             +8.6       0          +11.5       none        0          not kept      `grade-1 <grade-1.rst>`_
 grade-1/8    dc6d2c8  ECO             +8.6       0          +11.5       none        0          17,666        `grade-1 <grade-1.rst>`_
 signoff-10   dc6d2c8  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `signoff-10 <signoff-10.rst>`_
+release-1.2  1295701  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `release-1.2 <release-1.2.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
