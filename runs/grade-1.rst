@@ -99,7 +99,7 @@ Sign-off of run 7's layout at 1.125 GHz passed all 29 checks, but read only
 (``s_axil_awaddr`` into ``u_regs.aw_word``), where our stages had read
 10.3 ps. The ECO and hold stages had read their constraints before the
 parasitics, so the port delays took a reference pin chosen without wire
-delay, as the release 1.1 views did (review finding L). Run 8 reads the
+delay, as release 1.1's Liberty views had. Run 8 reads the
 constraints after the first extraction in both stages. Shift then read
 7.6 ps and its stage repaired it to 12.0 ps with 1,340 buffers. The final
 layout has 7,205 hold buffers (6,205 BUFx2, 1,000 BUFx4, 554 um2), against
