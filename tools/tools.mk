@@ -9,4 +9,8 @@ synthesize = gatesyn tools/synth.tcl $(1)
 # reach laypnr's own commands through the procedures of the hook file.
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-layout = BUILD_DIR=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads 8 -no_splash -exit $(1)
+
+# Results repeat exactly only at a fixed thread count. Releases are built at
+# 8; trials that run side by side may take 4.
+LAYOUT_THREADS ?= 8
+layout = BUILD_DIR=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1)
