@@ -61,14 +61,16 @@ foreach line [split [read $netlist] \n] {
   }
 }
 close $netlist
-# The outline was sized at 52% on the release 1.0 netlist (8,686.2 um2 of
-# cells and 6,320.2 um2 of macros) and is fixed since, so the verdict holds
-# that sizing. The netlist of this build fills the same core further, which
+# The outline is fixed, so the netlist being built must fill the core to
+# 52.0% or less at one decimal. The 52% at which the outline was sized on
+# the release 1.0 netlist (8,686.2 um2 of cells and 6,320.2 um2 of macros)
 # is reported beside it.
 set sizing [expr {100.0 * (8686.2 + 6320.2) / $core_area}]
 set start [expr {100.0 * $synth_area / $core_area}]
-verdict [expr {abs($sizing - 52.0) <= 1.0}] "outline sized at 52%" \
-  [format "%.1f%% of the release 1.0 netlist; this netlist %.1f%%" $sizing $start]
+set start_rounded [expr {round($start * 10.0) / 10.0}]
+verdict [expr {$start_rounded >= 51.0 && $start_rounded <= 52.0}] "starting utilization 52%" \
+  [format "%.1f%% (%.1f um2 of cells and macros); the outline was sized at %.1f%% on the release 1.0 netlist" \
+  $start $synth_area $sizing]
 
 # Macros: table banks upright on the south edge in lane order, even bank
 # mirrored (pins east), odd bank unmirrored (pins west); the statistics banks
