@@ -53,7 +53,8 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/mac
   flow/pins.tcl flow/release_pins.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/scan_plan.tcl flow/path_levels.tcl
-CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl
+CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl \
+  flow/scan_plan.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_report.tcl \
   flow/path_levels.tcl $(LAYOUT_HOOKS)
 ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl \

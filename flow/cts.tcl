@@ -117,14 +117,37 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
   -apply_ndr none
 report_cts -out_file $build_dir/cts_tree.rpt
 
-# SRAM clocks hang on the leaf net that clocks the bank's own read gate,
-# each through a buffer beside its pin. Wired straight on, the macro pin and
-# its wire slowed the read gate and put the read-data flops 48 ps behind the
-# rest of the tree.
+# SRAM clocks hang two levels above the leaf net that clocks the bank's own
+# read gate, each through a buffer beside its pin, so that a bank takes its
+# clock about 35 ps (FF) ahead of the registers that drive it. That covers
+# most of the macro's 50 ps hold check, which took about 750 hold buffers
+# when the banks were clocked with their registers. Setup into the banks
+# loses about 55 ps at SS, against at least 129 ps of slack at 0.8 ns on
+# release 1.2, and the read paths gain it. A trunk net is never taken.
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  set parent [$input getNet]
+  if {$parent eq "NULL" || [$parent isDoNotTouch]} {
+    return ""
+  }
+  return $parent
+}
 foreach macro $srams {
   set bank [join [lrange [split [$macro getName] .] 0 end-1] .]
   set gate [$block findInst $bank.u_read_gate.u_icg]
   set net [[$gate findITerm CLK] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent [tree_parent $net]
+    if {$parent eq ""} break
+    set net $parent
+  }
   set pin [$macro findITerm clk]
   $pin connect $net
   set pin_box [$pin getBBox]
@@ -134,7 +157,7 @@ foreach macro $srams {
   set outward [expr {$pin_x < [microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]] ? -2.0 : 2.0}]
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$macro getName]/clk] \
     -location [list [expr {$pin_x + $outward}] $pin_y] -buffer_name sram_clock -net_name sram_clock]
-  puts "SRAM clock: [$macro getName] behind [$buffer getName] on [$net getName]"
+  puts "SRAM clock: [$macro getName] behind [$buffer getName] on [$net getName], $level levels above the read gate"
 }
 
 # The builder balances the configuration flops through the mux's clk input,
@@ -167,6 +190,12 @@ for {set stage 0} {1} {incr stage} {
 set_dont_touch [get_nets -of_objects [get_pins $mux/A1]]
 detailed_placement
 
+source flow/scan_plan.tcl
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # The port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_func_constraints
@@ -177,7 +206,6 @@ write_clock_report $build_dir/cts_clocks_unrepaired.rpt
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -34,10 +34,9 @@ write_path_levels slow 40 $build_dir/route_levels.rpt
 
 # Each round repairs what extraction shows, then routes the nets whose
 # pins changed: sizing in LVT and RVT, then the threshold step on paths that
-# still fail, then hold with SLVT kept out. Rounds end when setup is met and
-# hold has 10 ps in hand, since a chip top times the block's flops 4 to 6 ps
-# worse. Shift and capture get their own hold repair in the next stages.
-set hold_target 10.0
+# still fail, then hold with delay cells. Rounds end when setup is met and
+# hold has the flow's target in hand. Shift and capture get their own hold
+# repair in the next stages.
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -49,7 +48,7 @@ for {set round 1} {$round <= 3} {incr round} {
   unset_dont_use $slvt_cells
   repair_setup_of_failing_paths -sequence vt_swap
   set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin [expr {$hold_target + 2.0}]
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1

@@ -27,14 +27,13 @@ extract_for_timing
 # reference pin with the wires in, as sign-off does
 set ::clock_tree_built 1
 read_constraints constraints/vence_gmc_$mode.sdc
-set hold_target 10.0
 set before [sta::worst_slack -min]
 puts [format "%s hold before repair: %.1f ps" $mode $before]
 
 if {$before < $hold_target} {
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
-  repair_timing -hold -hold_margin [expr {$hold_target + 2.0}]
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/hold_${mode}_drc.rpt -verbose 1

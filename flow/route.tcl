@@ -48,13 +48,12 @@ write_path_levels slow 40 $build_dir/groute_unrepaired.rpt
 
 # Repair on the global routes: sizes and buffers in LVT and RVT first, then
 # the threshold step, which may swap a cell of a path that still fails to
-# SLVT and touches no other. Hold is repaired last, with SLVT kept out.
+# SLVT and touches no other. Hold waits for extracted wires.
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $slvt_cells
 repair_setup_of_failing_paths -sequence vt_swap
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
 
