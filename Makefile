@@ -20,6 +20,7 @@
 #   make stall-broadcast   routed slack of the stall and the broadcast, both grades
 #   make check-final       SLVT share, utilization and SLVT leakage of the final layout
 #   make clock-insertion   clock insertion at the port registers, both grades
+#   make useful-skew       skew each register received, and whether it needs it
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
@@ -69,7 +70,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   flow/handoff_sdc.tcl
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
-  stall-broadcast check-final clock-insertion picture final-picture readme-picture model-test \
+  stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   verify bench-cases release-1.1 ci clean FORCE
 .DEFAULT_GOAL := place
 
@@ -263,6 +264,15 @@ stall-broadcast: $(BUILD)/final.def
 	  openroad -no_splash -exit scripts/report_stall_broadcast.tcl > $(BUILD)/stall_broadcast_$(grade).rpt 2>&1 \
 	  || status=1; echo "$(grade):"; sed -n '/^engine/,$$p' $(BUILD)/stall_broadcast_$(grade).rpt;) \
 	exit $$status
+
+# Skew that each register received from the tree, and whether its paths
+# meet at 0.8 ns without it. SKEW_DEF names another routed layout, such as
+# release 1.2's.
+SKEW_DEF ?= $(BUILD)/final.def
+useful-skew: $(SKEW_DEF)
+	LAYOUT_DEF=$(SKEW_DEF) SKEW_REPORT=$(BUILD)/useful_skew.tsv openroad -no_splash -exit scripts/report_useful_skew.tcl \
+	  > $(BUILD)/useful_skew.rpt 2>&1; status=$$?; \
+	  grep -E '^(clk|cfg_clk|useful|FAIL|USEFUL)' $(BUILD)/useful_skew.rpt; exit $$status
 
 # Clock insertion at the port registers, per grade, clock and corner
 clock-insertion: $(BUILD)/final.def

@@ -113,8 +113,13 @@ foreach net $trunk_nets {
   set_dont_touch [get_nets $net]
 }
 set_dont_touch [get_cells {clk_root* clk_west* clk_east* cfg_clk_root*}]
+
+# No skew on purpose. On release 1.2's routed layout at 0.8 ns no register
+# needed the skew that the tree had given it: every path into and out of
+# each register met with that register's skew taken away (make useful-skew).
+# Skew spent on setup had cost hold padding on the paths next to it.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -apply_ndr none
+  -apply_ndr none -useful_skew 0
 report_cts -out_file $build_dir/cts_tree.rpt
 
 # SRAM clocks hang two levels above the leaf net that clocks the bank's own

@@ -2,6 +2,7 @@
 source flow/views.tcl
 read_db $build_dir/route.odb
 source flow/rc.tcl
+set block [ord::get_db_block]
 source $::env(LAYOUT_HOOKS)
 set_dont_use [concat $layout_dont_use $slvt_cells]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -54,6 +55,32 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
   extract_for_timing
 }
+
+# SLVT back to LVT wherever the path keeps 5 ps at 0.8 ns without it. The
+# flavours share their footprint, so no wire changes, and the slower cell
+# only adds hold.
+set slvt_count 0
+set returned 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_SL $master]} continue
+  incr slvt_count
+  set name [$inst getName]
+  replace_cell $name [string range $master 0 end-3]_L
+  set worst inf
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < 5.0} {
+    replace_cell $name $master
+  } else {
+    incr returned
+  }
+}
+puts "SLVT back to LVT: $returned of $slvt_count cells"
 
 report_design_area
 report_worst_slack -max
