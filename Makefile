@@ -58,10 +58,10 @@ CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.
   flow/scan_plan.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_report.tcl \
   flow/path_levels.tcl $(LAYOUT_HOOKS)
-ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/clock_report.tcl flow/path_levels.tcl \
+ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/hold_plan.tcl flow/clock_report.tcl flow/path_levels.tcl \
   $(LAYOUT_HOOKS)
-HOLD_SHIFT_INPUTS := $(BUILD)/eco.odb $(VIEWS) constraints/vence_gmc_shift.sdc flow/hold.tcl flow/path_levels.tcl
-HOLD_CAPTURE_INPUTS := $(BUILD)/hold_shift.odb $(VIEWS) constraints/vence_gmc_capture.sdc flow/hold.tcl \
+HOLD_SHIFT_INPUTS := $(BUILD)/eco.odb $(VIEWS) constraints/vence_gmc_shift.sdc flow/hold.tcl flow/hold_plan.tcl flow/path_levels.tcl
+HOLD_CAPTURE_INPUTS := $(BUILD)/hold_shift.odb $(VIEWS) constraints/vence_gmc_capture.sdc flow/hold.tcl flow/hold_plan.tcl \
   flow/path_levels.tcl
 FINAL_INPUTS := $(BUILD)/hold_capture.odb $(VIEWS) flow/final.tcl
 GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py

@@ -1,5 +1,6 @@
 # ECO on the routed layout: repair on extracted wires, incremental route
 source flow/views.tcl
+source flow/hold_plan.tcl
 read_db $build_dir/route.odb
 source flow/rc.tcl
 set block [ord::get_db_block]

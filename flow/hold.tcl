@@ -1,6 +1,7 @@
 # Hold repair of one test mode against its own constraints (HOLD_MODE =
 # shift or capture), on the routed layout of the stage before (HOLD_FROM)
 source flow/views.tcl
+source flow/hold_plan.tcl
 set mode $::env(HOLD_MODE)
 read_db $build_dir/$::env(HOLD_FROM).odb
 source flow/rc.tcl
