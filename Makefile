@@ -21,6 +21,7 @@
 #   make check-final       SLVT share, utilization and SLVT leakage of the final layout
 #   make clock-insertion   clock insertion at the port registers, both grades
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
+#   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
 #
@@ -69,7 +70,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 ci clean FORCE
+  verify bench-cases release-1.1 release-1.2 ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -246,6 +247,26 @@ $(RELEASE_1_1_DIR)/built:
 	if [ "$$sum" != "$(RELEASE_1_1_DEF_MD5)" ]; then \
 	  echo "FAIL  release 1.1 final DEF md5 $$sum, expected $(RELEASE_1_1_DEF_MD5)"; exit 1; fi; \
 	echo "release 1.1 final DEF rebuilt: md5 $$sum"
+	@touch $@
+
+# Release 1.2, rebuilt at its own commit at the release's thread count. The
+# power and hold reports below measure its routed database.
+RELEASE_1_2 := 1295701
+RELEASE_1_2_DIR := build/release-1.2
+RELEASE_1_2_DEF_MD5 := fde3c9d22c3c074a03051d7cb7ab945f
+
+release-1.2: $(RELEASE_1_2_DIR)/built
+$(RELEASE_1_2_DIR)/built:
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)/src
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/src
+	@echo "release 1.2: see $(RELEASE_1_2_DIR)/make.log"
+	@$(MAKE) -C $(RELEASE_1_2_DIR)/src final > $(RELEASE_1_2_DIR)/make.log 2>&1 \
+	  || { tail -30 $(RELEASE_1_2_DIR)/make.log; exit 1; }
+	@sum=$$(md5sum < $(RELEASE_1_2_DIR)/src/build/vence_gmc/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_1_2_DEF_MD5)" ]; then \
+	  echo "FAIL  release 1.2 final DEF md5 $$sum, expected $(RELEASE_1_2_DEF_MD5)"; exit 1; fi; \
+	echo "release 1.2 final DEF rebuilt: md5 $$sum"
 	@touch $@
 
 early: $(BUILD)/place.odb
