@@ -14,3 +14,6 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 # 8; trials that run side by side may take 4.
 LAYOUT_THREADS ?= 8
 layout = BUILD_DIR=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1)
+
+# The same on the database of another build folder: folder, script
+layout_on = BUILD_DIR=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(2)
