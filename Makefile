@@ -22,6 +22,7 @@
 #   make clock-insertion   clock insertion at the port registers, both grades
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
+#   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
 #
@@ -70,7 +71,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 release-1.2 ci clean FORCE
+  verify bench-cases release-1.1 release-1.2 power-groups ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -268,6 +269,31 @@ $(RELEASE_1_2_DIR)/built:
 	  echo "FAIL  release 1.2 final DEF md5 $$sum, expected $(RELEASE_1_2_DEF_MD5)"; exit 1; fi; \
 	echo "release 1.2 final DEF rebuilt: md5 $$sum"
 	@touch $@
+
+# Power and hold reports of one routed database: release 1.2's by default,
+# and that of this checkout with RECOVERY_ROOT=. RECOVERY_NAME=NAME. Sign-off
+# runs in the database's own tree, whose configurations name its layout.
+RECOVERY_ROOT ?= $(RELEASE_1_2_DIR)/src
+RECOVERY_NAME ?= release-1.2
+RECOVERY_BUILD := $(RECOVERY_ROOT)/build/vence_gmc
+RECOVERY_OUT := build/recovery/$(RECOVERY_NAME)
+
+# Power at the workload, TT, by group, at each grade's clocks
+$(RECOVERY_OUT)/power_%/report.json: $(RECOVERY_BUILD)/final.def
+	@mkdir -p $(RECOVERY_OUT)
+	@$(MAKE) -C $(RECOVERY_ROOT) bench-cases
+	@echo "signoff power $*: see $(RECOVERY_OUT)/power_$*.log"
+	@cd $(RECOVERY_ROOT) && signoff run signoff/$*.toml --only power --out $(CURDIR)/$(RECOVERY_OUT)/power_$* \
+	  > $(CURDIR)/$(RECOVERY_OUT)/power_$*.log 2>&1 || { tail -30 $(CURDIR)/$(RECOVERY_OUT)/power_$*.log; exit 1; }
+
+power-groups: $(foreach grade,$(GRADES),$(RECOVERY_OUT)/power_$(grade)/report.json)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  python3 scripts/power_groups.py $(RECOVERY_OUT)/power_$$grade $(RECOVERY_BUILD)/final.v $(RECOVERY_ROOT) \
+	    signoff/$$grade.toml --label $$grade > $(RECOVERY_OUT)/power_$$grade.rpt 2>&1 || status=1; \
+	  cat $(RECOVERY_OUT)/power_$$grade.rpt; \
+	done; \
+	exit $$status
 
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc_fast.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
