@@ -23,6 +23,8 @@
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
 #   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
+#   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
+#   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
 #
@@ -71,7 +73,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 release-1.2 power-groups ci clean FORCE
+  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -292,6 +294,44 @@ power-groups: $(foreach grade,$(GRADES),$(RECOVERY_OUT)/power_$(grade)/report.js
 	  python3 scripts/power_groups.py $(RECOVERY_OUT)/power_$$grade $(RECOVERY_BUILD)/final.v $(RECOVERY_ROOT) \
 	    signoff/$$grade.toml --label $$grade > $(RECOVERY_OUT)/power_$$grade.rpt 2>&1 || status=1; \
 	  cat $(RECOVERY_OUT)/power_$$grade.rpt; \
+	done; \
+	exit $$status
+
+# Hold paths at FF in each mode, timed as the hold stages time them: the
+# worst path of every endpoint, and the endpoints behind each hold buffer
+HOLD_MODES := func shift capture
+
+$(RECOVERY_OUT)/hold_endpoints_%.tsv $(RECOVERY_OUT)/hold_buffers_%.tsv: $(RECOVERY_BUILD)/final.odb \
+    scripts/report_hold_paths.tcl
+	@mkdir -p $(RECOVERY_OUT)
+	$(call logged_in,$(RECOVERY_OUT),HOLD_MODE=$* REPORT_DIR=$(RECOVERY_OUT) \
+	  $(call layout_on,$(RECOVERY_BUILD),scripts/report_hold_paths.tcl),hold_paths_$*)
+
+# Hold buffers by the mode whose stage added them and by the endpoint that
+# they delay, with the clock skew of those paths
+hold-buffers: $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_buffers_$(mode).tsv)
+	@python3 scripts/hold_buffers.py $(RECOVERY_OUT) $(RECOVERY_BUILD) > $(RECOVERY_OUT)/hold_buffers.rpt 2>&1; \
+	  status=$$?; cat $(RECOVERY_OUT)/hold_buffers.rpt; exit $$status
+
+# The flow's hold per endpoint against sign-off's, at the grade whose clocks
+# the flow reads
+HOLD_GRADE := vence_gmc_fast
+
+$(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json: $(RECOVERY_BUILD)/final.def
+	@mkdir -p $(RECOVERY_OUT)
+	@echo "signoff slack $(HOLD_GRADE): see $(RECOVERY_OUT)/slack_$(HOLD_GRADE).log"
+	@cd $(RECOVERY_ROOT) && signoff run signoff/$(HOLD_GRADE).toml --only slack \
+	  --out $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE) > $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE).log 2>&1 \
+	  || { tail -30 $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE).log; exit 1; }
+
+hold-correlation: $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json \
+    $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_endpoints_$(mode).tsv)
+	@status=0; \
+	for mode in $(HOLD_MODES); do \
+	  python3 scripts/hold_correlation.py $(RECOVERY_OUT)/hold_endpoints_$$mode.tsv \
+	    $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/timing/$$mode/FF/sta.tsv --label "$$mode, $(HOLD_GRADE)" \
+	    > $(RECOVERY_OUT)/hold_correlation_$$mode.rpt 2>&1 || status=1; \
+	  cat $(RECOVERY_OUT)/hold_correlation_$$mode.rpt; \
 	done; \
 	exit $$status
 
