@@ -1,11 +1,5 @@
-# Hold paths of a routed database in one mode at the fast corner, timed as
-# the hold stages time them: the router's extraction, then the constraints.
-# (make hold-paths, with BUILD_DIR, HOLD_MODE and REPORT_DIR set)
-#
-# Writes hold_endpoints_MODE.tsv, one row per endpoint and clock group with
-# the clock arrivals at both ends of its worst path, and hold_buffers_MODE.tsv,
-# the endpoints that each hold buffer reaches through further buffers. Each
-# table ends with a line that counts its rows.
+# Hold paths at FF in one mode, timed as the hold stages time them
+# (make hold-buffers, hold-correlation). Each table ends with its row count.
 
 source flow/views.tcl
 set mode $::env(HOLD_MODE)
