@@ -22,6 +22,10 @@
 #   make clock-insertion   clock insertion at the port registers, both grades
 #   make useful-skew       skew each register received, and whether it needs it
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
+#   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
+#   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
+#   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
+#   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
 #
@@ -71,7 +75,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 ci clean FORCE
+  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -249,6 +253,89 @@ $(RELEASE_1_1_DIR)/built:
 	  echo "FAIL  release 1.1 final DEF md5 $$sum, expected $(RELEASE_1_1_DEF_MD5)"; exit 1; fi; \
 	echo "release 1.1 final DEF rebuilt: md5 $$sum"
 	@touch $@
+
+# Release 1.2, rebuilt at its own commit at the release's thread count. The
+# power and hold reports below measure its routed database.
+RELEASE_1_2 := 1295701
+RELEASE_1_2_DIR := build/release-1.2
+RELEASE_1_2_DEF_MD5 := fde3c9d22c3c074a03051d7cb7ab945f
+
+release-1.2: $(RELEASE_1_2_DIR)/built
+$(RELEASE_1_2_DIR)/built:
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)/src
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/src
+	@echo "release 1.2: see $(RELEASE_1_2_DIR)/make.log"
+	@$(MAKE) -C $(RELEASE_1_2_DIR)/src final > $(RELEASE_1_2_DIR)/make.log 2>&1 \
+	  || { tail -30 $(RELEASE_1_2_DIR)/make.log; exit 1; }
+	@sum=$$(md5sum < $(RELEASE_1_2_DIR)/src/build/vence_gmc/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_1_2_DEF_MD5)" ]; then \
+	  echo "FAIL  release 1.2 final DEF md5 $$sum, expected $(RELEASE_1_2_DEF_MD5)"; exit 1; fi; \
+	echo "release 1.2 final DEF rebuilt: md5 $$sum"
+	@touch $@
+
+# Power and hold reports of one routed database: release 1.2's by default,
+# and that of this checkout with RECOVERY_ROOT=. RECOVERY_NAME=NAME. Sign-off
+# runs in the database's own tree, whose configurations name its layout.
+RECOVERY_ROOT ?= $(RELEASE_1_2_DIR)/src
+RECOVERY_NAME ?= release-1.2
+RECOVERY_BUILD := $(RECOVERY_ROOT)/build/vence_gmc
+RECOVERY_OUT := build/recovery/$(RECOVERY_NAME)
+
+# Power at the workload, TT, by group, at each grade's clocks
+$(RECOVERY_OUT)/power_%/report.json: $(RECOVERY_BUILD)/final.def
+	@mkdir -p $(RECOVERY_OUT)
+	@$(MAKE) -C $(RECOVERY_ROOT) bench-cases
+	@echo "signoff power $*: see $(RECOVERY_OUT)/power_$*.log"
+	@cd $(RECOVERY_ROOT) && signoff run signoff/$*.toml --only power --out $(CURDIR)/$(RECOVERY_OUT)/power_$* \
+	  > $(CURDIR)/$(RECOVERY_OUT)/power_$*.log 2>&1 || { tail -30 $(CURDIR)/$(RECOVERY_OUT)/power_$*.log; exit 1; }
+
+power-groups: $(foreach grade,$(GRADES),$(RECOVERY_OUT)/power_$(grade)/report.json)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  python3 scripts/power_groups.py $(RECOVERY_OUT)/power_$$grade $(RECOVERY_BUILD)/final.v $(RECOVERY_ROOT) \
+	    signoff/$$grade.toml --label $$grade > $(RECOVERY_OUT)/power_$$grade.rpt 2>&1 || status=1; \
+	  cat $(RECOVERY_OUT)/power_$$grade.rpt; \
+	done; \
+	exit $$status
+
+# Hold paths at FF in each mode, timed as the hold stages time them: the
+# worst path of every endpoint, and the endpoints behind each hold buffer
+HOLD_MODES := func shift capture
+
+$(RECOVERY_OUT)/hold_endpoints_%.tsv $(RECOVERY_OUT)/hold_buffers_%.tsv: $(RECOVERY_BUILD)/final.odb \
+    scripts/report_hold_paths.tcl
+	@mkdir -p $(RECOVERY_OUT)
+	$(call logged_in,$(RECOVERY_OUT),HOLD_MODE=$* REPORT_DIR=$(RECOVERY_OUT) \
+	  $(call layout_on,$(RECOVERY_BUILD),scripts/report_hold_paths.tcl),hold_paths_$*)
+
+# Hold buffers by the mode whose stage added them and by the endpoint that
+# they delay, with the clock skew of those paths
+hold-buffers: $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_buffers_$(mode).tsv)
+	@python3 scripts/hold_buffers.py $(RECOVERY_OUT) $(RECOVERY_BUILD) > $(RECOVERY_OUT)/hold_buffers.rpt 2>&1; \
+	  status=$$?; cat $(RECOVERY_OUT)/hold_buffers.rpt; exit $$status
+
+# The flow's hold per endpoint against sign-off's, at the grade whose clocks
+# the flow reads
+HOLD_GRADE := vence_gmc_fast
+
+$(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json: $(RECOVERY_BUILD)/final.def
+	@mkdir -p $(RECOVERY_OUT)
+	@echo "signoff slack $(HOLD_GRADE): see $(RECOVERY_OUT)/slack_$(HOLD_GRADE).log"
+	@cd $(RECOVERY_ROOT) && signoff run signoff/$(HOLD_GRADE).toml --only slack \
+	  --out $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE) > $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE).log 2>&1 \
+	  || { tail -30 $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE).log; exit 1; }
+
+hold-correlation: $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json \
+    $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_endpoints_$(mode).tsv)
+	@status=0; \
+	for mode in $(HOLD_MODES); do \
+	  python3 scripts/hold_correlation.py $(RECOVERY_OUT)/hold_endpoints_$$mode.tsv \
+	    $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/timing/$$mode/FF/sta.tsv --label "$$mode, $(HOLD_GRADE)" \
+	    > $(RECOVERY_OUT)/hold_correlation_$$mode.rpt 2>&1 || status=1; \
+	  cat $(RECOVERY_OUT)/hold_correlation_$$mode.rpt; \
+	done; \
+	exit $$status
 
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc_fast.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
