@@ -69,7 +69,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 ci clean FORCE
+  verify bench-cases release-1.1 synth-area ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -247,6 +247,28 @@ $(RELEASE_1_1_DIR)/built:
 	  echo "FAIL  release 1.1 final DEF md5 $$sum, expected $(RELEASE_1_1_DEF_MD5)"; exit 1; fi; \
 	echo "release 1.1 final DEF rebuilt: md5 $$sum"
 	@touch $@
+
+# Netlists of earlier releases, each synthesized at its own commit in a folder
+# of its own, for the area comparison
+RELEASE_COMMIT_1.0 := bf38dd6
+RELEASE_COMMIT_1.2 := 1295701
+
+build/release-%-synth/src/build/vence_gmc/synth.v:
+	rm -rf build/release-$*-synth
+	mkdir -p build/release-$*-synth/src
+	git archive $(or $(RELEASE_COMMIT_$*),$(error no commit for release $*)) | tar -x -C build/release-$*-synth/src
+	$(call logged_in,build/release-$*-synth,$(MAKE) -C build/release-$*-synth/src synth,synth)
+
+# Area by unit and kind of this build's netlist against an earlier release's,
+# with the flops by unit and the registers that either one has alone
+AREA_REFERENCE ?= 1.0
+AREA_REFERENCE_NETLIST := build/release-$(AREA_REFERENCE)-synth/src/build/vence_gmc/synth.v
+AREA_LEFS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
+
+synth-area: $(BUILD)/synth.v $(AREA_REFERENCE_NETLIST)
+	@python3 scripts/area_by_unit.py --lef $(AREA_LEFS) --reference $(AREA_REFERENCE_NETLIST) \
+	  --reference-name "release $(AREA_REFERENCE)" --name "this build" $(BUILD)/synth.v \
+	  > $(BUILD)/synth_area.txt; status=$$?; cat $(BUILD)/synth_area.txt; exit $$status
 
 early: $(BUILD)/place.odb
 	signoff run signoff/vence_gmc_fast.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
