@@ -20,13 +20,13 @@ module gmc_engine
   output logic           even_ce,
   output logic           even_we,
   output logic [7:0]     even_addr,
-  output logic [63:0]    even_wdata,
-  input  logic [63:0]    even_rdata,
+  output logic [59:0]    even_wdata,
+  input  logic [59:0]    even_rdata,
   output logic           odd_ce,
   output logic           odd_we,
   output logic [7:0]     odd_addr,
-  output logic [63:0]    odd_wdata,
-  input  logic [63:0]    odd_rdata
+  output logic [59:0]    odd_wdata,
+  input  logic [59:0]    odd_rdata
 );
 
   localparam logic [2:0] PASS_CUSP  = 3'd0;
@@ -156,7 +156,7 @@ module gmc_engine
     return line_lightness[17:15];
   endfunction
 
-  function automatic logic [11:0] pick_field(input logic [63:0] row, input logic [4:0] select);
+  function automatic logic [11:0] pick_field(input logic [59:0] row, input logic [4:0] select);
     logic [11:0] field;
     field = '0;
     for (int f = 0; f < 5; f++) begin
@@ -168,7 +168,7 @@ module gmc_engine
   // Lightness blend a * (128 - lf) + b * lf + 64 of one bank's row, with the 64 added
   // when round is set. Bit k of lf picks b or a for row k, and one more row of a
   // completes a * (128 - lf).
-  function automatic carry_save_t lightness_tree(input logic [63:0] row,
+  function automatic carry_save_t lightness_tree(input logic [59:0] row,
                                                  input logic [7:0][4:0] select,
                                                  input logic round);
     logic [19:0]  rows [9];
@@ -396,11 +396,11 @@ module gmc_engine
   assign even_ce    = table_write_even | read_a;
   assign even_we    = table_write_even;
   assign even_addr  = table_write_even ? bcast_index[7:0] : even_address_a;
-  assign even_wdata = {4'b0000, bcast_data};
+  assign even_wdata = bcast_data;
   assign odd_ce     = table_write_odd | read_a;
   assign odd_we     = table_write_odd;
   assign odd_addr   = table_write_odd ? bcast_index[7:0] : odd_address_a;
-  assign odd_wdata  = {4'b0000, bcast_data};
+  assign odd_wdata  = bcast_data;
 
   // Start of the first halving pass, at t = 64 m for the cusp count m. The count is 1
   // to 9, so m = 4 h + d with h = m[3:2] + m[1] from 0 to 2 and d = m[0] - 2 m[1] from

@@ -2,7 +2,8 @@
 // The macro drives X on every edge at which ce is low, so rd_out is good for one cycle
 // only. We capture it into the read-data register at the edge after each read. A read
 // that is still on rd_out when a stall begins goes to the side register instead, and the
-// read-data register takes it from there at the first edge after the stall.
+// read-data register takes it from there at the first edge after the stall. Bits 63:60
+// of a row are spare, so they are written as zero and never read.
 module gmc_sram_256x64 (
   input  logic        clk,
   input  logic        advance,
@@ -10,8 +11,8 @@ module gmc_sram_256x64 (
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
-  input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  input  logic [59:0] wdata,
+  output logic [59:0] rdata
 );
 
   logic [63:0] macro_data;
@@ -21,7 +22,7 @@ module gmc_sram_256x64 (
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
-    .wd_in   (wdata),
+    .wd_in   ({4'b0000, wdata}),
     .rd_out  (macro_data)
   );
 
@@ -39,8 +40,8 @@ module gmc_sram_256x64 (
   end
 
   // Side register
-  logic            side_clk;
-  logic [63:0] side_data;
+  logic        side_clk;
+  logic [59:0] side_data;
 
   gmc_clock_gate u_side_gate (
     .clk         (clk),
@@ -50,7 +51,7 @@ module gmc_sram_256x64 (
   );
 
   always_ff @(posedge side_clk) begin
-    side_data <= macro_data;
+    side_data <= macro_data[59:0];
   end
 
   // Read-data register
@@ -65,7 +66,7 @@ module gmc_sram_256x64 (
 
   always_ff @(posedge read_clk) begin
     if (read_last_edge) begin
-      rdata <= macro_data;
+      rdata <= macro_data[59:0];
     end else begin
       rdata <= side_data;
     end

@@ -285,13 +285,13 @@ module vence_gmc
     logic           even_ce;
     logic           even_we;
     logic [7:0]     even_addr;
-    logic [63:0]    even_wdata;
-    logic [63:0]    even_rdata;
+    logic [59:0]    even_wdata;
+    logic [59:0]    even_rdata;
     logic           odd_ce;
     logic           odd_we;
     logic [7:0]     odd_addr;
-    logic [63:0]    odd_wdata;
-    logic [63:0]    odd_rdata;
+    logic [59:0]    odd_wdata;
+    logic [59:0]    odd_rdata;
 
     gmc_engine u_engine (
       .clk         (clk),
