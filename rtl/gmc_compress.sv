@@ -1,6 +1,7 @@
 // Soft-knee compressor of one engine lane.
 // The boundary parameter t_b gives the pixel's distance from the focus relative to the
 // boundary's, x = 65536 / t_b, which we read from a constant table instead of dividing.
+// t_b comes as the engine's position, t_b / 4, since the search moves in whole positions.
 // The knee curve of the sector's strength maps x to a gain g, and Ct, Cp and the distance
 // of I from the focus are scaled by g / 256. The pipeline has six register stages and
 // accepts a pixel in any cycle.
@@ -21,16 +22,18 @@ module gmc_compress
 
   // Constant tables
 
-  typedef logic [1023:0][9:0] reciprocal_table_t;
+  typedef logic [255:0][9:0] reciprocal_table_t;
   typedef logic [127:0][12:0] inverse_table_t;
 
   function automatic reciprocal_table_t build_reciprocal_table();
     reciprocal_table_t result;
     result[0] = 10'd1023;
-    for (int t = 1; t < 1024; t++) begin
+    for (int position = 1; position < 256; position++) begin
+      int t;
       int quotient;
+      t = 4 * position;
       quotient = (131072 + t) / (2 * t);
-      result[t] = (quotient > 1023) ? 10'd1023 : 10'(quotient);
+      result[position] = (quotient > 1023) ? 10'd1023 : 10'(quotient);
     end
     return result;
   endfunction
@@ -187,51 +190,61 @@ module gmc_compress
   logic [9:0]         ratio;
   logic signed [11:0] knee_offset;
   logic [9:0]         ratio_1;
-  logic signed [11:0] offset_1;
+  logic signed [10:0] offset_1;
   logic [6:0]         width_1;
-  logic [9:0]         boundary_1;
+  logic [7:0]         boundary_1;
 
   assign strength = active_strength[in.sector];
   assign knee_width = strength[7:1];
-  assign ratio = RECIPROCAL[in.boundary_t];
+  assign ratio = RECIPROCAL[in.boundary_position];
   assign knee_offset = $signed({2'b0, ratio}) + $signed({5'b0, knee_width}) - 12'sd256;
 
+  // The offset lies within -256 and 894, so 11 bits hold it.
   always_ff @(posedge stage_clk[1]) begin
     ratio_1 <= ratio;
-    offset_1 <= knee_offset;
+    offset_1 <= knee_offset[10:0];
     width_1 <= knee_width;
-    boundary_1 <= in.boundary_t;
+    boundary_1 <= in.boundary_position;
   end
 
   // Stage 2: knee region and square of the offset
 
   // The square leaves as one-hot selects of its radix-4 digits, and the inverse and its
-  // triple are looked up beside it, so that stage 3 starts its rows from registers.
+  // triple are looked up beside it, so that stage 3 starts its rows from registers. A
+  // square is 0, 1, 4 or 9 modulo 16, so its lowest digit is never 2 or 3 and the next
+  // never 3, and those selects are not kept. The triple is below 2^14 and shares its low
+  // bit with the inverse.
   logic [15:0] square;
   logic [12:0] inverse;
+  logic [13:0] inverse_triple;
   logic        below_knee_2;
   logic        in_knee_2;
   logic [7:0]  square_one_2;
-  logic [7:0]  square_two_2;
-  logic [7:0]  square_three_2;
+  logic [7:1]  square_two_2;
+  logic [7:2]  square_three_2;
   logic [12:0] inverse_2;
-  logic [14:0] inverse_triple_2;
+  logic [13:1] inverse_triple_2;
   logic [9:0]  ratio_2;
-  logic [9:0]  boundary_2;
+  logic [7:0]  boundary_2;
 
   assign square = offset_1[7:0] * offset_1[7:0];
   assign inverse = INVERSE[width_1];
+  assign inverse_triple = {1'b0, inverse} + {inverse, 1'b0};
 
   always_ff @(posedge stage_clk[2]) begin
     below_knee_2 <= (offset_1 <= 0);
-    in_knee_2 <= (offset_1 > 0) && (offset_1 < $signed({4'b0, width_1, 1'b0}));
+    in_knee_2 <= (offset_1 > 0) && (offset_1 < $signed({3'b0, width_1, 1'b0}));
     for (int digit = 0; digit < 8; digit++) begin
       square_one_2[digit] <= square[2 * digit +: 2] == 2'd1;
+    end
+    for (int digit = 1; digit < 8; digit++) begin
       square_two_2[digit] <= square[2 * digit +: 2] == 2'd2;
+    end
+    for (int digit = 2; digit < 8; digit++) begin
       square_three_2[digit] <= square[2 * digit +: 2] == 2'd3;
     end
     inverse_2 <= inverse;
-    inverse_triple_2 <= {2'b0, inverse} + {1'b0, inverse, 1'b0};
+    inverse_triple_2 <= inverse_triple[13:1];
     ratio_2 <= ratio_1;
     boundary_2 <= boundary_1;
   end
@@ -242,28 +255,33 @@ module gmc_compress
   // the correction fits in 7 bits. Outside the knee the correction is not used, so the
   // product is formed modulo 2^21, from one row per radix-4 digit of the square. The
   // correction also leaves as one-hot selects of its radix-4 digits, for stage 4.
+  logic [7:0]         square_two;
+  logic [7:0]         square_three;
   logic [20:0]        knee_rows [8];
   logic [20:0]        knee_product;
   logic [6:0]         correction;
   logic [1:0]         correction_digit [3];
-  logic signed [10:0] ratio_product;
+  logic [8:0]         ratio_product;
   logic               below_knee_3;
   logic               in_knee_3;
-  logic [6:0]         correction_3;
   logic [2:0]         correction_one_3;
   logic [2:0]         correction_two_3;
   logic [2:0]         correction_three_3;
   logic               correction_top_3;
   logic [9:0]         ratio_3;
-  logic [9:0]         boundary_3;
-  logic signed [10:0] ratio_product_3;
-  logic [11:0]        boundary_triple_3;
+  logic [7:0]         boundary_3;
+  logic [8:0]         ratio_product_3;
+  logic [9:0]         boundary_triple_3;
+
+  assign square_two = {square_two_2, 1'b0};
+  assign square_three = {square_three_2, 2'b00};
 
   always_comb begin
     for (int digit = 0; digit < 8; digit++) begin
       knee_rows[digit] = ((square_one_2[digit] ? 21'(inverse_2) : 21'd0)
-                          | (square_two_2[digit] ? 21'(inverse_2) << 1 : 21'd0)
-                          | (square_three_2[digit] ? 21'(inverse_triple_2) : 21'd0)) << (2 * digit);
+                          | (square_two[digit] ? 21'(inverse_2) << 1 : 21'd0)
+                          | (square_three[digit] ? 21'({inverse_triple_2, inverse_2[0]}) : 21'd0))
+                         << (2 * digit);
     end
     knee_product = 21'd8192;
     for (int row = 0; row < 8; row++) begin
@@ -277,13 +295,13 @@ module gmc_compress
   assign correction_digit[2] = correction[5:4];
 
   // The ratio times t_b lies within 1024 of 65536 wherever the knee is used, so
-  // its low 11 bits, taken as signed, give it exactly.
+  // its low 11 bits, taken as signed, give it exactly. The two lowest are zero, so only
+  // the product with the position is kept.
   assign ratio_product = ratio_2 * boundary_2;
 
   always_ff @(posedge stage_clk[3]) begin
     below_knee_3 <= below_knee_2;
     in_knee_3 <= in_knee_2;
-    correction_3 <= correction;
     for (int digit = 0; digit < 3; digit++) begin
       correction_one_3[digit] <= correction_digit[digit] == 2'd1;
       correction_two_3[digit] <= correction_digit[digit] == 2'd2;
@@ -303,7 +321,8 @@ module gmc_compress
   // of the correction and -t_b takes one row per radix-4 digit of the correction, each
   // the complement of t_b, 2t_b or 3t_b, and one row that adds back the ones that the
   // complements leave out. The sum is formed modulo 2^19, and it lies below 2^18
-  // whenever it is selected.
+  // whenever it is selected. The correction itself is read back from its digit selects.
+  logic [6:0]         correction_3;
   logic [9:0]         knee_difference;
   logic               knee_selected;
   logic [18:0]        boundary_complement;
@@ -316,10 +335,18 @@ module gmc_compress
   logic [9:0]         excess_4;
   logic signed [12:0] focus_distance_4;
 
+  always_comb begin
+    for (int digit = 0; digit < 3; digit++) begin
+      correction_3[2 * digit] = correction_one_3[digit] || correction_three_3[digit];
+      correction_3[2 * digit + 1] = correction_two_3[digit] || correction_three_3[digit];
+    end
+    correction_3[6] = correction_top_3;
+  end
+
   assign knee_difference = ratio_3 - 10'(correction_3);
   assign knee_selected = in_knee_3 && knee_difference < 10'd256;
-  assign boundary_complement = ~19'(boundary_3);
-  assign triple_complement = ~19'(boundary_triple_3);
+  assign boundary_complement = ~19'({boundary_3, 2'b00});
+  assign triple_complement = ~19'({boundary_triple_3, 2'b00});
 
   always_comb begin
     complement_ones = '0;
@@ -333,7 +360,7 @@ module gmc_compress
     end
     correction_rows[3] = correction_top_3 ? boundary_complement << 6 : 19'd0;
     complement_ones[6] = correction_top_3;
-    knee_scaled = 19'(65536 + 128) + complement_ones + 19'(ratio_product_3);
+    knee_scaled = 19'(65536 + 128) + complement_ones + 19'($signed({ratio_product_3, 2'b00}));
     for (int row = 0; row < 4; row++) begin
       knee_scaled = knee_scaled + correction_rows[row];
     end
@@ -341,7 +368,7 @@ module gmc_compress
 
   always_ff @(posedge stage_clk[4]) begin
     below_knee_4 <= below_knee_3;
-    scaled_4 <= knee_selected ? knee_scaled[18:8] : {1'b0, boundary_3};
+    scaled_4 <= knee_selected ? knee_scaled[18:8] : {1'b0, boundary_3, 2'b00};
     excess_4 <= (ratio_3 > 10'd256) ? ratio_3 - 10'd256 : 10'd0;
     focus_distance_4 <= $signed({1'b0, g_pixel[3].pixel_q.i}) - $signed({1'b0, active_focus});
   end

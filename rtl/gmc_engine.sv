@@ -917,13 +917,13 @@ module gmc_engine
   end
 
   always_ff @(posedge output_clk) begin
-    out.tuser      <= leaving.tuser;
-    out.tlast      <= leaving.tlast;
-    out.i          <= leaving.i;
-    out.ct         <= leaving.ct;
-    out.cp         <= leaving.cp;
-    out.sector     <= slot_r.hue_grid[5:2];
-    out.boundary_t <= {step_taken.position, 2'b00};
+    out.tuser             <= leaving.tuser;
+    out.tlast             <= leaving.tlast;
+    out.i                 <= leaving.i;
+    out.ct                <= leaving.ct;
+    out.cp                <= leaving.cp;
+    out.sector            <= slot_r.hue_grid[5:2];
+    out.boundary_position <= step_taken.position;
   end
 
 `ifndef SYNTHESIS

@@ -32,7 +32,7 @@ package gmc_pkg;
     logic [11:0] chroma;
   } lane_pixel_t;
 
-  // engine result, into the compressor
+  // engine result, into the compressor; t_b is a whole number of positions of four
   typedef struct packed {
     logic        tuser;
     logic        tlast;
@@ -40,7 +40,7 @@ package gmc_pkg;
     logic [11:0] ct;
     logic [11:0] cp;
     logic [3:0]  sector;
-    logic [9:0]  boundary_t;
+    logic [7:0]  boundary_position;
   } search_result_t;
 
   // lane output, onto the pixel bus back
