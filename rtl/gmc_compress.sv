@@ -16,6 +16,7 @@ module gmc_compress
   input  logic           in_valid,
   input  search_result_t in,
   input  bcast_t         bcast_lane,
+  input  logic [11:0]    active_focus,
   output logic           out_valid,
   output lane_result_t   out
 );
@@ -51,16 +52,13 @@ module gmc_compress
   localparam inverse_table_t INVERSE = build_inverse_table();
 
   // Broadcast parameters
+  // The focus is the engine's active focus, which the same broadcast words load at the
+  // same edge, so the compressor keeps no copy of its own.
 
-  logic        focus_write;
   logic        activate;
-  logic        shadow_focus_clk;
   logic        active_clk;
   logic [7:0]  active_strength [16];
-  logic [11:0] shadow_focus;
-  logic [11:0] active_focus;
 
-  assign focus_write = bcast_lane.valid && bcast_lane.kind == BCAST_FOCUS;
   assign activate = bcast_lane.valid && bcast_lane.kind == BCAST_ACTIVATE;
 
   for (genvar sector = 0; sector < 16; sector++) begin : g_strength
@@ -90,27 +88,12 @@ module gmc_compress
     assign active_strength[sector] = active;
   end
 
-  gmc_clock_gate u_shadow_focus_gate (
-    .clk         (clk),
-    .enable      (focus_write),
-    .test_enable (test_enable),
-    .gated_clk   (shadow_focus_clk)
-  );
-
-  always_ff @(posedge shadow_focus_clk) begin
-    shadow_focus <= bcast_lane.data[11:0];
-  end
-
   gmc_clock_gate u_active_gate (
     .clk         (clk),
     .enable      (activate),
     .test_enable (test_enable),
     .gated_clk   (active_clk)
   );
-
-  always_ff @(posedge active_clk) begin
-    active_focus <= shadow_focus;
-  end
 
   // Stage valids and clocks
 

@@ -15,6 +15,7 @@ module gmc_engine
   input  lane_pixel_t    in,
   input  bcast_t         bcast_in,
   output bcast_t         bcast_lane,
+  output logic [11:0]    active_focus,
   output logic           out_valid,
   output search_result_t out,
   output logic           even_ce,
@@ -237,7 +238,6 @@ module gmc_engine
   logic        shadow_focus_clk;
   logic        active_focus_clk;
   logic [11:0] shadow_focus;
-  logic [11:0] active_focus;
 
   assign focus_write = bcast_valid && bcast_kind == BCAST_FOCUS;
   assign activate    = bcast_valid && bcast_kind == BCAST_ACTIVATE;
@@ -276,7 +276,7 @@ module gmc_engine
   slot_t                     slot_q;
   slot_t                     slot_r;
   logic [7:0]                even_address_a;
-  logic [7:0]                odd_address_a;
+  logic [2:0]                odd_row_a;
   logic [3:0]                cusp_count_a;
   logic [7:0][4:0]           row_select_p;
   localparam int Q_DATA_WIDTH = ($bits(cusp_q_t) > $bits(halving_q_t)) ? $bits(cusp_q_t)
@@ -350,20 +350,21 @@ module gmc_engine
   // A new pixel enters the slot that R hands on, and reads its own hue's cusp lightness
   // in row 0 and the pair's cusp chroma in row 7 of the other bank. Otherwise the slot
   // takes its next pass from R (below). A new pixel holds I in place of dI until the
-  // end of stage A, to keep the subtraction away from the input register.
+  // end of stage A, to keep the subtraction away from the input register. The odd
+  // bank's address is the slot's own hue pair and a row, so only the row is registered.
   slot_t      next_slot;
   logic [7:0] next_even_address;
-  logic [7:0] next_odd_address;
+  logic [2:0] next_row;
   logic [3:0] cusp_count;
   slot_t      load_slot;
   logic [7:0] load_even_address;
-  logic [7:0] load_odd_address;
+  logic [2:0] load_odd_row;
   logic       stage_a_clk;
 
   always_comb begin
     load_slot         = next_slot;
     load_even_address = next_even_address;
-    load_odd_address  = next_odd_address;
+    load_odd_row      = next_row;
     if (in_valid) begin
       load_slot.pass         = PASS_CUSP;
       load_slot.hue_grid     = in.hue[11:6];
@@ -371,7 +372,7 @@ module gmc_engine
       load_slot.chroma       = in.chroma;
       load_slot.delta_i      = $signed({1'b0, in.i});
       load_even_address      = {in.hue[11:7], {3{in.hue[6]}}};
-      load_odd_address       = {in.hue[11:7], {3{~in.hue[6]}}};
+      load_odd_row           = {3{~in.hue[6]}};
     end
   end
 
@@ -385,7 +386,7 @@ module gmc_engine
   always_ff @(posedge stage_a_clk) begin
     slot_a         <= load_slot;
     even_address_a <= load_even_address;
-    odd_address_a  <= load_odd_address;
+    odd_row_a      <= load_odd_row;
     cusp_count_a   <= cusp_count;
   end
 
@@ -399,7 +400,7 @@ module gmc_engine
   assign even_wdata = bcast_data;
   assign odd_ce     = table_write_odd | read_a;
   assign odd_we     = table_write_odd;
-  assign odd_addr   = table_write_odd ? bcast_index[7:0] : odd_address_a;
+  assign odd_addr   = table_write_odd ? bcast_index[7:0] : {slot_a.hue_grid[5:1], odd_row_a};
   assign odd_wdata  = bcast_data;
 
   // Start of the first halving pass, at t = 64 m for the cusp count m. The count is 1
@@ -520,7 +521,9 @@ module gmc_engine
     end
   end
 
-  // Multiples 3 C and 3 dI for the cusp products, and the bank of each cusp field
+  // Multiples 3 C and 3 dI for the cusp products, and the bank of each cusp field. A
+  // triple has the low bit of its multiple, and 3 dI the sign of dI, so stage P keeps
+  // only the bits between and takes those from the slot.
   logic [13:0]        chroma_triple;
   logic signed [14:0] delta_triple;
   logic               cusp_from_odd;
@@ -536,8 +539,8 @@ module gmc_engine
   // Stage P, lightness rows
 
   logic               stage_p_clk;
-  logic [13:0]        chroma_triple_p;
-  logic signed [14:0] delta_triple_p;
+  logic [13:1]        chroma_triple_p;
+  logic [13:1]        delta_triple_p;
   logic               cusp_from_odd_p;
   logic               cusp_from_even_p;
 
@@ -551,8 +554,8 @@ module gmc_engine
   always_ff @(posedge stage_p_clk) begin
     slot_p                 <= slot_m;
     row_select_p           <= row_select;
-    chroma_triple_p        <= chroma_triple;
-    delta_triple_p         <= delta_triple;
+    chroma_triple_p        <= chroma_triple[13:1];
+    delta_triple_p         <= delta_triple[13:1];
     cusp_from_odd_p        <= cusp_from_odd;
     cusp_from_even_p       <= cusp_from_even;
   end
@@ -605,10 +608,11 @@ module gmc_engine
                                       cusp_from_odd_p, cusp_from_even_p);
         product_rows[b]     = (20'(slot_p.chroma) & {20{lightness_pick[b][1]}})
                               | (20'({slot_p.chroma, 1'b0}) & {20{lightness_pick[b][2]}})
-                              | (20'(chroma_triple_p) & {20{lightness_pick[b][3]}});
+                              | (20'({chroma_triple_p, slot_p.chroma[0]}) & {20{lightness_pick[b][3]}});
         product_rows[b + 2] = (20'(slot_p.delta_i) & {20{chroma_pick[b][1]}})
                               | ((20'(slot_p.delta_i) <<< 1) & {20{chroma_pick[b][2]}})
-                              | (20'(delta_triple_p) & {20{chroma_pick[b][3]}});
+                              | (20'($signed({slot_p.delta_i[12], delta_triple_p, slot_p.delta_i[0]}))
+                                 & {20{chroma_pick[b][3]}});
       end
       product_level1 = add3(product_rows[0], (product_rows[1] << 2) | 20'd2, ~product_rows[2]);
       product_level2 = add3(product_level1.sum, product_level1.carry, ~(product_rows[3] << 2));
@@ -801,9 +805,16 @@ module gmc_engine
     step_up    = ~hue_margin[19];
   end
 
+  // x + s and x - s have the same low bit, so the taken step reads it from the forward
+  // outcome alone.
   step_t step_taken;
 
-  assign step_taken = step_up ? step_forward_r : step_back_r;
+  always_comb begin
+    step_taken                   = step_up ? step_forward_r : step_back_r;
+    step_taken.position[0]       = step_forward_r.position[0];
+    step_taken.line_lightness[0] = step_forward_r.line_lightness[0];
+    step_taken.line_chroma[0]    = step_forward_r.line_chroma[0];
+  end
 
   // Cusp triangle. in_triangle[j] is the test j D <= 4 N at t = 64 j on both sides. It
   // holds for every j up to some limit, so the first j that fails gives the count m. Each
@@ -873,7 +884,6 @@ module gmc_engine
 
   // Next pass, into stage A. Of the cusp row and the step row, the one that the pass
   // does not read is zero.
-  logic [2:0] next_row;
   logic [4:0] even_pair;
 
   always_comb begin
@@ -885,7 +895,6 @@ module gmc_engine
     next_row                 = cusp_row | step_taken.row;
     even_pair                = slot_r.hue_grid[5:1] + 5'(slot_r.hue_grid[0]);
     next_even_address        = {even_pair, next_row};
-    next_odd_address         = {slot_r.hue_grid[5:1], next_row};
   end
 
   // Output register

@@ -280,6 +280,7 @@ module vence_gmc
 
   for (genvar k = 0; k < NUM_ENGINES; k++) begin : u_lane
     bcast_t         bcast_lane;
+    logic [11:0]    active_focus;
     logic           search_valid;
     search_result_t search_result;
     logic           even_ce;
@@ -294,26 +295,27 @@ module vence_gmc
     logic [59:0]    odd_rdata;
 
     gmc_engine u_engine (
-      .clk         (clk),
-      .reset       (clk_reset),
-      .advance     (advance),
-      .test_enable (test_enable),
-      .in_valid    (lane_valid[k]),
-      .in          (lane_pixel[k]),
-      .bcast_in    (bcast),
-      .bcast_lane  (bcast_lane),
-      .out_valid   (search_valid),
-      .out         (search_result),
-      .even_ce     (even_ce),
-      .even_we     (even_we),
-      .even_addr   (even_addr),
-      .even_wdata  (even_wdata),
-      .even_rdata  (even_rdata),
-      .odd_ce      (odd_ce),
-      .odd_we      (odd_we),
-      .odd_addr    (odd_addr),
-      .odd_wdata   (odd_wdata),
-      .odd_rdata   (odd_rdata)
+      .clk          (clk),
+      .reset        (clk_reset),
+      .advance      (advance),
+      .test_enable  (test_enable),
+      .in_valid     (lane_valid[k]),
+      .in           (lane_pixel[k]),
+      .bcast_in     (bcast),
+      .bcast_lane   (bcast_lane),
+      .active_focus (active_focus),
+      .out_valid    (search_valid),
+      .out          (search_result),
+      .even_ce      (even_ce),
+      .even_we      (even_we),
+      .even_addr    (even_addr),
+      .even_wdata   (even_wdata),
+      .even_rdata   (even_rdata),
+      .odd_ce       (odd_ce),
+      .odd_we       (odd_we),
+      .odd_addr     (odd_addr),
+      .odd_wdata    (odd_wdata),
+      .odd_rdata    (odd_rdata)
     );
 
     gmc_sram_256x64 u_bank_even (
@@ -339,15 +341,16 @@ module vence_gmc
     );
 
     gmc_compress u_compress (
-      .clk         (clk),
-      .reset       (clk_reset),
-      .advance     (advance),
-      .test_enable (test_enable),
-      .in_valid    (search_valid),
-      .in          (search_result),
-      .bcast_lane  (bcast_lane),
-      .out_valid   (result_valid[k]),
-      .out         (lane_result[k])
+      .clk          (clk),
+      .reset        (clk_reset),
+      .advance      (advance),
+      .test_enable  (test_enable),
+      .in_valid     (search_valid),
+      .in           (search_result),
+      .bcast_lane   (bcast_lane),
+      .active_focus (active_focus),
+      .out_valid    (result_valid[k]),
+      .out          (lane_result[k])
     );
   end
 
