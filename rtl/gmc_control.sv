@@ -26,7 +26,7 @@ module gmc_control
   input  logic              frame_done,
   input  logic              stats_prev_valid,
   input  logic [15:0][31:0] stats_excess,
-  input  logic [31:0]       stats_block_diff,
+  input  logic [24:0]       stats_block_diff,
 
   input  logic [11:0]       focus,
   input  logic [7:0]        strength_init,
@@ -45,7 +45,7 @@ module gmc_control
   output logic              window_open,
   output logic              table_write_ack,
   output logic              table_write_error,
-  output logic [31:0]       frame_diff,
+  output logic [24:0]       frame_diff,
   output logic [15:0][31:0] excess,
   output logic [15:0][7:0]  strength,
   output logic              prev_valid,
@@ -149,7 +149,7 @@ module gmc_control
       frame_diff <= '0;
     end else begin
       excess     <= stats_excess;
-      frame_diff <= stats_prev_valid ? stats_block_diff : 32'd0;
+      frame_diff <= stats_prev_valid ? stats_block_diff : 25'd0;
     end
   end
 
@@ -158,8 +158,8 @@ module gmc_control
       focus_sampled <= focus;
       frame_count   <= 16'd0;
     end else if (sample) begin
-      cut           <= ~stats_prev_valid | greater(stats_block_diff, cut_level);
-      alpha         <= greater(stats_block_diff, diff_gate) ? alpha_motion : alpha_still;
+      cut           <= ~stats_prev_valid | greater(32'(stats_block_diff), cut_level);
+      alpha         <= greater(32'(stats_block_diff), diff_gate) ? alpha_motion : alpha_still;
       shift         <= excess_shift;
       focus_sampled <= focus;
       frame_count   <= frame_count + 16'd1;

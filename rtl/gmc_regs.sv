@@ -51,7 +51,7 @@ module gmc_regs (
   input  logic                table_write_error,
 
   // Readback
-  input  logic [31:0]         frame_diff,
+  input  logic [24:0]         frame_diff,
   input  logic [15:0][31:0]   excess,
   input  logic [15:0][7:0]    strength,
   input  logic                prev_valid,
@@ -143,7 +143,7 @@ module gmc_regs (
   end
 
   // Register writes
-  logic [31:0] alpha_word;
+  logic [15:0] alpha_word;
   logic [27:0] table_data_hi;
   logic [31:0] table_data_lo;
   logic [8:0]  table_address;
@@ -161,7 +161,7 @@ module gmc_regs (
       focus         <= 12'd2048;
       frame_lines   <= 12'd2160;
       strength_init <= 8'd128;
-      alpha_word    <= 32'h0000_C020;
+      alpha_word    <= 16'hC020;
       diff_gate     <= 32'h0001_0000;
       cut_level     <= 32'h0010_0000;
       excess_shift  <= 5'd16;
@@ -174,7 +174,7 @@ module gmc_regs (
           ADDR_FOCUS:         focus         <= 12'(apply_strobes(32'(focus), w_data, w_strobes));
           ADDR_FRAME_LINES:   frame_lines   <= 12'(apply_strobes(32'(frame_lines), w_data, w_strobes));
           ADDR_STRENGTH_INIT: strength_init <= 8'(apply_strobes(32'(strength_init), w_data, w_strobes));
-          ADDR_ALPHA:         alpha_word    <= {16'd0, 16'(apply_strobes(alpha_word, w_data, w_strobes))};
+          ADDR_ALPHA:         alpha_word    <= 16'(apply_strobes(32'(alpha_word), w_data, w_strobes));
           ADDR_DIFF_GATE:     diff_gate     <= apply_strobes(diff_gate, w_data, w_strobes);
           ADDR_CUT_LEVEL:     cut_level     <= apply_strobes(cut_level, w_data, w_strobes);
           ADDR_EXCESS_SHIFT:  excess_shift  <= 5'(apply_strobes(32'(excess_shift), w_data, w_strobes));
@@ -296,14 +296,14 @@ module gmc_regs (
       ADDR_FOCUS:         read_value = 32'(focus);
       ADDR_FRAME_LINES:   read_value = 32'(frame_lines);
       ADDR_STRENGTH_INIT: read_value = 32'(strength_init);
-      ADDR_ALPHA:         read_value = alpha_word;
+      ADDR_ALPHA:         read_value = 32'(alpha_word);
       ADDR_DIFF_GATE:     read_value = diff_gate;
       ADDR_CUT_LEVEL:     read_value = cut_level;
       ADDR_EXCESS_SHIFT:  read_value = 32'(excess_shift);
       ADDR_TABLE_ADDR:    read_value = 32'(table_address);
       ADDR_TABLE_DATA_LO: read_value = table_data_lo;
       ADDR_TABLE_DATA_HI: read_value = 32'(table_data_hi);
-      ADDR_FRAME_DIFF:    read_value = frame_diff;
+      ADDR_FRAME_DIFF:    read_value = 32'(frame_diff);
       default: begin
         if (ar_word[9:4] == ADDR_EXCESS[9:4]) begin
           read_value = excess[ar_word[3:0]];

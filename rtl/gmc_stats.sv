@@ -19,7 +19,7 @@ module gmc_stats
   output logic              frame_done,
   output logic              prev_valid,
   output logic [15:0][31:0] excess_sum,
-  output logic [31:0]       block_diff
+  output logic [24:0]       block_diff
 );
 
   localparam int BLOCKS     = 30;
@@ -352,7 +352,7 @@ module gmc_stats
     end
   end
 
-  assign block_diff = 32'(difference);
+  assign block_diff = difference;
 
   function automatic logic [15:0] absolute_difference(logic [15:0] a, logic [15:0] b);
     logic [16:0] forward;

@@ -89,7 +89,7 @@ module vence_gmc
   logic [59:0]       table_write_data;
   logic              table_write_ack;
   logic              table_write_error;
-  logic [31:0]       frame_diff;
+  logic [24:0]       frame_diff;
   logic [15:0][31:0] excess;
   logic [15:0][7:0]  strength;
   logic              prev_valid;
@@ -156,7 +156,7 @@ module vence_gmc
   logic              frame_done;
   logic              stats_prev_valid;
   logic [15:0][31:0] stats_excess;
-  logic [31:0]       stats_block_diff;
+  logic [24:0]       stats_block_diff;
   bcast_t            bcast;
   logic              merge_valid;
   lane_result_t      merge_result;
