@@ -442,18 +442,6 @@ module gmc_compress
 
   // Stage 6: result
 
-  // The rows are added in two halves, the upper one for both carries, so that no
-  // carry ripples across all 12 bits.
-  function automatic logic [11:0] add_halves(logic [11:0] a, logic [11:0] b, logic carry_in);
-    logic [6:0] low;
-    logic [5:0] high_without;
-    logic [5:0] high_with;
-    low = {1'b0, a[5:0]} + {1'b0, b[5:0]} + 7'(carry_in);
-    high_without = a[11:6] + b[11:6];
-    high_with = a[11:6] + b[11:6] + 6'd1;
-    return {low[6] ? high_with : high_without, low[5:0]};
-  endfunction
-
   logic [11:0] focus_sum;
   logic [11:0] focus_carry;
   logic [11:0] i_result;
@@ -465,9 +453,9 @@ module gmc_compress
   assign focus_carry = ((g_scale[0].sum_5 & g_scale[0].carry_5) | (g_scale[0].sum_5 & active_focus)
                         | (g_scale[0].carry_5 & active_focus)) << 1;
 
-  assign i_result = add_halves(focus_sum, focus_carry, g_scale[0].carry_in_5);
-  assign ct_result = add_halves(g_scale[1].sum_5, g_scale[1].carry_5, g_scale[1].carry_in_5);
-  assign cp_result = add_halves(g_scale[2].sum_5, g_scale[2].carry_5, g_scale[2].carry_in_5);
+  assign i_result = focus_sum + focus_carry + 12'(g_scale[0].carry_in_5);
+  assign ct_result = g_scale[1].sum_5 + g_scale[1].carry_5 + 12'(g_scale[1].carry_in_5);
+  assign cp_result = g_scale[2].sum_5 + g_scale[2].carry_5 + 12'(g_scale[2].carry_in_5);
 
   always_ff @(posedge stage_clk[6]) begin
     out.tuser <= g_pixel[5].pixel_q.tuser;
