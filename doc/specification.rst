@@ -452,3 +452,40 @@ layout. The power figure at each clock shows the leakage that SLVT adds. A
 swapped cell is faster at the fast corner as well, so it takes hold margin.
 Hold is therefore repaired after the swaps, at the fast corner, with SLVT kept
 out of hold buffers, and each mode is repaired against its own constraints.
+
+Area recovery (release 1.3)
+===========================
+
+Release 1.3 keeps the function, the cycles at the ports and both grades, and
+takes back logic area that the 1.25 GHz work had added. Only three kinds of
+change are made: register bits that are constant or never read, decisions that
+were registered or computed twice, and logic that only served timing where the
+layout no longer needs it. The release 1.1 testbench stays the referee, and no
+arithmetic changes, so the reference model is untouched. The area of each
+change is in run record ``area-1``.
+
+=====================  ======================================================================
+module                 change
+=====================  ======================================================================
+``gmc_sram_256x64``    A table bank carries bits 59:0 of a row. Bits 63:60 are spare, written
+                       as zero and never read, so the read-data and side registers leave them
+                       out.
+``gmc_engine``         The result carries the position t_b / 4 instead of t_b, whose two low
+                       bits are always zero. The odd bank's address register holds only the
+                       row, since the hue pair is the slot's own. 3 C and 3 dI keep only the
+                       bits between the multiple's low bit and its sign, which stage P takes
+                       from the slot. The back outcome of a step takes its low bits from the
+                       forward one, since x + s and x - s have the same low bit. The lane's
+                       active focus goes to the compressor as well.
+``gmc_compress``       The reciprocal table is indexed by the position, so it has 256 entries
+                       instead of 1024, and t_b, 3 t_b and the ratio's product keep no zero
+                       bits. The square's digit selects that a square can never set are gone
+                       (a square is 0, 1, 4 or 9 modulo 16), the offset is 11 bits, and the
+                       correction is read back from its digit selects instead of being
+                       registered beside them. The focus is the engine's, which the same
+                       broadcast words load at the same edge. Stage 6 adds the two rows of
+                       each scaling with a plain sum instead of forming the upper half twice.
+``gmc_stats``,         The block difference is 25 bits from the statistics unit to
+``gmc_control``,       ``FRAME_DIFF``, which is as wide as the sum of 510 block levels gets.
+``gmc_regs``           ``ALPHA`` keeps 16 flops, since its upper half always reads zero.
+=====================  ======================================================================

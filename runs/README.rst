@@ -35,6 +35,7 @@ grade-1/7    3422012  ECO             +8.6       0          +11.5       none    
 grade-1/8    dc6d2c8  ECO             +8.6       0          +11.5       none        0          17,666        `grade-1 <grade-1.rst>`_
 signoff-10   dc6d2c8  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `signoff-10 <signoff-10.rst>`_
 release-1.2  1295701  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `release-1.2 <release-1.2.rst>`_
+area-1       e316fdd  ECO             +9.1       0          +11.8       2 edges     0          17,515        `area-1 <area-1.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -51,5 +52,7 @@ release 1.0 layout, whose area and placement are those of 1.0. The rows from
 ``worklist-1`` on are the 1.25 GHz grade: their slacks are at 0.8 ns, and the
 ``grade-1`` rows are the flow's own timer. ``worklist-1`` timed the release
 1.1 layout with the grade's constraints. The ``signoff-10`` row is the
-1.25 GHz grade; at 1.125 GHz the same layout has +102.2 ps of setup.
+1.25 GHz grade; at 1.125 GHz the same layout has +102.2 ps of setup. The
+``area-1`` row is release 1.3's RTL taken to the ECO stage at 1.25 GHz with
+four threads, not signed off.
 
