@@ -89,7 +89,7 @@ module vence_gmc
   logic [59:0]       table_write_data;
   logic              table_write_ack;
   logic              table_write_error;
-  logic [31:0]       frame_diff;
+  logic [24:0]       frame_diff;
   logic [15:0][31:0] excess;
   logic [15:0][7:0]  strength;
   logic              prev_valid;
@@ -156,7 +156,7 @@ module vence_gmc
   logic              frame_done;
   logic              stats_prev_valid;
   logic [15:0][31:0] stats_excess;
-  logic [31:0]       stats_block_diff;
+  logic [24:0]       stats_block_diff;
   bcast_t            bcast;
   logic              merge_valid;
   lane_result_t      merge_result;
@@ -280,40 +280,42 @@ module vence_gmc
 
   for (genvar k = 0; k < NUM_ENGINES; k++) begin : u_lane
     bcast_t         bcast_lane;
+    logic [11:0]    active_focus;
     logic           search_valid;
     search_result_t search_result;
     logic           even_ce;
     logic           even_we;
     logic [7:0]     even_addr;
-    logic [63:0]    even_wdata;
-    logic [63:0]    even_rdata;
+    logic [59:0]    even_wdata;
+    logic [59:0]    even_rdata;
     logic           odd_ce;
     logic           odd_we;
     logic [7:0]     odd_addr;
-    logic [63:0]    odd_wdata;
-    logic [63:0]    odd_rdata;
+    logic [59:0]    odd_wdata;
+    logic [59:0]    odd_rdata;
 
     gmc_engine u_engine (
-      .clk         (clk),
-      .reset       (clk_reset),
-      .advance     (advance),
-      .test_enable (test_enable),
-      .in_valid    (lane_valid[k]),
-      .in          (lane_pixel[k]),
-      .bcast_in    (bcast),
-      .bcast_lane  (bcast_lane),
-      .out_valid   (search_valid),
-      .out         (search_result),
-      .even_ce     (even_ce),
-      .even_we     (even_we),
-      .even_addr   (even_addr),
-      .even_wdata  (even_wdata),
-      .even_rdata  (even_rdata),
-      .odd_ce      (odd_ce),
-      .odd_we      (odd_we),
-      .odd_addr    (odd_addr),
-      .odd_wdata   (odd_wdata),
-      .odd_rdata   (odd_rdata)
+      .clk          (clk),
+      .reset        (clk_reset),
+      .advance      (advance),
+      .test_enable  (test_enable),
+      .in_valid     (lane_valid[k]),
+      .in           (lane_pixel[k]),
+      .bcast_in     (bcast),
+      .bcast_lane   (bcast_lane),
+      .active_focus (active_focus),
+      .out_valid    (search_valid),
+      .out          (search_result),
+      .even_ce      (even_ce),
+      .even_we      (even_we),
+      .even_addr    (even_addr),
+      .even_wdata   (even_wdata),
+      .even_rdata   (even_rdata),
+      .odd_ce       (odd_ce),
+      .odd_we       (odd_we),
+      .odd_addr     (odd_addr),
+      .odd_wdata    (odd_wdata),
+      .odd_rdata    (odd_rdata)
     );
 
     gmc_sram_256x64 u_bank_even (
@@ -339,15 +341,16 @@ module vence_gmc
     );
 
     gmc_compress u_compress (
-      .clk         (clk),
-      .reset       (clk_reset),
-      .advance     (advance),
-      .test_enable (test_enable),
-      .in_valid    (search_valid),
-      .in          (search_result),
-      .bcast_lane  (bcast_lane),
-      .out_valid   (result_valid[k]),
-      .out         (lane_result[k])
+      .clk          (clk),
+      .reset        (clk_reset),
+      .advance      (advance),
+      .test_enable  (test_enable),
+      .in_valid     (search_valid),
+      .in           (search_result),
+      .bcast_lane   (bcast_lane),
+      .active_focus (active_focus),
+      .out_valid    (result_valid[k]),
+      .out          (lane_result[k])
     );
   end
 
