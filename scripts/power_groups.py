@@ -86,8 +86,8 @@ def group_of(name, cell, clocks):
     if name in clocks:
         return "clock network"
     if name.startswith("hold"):
-        if not cell.startswith("BUF"):
-            raise SystemExit(f"error: hold instance {name} is a {cell}, not a buffer")
+        if not cell.startswith(("BUF", "HB")):
+            raise SystemExit(f"error: hold instance {name} is a {cell}, not a buffer or delay cell")
         return "hold buffers"
     if REGISTER.match(cell):
         return "registers"

@@ -115,7 +115,9 @@ proc reached_pins {inst} {
 }
 
 # A buffer whose loads include a gate reaches the endpoints of the worst
-# hold paths through that gate's pin.
+# hold paths through that gate's pin. A gate may have no path in a test mode,
+# where case analysis holds it; the summary fails only if a buffer reaches
+# no timed endpoint in the mode whose stage added it.
 proc is_endpoint {pin_name} {
   expr {![string match */* $pin_name] || [regexp {/(D|SI|SE|addr_in\[\d+\]|wd_in\[\d+\]|we_in|ce_in)$} $pin_name]}
 }
@@ -125,9 +127,6 @@ proc endpoints_through {pin_name} {
   foreach end [sta::find_timing_paths -through [get_pins $pin_name] -path_delay min -corner fast \
       -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend endpoints [name [$end pin]]
-  }
-  if {![llength $endpoints]} {
-    error "no hold path through $pin_name"
   }
   return $endpoints
 }
