@@ -13,8 +13,13 @@ writing that change's testbench. Rows S1 to S3 come from the review of the
 plan for the 1.25 GHz grade, and rows S4 to S10 from the review of its change
 plan, by a reviewer who had only the requirements and that plan and worked
 its cases against the budgets at 0.8 and 1.6 ns. Row S11 came from timing the
-release 1.1 layout for the grade. Each failing case was worked by hand, and
-for E1 to E5 also in a short simulation of the RTL. The fixes are in the
+release 1.1 layout for the grade. Rows A1 to A5 come from the review of the
+plan for the power and area recovery of release 1.3, rows U and B from
+reading the release 1.2 layout and its checks, and rows A6 to A10 from a
+second review of that plan, by a reviewer who had only the requirements and
+the plan and worked its cases against the budgets of both grades before the
+layout changed. Each failing case was worked by hand, and for E1 to E5 also
+in a short simulation of the RTL. The fixes are in the
 specification, and the last column names the test or run that covers each
 one.
 
@@ -126,4 +131,52 @@ S11    medium    The routed stall and broadcast report extracted the   The repor
                  wires but timed without them, so releases 1.0 and     0.889 ns release 1.1 has 176.9 ps of stall at worst,  run ``worklist-1``
                  1.1 recorded 413.5 ps of stall where the layout had   and 87.9 ps at 0.8 ns.
                  176.9 ps.
+A1     high      With the flow's hold made equal to sign-off's on      Sign-off holds at least 6 ps at FF in func, shift     hold at FF in every mode in sign-off at
+                 average and a 4 ps margin above the uncertainty,      and capture. The flow repairs on extracted wires to   both grades (run ``signoff-11``); ``make
+                 thousands of endpoints end at +4 ps, and a chip top   6 ps plus the worst difference between its own hold   hold-correlation`` (run ``recovery-1``)
+                 that reads them 4 to 6 ps worse fails hold at FF.     and sign-off's, 11.1 ps in all.
+A2     high      Bounding the tree's useful skew takes back the 20 to  The bound is taken register by register from release  ``make useful-skew`` on release 1.2; setup
+                 40 ps that closed the worst paths at 0.8 ns, and the  1.2 at 0.8 ns, SS, and the tree, hold repair and      of ``vence_gmc_fast`` at SS in sign-off
+                 SLVT swaps that replace it cost hold.                 cell choice are judged with the 1.25 GHz
+                                                                       constraints.
+A3     low       Removing about 4,800 cells raises a fixed SLVT        Release 1.2 has 74 SLVT cells (0.1%). The ECO         ``make check-final`` (SLVT share of the
+                 count's share by 1.076 times.                         returns every SLVT cell to LVT where its path keeps   final count)
+                                                                       5 ps at 0.8 ns.
+A4     high      About 644 bank input pins with a 50 ps hold check at  The bank pins are a class of their own: the banks     ``make hold-buffers`` (runs ``recovery-1``
+                 four to five buffers each could fill the 3,600 hold   take their clock two tree levels above their read     and ``recovery-2``); bank and stall paths
+                 cells alone.                                          gate, about 30 ps ahead at FF, with setup into them   in sign-off; ``make stall-broadcast``
+                                                                       checked at both grades. On release 1.2 they took 917
+                                                                       of the 7,205 buffers.
+A5     medium    8,824 um2 of logic starts at 52.49%, which rounds to  The target is 52.0% at one decimal, 8,694 um2 of      ``make check-floorplan``
+                 52% but is 136 um2 over the 52.0% at which the        logic or less, judged on the netlist being built.
+                 outline was sized.
+U      medium    The floorplan check judged the release 1.0 netlist's  The check judges the netlist being built against      ``make check-floorplan`` in CI (run
+                 area, a fixed figure, so it passed on release 1.2's   52.0% and reports the outline's sizing beside it. It  ``recovery-2``)
+                 netlist at 53.1%.                                     fails on release 1.2's netlist at 53.1%.
+B      medium    7,205 hold buffers with no record of the cause each   Every hold cell is traced to its mode, stage and      ``make hold-buffers`` (runs ``recovery-1``
+                 one fixes, and the kit's delay cells barred by the    class of endpoint with the skew of its path. The      and ``recovery-2``)
+                 blanket exclusion of the weak xp cells.               repair runs on extracted wires only, with HB1xp67 to
+                                                                       HB4xp67 in RVT.
+A6     high      The useful-skew rule judged a register only as a      A register's skew counts as needed if any path into   ``make useful-skew`` on release 1.2 and on
+                 capture point: a register clocked 30 ps early to      or out of it misses at 0.8 ns without it. On release  the new layout; setup of
+                 close the path it launches keeps 60 ps on the path    1.2 no register needed its skew, so the tree spends   ``vence_gmc_fast`` in sign-off
+                 it captures, so the rule would remove the skew and    none.
+                 the launched path would fail again at 0.8 ns.
+A7     medium    Over every endpoint the flow reads hold up to 12.39   The difference is taken over the endpoints within     ``make hold-correlation`` (run
+                 ps better than sign-off, mostly on endpoints with     reach of repair, those under 20 ps at sign-off,       ``recovery-1``); hold at FF in sign-off at
+                 over 100 ps of hold. Six ps plus that maximum would   where it is at most 5.05 ps.                          both grades
+                 raise the target above the old 12 ps.
+A8     medium    Choosing delay cells by delay per um2 alone puts an   The repair is offered the four delay cells and picks  hold cells by master (run ``recovery-2``)
+                 HB4xp67 (75 ps at SS) on an endpoint that is 10 ps    the smallest that covers each endpoint within its
+                 short, where an HB1xp67 would do.                     setup slack. RVT is already among the flow's
+                                                                       flavours.
+A9     medium    The chains were already stitched by placement, so     Once the tree stands, each chain is ordered by clock  ``make hold-buffers`` (scan input class);
+                 ordering them by placement takes nothing back; a      net, later clocks first in steps of 5 ps, so that no  ``make scan-shift``
+                 link's hold need comes from the skew between its two  link runs to a later clock.
+                 flops.
+A10    low       Two duplicates carry function: the read-data          Both stay. Every area change ran the locked bench,    bench ``test=stalls`` and
+                 register's own enable and the ingress copy of the     stalls included, at RTL.                              ``test=workload`` at RTL and on both
+                 slot occupancy. Removed as duplicated decisions, the                                                        netlists
+                 first captures X after a stall and the second breaks
+                 the fixed latency.
 =====  ========  ====================================================  ====================================================  ==========================================
