@@ -21,6 +21,7 @@
 #   make check-final       SLVT share, utilization and SLVT leakage of the final layout
 #   make clock-insertion   clock insertion at the port registers, both grades
 #   make useful-skew       skew each register received, and whether it needs it
+#   make recovery-targets  hold cells and logic power against release 1.3's targets
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
 #   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
@@ -75,7 +76,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area ci clean FORCE
+  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -311,8 +312,9 @@ $(RECOVERY_OUT)/hold_endpoints_%.tsv $(RECOVERY_OUT)/hold_buffers_%.tsv: $(RECOV
 
 # Hold buffers by the mode whose stage added them and by the endpoint that
 # they delay, with the clock skew of those paths
+HOLD_LIMITS ?=
 hold-buffers: $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_buffers_$(mode).tsv)
-	@python3 scripts/hold_buffers.py $(RECOVERY_OUT) $(RECOVERY_BUILD) > $(RECOVERY_OUT)/hold_buffers.rpt 2>&1; \
+	@python3 scripts/hold_buffers.py $(RECOVERY_OUT) $(RECOVERY_BUILD) $(HOLD_LIMITS) > $(RECOVERY_OUT)/hold_buffers.rpt 2>&1; \
 	  status=$$?; cat $(RECOVERY_OUT)/hold_buffers.rpt; exit $$status
 
 # The flow's hold per endpoint against sign-off's, at the grade whose clocks
@@ -374,6 +376,23 @@ stall-broadcast: $(BUILD)/final.def
 	  || status=1; echo "$(grade):"; sed -n '/^engine/,$$p' $(BUILD)/stall_broadcast_$(grade).rpt;) \
 	exit $$status
 
+# Release 1.3's targets on this checkout's layout: at most 3,600 hold cells
+# and 277 um2 of them, and logic power at the workload at 1.125 GHz, TT, 5%
+# below release 1.2's 25.646 mW (run recovery-1), from the power checks of
+# the sign-off runs that make signoff made. The 1.25 GHz figure is reported
+# beside it.
+recovery-targets:
+	@$(MAKE) --no-print-directory hold-buffers RECOVERY_ROOT=. RECOVERY_NAME=vence_gmc \
+	  HOLD_LIMITS="--cell-limit 3600 --area-limit 277"
+	@status=0; \
+	for grade in $(GRADES); do \
+	  limit=$$(test $$grade = vence_gmc && echo "--logic-limit-mw 24.36"); \
+	  python3 scripts/power_groups.py build/signoff/$$grade $(BUILD)/final.v . signoff/$$grade.toml \
+	    --label $$grade $$limit > $(BUILD)/power_groups_$$grade.rpt 2>&1 || status=1; \
+	  cat $(BUILD)/power_groups_$$grade.rpt; \
+	done; \
+	exit $$status
+
 # Skew that each register received from the tree, and whether its paths
 # meet at 0.8 ns without it. SKEW_DEF names another routed layout, such as
 # release 1.2's.
@@ -414,7 +433,8 @@ readme-picture: $(BUILD)/final.def
 # grades on the one layout, and then our own checks, each to its end, and
 # fails if any of them fails. A check whose target is missing counts as a
 # failure.
-SIGNOFF_CHECKS := check-floorplan stall-broadcast check-final clock-insertion xcheck scan-shift
+SIGNOFF_CHECKS := check-floorplan stall-broadcast check-final clock-insertion useful-skew recovery-targets \
+  xcheck scan-shift
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.

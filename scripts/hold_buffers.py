@@ -104,6 +104,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report_dir", help="folder of hold_buffers_MODE.tsv and hold_endpoints_MODE.tsv")
     parser.add_argument("build_dir", help="build folder with the stage DEFs")
+    parser.add_argument("--cell-limit", type=int, help="fail if there are more hold cells than this")
+    parser.add_argument("--area-limit", type=float, help="fail if the hold cells take more um2 than this")
     arguments = parser.parse_args()
     report_dir = Path(arguments.report_dir)
     build_dir = Path(arguments.build_dir)
@@ -205,7 +207,19 @@ def main():
         credits = [crpr for _, crpr in skews[key].values()]
         print(f"{key:<32} {len(values):>6} {statistics.median(values):>8.1f} {min(values):>8.1f} {max(values):>8.1f} "
               f"{statistics.median(credits):>12.1f}")
-    return 0
+
+    cells = sum(entry[mode][0] for entry in table.values() for mode in MODES)
+    area = sum(entry[mode][1] for entry in table.values() for mode in MODES)
+    failed = False
+    if arguments.cell_limit is not None:
+        verdict = "PASS" if cells <= arguments.cell_limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict}  {cells} hold cells, limit {arguments.cell_limit}")
+    if arguments.area_limit is not None:
+        verdict = "PASS" if area <= arguments.area_limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict}  {area:.1f} um2 of hold cells, limit {arguments.area_limit:.1f} um2")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

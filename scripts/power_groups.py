@@ -103,6 +103,7 @@ def main():
     parser.add_argument("root", help="the project's root, where sign-off ran")
     parser.add_argument("config", help="the sign-off configuration that was run, from the root")
     parser.add_argument("--label", default="")
+    parser.add_argument("--logic-limit-mw", type=float, help="fail if the logic power is above this")
     arguments = parser.parse_args()
 
     out = Path(arguments.signoff_out)
@@ -200,6 +201,11 @@ def main():
         print(f"FAIL  groups add up to {total:.6f} mW, sign-off gives {figures['power_mw']:.6f} mW")
         return 1
     print(f"groups add up to sign-off's total of {figures['power_mw']:.3f} mW")
+    if arguments.logic_limit_mw is not None:
+        verdict = "PASS" if logic <= arguments.logic_limit_mw else "FAIL"
+        print(f"{verdict}  logic power {logic:.3f} mW, limit {arguments.logic_limit_mw:.3f} mW")
+        if verdict == "FAIL":
+            return 1
     return 0
 
 
