@@ -48,12 +48,11 @@ module gmc_engine
     logic [19:0]        line_chroma;
   } slot_t;
 
-  // One outcome of a halving step, with the row that the next pass reads
+  // One outcome of a halving step
   typedef struct packed {
     logic [7:0]         position;
     logic signed [20:0] line_lightness;
     logic [19:0]        line_chroma;
-    logic [2:0]         row;
   } step_t;
 
   typedef struct packed {
@@ -88,13 +87,26 @@ module gmc_engine
   typedef struct packed {
     logic [1:0][19:0] sum;
     logic [1:0][19:1] carry;
-  } halving_r_t;
+  } hue_blend_t;
 
   typedef struct packed {
     logic signed [26:0] d1;
     logic signed [26:0] d2;
     logic [23:0]        n1;
     logic [23:0]        n2;
+  } cusp_sums_t;
+
+  // Stage R also keeps a halving slot's two step outcomes and a cusp slot's first-pass
+  // rows, each beside its own sums.
+  typedef struct packed {
+    step_t      forward;
+    step_t      back;
+    hue_blend_t blend;
+  } halving_r_t;
+
+  typedef struct packed {
+    logic [9:1][2:0] count_row;
+    cusp_sums_t      sums;
   } cusp_r_t;
 
   typedef struct packed {
@@ -653,7 +665,7 @@ module gmc_engine
   logic [19:0] hue_rows [8];
   carry_save_t hue_level1 [2];
   carry_save_t hue_level2 [2];
-  halving_r_t  halving_r_next;
+  hue_blend_t  hue_blend_next;
   logic        cusp_in_q;
 
   assign cusp_in_q = slot_q.pass == PASS_CUSP;
@@ -677,8 +689,8 @@ module gmc_engine
     hue_level2[1] = add3(hue_level1[1].carry, hue_rows[6], hue_rows[7]);
 
     for (int n = 0; n < 2; n++) begin
-      halving_r_next.sum[n]   = hue_level2[n].sum;
-      halving_r_next.carry[n] = hue_level2[n].carry[19:1];
+      hue_blend_next.sum[n]   = hue_level2[n].sum;
+      hue_blend_next.carry[n] = hue_level2[n].carry[19:1];
     end
   end
 
@@ -699,7 +711,7 @@ module gmc_engine
   wide_carry_save_t n1_level;
   wide_carry_save_t n2_level1;
   wide_carry_save_t n2_level2;
-  cusp_r_t          cusp_r_next;
+  cusp_sums_t       cusp_sums_next;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
@@ -715,10 +727,10 @@ module gmc_engine
     n2_level1 = add3_wide(~n_parts[0], ~n_parts[1], ~n_parts[2]);
     n2_level2 = add3_wide(n2_level1.sum, n2_level1.carry, {8'd0, cusp_q.cusp_chroma, 12'd3});
 
-    cusp_r_next.d1 = 27'(d1_level2.sum + d1_level2.carry);
-    cusp_r_next.d2 = 27'(d2_level2.sum + d2_level2.carry);
-    cusp_r_next.n1 = 24'(n1_level.sum + n1_level.carry);
-    cusp_r_next.n2 = 24'(n2_level2.sum + n2_level2.carry);
+    cusp_sums_next.d1 = 27'(d1_level2.sum + d1_level2.carry);
+    cusp_sums_next.d2 = 27'(d2_level2.sum + d2_level2.carry);
+    cusp_sums_next.n1 = 24'(n1_level.sum + n1_level.carry);
+    cusp_sums_next.n2 = 24'(n2_level2.sum + n2_level2.carry);
   end
 
   // Both outcomes of the halving step, formed from the registered slot a stage ahead
@@ -729,6 +741,8 @@ module gmc_engine
   logic [7:0]         position_step;
   step_t              step_forward;
   step_t              step_back;
+  logic [2:0]         forward_row;
+  logic [2:0]         back_row;
 
   always_comb begin
     case (slot_q.pass)
@@ -744,32 +758,48 @@ module gmc_engine
     step_forward.position       = slot_q.position + position_step;
     step_forward.line_lightness = slot_q.line_lightness + lightness_step;
     step_forward.line_chroma    = slot_q.line_chroma + chroma_step;
-    step_forward.row            = cusp_in_q ? 3'd0 : row_of(step_forward.line_lightness);
+    forward_row                 = cusp_in_q ? 3'd0 : row_of(step_forward.line_lightness);
 
     step_back.position       = slot_q.position - position_step;
     step_back.line_lightness = slot_q.line_lightness - lightness_step;
     step_back.line_chroma    = slot_q.line_chroma - chroma_step;
-    step_back.row            = cusp_in_q ? 3'd0 : row_of(step_back.line_lightness);
+    back_row                 = cusp_in_q ? 3'd0 : row_of(step_back.line_lightness);
   end
 
-  // Row that the first halving pass reads for each cusp count m, at t = 64 m, and zero
-  // in a halving pass
+  // Row that the first halving pass reads for each cusp count m, at t = 64 m
   logic signed [16:0] count_lightness [9:1];
   logic [9:1][2:0]    count_row;
 
   always_comb begin
     for (int m = 1; m <= 9; m++) begin
       count_lightness[m] = 17'(slot_q.delta_i) * 17'(m) + $signed({3'b000, active_focus, 2'b10});
-      count_row[m]       = cusp_in_q ? row_of(21'(count_lightness[m]) <<< 4) : 3'd0;
+      count_row[m]       = row_of(21'(count_lightness[m]) <<< 4);
     end
   end
 
   // Stage R, compare and next t
 
-  logic            stage_r_clk;
-  step_t           step_forward_r;
-  step_t           step_back_r;
-  logic [9:1][2:0] count_row_r;
+  logic                    stage_r_clk;
+  halving_r_t              halving_r_next;
+  cusp_r_t                 cusp_r_next;
+  logic [R_DATA_WIDTH-1:0] r_data_next;
+  logic [2:0]              forward_row_r;
+  logic [2:0]              back_row_r;
+
+  // A cusp slot's data replaces the low part of a halving slot's, and the part above it
+  // loads the halving data in either pass.
+  always_comb begin
+    halving_r_next.forward = step_forward;
+    halving_r_next.back    = step_back;
+    halving_r_next.blend   = hue_blend_next;
+    cusp_r_next.count_row  = count_row;
+    cusp_r_next.sums       = cusp_sums_next;
+
+    r_data_next = R_DATA_WIDTH'(halving_r_next);
+    if (cusp_in_q) begin
+      r_data_next[$bits(cusp_r_t)-1:0] = cusp_r_next;
+    end
+  end
 
   gmc_clock_gate u_stage_r_gate (
     .clk         (clk),
@@ -779,11 +809,10 @@ module gmc_engine
   );
 
   always_ff @(posedge stage_r_clk) begin
-    slot_r         <= slot_q;
-    r_data         <= cusp_in_q ? R_DATA_WIDTH'(cusp_r_next) : R_DATA_WIDTH'(halving_r_next);
-    step_forward_r <= step_forward;
-    step_back_r    <= step_back;
-    count_row_r    <= count_row;
+    slot_r        <= slot_q;
+    r_data        <= r_data_next;
+    forward_row_r <= forward_row;
+    back_row_r    <= back_row;
   end
 
   halving_r_t halving_r;
@@ -799,30 +828,38 @@ module gmc_engine
   logic        step_up;
 
   always_comb begin
-    hue_level3 = add3(halving_r.sum[0], {halving_r.carry[0], 1'b0}, halving_r.sum[1]);
-    hue_level4 = add3(hue_level3.sum, hue_level3.carry, {halving_r.carry[1], 1'b0});
+    hue_level3 = add3(halving_r.blend.sum[0], {halving_r.blend.carry[0], 1'b0},
+                      halving_r.blend.sum[1]);
+    hue_level4 = add3(hue_level3.sum, hue_level3.carry, {halving_r.blend.carry[1], 1'b0});
     hue_margin = hue_level4.sum + hue_level4.carry;
     step_up    = ~hue_margin[19];
   end
 
   // x + s and x - s have the same low bit, so the taken step reads it from the forward
   // outcome alone.
-  step_t step_taken;
+  step_t      step_taken;
+  logic [2:0] step_row;
 
   always_comb begin
-    step_taken                   = step_up ? step_forward_r : step_back_r;
-    step_taken.position[0]       = step_forward_r.position[0];
-    step_taken.line_lightness[0] = step_forward_r.line_lightness[0];
-    step_taken.line_chroma[0]    = step_forward_r.line_chroma[0];
+    step_taken                   = step_up ? halving_r.forward : halving_r.back;
+    step_taken.position[0]       = halving_r.forward.position[0];
+    step_taken.line_lightness[0] = halving_r.forward.line_lightness[0];
+    step_taken.line_chroma[0]    = halving_r.forward.line_chroma[0];
+    step_row                     = step_up ? forward_row_r : back_row_r;
   end
 
   // Cusp triangle. in_triangle[j] is the test j D <= 4 N at t = 64 j on both sides. It
   // holds for every j up to some limit, so the first j that fails gives the count m. Each
   // test is the sign of 4 N - j D, with j D as one or two shifted copies of D, so that it
-  // has a single carry chain.
+  // has a single carry chain. In a halving pass the tests and rows read the step data, so
+  // the rows are masked there to keep the cusp row zero. The mask stays off the tests,
+  // which are the long path.
+  logic       cusp_in_r;
   logic [9:0] in_triangle;
   logic [9:1] first_outside;
   logic [2:0] cusp_row;
+
+  assign cusp_in_r = slot_r.pass == PASS_CUSP;
 
   function automatic logic within_side(input logic signed [26:0] d, input logic [23:0] n,
                                        input int scale);
@@ -868,8 +905,8 @@ module gmc_engine
   assign in_triangle[9] = 1'b0;
 
   for (genvar j = 1; j <= 8; j++) begin : g_in_triangle
-    assign in_triangle[j] = within_side(cusp_r.d1, cusp_r.n1, j)
-                            & within_side(cusp_r.d2, cusp_r.n2, j);
+    assign in_triangle[j] = within_side(cusp_r.sums.d1, cusp_r.sums.n1, j)
+                            & within_side(cusp_r.sums.d2, cusp_r.sums.n2, j);
   end
 
   always_comb begin
@@ -878,7 +915,7 @@ module gmc_engine
     for (int m = 1; m <= 9; m++) begin
       first_outside[m] = in_triangle[m - 1] & ~in_triangle[m];
       cusp_count |= first_outside[m] ? 4'(m) : 4'd0;
-      cusp_row   |= first_outside[m] ? count_row_r[m] : 3'd0;
+      cusp_row   |= first_outside[m] ? cusp_r.count_row[m] & {3{cusp_in_r}} : 3'd0;
     end
   end
 
@@ -892,7 +929,7 @@ module gmc_engine
     next_slot.position       = step_taken.position;
     next_slot.line_lightness = step_taken.line_lightness;
     next_slot.line_chroma    = step_taken.line_chroma;
-    next_row                 = cusp_row | step_taken.row;
+    next_row                 = cusp_row | step_row;
     even_pair                = slot_r.hue_grid[5:1] + 5'(slot_r.hue_grid[0]);
     next_even_address        = {even_pair, next_row};
   end
