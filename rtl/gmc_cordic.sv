@@ -32,6 +32,11 @@ module gmc_cordic
   // Stage s starts at rotation FIRST_ROTATION[s-1] and performs two, stage 6 only one
   localparam int FIRST_ROTATION [7] = '{0, 2, 4, 6, 8, 10, 12};
 
+  // Signed bits that y needs after each rotation, over every input (the unit testbench
+  // sweeps all of them). The registers keep only these, and each sign is taken from the
+  // top one. x never goes negative and stays below 2^16.
+  localparam int Y_BITS [11] = '{15, 15, 14, 13, 13, 12, 11, 10, 9, 8, 7};
+
   // Half-plane turn and the first rotation
   // Both are sign changes and one sum without a shift, so they are folded into one adder per
   // axis: x1 = a*x + b*y and y1 = a*y - b*x, with a the turn's sign and b = a * sign(a*y).
@@ -107,8 +112,9 @@ module gmc_cordic
     logic               stage_clk;
     ingress_pixel_t     pixel;
     vector_t            first;
+    logic               first_negative;
     ingress_pixel_t     pixel_q;
-    logic signed [16:0] x_q;
+    logic [15:0]        x_q;
     logic signed [16:0] z_q;
 
     // The first stage's first rotation is folded into the turn
@@ -123,7 +129,7 @@ module gmc_cordic
 
       assign load = advance && valid_q[stage - 1];
       assign pixel = g_stage[stage - 1].pixel_q;
-      assign start = '{x: g_stage[stage - 1].x_q, y: g_stage[stage - 1].g_y.y_q,
+      assign start = '{x: 17'(g_stage[stage - 1].x_q), y: 17'(g_stage[stage - 1].g_y.y_q),
                        z: g_stage[stage - 1].z_q};
       assign start_toward = rotate_toward(start, STEP);
       assign start_away = rotate_away(start, STEP);
@@ -132,6 +138,8 @@ module gmc_cordic
       assign first.y = g_stage[stage - 1].g_y.yz_direction_q ? start_away.y : start_toward.y;
       assign first.z = g_stage[stage - 1].g_y.yz_direction_q ? start_away.z : start_toward.z;
     end
+
+    assign first_negative = first.y[Y_BITS[STEP] - 1];
 
     gmc_clock_gate u_clock_gate (
       .clk         (clk),
@@ -149,23 +157,25 @@ module gmc_cordic
     // sign does not wait for its fanout before the second adder starts. The two sums are kept
     // apart, because merging them into one adder with a steered operand would undo this.
     if (stage < 6) begin : g_y
-      vector_t                       second_toward;
-      vector_t                       second_away;
-      (* keep *) logic signed [16:0] y_toward;
-      (* keep *) logic signed [16:0] y_away;
-      logic signed [16:0]            y_next;
-      logic signed [16:0]            y_q;
+      localparam int Y_WIDTH = Y_BITS[STEP + 1];
+
+      vector_t                              second_toward;
+      vector_t                              second_away;
+      (* keep *) logic signed [Y_WIDTH-1:0] y_toward;
+      (* keep *) logic signed [Y_WIDTH-1:0] y_away;
+      logic signed [Y_WIDTH-1:0]            y_next;
+      logic signed [Y_WIDTH-1:0]            y_q;
 
       assign second_toward = rotate_toward(first, STEP + 1);
       assign second_away = rotate_away(first, STEP + 1);
-      assign y_toward = second_toward.y;
-      assign y_away = second_away.y;
-      assign y_next = first.y[16] ? y_away : y_toward;
+      assign y_toward = Y_WIDTH'(second_toward.y);
+      assign y_away = Y_WIDTH'(second_away.y);
+      assign y_next = first_negative ? y_away : y_toward;
 
       always_ff @(posedge stage_clk) begin
-        x_q <= first.y[16] ? second_away.x : second_toward.x;
+        x_q <= 16'(first_negative ? second_away.x : second_toward.x);
         y_q <= y_next;
-        z_q <= first.y[16] ? second_away.z : second_toward.z;
+        z_q <= first_negative ? second_away.z : second_toward.z;
       end
 
       // Sign of y, copied per axis to split its fanout
@@ -173,20 +183,20 @@ module gmc_cordic
       (* keep *) logic yz_direction_q;
 
       always_ff @(posedge stage_clk) begin
-        x_direction_q <= y_next[16];
+        x_direction_q <= y_next[Y_WIDTH - 1];
       end
 
       always_ff @(posedge stage_clk) begin
-        yz_direction_q <= y_next[16];
+        yz_direction_q <= y_next[Y_WIDTH - 1];
       end
     end else begin : g_last
       // The output stage applies the last rotation, so only the sign of y is kept
       logic y_negative_q;
 
       always_ff @(posedge stage_clk) begin
-        x_q <= first.x;
+        x_q <= 16'(first.x);
         z_q <= first.z;
-        y_negative_q <= first.y[16];
+        y_negative_q <= first_negative;
       end
     end
   end
