@@ -134,9 +134,9 @@ module gmc_cordic
       assign start_toward = rotate_toward(start, STEP);
       assign start_away = rotate_away(start, STEP);
 
-      assign first.x = g_stage[stage - 1].g_y.x_direction_q ? start_away.x : start_toward.x;
-      assign first.y = g_stage[stage - 1].g_y.yz_direction_q ? start_away.y : start_toward.y;
-      assign first.z = g_stage[stage - 1].g_y.yz_direction_q ? start_away.z : start_toward.z;
+      assign first.x = g_stage[stage - 1].g_y.y_negative ? start_away.x : start_toward.x;
+      assign first.y = g_stage[stage - 1].g_y.y_negative ? start_away.y : start_toward.y;
+      assign first.z = g_stage[stage - 1].g_y.y_negative ? start_away.z : start_toward.z;
     end
 
     assign first_negative = first.y[Y_BITS[STEP] - 1];
@@ -178,17 +178,9 @@ module gmc_cordic
         z_q <= first_negative ? second_away.z : second_toward.z;
       end
 
-      // Sign of y, copied per axis to split its fanout
-      (* keep *) logic x_direction_q;
-      (* keep *) logic yz_direction_q;
+      logic y_negative;
 
-      always_ff @(posedge stage_clk) begin
-        x_direction_q <= y_next[Y_WIDTH - 1];
-      end
-
-      always_ff @(posedge stage_clk) begin
-        yz_direction_q <= y_next[Y_WIDTH - 1];
-      end
+      assign y_negative = y_q[Y_WIDTH - 1];
     end else begin : g_last
       // The output stage applies the last rotation, so only the sign of y is kept
       logic y_negative_q;
