@@ -462,7 +462,7 @@ change are made: register bits that are constant or never read, decisions that
 were registered or computed twice, and logic that only served timing where the
 layout no longer needs it. The release 1.1 testbench stays the referee, and no
 arithmetic changes, so the reference model is untouched. The area of each
-change is in run record ``area-1``.
+change is in run records ``area-1`` and ``area-2``.
 
 =====================  ======================================================================
 module                 change
@@ -476,7 +476,16 @@ module                 change
                        bits between the multiple's low bit and its sign, which stage P takes
                        from the slot. The back outcome of a step takes its low bits from the
                        forward one, since x + s and x - s have the same low bit. The lane's
-                       active focus goes to the compressor as well.
+                       active focus goes to the compressor as well. Stage R holds a slot in
+                       one pass only, so a halving slot's two step outcomes and a cusp slot's
+                       nine first-pass rows share the register of that pass's sums. The rows
+                       are masked outside a cusp pass, and the two step rows keep their own
+                       flops.
+``gmc_cordic``         Each stage keeps only the bits of x and y that their values reach over
+                       all 2^24 inputs: x is never negative and stays below 2^16, and y keeps
+                       15, 13, 12, 10 and 8 bits after stages 1 to 5. Every sign is read from
+                       the top bit of its value's width. The sign of y is held once, in the y
+                       register, instead of in two further copies that split its fanout.
 ``gmc_compress``       The reciprocal table is indexed by the position, so it has 256 entries
                        instead of 1024, and t_b, 3 t_b and the ratio's product keep no zero
                        bits. The square's digit selects that a square can never set are gone

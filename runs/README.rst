@@ -37,6 +37,7 @@ signoff-10   dc6d2c8  sign-off, PASS  +13.2      0          +9.7        n/a     
 release-1.2  1295701  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `release-1.2 <release-1.2.rst>`_
 recovery-1   1295701  power and hold  +13.2      0          +9.7        n/a         not run    17,666        `recovery-1 <recovery-1.rst>`_
 area-1       e316fdd  ECO             +9.1       0          +11.8       2 edges     0          17,515        `area-1 <area-1.rst>`_
+area-2       afc9395  ECO             +5.1       0          +11.6       none        0          16,906        `area-2 <area-2.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -57,6 +58,6 @@ release 1.0 layout, whose area and placement are those of 1.0. The rows from
 ``recovery-1`` measured power and hold on release 1.2, rebuilt at its
 commit, with sign-off's slack and power checks alone. Its slacks are
 sign-off's at 0.8 ns, and its area is the release's, whose final DEF it
-rebuilt byte for byte. The ``area-1`` row is release 1.3's RTL taken to the
-ECO stage at 1.25 GHz with four threads, not signed off.
+rebuilt byte for byte. The ``area-1`` and ``area-2`` rows are release 1.3's
+RTL taken to the ECO stage at 1.25 GHz with four threads, not signed off.
 
