@@ -31,10 +31,17 @@ proc first_stage {flop} {
   expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
 }
 
-# Each domain's flops are sorted west to east and cut into as many equal
-# shares as the domain has chains, which are numbered west to east. Inside a
-# share the chain runs down and up columns of the strip. Its pins keep their
-# places from the floorplan, above its part of the strip.
+proc pin_x {name} {
+  global block
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Each domain's flops are sorted west to east and cut where the pins of one
+# chain end and those of the next begin, so that every chain takes the flops
+# below its own pins, which stand where release 1.1 placed them. Chains are
+# numbered west to east. Inside its share the chain runs down and up columns
+# of the strip.
 foreach domain {clk cfg} {
   set chains [lsearch -all -exact $chain_domains $domain]
   set flops {}
@@ -43,13 +50,23 @@ foreach domain {clk cfg} {
   }
   set flops [lsort -real -index 0 $flops]
   set count [llength $chains]
-  set total [llength $flops]
+  set cuts {}
+  for {set share 0} {$share < $count - 1} {incr share} {
+    set here [lindex $chains $share]
+    set next [lindex $chains [expr {$share + 1}]]
+    lappend cuts [expr {([pin_x "scan_out\[$here\]"] + [pin_x "scan_in\[$next\]"]) / 2.0}]
+  }
 
   for {set share 0} {$share < $count} {incr share} {
     set chain [lindex $chains $share]
-    set first [expr {$share * $total / $count}]
-    set last [expr {($share + 1) * $total / $count - 1}]
-    set members [lrange $flops $first $last]
+    set members {}
+    foreach flop $flops {
+      set x [lindex $flop 0]
+      if {($share == 0 || $x >= [lindex $cuts [expr {$share - 1}]]) &&
+          ($share == $count - 1 || $x < [lindex $cuts $share])} {
+        lappend members $flop
+      }
+    }
 
     # Columns from west to east, down the first, up the next
     set west [lindex $members 0 0]
