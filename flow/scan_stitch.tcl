@@ -37,11 +37,12 @@ proc pin_x {name} {
   ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Each domain's flops are sorted west to east and cut where the pins of one
-# chain end and those of the next begin, so that every chain takes the flops
-# below its own pins, which stand where release 1.1 placed them. Chains are
-# numbered west to east. Inside its share the chain runs down and up columns
-# of the strip.
+# Each domain's flops are sorted west to east and cut into as many equal
+# shares as the domain has chains, which are numbered west to east. The pins
+# stand where release 1.1 placed them, so each cut is held within 9 um of
+# the point where the pins of one chain end and those of the next begin, and
+# every chain keeps its pins above its own flops. Inside its share the chain
+# runs down and up columns of the strip.
 foreach domain {clk cfg} {
   set chains [lsearch -all -exact $chain_domains $domain]
   set flops {}
@@ -50,11 +51,14 @@ foreach domain {clk cfg} {
   }
   set flops [lsort -real -index 0 $flops]
   set count [llength $chains]
+  set total [llength $flops]
   set cuts {}
   for {set share 0} {$share < $count - 1} {incr share} {
     set here [lindex $chains $share]
     set next [lindex $chains [expr {$share + 1}]]
-    lappend cuts [expr {([pin_x "scan_out\[$here\]"] + [pin_x "scan_in\[$next\]"]) / 2.0}]
+    set pins [expr {([pin_x "scan_out\[$here\]"] + [pin_x "scan_in\[$next\]"]) / 2.0}]
+    set equal [lindex $flops [expr {($share + 1) * $total / $count}] 0]
+    lappend cuts [expr {min(max($equal, $pins - 9.0), $pins + 9.0)}]
   }
 
   for {set share 0} {$share < $count} {incr share} {
