@@ -37,12 +37,34 @@ proc pin_x {name} {
   ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Each domain's flops are sorted west to east and cut into as many equal
-# shares as the domain has chains, which are numbered west to east. The pins
-# stand where release 1.1 placed them, so each cut is held within 9 um of
-# the point where the pins of one chain end and those of the next begin, and
-# every chain keeps its pins above its own flops. Inside its share the chain
-# runs down and up columns of the strip.
+# Chain lengths: the shortest longest chain for which every cut between
+# two chains can stand within 9 um of the point where the pins of the one
+# end and those of the other begin. Windows are index ranges into the
+# flops sorted west to east; taking each chain as long as allowed from the
+# west end finds a set of cuts if any exists.
+proc chain_cuts {total windows longest} {
+  set cuts {}
+  set start 0
+  foreach window $windows {
+    lassign $window low high
+    set cut [expr {min($start + $longest, $high)}]
+    if {$cut < $low} {
+      return {}
+    }
+    lappend cuts $cut
+    set start $cut
+  }
+  if {$total - $start > $longest} {
+    return {}
+  }
+  return $cuts
+}
+
+# Each domain's flops are sorted west to east and cut into as many shares as
+# the domain has chains, which are numbered west to east, as evenly as the
+# pins allow. The pins stand where release 1.1 placed them, so each chain
+# keeps its pins above its own flops. Inside its share the chain runs down
+# and up columns of the strip.
 foreach domain {clk cfg} {
   set chains [lsearch -all -exact $chain_domains $domain]
   set flops {}
@@ -52,25 +74,37 @@ foreach domain {clk cfg} {
   set flops [lsort -real -index 0 $flops]
   set count [llength $chains]
   set total [llength $flops]
-  set cuts {}
+
+  set windows {}
   for {set share 0} {$share < $count - 1} {incr share} {
     set here [lindex $chains $share]
     set next [lindex $chains [expr {$share + 1}]]
     set pins [expr {([pin_x "scan_out\[$here\]"] + [pin_x "scan_in\[$next\]"]) / 2.0}]
-    set equal [lindex $flops [expr {($share + 1) * $total / $count}] 0]
-    lappend cuts [expr {min(max($equal, $pins - 9.0), $pins + 9.0)}]
+    set low 0
+    while {$low < $total && [lindex $flops $low 0] < $pins - 9.0} {
+      incr low
+    }
+    set high $low
+    while {$high < $total && [lindex $flops $high 0] <= $pins + 9.0} {
+      incr high
+    }
+    lappend windows [list $low $high]
   }
+  set shortest [expr {($total + $count - 1) / $count}]
+  set longest $total
+  while {$shortest < $longest} {
+    set middle [expr {($shortest + $longest) / 2}]
+    if {[llength [chain_cuts $total $windows $middle]] == $count - 1} {
+      set longest $middle
+    } else {
+      set shortest [expr {$middle + 1}]
+    }
+  }
+  set bounds [list 0 {*}[chain_cuts $total $windows $longest] $total]
 
   for {set share 0} {$share < $count} {incr share} {
     set chain [lindex $chains $share]
-    set members {}
-    foreach flop $flops {
-      set x [lindex $flop 0]
-      if {($share == 0 || $x >= [lindex $cuts [expr {$share - 1}]]) &&
-          ($share == $count - 1 || $x < [lindex $cuts $share])} {
-        lappend members $flop
-      }
-    }
+    set members [lrange $flops [lindex $bounds $share] [expr {[lindex $bounds [expr {$share + 1}]] - 1}]]
 
     # Columns from west to east, down the first, up the next
     set west [lindex $members 0 0]
