@@ -66,31 +66,49 @@ module gmc_stats
   logic              row_counted;
   logic              row_end;
   logic              partial_start;
+  logic              block_step;
+  logic              block_clk;
 
   assign row_counted = block_row < 5'(BLOCK_ROWS);
   assign row_end     = take & take_tlast & (line == 7'd127) & row_counted;
+  assign block_step  = take & (take_tlast | (column == 7'd127));
 
   always_ff @(posedge clk) begin
     if (reset || frame_clear) begin
-      column       <= 7'd0;
+      column <= 7'd0;
+    end else if (take) begin
+      if (take_tlast) begin
+        column <= 7'd0;
+      end else begin
+        column <= column + 7'd1;
+      end
+    end
+  end
+
+  // Block column, line and block row move only at the end of a run or of a partial row
+  gmc_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (reset | frame_clear | block_step | partial_start),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (reset || frame_clear) begin
       block_column <= BLOCKS'(1);
       line         <= 7'd0;
       block_row    <= 5'd0;
     end else if (take) begin
       if (take_tlast) begin
-        column       <= 7'd0;
         block_column <= BLOCKS'(1);
         line         <= line + 7'd1;
         if (row_end) begin
           block_row <= block_row + 5'd1;
         end
       end else begin
-        column <= column + 7'd1;
-        if (column == 7'd127) begin
-          block_column <= block_column << 1;
-        end
+        block_column <= block_column << 1;
       end
-    end else if (partial_start) begin
+    end else begin
       line      <= 7'd0;
       block_row <= block_row + 5'd1;
     end
@@ -218,7 +236,17 @@ module gmc_stats
     assign block_sum[b] = sum;
   end
 
-  always_ff @(posedge clk) begin
+  // Touched flags change only at the end of a counted run or while the row is written out
+  logic touched_clk;
+
+  gmc_clock_gate u_touched_gate (
+    .clk         (clk),
+    .enable      (reset | frame_clear | (counted & run_end) | (|write_word)),
+    .test_enable (test_enable),
+    .gated_clk   (touched_clk)
+  );
+
+  always_ff @(posedge touched_clk) begin
     if (reset || frame_clear) begin
       touched <= '0;
     end else begin
@@ -231,9 +259,18 @@ module gmc_stats
   logic [31:0] write_data;
   logic [7:0]  word_address;
 
+  logic        row_write_clk;
+
   assign writing = |write_word;
 
-  always_ff @(posedge clk) begin
+  gmc_clock_gate u_row_write_gate (
+    .clk         (clk),
+    .enable      (reset | frame_clear | row_end | partial_start | writing),
+    .test_enable (test_enable),
+    .gated_clk   (row_write_clk)
+  );
+
+  always_ff @(posedge row_write_clk) begin
     if (reset || frame_clear) begin
       write_word <= '0;
     end else if (row_end || partial_start) begin
@@ -253,7 +290,7 @@ module gmc_stats
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_write_clk) begin
     if (reset || frame_clear) begin
       word_address <= 8'd0;
     end else if (writing) begin
@@ -344,10 +381,19 @@ module gmc_stats
   end
 
   // At most 255 words of two 16-bit levels, so the sum fits 25 bits and never saturates
-  always_ff @(posedge clk) begin
+  logic difference_clk;
+
+  gmc_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (reset | frame_clear | diff_valid_3),
+    .test_enable (test_enable),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     if (reset || frame_clear) begin
       difference <= '0;
-    end else if (diff_valid_3) begin
+    end else begin
       difference <= difference + 25'(low_difference) + 25'(high_difference);
     end
   end
@@ -447,10 +493,19 @@ module gmc_stats
     assign excess_sum[s]  = excess_full[s] ? 32'hFFFF_FFFF : {high, low};
   end
 
-  always_ff @(posedge clk) begin
+  logic excess_full_clk;
+
+  gmc_clock_gate u_excess_full_gate (
+    .clk         (clk),
+    .enable      (reset | frame_clear | (carry & (&selected_high))),
+    .test_enable (test_enable),
+    .gated_clk   (excess_full_clk)
+  );
+
+  always_ff @(posedge excess_full_clk) begin
     if (reset || frame_clear) begin
       excess_full <= '0;
-    end else if (carry && (&selected_high)) begin
+    end else begin
       excess_full <= excess_full | carry_sector;
     end
   end
