@@ -153,11 +153,11 @@ module gmc_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (reset) begin
       focus_sampled <= focus;
       frame_count   <= 16'd0;
-    end else if (sample) begin
+    end else begin
       cut           <= ~stats_prev_valid | greater(32'(stats_block_diff), cut_level);
       alpha         <= greater(32'(stats_block_diff), diff_gate) ? alpha_motion : alpha_still;
       shift         <= excess_shift;
@@ -204,8 +204,16 @@ module gmc_control
   // Selected a cycle ahead, from the new sums at the sample and from the next index while
   // issuing, so that the sector select does not stand in front of the shift.
   logic [31:0] issue_excess;
+  logic        issue_excess_clk;
 
-  always_ff @(posedge clk) begin
+  gmc_clock_gate u_issue_excess_gate (
+    .clk         (clk),
+    .enable      (sample | issue),
+    .test_enable (test_enable),
+    .gated_clk   (issue_excess_clk)
+  );
+
+  always_ff @(posedge issue_excess_clk) begin
     if (sample) begin
       issue_excess <= stats_excess[0];
     end else if (issue) begin
@@ -231,7 +239,28 @@ module gmc_control
     end
   end
 
+  // Filter stage clock
+  // The stages are clocked in the four cycles after any of their sources (issue count, issue
+  // excess, shift, alpha, strengths) can have changed, so they hold the same values as on a
+  // free clock.
+  logic [3:0] filter_load;
+  logic       filter_source;
+  logic       filter_clk;
+
+  assign filter_source = reset | ((state == FINISH) & frame_done) | issue | (state == BROADCAST);
+
   always_ff @(posedge clk) begin
+    filter_load <= {filter_load[2:0], filter_source};
+  end
+
+  gmc_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (reset | (|filter_load)),
+    .test_enable (test_enable),
+    .gated_clk   (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
     target_sector   <= issue_count[3:0];
     target_strength <= (|shifted_excess[31:8]) ? 8'd255 : shifted_excess[7:0];
     target_old      <= strength[issue_count[3:0]];
@@ -258,12 +287,26 @@ module gmc_control
   assign step     = 8'((product + 18'd128) >> 8);
   assign filtered = product_old + step;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      strength_next <= {16{strength_init}};
-    end else if (product_valid) begin
-      strength_next[product_sector] <= cut ? product_target : filtered;
+  for (genvar s = 0; s < 16; s++) begin : g_strength_next
+    logic       sector_clk;
+    logic [7:0] sector_strength;
+
+    gmc_clock_gate u_sector_gate (
+      .clk         (clk),
+      .enable      (reset | (product_valid & (product_sector == 4'(s)))),
+      .test_enable (test_enable),
+      .gated_clk   (sector_clk)
+    );
+
+    always_ff @(posedge sector_clk) begin
+      if (reset) begin
+        sector_strength <= strength_init;
+      end else begin
+        sector_strength <= cut ? product_target : filtered;
+      end
     end
+
+    assign strength_next[s] = sector_strength;
   end
 
   // Table row writes
@@ -402,10 +445,19 @@ module gmc_control
   end
 
   // Active strengths as the lanes hold them
-  always_ff @(posedge clk) begin
+  logic strength_clk;
+
+  gmc_clock_gate u_strength_gate (
+    .clk         (clk),
+    .enable      (reset | activate),
+    .test_enable (test_enable),
+    .gated_clk   (strength_clk)
+  );
+
+  always_ff @(posedge strength_clk) begin
     if (reset) begin
       strength <= {16{strength_init}};
-    end else if (activate) begin
+    end else begin
       strength <= strength_next;
     end
   end
