@@ -36,6 +36,7 @@ module gmc_control
   input  logic [31:0]       cut_level,
   input  logic [4:0]        excess_shift,
   input  logic              frame_lines_write,
+  input  logic              config_changed,
   input  logic              window_request,
   input  logic              window_commit,
   input  logic              table_write_request,
@@ -467,6 +468,8 @@ module gmc_control
   bcast_kind_t bcast_kind;
   logic [8:0]  bcast_word_index;
   logic [59:0] bcast_data;
+  logic        broadcast_seen;
+  logic        bcast_word_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -476,7 +479,21 @@ module gmc_control
     end
   end
 
+  // Word clock
+  // Outside a broadcast the word follows the table row registers on the configuration clock,
+  // so it is clocked in a broadcast, in the cycle after one and while config_changed is set.
   always_ff @(posedge clk) begin
+    broadcast_seen <= (state == BROADCAST);
+  end
+
+  gmc_clock_gate u_bcast_word_gate (
+    .clk         (clk),
+    .enable      ((state == BROADCAST) | broadcast_seen | config_changed),
+    .test_enable (test_enable),
+    .gated_clk   (bcast_word_clk)
+  );
+
+  always_ff @(posedge bcast_word_clk) begin
     if (state == BROADCAST) begin
       if (bcast_index[4]) begin
         bcast_kind       <= bcast_index[0] ? BCAST_ACTIVATE : BCAST_FOCUS;

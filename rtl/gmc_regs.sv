@@ -8,6 +8,7 @@
 module gmc_regs (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
   input  logic                clk_domain_reset,
 
   // AXI4-Lite
@@ -39,6 +40,7 @@ module gmc_regs (
   output logic [31:0]         cut_level,
   output logic [4:0]          excess_shift,
   output logic                frame_lines_write,
+  output logic                config_changed,
 
   // Table window and row writes
   output logic                window_request,
@@ -132,14 +134,30 @@ module gmc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
-      aw_word <= s_axil_awaddr[11:2];
-    end
-    if (s_axil_wvalid && s_axil_wready) begin
-      w_data    <= s_axil_wdata;
-      w_strobes <= s_axil_wstrb;
-    end
+  logic write_address_clk;
+  logic write_data_clk;
+
+  gmc_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (s_axil_awvalid & s_axil_awready),
+    .test_enable (test_enable),
+    .gated_clk   (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    aw_word <= s_axil_awaddr[11:2];
+  end
+
+  gmc_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (s_axil_wvalid & s_axil_wready),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    w_data    <= s_axil_wdata;
+    w_strobes <= s_axil_wstrb;
   end
 
   // Register writes
@@ -156,7 +174,26 @@ module gmc_regs (
   assign row_start         = write_start & (aw_word == ADDR_TABLE_DATA_HI);
   assign frame_lines_write = write_start & (aw_word == ADDR_FRAME_LINES);
 
+  // The registers change only in a reset, a write or at the end of a row write
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = reset | write_start | row_finish;
+
+  gmc_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  // The controller clocks its copy of the table row only in a broadcast and while this flag
+  // is set, which lasts the whole configuration cycle after any change of the registers.
   always_ff @(posedge clk) begin
+    config_changed <= config_enable;
+  end
+
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       focus         <= 12'd2048;
       frame_lines   <= 12'd2160;
@@ -278,10 +315,17 @@ module gmc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s_axil_arvalid && s_axil_arready) begin
-      ar_word <= s_axil_araddr[11:2];
-    end
+  logic read_address_clk;
+
+  gmc_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (s_axil_arvalid & s_axil_arready),
+    .test_enable (test_enable),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    ar_word <= s_axil_araddr[11:2];
   end
 
   // Read data
@@ -324,10 +368,17 @@ module gmc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_full && !s_axil_rvalid) begin
-      s_axil_rdata <= read_value;
-    end
+  logic read_data_clk;
+
+  gmc_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (ar_full & ~s_axil_rvalid),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    s_axil_rdata <= read_value;
   end
 
   assign s_axil_rresp = RESP_OKAY;

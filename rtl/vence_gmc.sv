@@ -81,6 +81,7 @@ module vence_gmc
   logic [31:0]       cut_level;
   logic [4:0]        excess_shift;
   logic              frame_lines_write;
+  logic              config_changed;
   logic              window_request;
   logic              window_commit;
   logic              window_open;
@@ -99,6 +100,7 @@ module vence_gmc
   gmc_regs u_regs (
     .clk                 (cfg_clk_muxed),
     .reset               (cfg_reset),
+    .test_enable         (test_enable),
     .clk_domain_reset    (clk_reset),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
@@ -126,6 +128,7 @@ module vence_gmc
     .cut_level           (cut_level),
     .excess_shift        (excess_shift),
     .frame_lines_write   (frame_lines_write),
+    .config_changed      (config_changed),
     .window_request      (window_request),
     .window_commit       (window_commit),
     .window_open         (window_open),
@@ -186,6 +189,7 @@ module vence_gmc
     .cut_level           (cut_level),
     .excess_shift        (excess_shift),
     .frame_lines_write   (frame_lines_write),
+    .config_changed      (config_changed),
     .window_request      (window_request),
     .window_commit       (window_commit),
     .table_write_request (table_write_request),
