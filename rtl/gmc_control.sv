@@ -215,11 +215,7 @@ module gmc_control
   );
 
   always_ff @(posedge issue_excess_clk) begin
-    if (sample) begin
-      issue_excess <= stats_excess[0];
-    end else if (issue) begin
-      issue_excess <= excess[issue_count[3:0] + 4'd1];
-    end
+    issue_excess <= sample ? stats_excess[0] : excess[issue_count[3:0] + 4'd1];
   end
 
   assign issue          = (state == UPDATE) & ~issue_count[4];
