@@ -51,7 +51,27 @@ proc next_scan_pin {net} {
   error "no scan input or output behind [$net getName]"
 }
 
-# Pin or port that takes the chain's last flop towards its scan_out port
+# Whether a net leads only to the port, through buffers and inverters
+proc link_only {net port} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![link_only [[$inst findITerm Y] getNet] $port]} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {$bterm ne $port} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Pin or port that takes the chain's last flop towards its scan_out port.
+# Repair can put one buffer in front of both the link and the flop's logic
+# loads. Such a buffer stays where it is and the search goes on behind it,
+# because moving it would take the logic loads to the new last flop.
 proc tail_pin {net port} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
@@ -59,7 +79,10 @@ proc tail_pin {net port} {
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {[lsearch -exact [$output getBTerms] $port] >= 0 || [tail_pin $output $port] ne ""} {
-        return $pin
+        if {[link_only $output $port]} {
+          return $pin
+        }
+        return [tail_pin $output $port]
       }
     }
   }
