@@ -457,12 +457,14 @@ Area recovery (release 1.3)
 ===========================
 
 Release 1.3 keeps the function, the cycles at the ports and both grades, and
-takes back logic area that the 1.25 GHz work had added. Only three kinds of
-change are made: register bits that are constant or never read, decisions that
-were registered or computed twice, and logic that only served timing where the
-layout no longer needs it. The release 1.1 testbench stays the referee, and no
-arithmetic changes, so the reference model is untouched. The area of each
-change is in run record ``area-1``.
+takes back logic area and power that the 1.25 GHz work had added. Only four
+kinds of change are made: register bits that are constant or never read,
+decisions that were registered or computed twice, logic that only served
+timing where the layout no longer needs it, and clock gates on registers that
+load rarely. The release 1.1 testbench stays the referee, and no arithmetic
+changes, so the reference model is untouched. The area of each change is in
+run record ``area-1``, and the clock gates with their power in run record
+``power-1``.
 
 =====================  ======================================================================
 module                 change
@@ -488,4 +490,42 @@ module                 change
 ``gmc_stats``,         The block difference is 25 bits from the statistics unit to
 ``gmc_control``,       ``FRAME_DIFF``, which is as wide as the sum of 510 block levels gets.
 ``gmc_regs``           ``ALPHA`` keeps 16 flops, since its upper half always reads zero.
+``gmc_control``        Clock gates on the active strengths (opened by ACTIVATE), the next
+                       strengths (one gate per sector, opened by its filter result), the
+                       excess issued next (sample or issue), the frame count, sampled focus,
+                       cut, alpha and shift (on the existing sample gate), the four filter
+                       stages and the broadcast word.
+``gmc_stats``          Clock gates on the block column, line and block row (end of a run or
+                       a partial row), the touched flags, the row write sequence and its word
+                       address, the block difference and the excess full flags.
+``gmc_regs``           Clock gates on the configuration registers (a write, the end of a row
+                       write), the write address, the write data and strobes, the read
+                       address and the read data (each on its own handshake).
 =====================  ======================================================================
+
+Clock gating
+------------
+
+A register that loads once a frame or on a register write is clocked through
+a ``gmc_clock_gate``, whose enable is the register's own load condition, so it
+holds exactly the value that it held on the free clock in every cycle. A
+synchronous reset must still reach such a register, so the enable includes
+the reset, and the frame clear in the statistics unit. Registers with one load
+condition share a gate. Where the load condition is the register's whole
+enable, the gate also takes the place of its enable select. In all 931 flops
+moved behind 30 new gates.
+
+Two enables are not a plain load condition. The filter stages of the
+controller load every cycle on the free clock, but their sources (the issue
+count, the issue excess, shift, alpha and the active strengths) change only at
+the end of a frame, while issuing or while broadcasting. ``filter_load``
+records those cycles in a four-bit shift register, and the stages are
+clocked in the four cycles after each of them, so every stage has taken its
+new value before the gate closes.
+
+The broadcast word copies the table row registers (address and data) outside
+a broadcast. These change on ``cfg_clk``, so ``gmc_regs`` flags
+``config_changed`` for the whole ``cfg_clk`` cycle after any register has
+changed, which covers the ``clk`` edge at which the copy must load. The word is
+clocked while that flag is set, during a broadcast and in the cycle after one.
+``config_changed`` is an ordinary synchronous path between the clocks.

@@ -37,6 +37,7 @@ signoff-10   dc6d2c8  sign-off, PASS  +13.2      0          +9.7        n/a     
 release-1.2  1295701  sign-off, PASS  +13.2      0          +9.7        n/a         0          17,666        `release-1.2 <release-1.2.rst>`_
 recovery-1   1295701  power and hold  +13.2      0          +9.7        n/a         not run    17,666        `recovery-1 <recovery-1.rst>`_
 area-1       e316fdd  ECO             +9.1       0          +11.8       2 edges     0          17,515        `area-1 <area-1.rst>`_
+power-1      676f0f5  final, power    -0.1       -0.1       +11.8       1 edge      0          17,042        `power-1 <power-1.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -58,5 +59,8 @@ release 1.0 layout, whose area and placement are those of 1.0. The rows from
 commit, with sign-off's slack and power checks alone. Its slacks are
 sign-off's at 0.8 ns, and its area is the release's, whose final DEF it
 rebuilt byte for byte. The ``area-1`` row is release 1.3's RTL taken to the
-ECO stage at 1.25 GHz with four threads, not signed off.
+ECO stage at 1.25 GHz with four threads, not signed off. The ``power-1`` row
+adds the clock gates and is taken to the final layout the same way, with the
+route stage's setup guard off for that run alone. Its power is sign-off's at
+both grades, and it is not signed off either.
 
