@@ -38,6 +38,7 @@ release-1.2  1295701  sign-off, PASS  +13.2      0          +9.7        n/a     
 recovery-1   1295701  power and hold  +13.2      0          +9.7        n/a         not run    17,666        `recovery-1 <recovery-1.rst>`_
 area-1       e316fdd  ECO             +9.1       0          +11.8       2 edges     0          17,515        `area-1 <area-1.rst>`_
 area-2       afc9395  ECO             +5.1       0          +11.6       none        0          16,906        `area-2 <area-2.rst>`_
+power-1      676f0f5  final, power    -0.1       -0.1       +11.8       1 edge      0          17,042        `power-1 <power-1.rst>`_
 ===========  =======  ==============  =========  =========  ==========  ==========  =========  ============  ===============================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -60,4 +61,8 @@ commit, with sign-off's slack and power checks alone. Its slacks are
 sign-off's at 0.8 ns, and its area is the release's, whose final DEF it
 rebuilt byte for byte. The ``area-1`` and ``area-2`` rows are release 1.3's
 RTL taken to the ECO stage at 1.25 GHz with four threads, not signed off.
+The ``power-1`` row adds the clock gates to ``area-1``'s RTL and is taken to
+the final layout the same way, with the route stage's setup guard off for
+that run alone. Its power is sign-off's at both grades, and it is not signed
+off either.
 
