@@ -144,9 +144,10 @@ A3     low       Removing about 4,800 cells raises a fixed SLVT        Release 1
                                                                        5 ps at 0.8 ns.
 A4     high      About 644 bank input pins with a 50 ps hold check at  The bank pins are a class of their own: the banks     ``make hold-buffers`` (runs ``recovery-1``
                  four to five buffers each could fill the 3,600 hold   take their clock two tree levels above their read     and ``recovery-2``); bank and stall paths
-                 cells alone.                                          gate, about 30 ps ahead at FF, with setup into them   in sign-off; ``make stall-broadcast``
-                                                                       checked at both grades. On release 1.2 they took 917
-                                                                       of the 7,205 buffers.
+                 cells alone.                                          gate, 25 to 50 ps ahead of the mean flop at FF, with  in sign-off; ``make stall-broadcast``
+                                                                       setup into them checked at both grades. On release
+                                                                       1.2 they took 917 of the 7,205 buffers, on release
+                                                                       1.3 162 of 1,845.
 A5     medium    8,824 um2 of logic starts at 52.49%, which rounds to  The target is 52.0% at one decimal, 8,694 um2 of      ``make check-floorplan``
                  52% but is 136 um2 over the 52.0% at which the        logic or less, judged on the netlist being built.
                  outline was sized.

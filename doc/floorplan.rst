@@ -259,9 +259,18 @@ the stall reaches their enables late in the cycle.
 The SRAM clock pins are taken off the net before the tree is built. Left on
 it, the builder puts the banks on a branch of their own, clocked well before
 the flops that talk to them. After the tree is built, each bank's clock pin
-joins the leaf net that clocks its own read gate. The bank is then clocked
-about 55 ps ahead of the flops around it, which covers most of the macro's
-50 ps hold and costs address setup that the lane has to spare.
+is hung two tree levels above the leaf net that clocks its own read gate,
+through a BUFx4 beside the pin. From release 1.3 on, the banks are
+therefore clocked 25 to 50 ps (FF) and 50 to 90 ps (SS) ahead of the mean
+flop arrival (run ``signoff-11``), and so ahead of most registers that drive
+their address, data and enables. That covers most of the macro's 50 ps hold
+check, which had taken 917 hold buffers in release 1.2 when the banks were
+clocked with their registers (run ``recovery-1``). The setup into the banks
+loses the same time, against at least 129 ps of slack at 0.8 ns on release
+1.2, and the read paths gain it. The hold cells that the bank pins still
+take (162 on release 1.3) sit on paths whose launching register is clocked
+as early as the bank. The chip enables carry the stall, so the
+far-west banks' enables are read in the stall report at both grades.
 
 The builder balances the 307 flops of the configuration domain through the
 mux's ``clk`` input, which is the path of shift and capture. In functional
@@ -288,11 +297,13 @@ clock        corner  flops, min to max (ps)  mean       flop skew
 ===========  ======  ======================  =========  =========
 
 Once the tree stands, the constraints are read again, so that the port
-budgets count from the mean clock arrival at the flops, and setup and hold
-are repaired. Hold is repaired with 10 ps in hand after the clock tree and
-5 ps on the global routes. The SRAM inputs need 50 ps of hold by their own
-timing view, and the banks' early clock provides most of it, so the tree
-stage added 2,737 hold buffers over the whole block in run ``signoff-6``.
+budgets count from the mean clock arrival at the flops, and setup is
+repaired. The tree spends no skew on purpose. On release 1.2's routed layout
+at 0.8 ns no register needed the skew that the tree had given it, since
+every path into and out of each register still met with that register's
+skew taken away (``make useful-skew``), while skew spent on setup costs hold
+cells on the short paths beside it. Hold is left for the extracted wires of
+the ECO (see Threshold voltages and hold).
 
 Port budgets at 0.8 ns
 ----------------------
@@ -352,13 +363,25 @@ Scan
 Every flop is replaced by the scan flop of the same drive at the start of
 placement, and the chains are stitched by position after global placement.
 Chains keep to one clock domain, so that no shift path runs between the two
-trees: the 307 flops of the configuration domain form one chain, and the
-12,469 flops on ``clk`` form the other fifteen. Each domain's flops are sorted
-west to east and cut into equal shares, and each chain runs down and up
-columns 6 um wide, from its ``scan_in`` pin to its ``scan_out`` pin on the
-north edge above its two ends. A chain never ends on a flop that takes its
+trees: the 292 flops of the configuration domain form one chain, and the
+12,756 flops on ``clk`` form the other fifteen. The pins stand where release
+1.1 placed them. Each domain's flops are sorted west to east and cut as
+evenly as the pins allow: the stitch finds the shortest longest chain for
+which every cut stays within 9 um of the point where one chain's pins end
+and the next chain's begin, so each chain keeps its pins above its own
+flops. Each chain runs down and up columns 6 um wide, from its ``scan_in``
+pin to its ``scan_out`` pin. A chain never ends on a flop that takes its
 data straight from an input pin, since that would load the first stage
 behind the pin.
+
+Once the clock tree stands, each chain is ordered again by clock. It keeps
+its flops and its two pins, and takes its flops by clock net, the nets whose
+clock arrives latest first, in steps of 5 ps, and nets of one step from west
+to east. No link then runs to a flop that is clocked more than one step
+later than its source. Ordered by position alone, about 4,500 links ran to
+a later clock, and each of them took a hold buffer (run ``recovery-1``). The
+longer links that the new order makes get slew repair with the rest of the
+tree stage.
 
 The scan flops' enables are driven from ``scan_en`` through a buffer tree
 that is built with the rest of the design rule repair after placement.
@@ -366,13 +389,16 @@ that is built with the rest of the design rule repair after placement.
 video input, so that the tree and the shift paths are timed and repaired in
 the functional constraints.
 
-============  ======  ==============  =================
-chains        flops   domain          length
-============  ======  ==============  =================
-0 to 6, 8 to  12,469  ``clk``         831 or 832 flops
-15
-7             307     ``cfg_clk``     307 flops
-============  ======  ==============  =================
+================  ======  ===========  ============================
+chains            flops   domain       length
+================  ======  ===========  ============================
+0 to 6, 8 to 15   12,756  ``clk``      851 flops, except chain 15
+                                       (842)
+7                 292     ``cfg_clk``  292 flops
+================  ======  ===========  ============================
+
+The longest chain sets the shift time: 851 flops in release 1.3 (run
+``signoff-11``), against 886 in release 1.2.
 
 Routing
 =======
@@ -430,23 +456,66 @@ share against the specification's limit of 28% of cells.
 A swapped cell is faster at the fast corner as well, so it takes hold margin
 (an SLVT BUFx2 gains about 5 ps at SS and loses about 1.8 ps of hold at FF).
 Hold is therefore repaired after the swaps, at the fast corner, and SLVT is
-kept out of the hold buffers. Each mode is repaired against its own
-constraints. ``func`` is repaired in the main flow, and ``shift`` and
-``capture`` in sessions of their own on the routed database. Hold does not
-depend on the period, so one repair serves both grades.
+kept out of the hold cells. Each mode is repaired against its own
+constraints. ``func`` is repaired in the ECO, and ``shift`` and ``capture``
+in sessions of their own on the routed database. Hold does not depend on
+the period, so one repair serves both grades.
+
+From release 1.3 on, hold is repaired on extracted wires only. The
+estimates of placement and global routing had read hold 10 to 20 ps worse
+than extraction, so the repairs of the tree and route stages padded
+thousands of paths that did not need it, and release 1.2 ended with 7,205
+hold buffers, most of them with 20 to 30 ps of hold to spare. The target is
+the 6 ps that sign-off must keep at FF in every mode, plus the most by which
+our timing read an endpoint within reach of repair better than sign-off did
+on release 1.2: 5.05 ps over the endpoints under 20 ps at sign-off (``make
+hold-correlation``), so 11.1 ps in all. Over every endpoint the difference
+reaches 12.4 ps, but only on endpoints with over 100 ps of hold.
+
+The repair pads with the kit's delay cells HB1xp67 to HB4xp67 in RVT, which
+give more delay per um2 at FF than a buffer (HB4xp67 about 370 ps per um2,
+BUFx2 about 230), and picks for each endpoint the smallest that covers it
+where the path's setup slack at SS allows. The table gives the classes of
+the hold cells on the release 1.3 layout (``make hold-buffers``).
+
+=================================  ==============  ==============  ===========
+class of the endpoint              release 1.2     release 1.3     skew, 1.3
+                                   cells (um2)     cells (um2)     median (ps)
+=================================  ==============  ==============  ===========
+scan input                         5,102 (389.6)   194 (11.3)      24.9
+SRAM data                          713 (57.5)      125 (7.3)       0.8
+SRAM address                       191 (15.7)      30 (2.0)        0.5
+SRAM enables                       13 (1.1)        7 (0.4)         11.4
+port                               285 (23.7)      174 (14.5)      19.4
+register D, engines                481 (35.8)      612 (35.8)      23 to 28
+register D, compressors            314 (23.0)      513 (29.9)      19 to 26
+register D, bank read data         0               101 (5.9)       28 to 33
+register D, other units            106 (7.9)       89 (5.2)        25 to 30
+all                                7,205 (554.4)   1,845 (112.5)
+=================================  ==============  ==============  ===========
+
+Skew is the capture clock's arrival less the launch clock's on the worst
+hold path of each repaired endpoint at FF, before the credit for the common
+clock path (about 9 ps). The release 1.2 figures are from run
+``recovery-1``, those of release 1.3 from run ``signoff-11``. In release 1.3
+every hold cell is added in the functional ECO, and shift and capture need
+none of their own: 1,686 are HB1xp67, 132 larger delay cells, and 27 BUFx2
+and BUFx4 that the setup repair of the tree and route stages added to keep
+hold where its own moves took it.
 
 ECO and final layout
 ====================
 
 The ECO stage extracts the routed layout, and repairs setup and hold in
 rounds, routing the changed nets again after each round, until setup is met
-and hold has 10 ps in hand, or three rounds have passed. Each round sizes in
-LVT and RVT first, then runs the threshold step on the paths that still
-fail, then repairs hold with SLVT kept out. A chip top that times the block
-flat reads hold a few ps worse, so the margin is kept in the block. Two
-stages follow, one each for shift and capture, which extract the layout
-again, time it with that mode's constraints and repair hold only where it
-has less than 10 ps (see Threshold voltages and hold). Release 1.0 kept a
+and hold has the flow's target in hand, or three rounds have passed. Each
+round sizes in LVT and RVT first, then runs the threshold step on the paths
+that still fail, then repairs hold with delay cells. After the rounds every
+SLVT cell goes back to LVT where its path keeps 5 ps at 0.8 ns; the flavours
+share their footprint, so no wire changes. Two stages follow, one each for
+shift and capture, which extract the layout again, time it with that mode's
+constraints and repair hold only where it is under the target (see
+Threshold voltages and hold). Release 1.0 kept a
 15 ps functional margin instead, to cover the AXI4-Lite inputs, which read
 4 ps worse in shift and capture; in run ``signoff-6`` its ECO added 4,278
 hold buffers in its first round.
@@ -489,6 +558,22 @@ global route               +8.9        0      +8.8       61%
 detailed route             +8.6        0      +7.7       61%
 ECO                        +8.6        0      +11.5      61%
 sign-off                   +13.2       0      +9.7       61.7%
+=========================  ==========  =====  =========  ===========
+
+The release 1.3 layout reads as follows, the sign-off row again at
+1.25 GHz (run ``signoff-11``). The tree and route stages no longer repair
+hold, so their hold column is the estimate before any hold repair; the ECO
+row is after the SLVT cells went back to LVT.
+
+=========================  ==========  =====  =========  ===========
+stage                      setup (ps)  TNS    hold (ps)  utilization
+=========================  ==========  =====  =========  ===========
+placement, ideal clocks    -28.4       -1944             57%
+clock tree                 -14.3       -667   -41.3      58%
+global route               +8.6        0      -54.5      58%
+detailed route             +9.7        0      -50.6      58%
+ECO                        +5.4        0      +11.7      58%
+sign-off                   +10.4       0      +10.6      58.1%
 =========================  ==========  =====  =========  ===========
 
 Hand-off views

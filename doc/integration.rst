@@ -6,8 +6,33 @@ VENCE-GMC is delivered as a hardened block for one channel of the converter.
 The chip carries four copies along the channels, each between its channel's
 tone mapper (north) and the next channel's converter (south). This page is
 what the chip top needs to place, connect, time, supply, test and program one
-copy. Figures come from run ``signoff-10`` (``make signoff`` from a clean
+copy. Figures come from run ``signoff-11`` (``make signoff`` from a clean
 build) unless a row names another run, and the run records are in ``runs/``.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of release 1.2's function at both grades, with
+less area and power: the logic is smaller, the hold cells are fewer and
+smaller, and registers that load rarely are clocked through gates. Every
+pixel and register access happens at the same cycle at the pins as in
+releases 1.1 and 1.2, so latency (45 cycles), programming and firmware stay
+as they are. Nothing changes at the pins: sign-off compared the layout with
+release 1.1's ports, pin shapes, pin order and outline. The LEF abstract has
+the same pins and the same obstructions on M1 to M9 as release 1.2's; it no
+longer lists the SLVT implant layers, since the layout has no SLVT cell.
+The GDS, netlist, SPEF, Liberty views, SDC and scan description are new and
+replace release 1.2's.
+
+What the top must take in is new timing. The Liberty views of each grade
+give other arcs, since the banks now take their clock ahead of their
+registers and the repaired paths carry delay cells. The block keeps 10.6 ps
+of hold at FF in every mode (at least 6 ps is its target), so a top that
+times the block flat and reads it 4 to 6 ps worse still meets hold. The skew
+budget between the two clocks is 3.1 ps tighter on the early side (section
+Clocks). The scan chains are ordered anew, by clock, and the longest holds
+851 flops (section Test). The power at the workload is
+lower (section Supply).
 
 Release 1.2
 ===========
@@ -104,7 +129,7 @@ edge, each chain's pair above the part of the strip that the chain covers.
 No pin is on the south edge.
 
 The pin order below is by group, from ``vence_gmc_pins.txt`` of run
-``signoff-10``, equal to that of releases 1.0 and 1.1. Positions are pin
+``signoff-11``, equal to that of releases 1.0 to 1.2. Positions are pin
 centres in um, along the edge from the die's origin (y on the west and east
 edges, x on the north edge), and bits are in order with a pitch of 0.096 um
 inside each group. The floorplan places every pin where release 1.1 has it,
@@ -155,9 +180,11 @@ and no synchronizer, and its two trees are built to the same insertion delay.
 ``cfg_clk`` may be stopped low and restarted in phase, as the interface
 specification describes in its section Clocks.
 
-The mean clock arrival at the registers, from the pin, is 264.5 ps at SS
-and 154.9 ps at FF for ``clk``, and 253.9 ps and 149.7 ps for ``cfg_clk``
-(sign-off ``clocks``, run ``signoff-10``). The top balances both clock pins to
+The mean clock arrival at the registers, from the pin, is 271.8 ps at SS
+and 158.6 ps at FF for ``clk``, and 274.9 ps and 157.3 ps for ``cfg_clk``
+(sign-off ``clocks``, run ``signoff-11``). The banks take their clock ahead
+of the registers (*VENCE-GMC floorplan and clocking*, section Clocking), so
+the Liberty views give the bank read paths more setup than release 1.2's. The top balances both clock pins to
 one arrival. At the port registers the insertion stays under 300 ps at SS
 (``make clock-insertion``), the limit that the 1.25 GHz grade's output
 budgets set (*VENCE-GMC floorplan and clocking*, section Clocking).
@@ -166,19 +193,19 @@ The skew allowed between ``clk`` and ``cfg_clk`` at the block's pins follows
 from the worst slack of the paths between the two domains, measured from the
 routed database with extracted parasitics, 5% OCV and the full setup (27 ps)
 and hold (8 ps) uncertainty, at each grade's clocks
-(``GRADE_crossing_*.txt``, run ``signoff-10``). Hold is checked between edges
+(``GRADE_crossing_*.txt``, run ``signoff-11``). Hold is checked between edges
 that coincide, so it is the same at both grades.
 
 ==================  ===========  ==========  ==========  =====================================
 path                check        1.125 GHz   1.25 GHz    end points
 ==================  ===========  ==========  ==========  =====================================
-clk to cfg_clk      setup, SS    229.8 ps    140.8 ps    ``u_control.excess`` to
+clk to cfg_clk      setup, SS    294.6 ps    205.6 ps    ``u_control.excess`` to
                                                          ``u_regs.s_axil_rdata``
-cfg_clk to clk      setup, SS    176.6 ps    87.6 ps     ``u_regs.frame_lines`` to
-                                                         ``u_ingress.s_axis_tready``
-clk to cfg_clk      hold, FF     37.1 ps     37.1 ps     ``u_control.window_open`` to
-                                                         ``u_regs.window_request``
-cfg_clk to clk      hold, FF     29.8 ps     29.8 ps     ``u_regs.focus`` to
+cfg_clk to clk      setup, SS    143.0 ps    54.0 ps     ``u_regs.frame_lines`` to
+                                                         ``u_ingress.lines_left``
+clk to cfg_clk      hold, FF     36.8 ps     36.8 ps     ``u_control.window_open`` to
+                                                         ``u_regs.window_commit``
+cfg_clk to clk      hold, FF     26.7 ps     26.7 ps     ``u_regs.focus`` to
                                                          ``u_control.focus_sampled``
 ==================  ===========  ==========  ==========  =====================================
 
@@ -193,9 +220,15 @@ block (flat or from the views) reads these paths worse than the block's:
 =========  ====================  ===================
 grade      ``cfg_clk`` early by  ``cfg_clk`` late by
 =========  ====================  ===================
-1.125 GHz  29.8 ps               37.1 ps
-1.25 GHz   29.8 ps               37.1 ps
+1.125 GHz  26.7 ps               36.8 ps
+1.25 GHz   26.7 ps               36.8 ps
 =========  ====================  ===================
+
+Release 1.2 allowed 29.8 ps early and 37.1 ps late, so a top built for it
+must tighten the early side by 3.1 ps. Release 1.3 also times one more path
+from ``cfg_clk`` to ``clk``: a register file change raises a clock gate's
+enable in the controller, so that the broadcast word follows the table
+registers (specification, section Area recovery).
 
 These figures leave out the paths that start or end at a port, which the port
 budgets below cover.
@@ -229,8 +262,10 @@ ports                               clock      input delay       output delay   
 every port, shift and capture       ``clk``    0 to 1,000 ps     0 to 1,000 ps     1,000 ps each way, of 4,000 ps
 ==================================  =========  ================  ================  ======================================
 
-The worst port skew at the registers is 15.7 ps (sign-off ``clocks``, run
-``signoff-10``), against a limit of 5% of the period (40 ps at 1.25 GHz).
+The worst port skew at the registers is 22.1 ps (sign-off ``clocks``, run
+``signoff-11``), against a limit of 5% of the period (40 ps at 1.25 GHz).
+Release 1.2 had 15.7 ps; the clock tree is now built without skew on
+purpose, and the port registers of lane 3's engine sit at its late end.
 
 Supply
 ======
@@ -244,7 +279,7 @@ and M2 followpin rails. The top connects its own grid to the M9 straps (and
 may use the M8 straps) by vias at the crossings, for example with M9 straps
 of its own on the block's 21.6 um pitch.
 
-The static IR drop is 1.50% per rail at 1.125 GHz and 1.66%% at 1.25 GHz, an
+The static IR drop is 1.33% per rail at 1.125 GHz and 1.48% at 1.25 GHz, an
 estimate: sign-off fed each rail at every M9 pin shape, because the chip's
 bump plan is not known yet, and took 2 mW for each 256x64 SRAM and 1 mW for
 each 256x32 at 1.125 GHz, and 2.23 mW and 1.12 mW at 1.25 GHz. With real bumps
@@ -252,11 +287,12 @@ the drop will be larger, and the top must redo it with its own feed points.
 The block's own share of the 3% limit has to leave room for the top's drop,
 since the two add.
 
-The block's power at the workload (the bench's sustained run) is 75.3 mW at
-1.125 GHz and 83.6 mW mW at 1.25 GHz, at TT (sign-off ``power``, run
-``signoff-10``). Of the leakage, the SLVT cells that the threshold step put in
-add 0.0007 mW at TT over their LVT twins (``make check-final``). It is an
-estimate, because the SRAMs have a typical view only.
+The block's power at the workload (the bench's sustained run) is 72.6 mW at
+1.125 GHz and 80.6 mW at 1.25 GHz, at TT (sign-off ``power``, run
+``signoff-11``), against 75.3 and 83.6 mW in release 1.2. The logic beyond
+the SRAMs draws 22.9 and 25.5 mW. The layout has no SLVT cell (``make
+check-final``). It is an estimate, because the SRAMs have a typical view
+only.
 
 Routing over the block
 ======================
@@ -290,14 +326,15 @@ Test
 ====
 
 There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
-13,604 flops. Chain 7 holds the configuration domain's 307 flops, and the
-other 15 hold 886 or 887 flops each of the ``clk`` domain. The 92 flops of the
-spare cells are in no chain. The chains are longer than release 1.1's (12,776
-flops), because the grade's RTL changes added registers, and the two flops of
-the release 1.1 change (the lines-written flag and the write-seen flag of
-``FRAME_LINES``) are now built from the RTL and sit in chain 6, so scan covers
-them and their gates. A test program for release 1.1 must therefore be
-regenerated from the new ``vence_gmc_scan.txt``.
+13,048 flops. Chain 7 holds the configuration domain's 292 flops, chain 15
+holds 842 flops and the other 14 hold 851 flops each of the ``clk`` domain
+(run ``signoff-11``). The 92 flops of the spare cells are in no chain. In
+release 1.3 the chains are ordered by clock once the clock tree stands, so
+the order of the flops differs from release 1.2's. Chains 7 and 15 hold an
+even number of flops, so they shift without inversion from ``scan_in`` to
+``scan_out``, and the other chains invert. A test program for
+an earlier release must therefore be regenerated from the new
+``vence_gmc_scan.txt``.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and ``clk`` runs at up to
 250 MHz (4.0 ns). ``cfg_clk`` is not used, because ``test_mode`` moves the
@@ -306,9 +343,9 @@ capture, ``scan_en`` falls to 0 and ``test_mode`` stays 1. Every clock gate is
 then open and each flop takes its functional input at the next ``clk`` edge,
 again at 4.0 ns. Both modes were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 1.0 ns budgets on every port, at both grades, since the test
-clock does not change with the grade. Each mode had its own hold repair, and
-the worst hold slack in either mode is 9.7 ps (sign-off ``slack``, run
-``signoff-10``).
+clock does not change with the grade. Each mode has its own hold repair, and
+the worst hold slack in every mode is 10.6 ps (sign-off ``slack``, run
+``signoff-11``).
 
 A test program reads the chains from ``vence_gmc_scan.txt``. Each chain
 starts with a line that gives its pins, domain and length, and lists its

@@ -11,9 +11,9 @@ added the clock gates of run ``power-1``. Slacks are the flow's own at 0.8 ns
 counted on the final layout. All runs used 8 threads.
 
 ===  ===============================  =========  ======  =========  ===========  ===================
-run  change                           ECO setup  ECO     hold       hold cells   result
-                                      (ps)       hold    before     (um2)
-                                                 (ps)    shift
+run  change                           ECO round  ECO     hold       hold cells   result
+                                      setup      hold    before     (um2)
+                                      (ps)       (ps)    shift
 ===  ===============================  =========  ======  =========  ===========  ===================
 1    no hold repair before            +11.8      +9.0    4.3        5,154        shift added 1,808;
      extraction; banks two tree                                     (306)        4,468 scan inputs
@@ -57,6 +57,11 @@ knew nothing of::
     167.31  clock network delay (propagated)      capture, slot_a[1]
      -6.65  clock reconvergence pessimism
       8.35  library hold time (SDFHx1, SI)
+
+The ECO column is the last round's setup. From run 3 on, the SLVT cells
+then go back to LVT where their paths keep 5 ps, and the ECO ends at +9.3
+(run 4), +6.8 (run 5), +5.9 (run 11) and +5.4 ps (run 12); all of run 12's
+94 SLVT cells went back.
 
 Run 2 orders each chain again once the tree stands, by clock net, latest
 clock first in steps of 5 ps. The chains keep their flops and their pins.

@@ -3,18 +3,18 @@ vence_gmc,bench_gapped_pixels_per_cycle,0.7998
 vence_gmc,bench_latency_cycles,45
 vence_gmc,bench_pixels_per_cycle,0.7964
 vence_gmc,bench_stall_ratio,1.0482
-vence_gmc,cell_area_um2,11346
+vence_gmc,cell_area_um2,10323
 vence_gmc,core_area_um2,28846.7
 vence_gmc,die_area_um2,30831
 vence_gmc,excepted_endpoints,0
 vence_gmc,exceptions,5
-vence_gmc,hold_slack_ns,0.009662
+vence_gmc,hold_slack_ns,0.010631
 vence_gmc,period_ns,0.889
-vence_gmc,power_mw,75.2708
-vence_gmc,setup_slack_ns,0.102236
-vence_gmc,synth_cells,60591
-vence_gmc,timed_endpoints,98356
-vence_gmc,wire_length_um,444400
+vence_gmc,power_mw,72.5629
+vence_gmc,setup_slack_ns,0.099446
+vence_gmc,synth_cells,57109
+vence_gmc,timed_endpoints,94664
+vence_gmc,wire_length_um,464413
 vence_gmc-eco,bench_gapped_pixels_per_cycle,0.7998
 vence_gmc-eco,bench_latency_cycles,45
 vence_gmc-eco,bench_pixels_per_cycle,0.7964
@@ -35,15 +35,15 @@ vence_gmc_fast,bench_gapped_pixels_per_cycle,0.7998
 vence_gmc_fast,bench_latency_cycles,45
 vence_gmc_fast,bench_pixels_per_cycle,0.7964
 vence_gmc_fast,bench_stall_ratio,1.0482
-vence_gmc_fast,cell_area_um2,11346
+vence_gmc_fast,cell_area_um2,10323
 vence_gmc_fast,core_area_um2,28846.7
 vence_gmc_fast,die_area_um2,30831
 vence_gmc_fast,excepted_endpoints,0
 vence_gmc_fast,exceptions,5
-vence_gmc_fast,hold_slack_ns,0.009662
+vence_gmc_fast,hold_slack_ns,0.010631
 vence_gmc_fast,period_ns,0.8
-vence_gmc_fast,power_mw,83.5738
-vence_gmc_fast,setup_slack_ns,0.013236
-vence_gmc_fast,synth_cells,60591
-vence_gmc_fast,timed_endpoints,98356
-vence_gmc_fast,wire_length_um,444400
+vence_gmc_fast,power_mw,80.5652
+vence_gmc_fast,setup_slack_ns,0.010447
+vence_gmc_fast,synth_cells,57109
+vence_gmc_fast,timed_endpoints,94664
+vence_gmc_fast,wire_length_um,464413
