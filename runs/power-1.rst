@@ -125,7 +125,7 @@ write data bit 16, so the bank's write data moved from ``bcast_data[16]`` to
 ``slot_a[4]``. The reordering now moves only cells that lead to the port
 alone and takes the tail behind a shared buffer (``676f0f5``). The equivalence
 check proves the placed netlist, so it could not see this. After the fix the
-final netlist passed the workload in our own simulation and eqcheck proved it
+final netlist passed the workload in our own simulation and the equivalence checker proved it
 equal to the RTL, with the same job as ``make equivalence``.
 
 With the fix the route stage stopped at its guard, -29.3 ps after repair on
