@@ -1,5 +1,8 @@
-# vence_gmc: synthesis and layout
+# vence_gmc and its derivatives: synthesis and layout of one level at a time
 #
+#   make LEVEL=NAME ...    the level to build, with its settings in
+#                          flow/levels/NAME.tcl: vence_gmc (default), the
+#                          four-engine part
 #   make synth       netlist
 #   make floorplan   outline, macros, pins, taps and supply grid
 #   make place       scan, placement and repair
@@ -12,16 +15,20 @@
 #   make handoff     views for the top: GDS, LEF, netlist, SPEF, pin order and
 #                    scan chains once, Liberty per grade and corner, SDC per
 #                    grade and mode, and the slack between the clocks per grade
-#   make signoff     clean rebuild, the sign-off command at both grades and our
-#                    own checks at both clocks (SIGNOFF_ARGS=--record records
-#                    the figures in runs/)
+#   make signoff     clean rebuild of every level, the part's final DEF against
+#                    release 1.3's, the sign-off command on every grade of
+#                    every level and the own checks of each level
+#                    (SIGNOFF_ARGS=--record records the figures in runs/)
 #   make early       sign-off's early checks on the placed layout
 #   make check-floorplan   placed layout against the floorplan and scan plan
-#   make stall-broadcast   routed slack of the stall and the broadcast, both grades
+#   make stall-broadcast   routed slack of the stall and the broadcast, every grade
 #   make check-final       SLVT share, utilization and SLVT leakage of the final layout
-#   make clock-insertion   clock insertion at the port registers, both grades
-#   make useful-skew       skew each register received, and whether it needs it
-#   make recovery-targets  hold cells and logic power against release 1.3's targets
+#   make clock-insertion   clock insertion at the port registers, every grade
+#   make hold-cells        hold cells against the level's limits, scaled by its flops
+#   make signoff-power     power by group from the sign-off runs, with the level's limit
+#   make useful-skew       skew each register received, and whether it needs it (the part)
+#   make recovery-targets  hold cells and logic power against release 1.3's targets (the part)
+#   make release-1.3-def   the part's final DEF against release 1.3's
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
 #   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
@@ -30,33 +37,49 @@
 #   make picture     picture of the placed layout
 #   make ci          model tests, bench, layout through placement and its checks
 #
-# Each stage saves its database under build/. A stage reruns when the content
-# of one of its inputs changes, not its time stamp. The layout closes at the
-# 1.25 GHz grade and is signed off at 1.125 GHz as well.
+# Each stage saves its database under build/LEVEL/. A stage reruns when the
+# content of one of its inputs changes, not its time stamp. The part's layout
+# closes at the 1.25 GHz grade and is signed off at 1.125 GHz as well.
 
-BUILD := build/vence_gmc
+LEVEL ?= vence_gmc
+export LEVEL
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+ifeq ($(wildcard $(LEVEL_SETTINGS)),)
+  $(error no settings for level $(LEVEL): $(LEVEL_SETTINGS) is missing)
+endif
+
+# A value of the level's settings, given as a Tcl expression
+setting = $(shell LEVEL=$(LEVEL) tclsh flow/level.tcl '$(1)')
+
+BUILD := build/$(LEVEL)
 HANDOFF := $(BUILD)/handoff
-SIGNOFF_OUT := build/signoff/vence_gmc.early
+SIGNOFF_OUT := build/signoff/$(LEVEL).early
+
+TOP := $(call setting,$$top)
+RTL_LIST := $(call setting,$$rtl_list)
 
 include tools/tools.mk
 -include tools/sim.mk tools/equivalence.mk tools/scan.mk
 
-RTL := $(shell sed -e 's/#.*//' rtl/files.f)
-VIEWS := flow/platform.tcl flow/views.tcl flow/rc.tcl
+RTL := $(shell sed -e 's/#.*//' $(RTL_LIST))
+VIEWS := flow/platform.tcl flow/views.tcl flow/rc.tcl flow/level.tcl $(LEVEL_SETTINGS)
 
 # Constraints: the clocks of each grade, then the functional constraints,
-# which are the same at both. The flow reads the 1.25 GHz clocks.
-GRADES := vence_gmc vence_gmc_fast
-CLOCKS_vence_gmc := constraints/vence_gmc_clocks.sdc
-CLOCKS_vence_gmc_fast := constraints/vence_gmc_fast_clocks.sdc
-SDC := constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc
-MODE_SDC := constraints/vence_gmc_clocks.sdc constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc \
-  constraints/vence_gmc_shift.sdc constraints/vence_gmc_capture.sdc
+# which are the same at every grade, and the test modes. The flow reads the
+# clocks of the level's layout grade.
+GRADES := $(call setting,[dict keys $$grades])
+$(foreach grade,$(GRADES),$(eval CLOCKS_$(grade) := $(call setting,[dict get $$grades $(grade)])))
+LAYOUT_GRADE := $(call setting,$$layout_grade)
+FUNC_SDC := $(call setting,$$func_sdc)
+SHIFT_SDC := $(call setting,[dict get $$mode_sdc shift])
+CAPTURE_SDC := $(call setting,[dict get $$mode_sdc capture])
+SDC := $(CLOCKS_$(LAYOUT_GRADE)) $(FUNC_SDC)
+MODE_SDC := $(foreach grade,$(GRADES),$(CLOCKS_$(grade))) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 
-SYNTH_INPUTS := rtl/files.f $(RTL) tools/synth.tcl flow/platform.tcl constraints/vence_gmc_clocks.sdc \
-  constraints/vence_gmc.sdc
+SYNTH_INPUTS := $(RTL_LIST) $(RTL) tools/synth.tcl flow/platform.tcl flow/level.tcl $(LEVEL_SETTINGS) \
+  $(CLOCKS_$(call setting,$$synthesis_grade)) $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/release_pins.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
+  flow/pins.tcl $(call setting,$$pin_places) flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/scan_plan.tcl flow/path_levels.tcl
 CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl \
@@ -65,8 +88,8 @@ ROUTE_INPUTS := $(BUILD)/cts.odb $(VIEWS) $(SDC) flow/route.tcl flow/clock_repor
   flow/path_levels.tcl $(LAYOUT_HOOKS)
 ECO_INPUTS := $(BUILD)/route.odb $(VIEWS) $(SDC) flow/eco.tcl flow/hold_plan.tcl flow/clock_report.tcl flow/path_levels.tcl \
   $(LAYOUT_HOOKS)
-HOLD_SHIFT_INPUTS := $(BUILD)/eco.odb $(VIEWS) constraints/vence_gmc_shift.sdc flow/hold.tcl flow/hold_plan.tcl flow/path_levels.tcl
-HOLD_CAPTURE_INPUTS := $(BUILD)/hold_shift.odb $(VIEWS) constraints/vence_gmc_capture.sdc flow/hold.tcl flow/hold_plan.tcl \
+HOLD_SHIFT_INPUTS := $(BUILD)/eco.odb $(VIEWS) $(SHIFT_SDC) flow/hold.tcl flow/hold_plan.tcl flow/path_levels.tcl
+HOLD_CAPTURE_INPUTS := $(BUILD)/hold_shift.odb $(VIEWS) $(CAPTURE_SDC) flow/hold.tcl flow/hold_plan.tcl \
   flow/path_levels.tcl
 FINAL_INPUTS := $(BUILD)/hold_capture.odb $(VIEWS) flow/final.tcl
 GDS_INPUTS := $(BUILD)/final.def flow/stream_gds.py
@@ -203,17 +226,17 @@ $(HANDOFF)/views.done: $(BUILD)/handoff.sums
 	$(call logged,SDC_MODE=capture $(call layout,flow/handoff_sdc.tcl),handoff_sdc_capture)
 	$(call logged,$(call layout,flow/pin_order.tcl),handoff_pins)
 	$(call logged,$(call layout,flow/scan_description.tcl),handoff_scan)
-	cp $(BUILD)/final.gds $(HANDOFF)/vence_gmc.gds
-	cp $(BUILD)/final.v $(HANDOFF)/vence_gmc.v
+	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL).v
 	@touch $@
 
 # make handoff ends by checking that every view the top takes is there and
 # not empty, and that each constraints file reads cleanly on the hand-off
 # netlist, each time, not only when the views are rebuilt.
-HANDOFF_VIEWS := vence_gmc.gds vence_gmc.lef vence_gmc.v vence_gmc.spef \
+HANDOFF_VIEWS := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).spef \
   $(foreach grade,$(GRADES),$(grade).sdc $(grade)_ss.lib $(grade)_tt.lib $(grade)_ff.lib \
   $(grade)_crossing_SS.txt $(grade)_crossing_FF.txt) \
-  vence_gmc_shift.sdc vence_gmc_capture.sdc vence_gmc_pins.txt vence_gmc_scan.txt
+  $(LEVEL)_shift.sdc $(LEVEL)_capture.sdc $(LEVEL)_pins.txt $(LEVEL)_scan.txt
 
 handoff: $(HANDOFF)/views.done
 	@missing=""; \
@@ -280,7 +303,7 @@ $(RELEASE_1_2_DIR)/built:
 # runs in the database's own tree, whose configurations name its layout.
 RECOVERY_ROOT ?= $(RELEASE_1_2_DIR)/src
 RECOVERY_NAME ?= release-1.2
-RECOVERY_BUILD := $(RECOVERY_ROOT)/build/vence_gmc
+RECOVERY_BUILD := $(RECOVERY_ROOT)/build/$(LEVEL)
 RECOVERY_OUT := build/recovery/$(RECOVERY_NAME)
 
 # Power at the workload, TT, by group, at each grade's clocks
@@ -319,7 +342,7 @@ hold-buffers: $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_buffers_$(mode).
 
 # The flow's hold per endpoint against sign-off's, at the grade whose clocks
 # the flow reads
-HOLD_GRADE := vence_gmc_fast
+HOLD_GRADE := $(LAYOUT_GRADE)
 
 $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json: $(RECOVERY_BUILD)/final.def
 	@mkdir -p $(RECOVERY_OUT)
@@ -362,7 +385,7 @@ synth-area: $(BUILD)/synth.v $(AREA_REFERENCE_NETLIST)
 	  > $(BUILD)/synth_area.txt; status=$$?; cat $(BUILD)/synth_area.txt; exit $$status
 
 early: $(BUILD)/place.odb
-	signoff run signoff/vence_gmc_fast.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
+	signoff run signoff/$(LAYOUT_GRADE).toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)
 
 check-floorplan: $(BUILD)/place.odb
 	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -376,21 +399,37 @@ stall-broadcast: $(BUILD)/final.def
 	  || status=1; echo "$(grade):"; sed -n '/^engine/,$$p' $(BUILD)/stall_broadcast_$(grade).rpt;) \
 	exit $$status
 
-# Release 1.3's targets on this checkout's layout: at most 3,600 hold cells
-# and 277 um2 of them, and logic power at the workload at 1.125 GHz, TT, 5%
-# below release 1.2's 25.646 mW (run recovery-1), from the power checks of
-# the sign-off runs that make signoff made. The 1.25 GHz figure is reported
-# beside it.
-recovery-targets:
-	@$(MAKE) --no-print-directory hold-buffers RECOVERY_ROOT=. RECOVERY_NAME=vence_gmc \
-	  HOLD_LIMITS="--cell-limit 3600 --area-limit 277"
+# Hold cells of this level's layout against the limits of its settings,
+# which are given for a number of flops and scale with the flops of the
+# final netlist
+HOLD_CELL_LIMITS := $(call setting,[join $$hold_cell_limits])
+
+hold-cells:
+	@$(MAKE) --no-print-directory hold-buffers RECOVERY_ROOT=. RECOVERY_NAME=$(LEVEL) \
+	  HOLD_LIMITS="--cell-limit $(word 1,$(HOLD_CELL_LIMITS)) --area-limit $(word 2,$(HOLD_CELL_LIMITS)) \
+	  --limit-flops $(word 3,$(HOLD_CELL_LIMITS))"
+
+# Power at the workload by group, from the power checks of the sign-off runs
+# that make signoff made, with the logic power limit of each grade that has
+# one in the level's settings
+$(foreach grade,$(GRADES),$(eval LOGIC_POWER_LIMIT_$(grade) := \
+  $(call setting,[expr {[dict exists $$logic_power_limits $(grade)] ? [dict get $$logic_power_limits $(grade)] : ""}])))
+
+signoff-power:
 	@status=0; \
-	for grade in $(GRADES); do \
-	  limit=$$(test $$grade = vence_gmc && echo "--logic-limit-mw 24.36"); \
-	  python3 scripts/power_groups.py build/signoff/$$grade $(BUILD)/final.v . signoff/$$grade.toml \
-	    --label $$grade $$limit > $(BUILD)/power_groups_$$grade.rpt 2>&1 || status=1; \
-	  cat $(BUILD)/power_groups_$$grade.rpt; \
-	done; \
+	$(foreach grade,$(GRADES),python3 scripts/power_groups.py build/signoff/$(grade) $(BUILD)/final.v . \
+	  signoff/$(grade).toml --label $(grade) $(if $(LOGIC_POWER_LIMIT_$(grade)),--logic-limit-mw $(LOGIC_POWER_LIMIT_$(grade))) \
+	  > $(BUILD)/power_groups_$(grade).rpt 2>&1 || status=1; cat $(BUILD)/power_groups_$(grade).rpt;) \
+	exit $$status
+
+# Release 1.3's targets on the part's layout: at most 3,600 hold cells and
+# 277 um2 of them for its 13,048 flops, and logic power at the workload at
+# 1.125 GHz, TT, 5% below release 1.2's 25.646 mW (run recovery-1). The
+# 1.25 GHz figure is reported beside it.
+recovery-targets:
+	@status=0; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(MAKE) --no-print-directory signoff-power || status=1; \
 	exit $$status
 
 # Skew that each register received from the tree, and whether its paths
@@ -428,35 +467,56 @@ readme-picture: $(BUILD)/final.def
 	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=runs/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Sign-off rebuilds everything from the sources, with release 1.1 from its
-# own commit for the pin comparison. It runs the sign-off command at both
-# grades on the one layout, and then our own checks, each to its end, and
-# fails if any of them fails. A check whose target is missing counts as a
+# Release 1.3's final DEF. The part's build from this tree must give it byte
+# for byte, at the release's 8 layout threads.
+RELEASE_1_3_DEF_MD5 := 7dad0d13178c96cfe00e901ef5bb7dcb
+
+release-1.3-def:
+	@test "$(LEVEL)" = vence_gmc || { echo "FAIL  release 1.3 is the level vence_gmc, not $(LEVEL)"; exit 1; }
+	@test -f $(BUILD)/final.def || { echo "FAIL  $(BUILD)/final.def is missing"; exit 1; }
+	@sum=$$(md5sum < $(BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_1_3_DEF_MD5)" ]; then \
+	  echo "FAIL  $(BUILD)/final.def md5 $$sum, release 1.3's is $(RELEASE_1_3_DEF_MD5): the part has moved" \
+	    "(release 1.3 was laid out at 8 threads, this build at $(LAYOUT_THREADS))"; exit 1; fi; \
+	echo "PASS  $(BUILD)/final.def md5 $$sum, release 1.3's final DEF"
+
+# Sign-off rebuilds every level from the sources, with release 1.1 from its
+# own commit for the part's pin comparison, and holds the part's final DEF to
+# release 1.3's. It runs the sign-off command on every grade of every level,
+# one at a time, and then the own checks of each level, each to its end, and
+# fails if any step failed. A check whose target is missing counts as a
 # failure.
-SIGNOFF_CHECKS := check-floorplan stall-broadcast check-final clock-insertion useful-skew recovery-targets \
-  xcheck scan-shift
+LEVELS := vence_gmc
+grades_of = $(shell LEVEL=$(1) tclsh flow/level.tcl '[dict keys $$grades]')
+
+# The own checks of each level
+SIGNOFF_CHECKS_vence_gmc := check-floorplan stall-broadcast check-final clock-insertion useful-skew \
+  recovery-targets xcheck scan-shift
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf build/vence_gmc build/vence_gmc_eco build/signoff/vence_gmc build/signoff/vence_gmc_fast
-	$(MAKE) release-1.1
-	$(MAKE) bench-cases gds handoff final-picture
+	rm -rf $(addprefix build/,$(LEVELS)) build/vence_gmc_eco \
+	  $(foreach level,$(LEVELS),$(addprefix build/signoff/,$(call grades_of,$(level))))
 	@failed=""; \
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml --out build/signoff/$$grade $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$grade.log 2>&1 \
-	    || failed="$$failed signoff:$$grade"; \
-	  echo "$$grade:"; tail -40 $(BUILD)/signoff_$$grade.log; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then \
-	    echo "FAIL  $$check: no such target"; failed="$$failed $$check"; \
-	  elif ! $(MAKE) $$check; then \
-	    failed="$$failed $$check"; \
+	$(MAKE) release-1.1 || failed="$$failed release-1.1"; \
+	$(MAKE) LEVEL=vence_gmc bench-cases gds handoff final-picture || failed="$$failed build:vence_gmc"; \
+	$(MAKE) --no-print-directory LEVEL=vence_gmc release-1.3-def || failed="$$failed release-1.3-def"; \
+	$(foreach level,$(filter-out vence_gmc,$(LEVELS)),\
+	  $(MAKE) LEVEL=$(level) gds handoff final-picture || failed="$$failed build:$(level)";) \
+	$(foreach level,$(LEVELS),$(foreach grade,$(call grades_of,$(level)),\
+	  signoff run signoff/$(grade).toml --out build/signoff/$(grade) $(SIGNOFF_ARGS) \
+	    > build/$(level)/signoff_$(grade).log 2>&1 || failed="$$failed signoff:$(grade)"; \
+	  echo "$(grade):"; tail -40 build/$(level)/signoff_$(grade).log;)) \
+	$(foreach level,$(LEVELS),for check in $(SIGNOFF_CHECKS_$(level)); do \
+	  if ! $(MAKE) -n LEVEL=$(level) $$check > /dev/null 2>&1; then \
+	    echo "FAIL  $$check: no such target"; failed="$$failed $(level):$$check"; \
+	  elif ! $(MAKE) LEVEL=$(level) $$check; then \
+	    failed="$$failed $(level):$$check"; \
 	  fi; \
-	done; \
+	done;) \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: PASSED"
 

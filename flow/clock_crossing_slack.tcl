@@ -1,9 +1,10 @@
-# Worst slack between clk and cfg_clk at one grade (GRADE = vence_gmc or
-# vence_gmc_fast) and one corner (CROSS_CORNER = SS for setup or FF for hold)
+# Worst slack between clk and cfg_clk at one grade of the level (GRADE) and
+# one corner (CROSS_CORNER = SS for setup or FF for hold)
 
 # Each corner has a session of its own, as the Liberty views do, so that no
 # slow-corner delay reaches the fast corner's figures.
 source flow/platform.tcl
+source flow/level.tcl
 set build_dir $::env(BUILD_DIR)
 set grade $::env(GRADE)
 set corner $::env(CROSS_CORNER)
@@ -18,14 +19,14 @@ read_db $build_dir/final.odb
 
 # Parasitics before constraints, so that the port delays take their
 # reference pin with the wires in, as the hand-off constraints do
-read_spef $handoff_dir/vence_gmc.spef
+read_spef $handoff_dir/$level_name.spef
 set ::clock_tree_built 1
-read_sdc constraints/${grade}_clocks.sdc
-read_sdc constraints/vence_gmc.sdc
+read_sdc [dict get $grades $grade]
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Derate and uncertainty as the functional constraints set them
-set source [open constraints/vence_gmc.sdc]
+set source [open $func_sdc]
 set sdc [read $source]
 close $source
 foreach {name pattern} {
@@ -37,7 +38,7 @@ foreach {name pattern} {
   sram_late {^set_timing_derate -cell_delay -late (\S+) \$sram_cells}
 } {
   if {![regexp -line $pattern $sdc -> value]} {
-    error "constraints/vence_gmc.sdc: no $name setting"
+    error "$func_sdc: no $name setting"
   }
   set applied($name) $value
 }

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_width [microns [$core dx]]
-set trunk_y [expr {[microns [$core yMax]] - 14.0}]
+set trunk_y [expr {[microns [$core yMax]] - $clock_trunk_depth}]
 set trunk_cell BUFx12f_ASAP7_75t_L
 lassign [port_centre clk] clk_x
 

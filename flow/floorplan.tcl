@@ -1,7 +1,7 @@
 # Floorplan: outline, macros, pins, taps and supply grid
 source flow/views.tcl
 read_verilog $build_dir/synth.v
-link_design vence_gmc
+link_design $top
 read_func_constraints
 source flow/rc.tcl
 
@@ -32,13 +32,7 @@ foreach unit [lsort [dict keys $unit_cells]] {
   puts [format "Unit %-12s %6d cells %8.1f um2" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
 }
 
-# Outline, fixed at RTL freeze (floorplan specification, Outline). The core
-# sits 2.16 um in from the die edge, a whole number of rows (0.27 um),
-# placement sites (0.054 um) and M4 and M5 tracks (0.048 um), so the SRAMs on
-# the south edge of the core have their pins on track.
-set die_width 383.184
-set die_height 80.46
-set core_margin 2.16
+# Outline of the level, with the core a margin in from the die edge
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -48,6 +42,16 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "Floorplan: core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The outline that this netlist would give at the starting utilization and
+# aspect of the level's settings, before the core is rounded to rows and the
+# 0.432 um grid. A new level's outline is fixed from it.
+set sized_core [expr {($cell_area + $macro_area) / ($starting_utilization / 100.0)}]
+set sized_height [expr {sqrt($sized_core / $outline_aspect)}]
+set sized_width [expr {$sized_core / $sized_height}]
+puts [format "Outline at %.1f%%: core %.1f um2, about %.3f x %.3f um, die about %.3f x %.3f um" \
+  $starting_utilization $sized_core $sized_width $sized_height \
+  [expr {$sized_width + 2 * $core_margin}] [expr {$sized_height + 2 * $core_margin}]]
 
 source flow/macros.tcl
 source flow/pins.tcl

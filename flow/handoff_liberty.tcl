@@ -1,9 +1,10 @@
-# Liberty view of the final layout at one grade (GRADE = vence_gmc or
-# vence_gmc_fast) and one corner (VIEW_CORNER = SS, TT or FF)
+# Liberty view of the final layout at one grade of the level (GRADE) and one
+# corner (VIEW_CORNER = SS, TT or FF)
 
 # Each corner has a session of its own, since a session with several gives
 # the fast view the slow clock-to-output.
 source flow/platform.tcl
+source flow/level.tcl
 set build_dir $::env(BUILD_DIR)
 set grade $::env(GRADE)
 set corner $::env(VIEW_CORNER)
@@ -22,7 +23,7 @@ read_db $build_dir/final.odb
 # driving cells, which the model would otherwise count into every arc of the
 # chip's own drivers
 set text ""
-foreach file_name [list constraints/${grade}_clocks.sdc constraints/vence_gmc.sdc] {
+foreach file_name [list [dict get $grades $grade] $func_sdc] {
   set source [open $file_name]
   append text [read $source] \n
   close $source
@@ -35,7 +36,7 @@ close $target
 
 # Parasitics before constraints, so that the port delays take their
 # reference pin with the wires in, as the hand-off constraints do
-read_spef $handoff_dir/vence_gmc.spef
+read_spef $handoff_dir/$level_name.spef
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set name ${grade}_[string tolower $corner]

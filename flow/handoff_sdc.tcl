@@ -1,5 +1,5 @@
 # Standalone constraints of one mode for the hand-off (SDC_MODE = func, shift
-# or capture; GRADE = vence_gmc or vence_gmc_fast for func)
+# or capture; GRADE, one of the level's grades, for func)
 
 # Each mode has a session of its own, so that no clock, case value or
 # reference pin of one mode is written into another's file.
@@ -7,10 +7,10 @@ source flow/views.tcl
 set mode $::env(SDC_MODE)
 if {$mode eq "func"} {
   set name $::env(GRADE)
-  set sources [list constraints/${name}_clocks.sdc constraints/vence_gmc.sdc]
+  set sources [list [dict get $grades $name] $func_sdc]
 } else {
-  set name [dict get {shift vence_gmc_shift capture vence_gmc_capture} $mode]
-  set sources [list constraints/$name.sdc]
+  set name ${level_name}_$mode
+  set sources [list [dict get $mode_sdc $mode]]
 }
 set handoff_dir $build_dir/handoff
 
@@ -19,7 +19,7 @@ read_db $build_dir/final.odb
 # The port budgets take their reference pin from the propagated clock
 # arrivals, so the parasitics must be read before the constraints. Read the
 # other way round, the pin is chosen from arrivals without wire delay.
-read_spef $handoff_dir/vence_gmc.spef
+read_spef $handoff_dir/$level_name.spef
 set ::clock_tree_built 1
 foreach file_name $sources {
   read_constraints $file_name

@@ -27,7 +27,7 @@ extract_for_timing
 # Constraints after the parasitics, so that the port delays take their
 # reference pin with the wires in, as sign-off does
 set ::clock_tree_built 1
-read_constraints constraints/vence_gmc_$mode.sdc
+read_constraints [dict get $mode_sdc $mode]
 set before [sta::worst_slack -min]
 puts [format "%s hold before repair: %.1f ps" $mode $before]
 

@@ -4,9 +4,6 @@ set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set free_density [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
-set bank_height 42.0
-set table_bank_width 16.72
-set stats_bank_width 8.36
 
 proc units_area {units} {
   global unit_area
@@ -18,20 +15,6 @@ proc units_area {units} {
   }
   return $area
 }
-
-# Regions from west to east in the order of the data flow: name, units and
-# the width of their banks. Each region gets a width for its own cells at the
-# block's mean cell density, plus the width of its banks, so the regions add
-# up to the core.
-set regions [list \
-  west   {u_ingress u_cordic u_dispatch} 0 \
-  lane0  {u_lane[0]} [expr {2 * $table_bank_width}] \
-  lane1  {u_lane[1]} [expr {2 * $table_bank_width}] \
-  middle {u_control u_regs u_clocks} 0 \
-  lane2  {u_lane[2]} [expr {2 * $table_bank_width}] \
-  lane3  {u_lane[3]} [expr {2 * $table_bank_width}] \
-  stats  {u_stats} [expr {2 * $stats_bank_width}] \
-  east   {u_merge u_egress} 0]
 
 # Cells outside the units (top-level glue) go with the middle.
 set placed_units {}
@@ -45,16 +28,18 @@ dict for {unit area} $unit_area {
   }
 }
 
+# Each region of the level's settings gets a width for its own cells at the
+# block's mean cell density, plus the width of its banks, so the regions add
+# up to the core.
 set region_width [dict create]
 foreach {name units banks} $regions {
   dict set region_width $name [expr {([units_area $units] / $free_density + $banks * $bank_height) / $core_height}]
 }
 
-# The east region must hold two spare clusters (3.8 um wide) between the
-# statistics bank's keep-out and the core's edge, which its share of the
-# cells alone no longer gives once the lanes grow. It takes the difference
-# from the statistics region beside it.
-set east_min_width 6.5
+# The east region must hold two spare clusters between the statistics
+# bank's keep-out and the core's edge, which its share of the cells alone
+# no longer gives once the lanes grow. It takes the difference from the
+# statistics region beside it.
 set shortfall [expr {$east_min_width - [dict get $region_width east]}]
 if {$shortfall > 0} {
   dict set region_width east $east_min_width
@@ -74,9 +59,10 @@ foreach {name units banks} $regions {
 # east into the region; one on the east edge keeps its pins on the west.
 # Positions snap to 0.432 um (eight sites, nine M5 tracks), away from the
 # region edge, so two banks back to back never overlap.
-proc place_bank {name region side width} {
-  global region_span core_y0
+proc place_bank {name region side} {
+  global region_span core_y0 block
   set step 0.432
+  set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
   lassign [dict get $region_span $region] west east
   if {$side eq "west"} {
     set x [expr {ceil($west / $step - 1e-6) * $step}]
@@ -88,12 +74,9 @@ proc place_bank {name region side width} {
   place_macro -macro_name $name -location [list $x $core_y0] -orientation $orientation
 }
 
-foreach lane {0 1 2 3} {
-  place_bank "u_lane\\\[$lane\\\].u_bank_even.u_macro" lane$lane west $table_bank_width
-  place_bank "u_lane\\\[$lane\\\].u_bank_odd.u_macro" lane$lane east $table_bank_width
+foreach {name region side} $macro_places {
+  place_bank [string map {[ \\[ ] \\]} $name] $region $side
 }
-place_bank {u_stats.u_bank\[0\].u_macro} stats west $stats_bank_width
-place_bank {u_stats.u_bank\[1\].u_macro} stats east $stats_bank_width
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -107,7 +90,6 @@ foreach inst [$block getInsts] {
 # to the placer, since fences in the middle of the strip cut the lanes' room
 # in two and cost 30 to 340 ps of setup in trial placements. The members are
 # added after scan replacement, which makes new instances.
-set fence_units {west {u_ingress u_cordic u_dispatch} east {u_merge u_egress}}
 dict for {name units} $fence_units {
   lassign [dict get $region_span $name] west east
   set step 0.432

@@ -1,4 +1,5 @@
 # Signal pins of the final layout, edge by edge, for the chip top
+source flow/level.tcl
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
@@ -41,7 +42,7 @@ set rows [lsort -integer -index 0 $rows]
 
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
-set file_name $handoff_dir/vence_gmc_pins.txt
+set file_name $handoff_dir/${level_name}_pins.txt
 set out [open $file_name w]
 puts $out [format "# %s, die %.3f x %.3f um, %d signal pins, centres in um along each edge from the origin" \
   [$block getName] [microns [$die dx]] [microns [$die dy]] [llength $rows]]

@@ -1,13 +1,6 @@
 # Pin placement
 
 source flow/scan_plan.tcl
-
-# The pins stand where release 1.1 placed them, so the top takes the block
-# behind the same abstract. Release 1.1 placed video in on the west edge and
-# video out on the east edge, each group in bit order, and the configuration
-# port, clocks, resets and test controls centred on the middle region;
-# flow/release_pins.tcl holds the places, written from its final DEF.
-source flow/release_pins.tcl
 lassign [dict get $region_span middle] middle_west middle_east
 set middle_x [expr {($middle_west + $middle_east) / 2}]
 
@@ -29,9 +22,11 @@ foreach slot [lrange [lsort -real -index 0 $slots] 0 [dict get $chain_split cfg]
 odb::dbStringProperty_create $block scan_chain_domains $chain_domains
 puts "Scan chain domains, west to east: $chain_domains"
 
+# The level's list of pin places
+source $pin_places
 foreach pin $release_pins {
   lassign $pin name layer x y width height
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
     -force_to_die_boundary
 }
-puts "Pins: [llength $release_pins] placed as in release 1.1"
+puts "Pins: [llength $release_pins] placed from $pin_places"

@@ -1,31 +1,33 @@
 # Scan chains of the final netlist in shift order, with the polarity of
 # every link, for the test program
 source flow/platform.tcl
+source flow/level.tcl
 source flow/scan_plan.tcl
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $build_dir/handoff
-set file_name $handoff_dir/vence_gmc_scan.txt
+set file_name $handoff_dir/${level_name}_scan.txt
 file delete $file_name
 
 foreach lib [concat [corner_libs SS] $macro_libs] {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_sdc constraints/vence_gmc_fast_clocks.sdc
-read_sdc constraints/vence_gmc.sdc
+read_sdc [dict get $grades $layout_grade]
+read_sdc $func_sdc
 set block [ord::get_db_block]
 
 # Shift settings, as the shift constraints give them
-set source [open constraints/vence_gmc_shift.sdc]
+set shift_file [dict get $mode_sdc shift]
+set source [open $shift_file]
 set shift_sdc [read $source]
 close $source
 if {![regexp -line {^create_clock -name clk -period (\S+)} $shift_sdc -> shift_period]} {
-  error "constraints/vence_gmc_shift.sdc: no shift clock"
+  error "$shift_file: no shift clock"
 }
 set shift_settings {}
 foreach port {scan_en test_mode} {
   if {![regexp -line "^set_case_analysis (\\S+) \\\[get_ports $port\\\]" $shift_sdc -> value]} {
-    error "constraints/vence_gmc_shift.sdc: no shift value for $port"
+    error "$shift_file: no shift value for $port"
   }
   lappend shift_settings "$port $value"
 }

@@ -1,6 +1,5 @@
-# Scan chain plan, used by pin placement and stitching
-
-set scan_chain_count 16
+# Scan chain plan, used by pin placement and stitching. The chain count is
+# the level's scan_chain_count.
 
 # Flip-flops of the netlist by clock domain. The configuration domain is
 # what cfg_clk reaches; every other flop shifts on clk's own tree. Chains

@@ -62,9 +62,9 @@ proc chain_cuts {total windows longest} {
 
 # Each domain's flops are sorted west to east and cut into as many shares as
 # the domain has chains, which are numbered west to east, as evenly as the
-# pins allow. The pins stand where release 1.1 placed them, so each chain
-# keeps its pins above its own flops. Inside its share the chain runs down
-# and up columns of the strip.
+# pins allow. The pins were placed with the floorplan and stay, so each
+# chain keeps its pins above its own flops. Inside its share the chain runs
+# down and up columns of the strip.
 foreach domain {clk cfg} {
   set chains [lsearch -all -exact $chain_domains $domain]
   set flops {}

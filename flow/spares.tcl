@@ -13,21 +13,6 @@ set spare_row_cells {
 }
 set spare_suffix _ASAP7_75t_L
 
-# Cluster places by region: x as a fraction of the region's width, y in um
-# from the die's south edge. In a lane, four clusters sit in the channel
-# between the banks and four in the rows above them, clear of the clock
-# trunk's row at y 64.
-set lane_spares {0.40 12 0.60 12 0.40 32 0.60 32 0.12 52 0.88 52 0.12 70 0.88 70}
-set spare_places [dict create \
-  west   {0.5 12 0.5 30 0.5 50 0.5 70} \
-  lane0  $lane_spares \
-  lane1  $lane_spares \
-  middle {0.3 20 0.7 20 0.3 56 0.7 56} \
-  lane2  $lane_spares \
-  lane3  $lane_spares \
-  stats  {0.5 15 0.5 35 0.2 56 0.8 56} \
-  east   {0.5 20 0.5 56}]
-
 set site_width 0.054
 set row_height 0.27
 set clock_net [[$block findBTerm clk] getNet]
@@ -70,6 +55,12 @@ proc row_at {x0 y x1} {
 
 set db [ord::get_db]
 set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+# Places come from the level's settings: x as a fraction of the region's
+# width, and y in um from the die's south edge, which may be written from
+# the banks' top and the core's top.
+set bank_top [expr {$core_y0 + $bank_height}]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set spare_count 0
 set spare_area 0.0
 set spare_places_used {}
@@ -82,6 +73,7 @@ dict for {region places} $spare_places {
     set name spare_${region}_$cluster
 
     # Lower row of the cluster on the row grid
+    set y [expr $y]
     set row_index [expr {round(($y - $core_y0) / $row_height)}]
     set y0 [expr {$core_y0 + $row_index * $row_height}]
     set width 0.0

@@ -1,5 +1,6 @@
 # Technology, cells and macros, at the slow and fast corners
 source flow/platform.tcl
+source flow/level.tcl
 
 define_corners slow fast
 foreach lib [concat [corner_libs SS] $macro_libs] {
@@ -33,9 +34,8 @@ proc read_constraints {file_name} {
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
 set slvt_cells {*_SL}
 
-# The layout closes at the 1.25 GHz grade. The 1.125 GHz grade has the same
-# budgets in ps at a longer period, so it is met on the way.
-set func_constraints {constraints/vence_gmc_fast_clocks.sdc constraints/vence_gmc.sdc}
+# The layout closes at the clocks of the level's layout grade.
+set func_constraints [list [dict get $grades $layout_grade] $func_sdc]
 proc read_func_constraints {} {
   foreach file_name $::func_constraints {
     read_constraints $file_name

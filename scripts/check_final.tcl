@@ -1,8 +1,9 @@
 # SLVT share and utilization of the final layout
-# LAYOUT_DEF=build/vence_gmc/final.def openroad -exit scripts/check_final.tcl
+# LEVEL=vence_gmc LAYOUT_DEF=build/vence_gmc/final.def openroad -exit scripts/check_final.tcl
 
 if {[catch {
   source flow/platform.tcl
+  source flow/level.tcl
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -37,10 +38,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
-# An SLVT share over 28%, or no cells at all, fails.
+# An SLVT share over the level's limit, or no cells at all, fails.
 set share [expr {100.0 * $slvt / max($cells, 1)}]
-set ok [expr {$cells > 0 && $share <= 28.0}]
-puts [format "%s  SLVT share %.1f%% (%d of %d cells, limit 28%%)" [expr {$ok ? "PASS" : "FAIL"}] $share $slvt $cells]
+set ok [expr {$cells > 0 && $share <= $slvt_share_limit}]
+puts [format "%s  SLVT share %.1f%% (%d of %d cells, limit %g%%)" [expr {$ok ? "PASS" : "FAIL"}] $share $slvt $cells \
+  $slvt_share_limit]
 puts [format "INFO  utilization %.1f%% (%.0f of %.0f um2, cells, taps and macros)" \
   [expr {100.0 * $used_area / $core_area}] $used_area $core_area]
 exit [expr {$ok ? 0 : 1}]

@@ -1,7 +1,7 @@
-# Placed layout and flow settings against the floorplan and scan plan:
-# BUILD_DIR=build/vence_gmc openroad -exit scripts/check_floorplan.tcl
-# Every check prints PASS or FAIL; any failure, or a check that can't run,
-# ends with exit status 1.
+# Placed layout and flow settings against the floorplan and scan plan of
+# the level: LEVEL=vence_gmc BUILD_DIR=build/vence_gmc openroad -exit
+# scripts/check_floorplan.tcl. Every check prints PASS or FAIL; any failure,
+# or a check that can't run, ends with exit status 1.
 
 set failures 0
 proc verdict {ok item {detail ""}} {
@@ -14,6 +14,7 @@ proc verdict {ok item {detail ""}} {
 
 if {[catch {
   source flow/platform.tcl
+  source flow/level.tcl
   set build_dir $::env(BUILD_DIR)
   foreach lib [concat [corner_libs SS] $macro_libs] {
     read_liberty $lib
@@ -23,8 +24,8 @@ if {[catch {
     read_lef $lef
   }
   read_def $build_dir/place.def
-  read_sdc constraints/vence_gmc_fast_clocks.sdc
-  read_sdc constraints/vence_gmc.sdc
+  read_sdc [dict get $grades $layout_grade]
+  read_sdc $func_sdc
 } message]} {
   puts "FAIL  inputs                       $message"
   exit 1
@@ -37,15 +38,19 @@ proc microns {value} {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [microns [$die xMax]]
-set die_height [microns [$die yMax]]
+set layout_width [microns [$die xMax]]
+set layout_height [microns [$die yMax]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-# Outline: 5:1, long edges north and south, and the die fixed at RTL freeze
+# Outline: the level's aspect, long edges north and south, and the die of the
+# level's settings
 set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict [expr {abs($aspect - 5.0) < 0.1}] "outline 5:1" [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
-set fixed_die [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [ord::microns_to_dbu 383.184] && [$die yMax] == [ord::microns_to_dbu 80.46]}]
-verdict $fixed_die "die 383.184 x 80.46 um" [format "die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+verdict [expr {abs($aspect - $outline_aspect) < 0.1}] "outline [format %g $outline_aspect]:1" \
+  [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+set fixed_die [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [ord::microns_to_dbu $die_width] \
+  && [$die yMax] == [ord::microns_to_dbu $die_height]}]
+verdict $fixed_die "die $die_width x $die_height um" \
+  [format "die %.3f x %.3f um, %.0f um2" $layout_width $layout_height [expr {$layout_width * $layout_height}]]
 
 # Starting utilization: the synthesized cells and the macros over the core
 set synth_area 0.0
@@ -61,27 +66,30 @@ foreach line [split [read $netlist] \n] {
   }
 }
 close $netlist
-# The outline is fixed, so the netlist being built must fill the core to
-# 52.0% or less at one decimal. The 52% at which the outline was sized on
-# the release 1.0 netlist (8,686.2 um2 of cells and 6,320.2 um2 of macros)
-# is reported beside it.
-set sizing [expr {100.0 * (8686.2 + 6320.2) / $core_area}]
+# The outline is fixed, so the netlist being built must fill the core within
+# the level's window at one decimal. Where the settings name the netlist that
+# sized the outline, its utilization is reported beside it.
 set start [expr {100.0 * $synth_area / $core_area}]
 set start_rounded [expr {round($start * 10.0) / 10.0}]
-verdict [expr {$start_rounded >= 51.0 && $start_rounded <= 52.0}] "starting utilization 52%" \
-  [format "%.1f%% (%.1f um2 of cells and macros); the outline was sized at %.1f%% on the release 1.0 netlist" \
-  $start $synth_area $sizing]
+lassign $utilization_window lowest highest
+set detail [format "%.1f%% (%.1f um2 of cells and macros)" $start $synth_area]
+if {[llength $outline_sizing]} {
+  lassign $outline_sizing sizing_cells sizing_macros sizing_netlist
+  append detail [format "; the outline was sized at %.1f%% on %s" \
+    [expr {100.0 * ($sizing_cells + $sizing_macros) / $core_area}] $sizing_netlist]
+}
+verdict [expr {$start_rounded >= $lowest && $start_rounded <= $highest}] \
+  "starting utilization [format %g $starting_utilization]%" $detail
 
-# Macros: table banks upright on the south edge in lane order, even bank
-# mirrored (pins east), odd bank unmirrored (pins west); the statistics banks
-# face each other east of the lanes.
+# Macros: banks upright on the south edge in the order of the level's
+# settings from west to east, a bank on the west side of its region mirrored
+# (pins east), one on the east side unmirrored (pins west)
 set south [$core yMin]
 set previous_x -1
 set names {}
-foreach lane {0 1 2 3} {
-  lappend names "u_lane\\\[$lane\\\].u_bank_even.u_macro" MY "u_lane\\\[$lane\\\].u_bank_odd.u_macro" R0
+foreach {name region side} $macro_places {
+  lappend names [string map {[ \\[ ] \\]} $name] [dict get {west MY east R0} $side]
 }
-lappend names {u_stats.u_bank\[0\].u_macro} MY {u_stats.u_bank\[1\].u_macro} R0
 set macro_boxes {}
 foreach {name orientation} $names {
   set inst [$block findInst $name]
@@ -95,6 +103,54 @@ foreach {name orientation} $names {
   verdict $ok "macro [string map {\\ {}} $name]" \
     [format "%s at (%.3f, %.3f)" [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
   set previous_x [$box xMin]
+}
+set unplanned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $names [$inst getName]] < 0} {
+    lappend unplanned [string map {\\ {}} [$inst getName]]
+  }
+}
+verdict [expr {[llength $unplanned] == 0}] "macros of the level" \
+  [expr {[llength $unplanned] ? "not in the settings: [join [lrange $unplanned 0 3] {, }]" : "[expr {[llength $names] / 2}] banks"}]
+
+# Regions west to east as the banks bound them: a region with banks spans
+# them, and one without spans the gap between its neighbours' banks, or
+# reaches the die's edge at either end
+set bank_spans [dict create]
+foreach {name region side} $macro_places {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  if {[dict exists $bank_spans $region]} {
+    lassign [dict get $bank_spans $region] west east
+    dict set bank_spans $region [list [expr {min($west, [$box xMin])}] [expr {max($east, [$box xMax])}]]
+  } else {
+    dict set bank_spans $region [list [$box xMin] [$box xMax]]
+  }
+}
+set region_names [lmap {name units banks} $regions {set name}]
+set region_spans [dict create]
+foreach name $region_names {
+  if {[dict exists $bank_spans $name]} {
+    dict set region_spans $name [dict get $bank_spans $name]
+    continue
+  }
+  set index [lsearch -exact $region_names $name]
+  set west [$die xMin]
+  foreach other [lreverse [lrange $region_names 0 $index-1]] {
+    if {[dict exists $bank_spans $other]} {
+      set west [lindex [dict get $bank_spans $other] 1]
+      break
+    }
+  }
+  set east [$die xMax]
+  foreach other [lrange $region_names $index+1 end] {
+    if {[dict exists $bank_spans $other]} {
+      set east [lindex [dict get $bank_spans $other] 0]
+      break
+    }
+  }
+  dict set region_spans $name [list $west $east]
 }
 
 # Keep-outs: no cell within the rows cut around each macro
@@ -112,9 +168,8 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "macro keep-outs 1.08 um" "$intruders cells inside"
 
-# Units at the two ends inside their fences
-set fences {west {u_ingress u_cordic u_dispatch} east {u_merge u_egress}}
-dict for {name units} $fences {
+# Units of the fenced regions inside their fences
+dict for {name units} $fence_units {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
     verdict 0 "$name fence" "missing"
@@ -141,7 +196,8 @@ proc pin_centre {port} {
   set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName]
 }
-set middle_x [expr {[$die xMax] / 2}]
+lassign [dict get $region_spans middle] middle_west middle_east
+set middle_x [expr {($middle_west + $middle_east) / 2}]
 set wrong {}
 set layers {}
 foreach port [$block getBTerms] {
@@ -156,7 +212,8 @@ foreach port [$block getBTerms] {
   } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
     set ok [expr {$y >= [$die yMax] - 100}]
   } else {
-    # configuration, clocks, resets and test controls: north, in the middle third
+    # configuration, clocks, resets and test controls: north, within a sixth
+    # of the die's width of the middle region's centre
     set ok [expr {$y >= [$die yMax] - 100 && abs($x - $middle_x) < [$die xMax] / 6}]
   }
   if {!$ok} {
@@ -164,6 +221,7 @@ foreach port [$block getBTerms] {
   }
 }
 verdict [expr {[llength $wrong] == 0}] "pin sides" [expr {[llength $wrong] ? "wrong: [lrange $wrong 0 5]" : "video west and east, the rest north"}]
+
 verdict [expr {[lsort [dict keys $layers]] eq {M4 M5}}] "signal pins on M4 and M5" [lsort [dict keys $layers]]
 
 # Supply pins on M8 and M9
@@ -255,7 +313,7 @@ proc driver_past_buffers {net} {
 
 set lengths {}
 set chain_errors {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   set length 0
@@ -319,7 +377,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend lengths $length
 }
 set unstitched [llength [lsearch -all [dict values $scan_flops] 0]]
-verdict [expr {[llength $chain_errors] == 0}] "16 chains, scan_in to scan_out" [expr {[llength $chain_errors] ? [lindex $chain_errors 0] : "lengths $lengths"}]
+verdict [expr {[llength $chain_errors] == 0}] "$scan_chain_count chains, scan_in to scan_out" [expr {[llength $chain_errors] ? [lindex $chain_errors 0] : "lengths $lengths"}]
 verdict [expr {$unstitched == 0}] "every flop on a chain" "[dict size $scan_flops] scan flops, $unstitched off the chains"
 
 # scan_en reaches every scan enable, through buffers and pairs of inverters
@@ -413,30 +471,9 @@ dict for {cluster members} $clusters {
 verdict [expr {[llength $spare_errors] == 0 && [dict size $clusters] > 0}] "spare cells in place" \
   [expr {[llength $spare_errors] ? "[llength $spare_errors] faults, first: [lindex $spare_errors 0]" : "[dict size $clusters] clusters, FIRM, inputs tied, flops on clk"}]
 
-# Every region holds a cluster: west of the first bank, in each lane
-# between its banks, in the middle between lanes 1 and 2, between the
-# statistics banks, and east of them
-proc bank_box {name} {
-  global block
-  [$block findInst $name] getBBox
-}
-set lane_box {}
-foreach lane {0 1 2 3} {
-  lappend lane_box [list [[bank_box "u_lane\\\[$lane\\\].u_bank_even.u_macro"] xMin] [[bank_box "u_lane\\\[$lane\\\].u_bank_odd.u_macro"] xMax]]
-}
-set stats_west [[bank_box {u_stats.u_bank\[0\].u_macro}] xMin]
-set stats_east [[bank_box {u_stats.u_bank\[1\].u_macro}] xMax]
-set spans [dict create \
-  west   [list [$die xMin] [lindex $lane_box 0 0]] \
-  lane0  [lindex $lane_box 0] \
-  lane1  [lindex $lane_box 1] \
-  middle [list [lindex $lane_box 1 1] [lindex $lane_box 2 0]] \
-  lane2  [lindex $lane_box 2] \
-  lane3  [lindex $lane_box 3] \
-  stats  [list $stats_west $stats_east] \
-  east   [list $stats_east [$die xMax]]]
+# Every region of the level holds a cluster
 set empty {}
-dict for {region span} $spans {
+dict for {region span} $region_spans {
   lassign $span west east
   set found 0
   dict for {cluster members} $clusters {
@@ -449,9 +486,10 @@ dict for {region span} $spans {
     lappend empty $region
   }
 }
-verdict [expr {[llength $empty] == 0}] "spare cells in every region" [expr {[llength $empty] ? "none in $empty" : "west, lanes 0 to 3, middle, statistics, east"}]
+verdict [expr {[llength $empty] == 0}] "spare cells in every region" [expr {[llength $empty] ? "none in $empty" : [join $region_names {, }]}]
 set spare_share [expr {100.0 * $spare_area / ($synth_area - $macro_total)}]
-verdict [expr {$spare_share >= 0.8 && $spare_share <= 1.3}] "spare cells about 1% of area" [format "%.1f um2, %.2f%% of the synthesized cells" $spare_area $spare_share]
+lassign $spare_share_window lowest highest
+verdict [expr {$spare_share >= $lowest && $spare_share <= $highest}] "spare cells about 1% of area" [format "%.1f um2, %.2f%% of the synthesized cells" $spare_area $spare_share]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

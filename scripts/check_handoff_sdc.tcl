@@ -2,8 +2,13 @@
 
 # The script plays two parts. Run by make, it checks the text of each file
 # and starts one timer a file with HANDOFF_SDC set, which then reads the
-# file and reports what happened.
-set sdc_names {vence_gmc vence_gmc_fast vence_gmc_shift vence_gmc_capture}
+# file and reports what happened. The files are the level's: one for each
+# grade, and one for each test mode.
+source flow/level.tcl
+set sdc_names [dict keys $grades]
+foreach mode [dict keys $mode_sdc] {
+  lappend sdc_names ${level_name}_$mode
+}
 set prefix "sdc-check:"
 
 # Reading one file
@@ -17,8 +22,8 @@ if {[info exists ::env(HANDOFF_SDC)]} {
       read_liberty -corner $corner $lib
     }
   }
-  read_verilog $handoff_dir/vence_gmc.v
-  link_design vence_gmc
+  read_verilog $handoff_dir/$level_name.v
+  link_design $top
 
   # A file that is read does not source anything of its own, so every
   # call of source while it is read is a fault.
@@ -69,7 +74,12 @@ proc text_faults {text} {
 # Clocks that the mode's own constraints create: the grade's clock file for
 # the functional constraints
 proc source_clocks {name} {
-  set file_name [expr {$name in {vence_gmc vence_gmc_fast} ? "constraints/${name}_clocks.sdc" : "constraints/$name.sdc"}]
+  global grades mode_sdc level_name
+  if {[dict exists $grades $name]} {
+    set file_name [dict get $grades $name]
+  } else {
+    set file_name [dict get $mode_sdc [string range $name [string length ${level_name}_] end]]
+  }
   set source [open $file_name]
   set text [read $source]
   close $source

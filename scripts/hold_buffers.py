@@ -8,12 +8,15 @@ import statistics
 import sys
 from pathlib import Path
 
+from scan_chains import read_netlist
+
 # Stages in flow order, and the mode whose hold each one repairs
 STAGES = (("cts", "func"), ("route", "func"), ("eco", "func"), ("hold_shift", "shift"), ("hold_capture", "capture"))
 MODES = ("func", "shift", "capture")
 
 SRAM_PINS = (("addr_in", "SRAM address"), ("wd_in", "SRAM data"), ("we_in", "SRAM enable"), ("ce_in", "SRAM enable"))
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 
 
 def fail(message):
@@ -62,6 +65,18 @@ def hold_instances(def_path):
     return names
 
 
+def flop_count(netlist):
+    """Flip-flops of a final netlist, spares left out."""
+    if not netlist.is_file():
+        fail(f"{netlist} is missing")
+    _, cells, _ = read_netlist(netlist)
+    flops = sum(1 for name, (master, _) in cells.items()
+                if REGISTER.match(master) and not name.startswith("spare_"))
+    if not flops:
+        fail(f"{netlist} has no flip-flops")
+    return flops
+
+
 def unit_of(instance):
     parts = instance.split(".")
     if len(parts) == 1:
@@ -104,8 +119,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report_dir", help="folder of hold_buffers_MODE.tsv and hold_endpoints_MODE.tsv")
     parser.add_argument("build_dir", help="build folder with the stage DEFs")
-    parser.add_argument("--cell-limit", type=int, help="fail if there are more hold cells than this")
+    parser.add_argument("--cell-limit", type=float, help="fail if there are more hold cells than this")
     parser.add_argument("--area-limit", type=float, help="fail if the hold cells take more um2 than this")
+    parser.add_argument("--limit-flops", type=int,
+                        help="the limits hold for this many flops and scale with the flops of build_dir/final.v")
     arguments = parser.parse_args()
     report_dir = Path(arguments.report_dir)
     build_dir = Path(arguments.build_dir)
@@ -210,15 +227,24 @@ def main():
 
     cells = sum(entry[mode][0] for entry in table.values() for mode in MODES)
     area = sum(entry[mode][1] for entry in table.values() for mode in MODES)
+    cell_limit = arguments.cell_limit
+    area_limit = arguments.area_limit
+    scaling = ""
+    if arguments.limit_flops is not None:
+        flops = flop_count(build_dir / "final.v")
+        scale = flops / arguments.limit_flops
+        scaling = f" ({flops} flops, the limits scaled by {flops} / {arguments.limit_flops})"
+        cell_limit = None if cell_limit is None else cell_limit * scale
+        area_limit = None if area_limit is None else area_limit * scale
     failed = False
-    if arguments.cell_limit is not None:
-        verdict = "PASS" if cells <= arguments.cell_limit else "FAIL"
+    if cell_limit is not None:
+        verdict = "PASS" if cells <= cell_limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  {cells} hold cells, limit {arguments.cell_limit}")
-    if arguments.area_limit is not None:
-        verdict = "PASS" if area <= arguments.area_limit else "FAIL"
+        print(f"{verdict}  {cells} hold cells, limit {cell_limit:.0f}{scaling}")
+    if area_limit is not None:
+        verdict = "PASS" if area <= area_limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  {area:.1f} um2 of hold cells, limit {arguments.area_limit:.1f} um2")
+        print(f"{verdict}  {area:.1f} um2 of hold cells, limit {area_limit:.1f} um2{scaling}")
     return 1 if failed else 0
 
 

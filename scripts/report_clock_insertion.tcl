@@ -1,18 +1,19 @@
 # Clock insertion at the port registers, per clock, at one corner
-#   LAYOUT_DEF=build/vence_gmc/final.def GRADE_CLOCKS=constraints/vence_gmc_fast_clocks.sdc \
+#   LEVEL=vence_gmc LAYOUT_DEF=build/vence_gmc/final.def GRADE_CLOCKS=constraints/vence_gmc_fast_clocks.sdc \
 #   INSERTION_CORNER=SS openroad -exit scripts/report_clock_insertion.tcl
 #
 # The registers behind the input ports and in front of the output ports must
-# see their clock within 300 ps at the slow corner, or the 355 ps output
-# budget at 0.8 ns is lost to the launch (VENCE-GMC floorplan and clocking,
-# section Clocking).
+# see their clock within the level's limit (300 ps) at the slow corner, or
+# the 355 ps output budget at 0.8 ns is lost to the launch (VENCE-GMC
+# floorplan and clocking, section Clocking).
 # The fast corner is reported without a limit.
 
 set corner $::env(INSERTION_CORNER)
-set limit_ps [dict get {SS 300.0 FF inf} $corner]
 
 if {[catch {
   source flow/platform.tcl
+  source flow/level.tcl
+  set limit_ps [dict get [list SS $clock_insertion_limit FF inf] $corner]
   foreach lib [concat [corner_libs $corner] $macro_libs] {
     read_liberty $lib
   }
@@ -31,7 +32,7 @@ if {[catch {
   file delete $spef_file
   set ::clock_tree_built 1
   read_sdc $::env(GRADE_CLOCKS)
-  read_sdc constraints/vence_gmc.sdc
+  read_sdc $func_sdc
   set_propagated_clock [all_clocks]
 } message]} {
   puts "FAIL  inputs  $message"

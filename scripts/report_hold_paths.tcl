@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_func_constraints
 } else {
-  read_constraints constraints/vence_gmc_$mode.sdc
+  read_constraints [dict get $mode_sdc $mode]
 }
 puts [format "%s hold at the fast corner: %.2f ps" $mode [sta::worst_slack -min]]
 

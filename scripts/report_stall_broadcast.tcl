@@ -1,10 +1,12 @@
-# Routed setup slack of the stall and the broadcast at the slow corner
-# LAYOUT_DEF=build/vence_gmc/final.def GRADE_CLOCKS=constraints/vence_gmc_fast_clocks.sdc \
+# Routed setup slack of the stall and the broadcast at the slow corner, at
+# each lane of the level
+# LEVEL=vence_gmc LAYOUT_DEF=build/vence_gmc/final.def GRADE_CLOCKS=constraints/vence_gmc_fast_clocks.sdc \
 #   openroad -exit scripts/report_stall_broadcast.tcl
 
 set failures 0
 if {[catch {
   source flow/platform.tcl
+  source flow/level.tcl
   foreach lib [concat [corner_libs SS] $macro_libs] {
     read_liberty $lib
   }
@@ -15,7 +17,7 @@ if {[catch {
   read_def $::env(LAYOUT_DEF)
   set ::clock_tree_built 1
   read_sdc $::env(GRADE_CLOCKS)
-  read_sdc constraints/vence_gmc.sdc
+  read_sdc $func_sdc
   source flow/rc.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -56,7 +58,7 @@ if {[llength $broadcast_pins] == 0} {
 set broadcast [slack_by_unit $broadcast_pins]
 
 puts [format "%-10s %12s %12s  %s" engine stall_ps broadcast_ps "worst endpoints"]
-foreach lane {0 1 2 3} {
+foreach lane $lanes {
   set unit "u_lane\[$lane\]"
   set line [format "%-10s" $unit]
   set ends {}
