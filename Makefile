@@ -489,7 +489,13 @@ release-1.3-def:
 LEVELS := vence_gmc
 grades_of = $(shell LEVEL=$(1) tclsh flow/level.tcl '[dict keys $$grades]')
 
-# The own checks of each level
+# Four-state and scan shift benches, and the own checks, of each level
+XCHECK_BENCH_vence_gmc := xcheck_tb
+XCHECK_BENCH_vence_gmc_e3 := xcheck_e3_tb
+SCAN_BENCH_vence_gmc := scan_shift_tb
+SCAN_BENCH_vence_gmc_e3 := scan_shift_e3_tb
+XCHECK_BENCH = $(XCHECK_BENCH_$(LEVEL))
+SCAN_BENCH = $(SCAN_BENCH_$(LEVEL))
 SIGNOFF_CHECKS_vence_gmc := check-floorplan stall-broadcast check-final clock-insertion useful-skew \
   recovery-targets xcheck scan-shift
 
