@@ -1,4 +1,5 @@
-# Equivalence of the placed netlist with the RTL, by eqcheck (make equivalence)
+# Equivalence of the level's placed netlist with its RTL, by eqcheck (make
+# equivalence)
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # and build/ is a link. It runs in the real folder, with its inputs in in/.
@@ -17,7 +18,7 @@ equivalence: $(BUILD)/place.odb
 	@mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 
 	@echo "eqcheck reference: see $(EQCHECK_DIR)/out/reference.log"
-	@gatesyn ref --top vence_gmc $(addprefix --lib ,$(EQCHECK_LIBS)) --ignore-assertions \
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --ignore-assertions \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/out/reference.findings \
 	  -o $(EQCHECK_DIR)/in/reference.v $(RTL) > $(EQCHECK_DIR)/out/reference.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/out/reference.log; exit 1; }
@@ -26,7 +27,7 @@ equivalence: $(BUILD)/place.odb
 	  s/^(\s*)output(\s.*\s|\s)scan_out;/$$1wire$$2scan_out;/m; s/^\s*\S+\s+\S+\s*\(\);\n//mg' \
 	  $(BUILD)/place.v > $(EQCHECK_DIR)/in/place.v
 	@cp -r $(BUILD)/stages $(EQCHECK_DIR)/in/stages
-	@sed -e "s|@LIBERTY@|$(EQCHECK_LIB_LIST)|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	@sed -e "s|@LIBERTY@|$(EQCHECK_LIB_LIST)|" -e "s|@TOP@|$(TOP)|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 
 	@echo "eqcheck: see $(EQCHECK_DIR)/out/eqcheck.txt"
 	@cd $(EQCHECK_DIR) && { eqcheck --config job.yaml > out/eqcheck.txt 2>&1; status=$$?; \

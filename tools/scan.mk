@@ -1,6 +1,7 @@
-# Scan shift simulation of the gate-level netlist, included by the Makefile
+# Scan shift simulation of the level's gate-level netlist, with the bench
+# that the Makefile names for the level, included by the Makefile
 
-BUILD ?= build/vence_gmc
+BUILD ?= build/$(LEVEL)
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_SEED ?= 1
@@ -29,7 +30,7 @@ scan-shift:
 	  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(NETLIST) > $(SCAN_DIR)/netlist.v && \
 	  poppy sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 \
 	    $(SCAN_DIR)/netlist.v $(addprefix -v ,$(SCAN_CELLS)) $(SCAN_MACROS) \
-	    tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SCAN_SEED) \
+	    tb/$(SCAN_BENCH).sv --top $(SCAN_BENCH) --seed $(SCAN_SEED) \
 	    +scan_table=$(SCAN_DIR)/scan_chains.hex > $(SCAN_LOG) 2>&1; \
 	  simulation=$$?; \
 	  grep '^error' $(SCAN_DIR)/scan_chains.log; \

@@ -1,10 +1,11 @@
 # Simulator commands, included by the Makefile
 
-# Four-state check of the control outputs after reset. Poppy starts every
+# Four-state check of the control outputs after reset, on the level's RTL
+# with the bench that the Makefile names for it. Poppy starts every
 # variable unknown and takes the kit's cells and macros as they are installed.
 # The kit's 256x64 model ORs a write into the old word, so table rows written
 # over the unknown start stay unknown: the run judges control outputs only.
-XCHECK_FILES ?= rtl/files.f
+XCHECK_FILES ?= $(RTL_LIST)
 XCHECK_SEED ?= 1
 XCHECK_DIR ?= $(if $(BUILD),$(BUILD),build)/xcheck
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
@@ -17,7 +18,7 @@ xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck: see $(XCHECK_DIR)/xcheck.log"
 	@poppy sim -nospecify -f $(XCHECK_FILES) $(addprefix -v ,$(XCHECK_CELLS)) $(XCHECK_MACROS) \
-	  tb/xcheck_tb.sv --top xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	  tb/$(XCHECK_BENCH).sv --top $(XCHECK_BENCH) --seed $(XCHECK_SEED) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	  status=$$?; \
 	  grep -v '^warning: ce_in' $(XCHECK_DIR)/xcheck.log | tail -25; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
