@@ -118,8 +118,17 @@ foreach domain {clk cfg} {
     set ordered [lsort -real -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
     set order [lmap member $ordered {lindex $member 2}]
-    if {[first_stage [lindex $order end]] && [llength $order] > 1} {
-      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+
+    # The chain ends on the last flop in its order that is no first stage,
+    # which moves to the end. Swapping the last two alone left a chain of
+    # configuration registers ending on the address register behind a pin.
+    if {[first_stage [lindex $order end]]} {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $order $index]]} {
+          set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+          break
+        }
+      }
     }
 
     # scan_in, then each flop's QN to the next scan input, then scan_out
