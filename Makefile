@@ -2,7 +2,8 @@
 #
 #   make LEVEL=NAME ...    the level to build, with its settings in
 #                          flow/levels/NAME.tcl: vence_gmc (default), the
-#                          four-engine part
+#                          four-engine part, or vence_gmc_e3, the three-engine
+#                          derivative
 #   make synth       netlist
 #   make floorplan   outline, macros, pins, taps and supply grid
 #   make place       scan, placement and repair
@@ -35,7 +36,8 @@
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
-#   make ci          model tests, bench, layout through placement and its checks
+#   make ci          model tests, bench, layout of each level through placement
+#                    and its checks
 #
 # Each stage saves its database under build/LEVEL/. A stage reruns when the
 # content of one of its inputs changes, not its time stamp. The part's layout
@@ -79,7 +81,7 @@ MODE_SDC := $(foreach grade,$(GRADES),$(CLOCKS_$(grade))) $(FUNC_SDC) $(SHIFT_SD
 SYNTH_INPUTS := $(RTL_LIST) $(RTL) tools/synth.tcl flow/platform.tcl flow/level.tcl $(LEVEL_SETTINGS) \
   $(CLOCKS_$(call setting,$$synthesis_grade)) $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(VIEWS) $(SDC) flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl $(call setting,$$pin_places) flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
+  flow/pins.tcl $(call setting,$$pin_places) flow/pin_rule.tcl flow/spares.tcl flow/pdn.tcl flow/scan_plan.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(VIEWS) $(SDC) flow/place.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/scan_plan.tcl flow/path_levels.tcl
 CTS_INPUTS := $(BUILD)/place.odb $(VIEWS) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/path_levels.tcl \
@@ -486,7 +488,7 @@ release-1.3-def:
 # one at a time, and then the own checks of each level, each to its end, and
 # fails if any step failed. A check whose target is missing counts as a
 # failure.
-LEVELS := vence_gmc
+LEVELS := vence_gmc vence_gmc_e3
 grades_of = $(shell LEVEL=$(1) tclsh flow/level.tcl '[dict keys $$grades]')
 
 # Four-state and scan shift benches, and the own checks, of each level
@@ -498,6 +500,8 @@ XCHECK_BENCH = $(XCHECK_BENCH_$(LEVEL))
 SCAN_BENCH = $(SCAN_BENCH_$(LEVEL))
 SIGNOFF_CHECKS_vence_gmc := check-floorplan stall-broadcast check-final clock-insertion useful-skew \
   recovery-targets xcheck scan-shift
+SIGNOFF_CHECKS_vence_gmc_e3 := check-floorplan stall-broadcast check-final clock-insertion hold-cells \
+  signoff-power xcheck scan-shift
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.
@@ -537,7 +541,11 @@ model-test:
 verify: bench-cases
 	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
-ci: model-test verify place check-floorplan equivalence early
+# CI takes each level through placement, its floorplan check, equivalence
+# and sign-off's early checks.
+ci: model-test verify
+	$(MAKE) LEVEL=vence_gmc place check-floorplan equivalence early
+	$(MAKE) LEVEL=vence_gmc_e3 place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -22,11 +22,16 @@ foreach slot [lrange [lsort -real -index 0 $slots] 0 [dict get $chain_split cfg]
 odb::dbStringProperty_create $block scan_chain_domains $chain_domains
 puts "Scan chain domains, west to east: $chain_domains"
 
-# The level's list of pin places
-source $pin_places
-foreach pin $release_pins {
-  lassign $pin name layer x y width height
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
-    -force_to_die_boundary
+# A level whose pins are frozen takes them from its list of places. Any
+# other places them by the rule of flow/pin_rule.tcl.
+if {$pin_places ne ""} {
+  source $pin_places
+  foreach pin $release_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+  }
+  puts "Pins: [llength $release_pins] placed from $pin_places"
+} else {
+  source flow/pin_rule.tcl
 }
-puts "Pins: [llength $release_pins] placed from $pin_places"

@@ -222,6 +222,113 @@ foreach port [$block getBTerms] {
 }
 verdict [expr {[llength $wrong] == 0}] "pin sides" [expr {[llength $wrong] ? "wrong: [lrange $wrong 0 5]" : "video west and east, the rest north"}]
 
+# Pin order: every port but the scan pins on the same edge as in the
+# reference layout of the level's settings and in the same order along it,
+# and the scan pins in chain order from west to east
+proc edge_order {pins} {
+  set edges [dict create]
+  foreach pin [lsort -real -index 2 $pins] {
+    lassign $pin name edge position
+    if {![string match scan_* $name]} {
+      dict lappend edges $edge $name
+    }
+  }
+  return $edges
+}
+source $pin_reference
+set reference_pins {}
+foreach pin $release_pins {
+  lassign $pin name layer x y width height
+  if {$width > $height} {
+    lappend reference_pins [list $name [expr {$x - $width / 2 <= 0 ? "west" : "east"}] $y]
+  } else {
+    lappend reference_pins [list $name [expr {$y - $height / 2 <= 0 ? "south" : "north"}] $x]
+  }
+}
+set layout_pins {}
+set scan_x [dict create]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  lassign [pin_centre $port] x y
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } else {
+    set edge north
+  }
+  lappend layout_pins [list [$port getName] $edge [expr {$edge in {west east} ? $y : $x}]]
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [$port getName] -> kind chain]} {
+    dict set scan_x $kind $chain $x
+  }
+}
+set reference_edges [edge_order $reference_pins]
+set layout_edges [edge_order $layout_pins]
+set order_errors {}
+foreach edge [lsort -unique [concat [dict keys $reference_edges] [dict keys $layout_edges]]] {
+  set expected [expr {[dict exists $reference_edges $edge] ? [dict get $reference_edges $edge] : {}}]
+  set found [expr {[dict exists $layout_edges $edge] ? [dict get $layout_edges $edge] : {}}]
+  if {$found ne $expected} {
+    set index 0
+    while {[lindex $found $index] eq [lindex $expected $index]} {
+      incr index
+    }
+    lappend order_errors "$edge edge: [lindex $found $index] where the reference has [lindex $expected $index]"
+  }
+}
+foreach kind {in out} {
+  for {set chain 1} {$chain < $scan_chain_count} {incr chain} {
+    if {![dict exists $scan_x $kind $chain] || ![dict exists $scan_x $kind [expr {$chain - 1}]]} {
+      lappend order_errors "scan_$kind\[$chain\] or the one before it is missing"
+    } elseif {[dict get $scan_x $kind $chain] <= [dict get $scan_x $kind [expr {$chain - 1}]]} {
+      lappend order_errors "scan_$kind\[$chain\] is not east of scan_$kind\[[expr {$chain - 1}]\]"
+    }
+  }
+}
+verdict [expr {[llength $order_errors] == 0}] "pin order" [expr {[llength $order_errors] ? [lindex $order_errors 0] \
+  : "as $pin_reference on every edge, scan pins west to east by chain"}]
+
+# Pin spread: the pins of the west and east edges centred at the same share
+# of their edge as the reference's, within 2% of the edge
+proc edge_centre {pins edge} {
+  set positions {}
+  foreach pin $pins {
+    if {[lindex $pin 1] eq $edge} {
+      lappend positions [lindex $pin 2]
+    }
+  }
+  if {![llength $positions]} {
+    return ""
+  }
+  expr {([tcl::mathfunc::min {*}$positions] + [tcl::mathfunc::max {*}$positions]) / 2.0}
+}
+set reference_height 0.0
+foreach pin $release_pins {
+  lassign $pin name layer x y width height
+  set reference_height [expr {max($reference_height, $y + $height / 2)}]
+}
+set spread {}
+set spread_ok 1
+foreach edge {west east} {
+  set reference_centre [edge_centre $reference_pins $edge]
+  set layout_centre [edge_centre $layout_pins $edge]
+  if {$reference_centre eq "" || $layout_centre eq ""} {
+    set spread_ok 0
+    lappend spread "$edge edge without pins"
+    continue
+  }
+  set reference_share [expr {$reference_centre / $reference_height}]
+  set layout_share [expr {$layout_centre / [$die yMax]}]
+  if {abs($layout_share - $reference_share) > 0.02} {
+    set spread_ok 0
+  }
+  lappend spread [format "%s at %.1f%% of the edge (reference %.1f%%)" $edge [expr {100 * $layout_share}] \
+    [expr {100 * $reference_share}]]
+}
+verdict $spread_ok "pin spread" [join $spread ", "]
 verdict [expr {[lsort [dict keys $layers]] eq {M4 M5}}] "signal pins on M4 and M5" [lsort [dict keys $layers]]
 
 # Supply pins on M8 and M9

@@ -69,8 +69,10 @@ set macro_places {
 # Fenced regions and their units
 set fence_units {west {u_ingress u_cordic u_dispatch} east {u_merge u_egress}}
 
-# Pins stand where release 1.1 placed them.
+# Pins stand where release 1.1 placed them, and the floorplan check holds
+# their edges and order to the same list.
 set pin_places flow/release_pins.tcl
+set pin_reference flow/release_pins.tcl
 
 # Spare clusters by region: x as a fraction of the region's width, y in um
 # from the die's south edge. In a lane, four clusters sit in the channel
