@@ -49,6 +49,7 @@ recovery-2/12  3b18eb5  ECO             +5.4       0          +11.7       none  
 recovery-2/12  3b18eb5  sign-off, FAIL  +10.4      0          +10.6       n/a         0          16,764        `recovery-2 <recovery-2.rst>`_
 signoff-11     3be9ad6  sign-off, PASS  +10.4      0          +10.6       n/a         0          16,764        `signoff-11 <signoff-11.rst>`_
 release-1.3    0069b14  sign-off, PASS  +10.4      0          +10.6       n/a         0          16,764        `release-1.3 <release-1.3.rst>`_
+levels-1       1ce857d  sign-off, FAIL  +99.4      0          +10.6       n/a         0          16,764        `levels-1 <levels-1.rst>`_
 =============  =======  ==============  =========  =========  ==========  ==========  =========  ============  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -78,4 +79,9 @@ off either. The ``recovery-2`` rows are the layout runs toward release 1.3,
 the flow's own timer at 0.8 ns except for the sign-off rows, which failed
 only the comparison with release 1.2's recorded figures. The ``signoff-11``
 row is the 1.25 GHz grade; at 1.125 GHz the same layout has +99.4 ps.
+The ``levels-1`` row is the part rebuilt from the per-level flow, release
+1.3's layout byte for byte, with the sign-off command's figures at 1.125 GHz;
+that run failed only the frozen comparison, whose release 1.1 database was not
+built beside it. The record also gives the derivative's placement on its
+placeholder outline.
 

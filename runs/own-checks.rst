@@ -57,6 +57,24 @@ SLVT leakage report        a final DEF that is not there               "FAIL inp
 extra bench runs           the three surviving mutants of the          ``short_lines`` catches the first line
                            sign-off draw                               count, ``cut_level`` the scene-cut compare,
                                                                        ``cusp_carry`` the triangle compare
+``make check-floorplan``   the part's placed layout with               FAIL pin order, "west edge: s_axis_tdata[1]
+                           ``s_axis_tdata[0]`` and ``[1]`` swapped     where the reference has s_axis_tdata[0]",
+                           and video out moved 30 um down              and pin spread, "east at 56.0% of the edge
+                                                                       (reference 93.3%)", exit 1
+``make check-floorplan``   the part's placed layout judged by the      FAIL on the die (383.184 x 80.460 um) and
+                           derivative's settings                       macros of the level, "not in the settings:
+                                                                       u_lane[3].u_bank_even.u_macro,
+                                                                       u_lane[3].u_bank_odd.u_macro", exit 1
+``make release-1.3-def``   copy of the part's final DEF with the die   "FAIL ... md5 eef82147..., release 1.3's
+                           0.27 um higher                              is 7dad0d13...: the part has moved", make
+                                                                       exits with an error; it fails as well
+                                                                       with ``LEVEL=vence_gmc_e3``
+``make hold-cells``        the part's hold tables with a copy of the   "FAIL 1845 hold cells, limit 861 (3121
+                           final netlist in which 9,927 flops are      flops, the limits scaled by 3121 / 13048)"
+                           renamed to an unknown cell                  and the area likewise, exit 1
+``make signoff-power``     the part's build with the 1.25 GHz          "error: build/signoff/vence_gmc_fast/
+                           grade's sign-off run missing                power/instances.tsv is missing", make
+                                                                       exits with an error
 =========================  ==========================================  ===========================================
 
 The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
