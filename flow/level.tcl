@@ -1,5 +1,4 @@
-# Settings of the level being built: LEVEL names a file in flow/levels/,
-# vence_gmc when it is not set
+# Settings of the level that LEVEL names (vence_gmc when it is not set)
 set level_name [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "vence_gmc"}]
 if {![file readable flow/levels/$level_name.tcl]} {
   error "no settings for level $level_name (flow/levels/$level_name.tcl)"

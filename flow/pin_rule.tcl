@@ -1,8 +1,4 @@
-# Pins by the data flow, as release 1.1 first placed them: video in on the
-# west edge and video out on the east edge, each group in bit order; the
-# configuration port, clocks, resets and test controls centred on the middle
-# region; each scan chain's pins above its slot of the strip. The spans come
-# from the level's settings.
+# Pins by the data flow, by the rule of release 1.1's first placement
 
 proc port_names {patterns} {
   set names {}
@@ -12,11 +8,12 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-# Video. Each group is centred where the reference layout's group stands on
-# its edge, with that edge scaled to this die's height, in a span as long as
-# the reference group's and half a micron more at either end. Left free on
-# its edge, the pin placer put video out at the foot of the east edge, where
-# the part has it near the top.
+# Video in on the west edge and video out on the east edge, in bit order.
+# Each group is centred where the reference layout's group stands on its
+# edge, scaled to this die's height, in a span as long as the reference
+# group's and half a micron more at either end. Left free on its edge, the
+# pin placer put video out at the foot of the east edge, where the part has
+# it near the top.
 source $pin_reference
 set reference_height 0.0
 foreach pin $release_pins {
@@ -39,8 +36,8 @@ foreach {edge prefix} {left s_axis right m_axis} {
     -pin_names [port_names [list ${prefix}_tdata\[*\] ${prefix}_tvalid ${prefix}_tuser ${prefix}_tlast ${prefix}_tready]]
 }
 
-# Clocks, resets and test controls, with the write and read channels of the
-# configuration port on either side
+# Clocks, resets and test controls centred on the middle region, with the
+# write and read channels of the configuration port on either side
 set control_west [expr {$middle_x - $control_pin_span}]
 set control_east [expr {$middle_x + $control_pin_span}]
 set_io_pin_constraint -group -order -region top:$control_west-$control_east \
@@ -50,7 +47,7 @@ set_io_pin_constraint -group -order -region top:[expr {$middle_x - $config_pin_s
 set_io_pin_constraint -group -order -region top:$control_east-[expr {$middle_x + $config_pin_span}] \
   -pin_names [port_names {s_axil_araddr* s_axil_arvalid s_axil_arready s_axil_r*}]
 
-# Scan pins at the middle of each chain's slot
+# Scan pins above the middle of each chain's slot of the strip
 foreach slot $slots {
   lassign $slot distance chain x
   set_io_pin_constraint -group -order -region top:[expr {$x - $scan_pin_span}]-[expr {$x + $scan_pin_span}] \
