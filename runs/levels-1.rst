@@ -110,6 +110,14 @@ level: the GDS top cell, the LEF macro and the Liberty cell are
 ``vence_gmc_e3``, and the three constraints files read cleanly on the
 hand-off netlist.
 
+CI adds the derivative's placement, floorplan check, equivalence and early
+checks. From an empty build folder at 8 layout threads they took 42 s
+(synthesis to placement), 37 s, 37 s and 122 s, about 4 minutes beside the
+part's 14. The placed netlist was proved equal to the three-engine RTL, and
+the early checks passed on a local copy of the derivative's sign-off
+configuration, which lands with its bench. The floorplan check failed on the
+utilization alone, as above.
+
 Not run: the sign-off command on the derivative and at the 1.25 GHz grade,
 ``make signoff`` as a whole, and the derivative's power by group, which
 reads the power check of its sign-off run.
