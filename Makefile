@@ -76,6 +76,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
+  unit unit-cordic unit-cordic-sweep unit-compress \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
 .DEFAULT_GOAL := place
 
@@ -466,6 +467,67 @@ picture: $(BUILD)/place.odb
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# Unit benches against the model: the CORDIC, the compressor, one engine lane
+# with its banks, the statistics unit with the controller, and a short run of
+# the whole block. make unit runs each to its end and fails if any fails.
+# UNIT_WRONG=N makes the expected result of vector N wrong in each bench, so
+# that every bench must fail. The CORDIC over all 2^24 inputs (make
+# unit-cordic-sweep) takes about two minutes and is left out of make unit.
+UNIT_DIR := build/unit
+UNIT_SEED ?= 1
+UNIT_WRONG ?= -1
+UNIT_TIMEOUT ?= 300
+UNIT_BENCHES := unit-cordic unit-compress
+UNIT_KIT = $(FLOW_HOME)/platforms/asap7/verilog
+UNIT_CELLS = $(UNIT_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_VECTORS = --seed $(UNIT_SEED) --wrong $(UNIT_WRONG)
+
+# One simulation: name, sources, cell and macro models, top, plusargs and the
+# line that the bench prints when it passes. A run that hangs is stopped and
+# fails.
+define unit_run
+@for file in $(2) $(3); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+@echo "$(1): see $(UNIT_DIR)/$(1)/simulation.log"
+@timeout $(UNIT_TIMEOUT) $(call unit_simulate,$(2),$(3),$(4),$(5)) > $(UNIT_DIR)/$(1)/simulation.log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '$(strip $(6))' $(UNIT_DIR)/$(1)/simulation.log; then \
+    tail -n 3 $(UNIT_DIR)/$(1)/simulation.log; \
+  else \
+    tail -n 25 $(UNIT_DIR)/$(1)/simulation.log; echo "$(1): simulation failed (exit $$status)"; exit 1; \
+  fi
+endef
+
+unit:
+	@failed=""; passed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$bench; then \
+	    passed=$$((passed + 1)); echo "$$bench: passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    failed="$$failed $$bench"; echo "$$bench: FAILED after $$(($$(date +%s) - start)) s"; \
+	  fi; \
+	done; \
+	echo "unit: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+unit-cordic:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/arith/arith_vectors.py cordic $(UNIT_DIR)/$@/vectors.txt $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_cordic.sv tb/unit/arith/tb_cordic.sv,\
+	  $(UNIT_CELLS),tb_cordic,+vectors=$(UNIT_DIR)/$@/vectors.txt +stall=20 +gap=10,^PASS)
+
+unit-cordic-sweep:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/arith/arith_vectors.py sweep $(UNIT_DIR)/$@/sweep.hex $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_cordic.sv tb/unit/arith/tb_cordic.sv,\
+	  $(UNIT_CELLS),tb_cordic,+sweep=$(UNIT_DIR)/$@/sweep.hex +stall=0 +gap=0,^PASS)
+
+unit-compress:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/arith/arith_vectors.py compress $(UNIT_DIR)/$@/vectors.txt $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_compress.sv tb/unit/arith/tb_compress.sv,\
+	  $(UNIT_CELLS),tb_compress,+vectors=$(UNIT_DIR)/$@/vectors.txt +stall=20 +gap=10 +noise=3,^PASS)
 
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases

@@ -1,26 +1,21 @@
 #!/usr/bin/env python3
-"""Unit bench of gmc_cordic and gmc_compress against the reference model.
-
-Writes vectors from the model's cordic() and compress(), builds each testbench under
-Verilator, and runs it with random input gaps and stalls. The compressor run covers every
-strength against every t_b from 4 to 636. With --sweep the CORDIC also takes all 2^24
-(Ct, Cp) pairs.
-"""
+"""Vectors for the CORDIC and compressor unit benches, from the reference model."""
 
 import argparse
-import os
 import random
-import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import gmc_model  # noqa: E402
 
 CODE_CORNERS = (0, 1, 2, 1023, 1024, 2047, 2048, 2049, 3072, 4094, 4095)
+
+# The engine hands over t_b / 4, and t_b lies within 4 and 636
+POSITIONS = range(1, 160)
+POSITION_CORNERS = (1, 2, 15, 16, 17, 63, 64, 65, 127, 128, 158, 159)
 
 
 def code(rand):
@@ -45,21 +40,27 @@ def cordic_pairs(rand, count):
     return pairs
 
 
-def write_cordic_vectors(path, rand, count):
+def write_cordic_vectors(path, rand, count, wrong):
     pairs = cordic_pairs(rand, count)
     with open(path, "w") as file:
-        for ct, cp in pairs:
+        for index, (ct, cp) in enumerate(pairs):
             hue, chroma = gmc_model.cordic(ct, cp)
+            if index == wrong:
+                hue ^= 1
             file.write("%x %x %x %x %x %x %x %x\n" % (rand.getrandbits(1), rand.getrandbits(1),
                                                      rand.getrandbits(2), rand.randrange(4096),
                                                      ct, cp, hue, chroma))
     return len(pairs)
 
 
-def write_cordic_sweep(path):
+def write_cordic_sweep(path, wrong):
     with open(path, "w") as file:
         for ct in range(4096):
-            file.write("".join("%03x%03x\n" % gmc_model.cordic(ct, cp) for cp in range(4096)))
+            lines = ["%03x%03x\n" % gmc_model.cordic(ct, cp) for cp in range(4096)]
+            if ct == wrong >> 12:
+                hue_chroma = int(lines[wrong & 4095], 16) ^ (1 << 12)
+                lines[wrong & 4095] = "%06x\n" % hue_chroma
+            file.write("".join(lines))
     return 1 << 24
 
 
@@ -68,8 +69,9 @@ def write_cordic_sweep(path):
 
 class Records:
 
-    def __init__(self, rand):
+    def __init__(self, rand, wrong):
         self.rand = rand
+        self.wrong = wrong
         self.lines = []
         self.pixels = 0
         self.strengths = None
@@ -80,13 +82,15 @@ class Records:
         self.focus = focus
         self.lines.append("S " + " ".join("%x" % value for value in self.strengths + [focus]))
 
-    def pixel(self, sector, boundary_t, i=None, ct=None, cp=None):
+    def pixel(self, sector, position, i=None, ct=None, cp=None):
         rand = self.rand
         i = code(rand) if i is None else i
         ct = code(rand) if ct is None else ct
         cp = code(rand) if cp is None else cp
-        result = gmc_model.compress(i, ct, cp, boundary_t, self.strengths[sector], self.focus)
-        fields = (rand.getrandbits(1), rand.getrandbits(1), i, ct, cp, sector, boundary_t) + result
+        result = list(gmc_model.compress(i, ct, cp, 4 * position, self.strengths[sector], self.focus))
+        if self.pixels == self.wrong:
+            result[1] ^= 1
+        fields = [rand.getrandbits(1), rand.getrandbits(1), i, ct, cp, sector, position] + result
         self.lines.append("P " + " ".join("%x" % value for value in fields))
         self.pixels += 1
 
@@ -95,8 +99,8 @@ class Records:
             file.write("\n".join(self.lines) + "\n")
 
 
-def compress_records(rand, random_sets, random_pixels):
-    records = Records(rand)
+def compress_records(rand, random_sets, random_pixels, wrong):
+    records = Records(rand, wrong)
 
     # Every strength against every t_b, 16 strengths at a time
     focuses = [2048, 0, 4095, 1] + [rand.randrange(4096) for _ in range(12)]
@@ -107,17 +111,17 @@ def compress_records(rand, random_sets, random_pixels):
         for offset, sector in enumerate(sectors):
             strengths[sector] = 16 * group + offset
         records.parameter_set(strengths, focuses[group])
-        for boundary_t in range(4, 637):
+        for position in POSITIONS:
             for sector in range(16):
-                records.pixel(sector, boundary_t)
+                records.pixel(sector, position)
 
     # Neutral and extreme pixels at the ends of the range of t_b
     records.parameter_set([255] * 8 + [0] * 7 + [128], 4095)
-    for boundary_t in (4, 5, 63, 64, 65, 635, 636):
+    for position in (1, 2, 15, 16, 17, 158, 159):
         for sector in (0, 8, 15):
             for i, ct, cp in ((2048, 2048, 2048), (0, 2048, 2048), (4095, 2048, 2048),
                               (0, 0, 0), (4095, 4095, 4095), (0, 4095, 0), (4095, 0, 4095)):
-                records.pixel(sector, boundary_t, i, ct, cp)
+                records.pixel(sector, position, i, ct, cp)
 
     # Random sets
     for _ in range(random_sets):
@@ -126,92 +130,37 @@ def compress_records(rand, random_sets, random_pixels):
         records.parameter_set(strengths, code(rand))
         for _ in range(random_pixels):
             if rand.random() < 0.1:
-                boundary_t = rand.choice((4, 5, 63, 64, 65, 66, 255, 256, 257, 511, 512, 636))
+                position = rand.choice(POSITION_CORNERS)
             else:
-                boundary_t = rand.randint(4, 636)
-            records.pixel(rand.randrange(16), boundary_t)
+                position = rand.choice(POSITIONS)
+            records.pixel(rand.randrange(16), position)
     return records
 
 
-# Build and run
-
-
-def build(top, module, build_dir):
-    rtl = ROOT / "rtl"
-    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog"
-    cell_models = kit / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    sources = [rtl / "gmc_pkg.sv", rtl / "gmc_clock_gate.sv", rtl / module, HERE / (top + ".sv")]
-    for path in sources + [cell_models]:
-        if not path.exists():
-            sys.exit("FAIL: %s not found" % path)
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal",
-               "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "--top-module", top,
-               "--Mdir", str(build_dir), "-o", top, "-O2"]
-    command += [str(path) for path in sources] + ["-v", str(cell_models)]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(result.stderr[-4000:])
-        sys.exit("FAIL: Verilator build of %s" % top)
-    return build_dir / top
-
-
-def simulate(binary, arguments):
-    result = subprocess.run([str(binary)] + arguments, capture_output=True, text=True)
-    output = result.stdout + result.stderr
-    summary = [line for line in output.splitlines()
-               if line.startswith(("cordic:", "compress:")) or "%Error" in line]
-    for line in summary[:12]:
-        print(line)
-    passed = result.returncode == 0 and "PASS" in result.stdout
-    if not passed and not summary:
-        print(output[-3000:])
-    return passed
-
-
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=("cordic", "sweep", "compress"))
+    parser.add_argument("out", help="vector file to write")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--stall", type=int, default=20, help="percent of cycles stalled")
-    parser.add_argument("--gap", type=int, default=10, help="percent of cycles with no pixel")
-    parser.add_argument("--noise", type=int, default=3,
-                        help="percent of cycles with a shadow or table broadcast in traffic")
     parser.add_argument("--cordic-random", type=int, default=200000)
     parser.add_argument("--random-sets", type=int, default=40)
     parser.add_argument("--random-pixels", type=int, default=2000)
-    parser.add_argument("--sweep", action="store_true", help="every (Ct, Cp) pair")
-    parser.add_argument("--only", choices=("cordic", "compress"))
-    parser.add_argument("--work", default=str(ROOT / "build" / "unit_arith"))
+    parser.add_argument("--wrong", type=int, default=-1,
+                        help="make the expected result of this vector wrong, to see the bench fail")
     args = parser.parse_args()
 
-    work = Path(args.work)
-    work.mkdir(parents=True, exist_ok=True)
     rand = random.Random(args.seed)
-    common = ["+stall=%d" % args.stall, "+gap=%d" % args.gap,
-              "+verilator+seed+%d" % args.seed]
-    results = []
-
-    if args.only in (None, "cordic"):
-        binary = build("tb_cordic", "gmc_cordic.sv", work / "cordic")
-        vectors = work / "cordic_vectors.txt"
-        count = write_cordic_vectors(vectors, rand, args.cordic_random)
+    if args.kind == "cordic":
+        count = write_cordic_vectors(args.out, rand, args.cordic_random, args.wrong)
         print("cordic: %d vectors written" % count)
-        results.append(simulate(binary, common + ["+vectors=%s" % vectors]))
-        if args.sweep:
-            sweep = work / "cordic_sweep.hex"
-            write_cordic_sweep(sweep)
-            results.append(simulate(binary, common + ["+sweep=%s" % sweep]))
-
-    if args.only in (None, "compress"):
-        binary = build("tb_compress", "gmc_compress.sv", work / "compress")
-        path = work / "compress_vectors.txt"
-        records = compress_records(rand, args.random_sets, args.random_pixels)
-        records.write(path)
+    elif args.kind == "sweep":
+        count = write_cordic_sweep(args.out, args.wrong)
+        print("cordic sweep: %d vectors written" % count)
+    else:
+        records = compress_records(rand, args.random_sets, args.random_pixels, args.wrong)
+        records.write(args.out)
         print("compress: %d pixels written" % records.pixels)
-        results.append(simulate(binary, common + ["+noise=%d" % args.noise, "+vectors=%s" % path]))
-
-    print("%d passed, %d failed" % (results.count(True), results.count(False)))
-    return 0 if results and all(results) else 1
+    return 0
 
 
 if __name__ == "__main__":

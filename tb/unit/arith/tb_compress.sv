@@ -12,21 +12,23 @@ module tb_compress;
   logic           in_valid = 1'b0;
   search_result_t in = '0;
   bcast_t         bcast_lane = '0;
+  logic [11:0]    active_focus = '0;
   logic           out_valid;
   lane_result_t   out;
 
   always #0.5 clk = ~clk;
 
   gmc_compress u_dut (
-    .clk         (clk),
-    .reset       (reset),
-    .advance     (advance),
-    .test_enable (1'b0),
-    .in_valid    (in_valid),
-    .in          (in),
-    .bcast_lane  (bcast_lane),
-    .out_valid   (out_valid),
-    .out         (out)
+    .clk          (clk),
+    .reset        (reset),
+    .advance      (advance),
+    .test_enable  (1'b0),
+    .in_valid     (in_valid),
+    .in           (in),
+    .bcast_lane   (bcast_lane),
+    .active_focus (active_focus),
+    .out_valid    (out_valid),
+    .out          (out)
   );
 
   // Records: a parameter set ("S") or a pixel with its expected result ("P")
@@ -78,7 +80,7 @@ module tb_compress;
         end
         record.pixel = '{tuser: 1'(fields[0]), tlast: 1'(fields[1]), i: 12'(fields[2]),
                          ct: 12'(fields[3]), cp: 12'(fields[4]), sector: 4'(fields[5]),
-                         boundary_t: 10'(fields[6])};
+                         boundary_position: 8'(fields[6])};
         record.result = '{tuser: 1'(fields[0]), tlast: 1'(fields[1]),
                           tdata: {12'(fields[7]), 12'(fields[8]), 12'(fields[9])},
                           i_in: 12'(fields[2]), sector: 4'(fields[5]), excess: 10'(fields[10])};
@@ -156,6 +158,15 @@ module tb_compress;
     bcast_lane <= '0;
   endtask
 
+  // The lane's engine loads its active focus from the same ACTIVATE word
+  task automatic activate(logic [11:0] focus);
+    bcast_lane <= '{valid: 1'b1, kind: BCAST_ACTIVATE, index: '0, data: '0};
+    @(posedge clk);
+    active_focus <= focus;
+    @(negedge clk);
+    bcast_lane <= '0;
+  endtask
+
   // Shadow writes and table rows during traffic, which must not reach the active set
   task automatic noise();
     if ($urandom_range(99) < noise_percent) begin
@@ -228,7 +239,7 @@ module tb_compress;
           broadcast(BCAST_STRENGTH, sector, 60'(records[n].strength[sector]));
         end
         broadcast(BCAST_FOCUS, 0, 60'(records[n].focus));
-        broadcast(BCAST_ACTIVATE, 0, '0);
+        activate(records[n].focus);
         sets++;
       end else begin
         present(records[n].pixel);
