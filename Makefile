@@ -76,7 +76,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  unit unit-cordic unit-cordic-sweep unit-compress \
+  unit unit-cordic unit-cordic-sweep unit-compress unit-engine \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
 .DEFAULT_GOAL := place
 
@@ -478,7 +478,7 @@ UNIT_DIR := build/unit
 UNIT_SEED ?= 1
 UNIT_WRONG ?= -1
 UNIT_TIMEOUT ?= 300
-UNIT_BENCHES := unit-cordic unit-compress
+UNIT_BENCHES := unit-cordic unit-compress unit-engine
 UNIT_KIT = $(FLOW_HOME)/platforms/asap7/verilog
 UNIT_CELLS = $(UNIT_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_VECTORS = --seed $(UNIT_SEED) --wrong $(UNIT_WRONG)
@@ -528,6 +528,13 @@ unit-compress:
 	@python3 tb/unit/arith/arith_vectors.py compress $(UNIT_DIR)/$@/vectors.txt $(UNIT_VECTORS)
 	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_compress.sv tb/unit/arith/tb_compress.sv,\
 	  $(UNIT_CELLS),tb_compress,+vectors=$(UNIT_DIR)/$@/vectors.txt +stall=20 +gap=10 +noise=3,^PASS)
+
+unit-engine:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/engine/gen_vectors.py --out $(UNIT_DIR)/$@ --pixels 2000 $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_sram_256x64.sv rtl/gmc_engine.sv \
+	  tb/unit/engine/engine_tb.sv,$(UNIT_CELLS) $(UNIT_KIT)/fakeram_256x64.v,engine_tb,+vectors=$(UNIT_DIR)/$@,\
+	  ^ENGINE UNIT PASS)
 
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases

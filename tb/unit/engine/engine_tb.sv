@@ -25,62 +25,64 @@ module engine_tb;
   lane_pixel_t    in;
   bcast_t         bcast_in;
   bcast_t         bcast_lane;
+  logic [11:0]    active_focus;
   logic           out_valid;
   search_result_t out;
   logic           even_ce;
   logic           even_we;
   logic [7:0]     even_addr;
-  logic [63:0]    even_wdata;
-  logic [63:0]    even_rdata;
+  logic [59:0]    even_wdata;
+  logic [59:0]    even_rdata;
   logic           odd_ce;
   logic           odd_we;
   logic [7:0]     odd_addr;
-  logic [63:0]    odd_wdata;
-  logic [63:0]    odd_rdata;
+  logic [59:0]    odd_wdata;
+  logic [59:0]    odd_rdata;
 
   gmc_engine u_engine (
-    .clk         (clk),
-    .reset       (reset),
-    .advance     (advance),
-    .test_enable (1'b0),
-    .in_valid    (in_valid),
-    .in          (in),
-    .bcast_in    (bcast_in),
-    .bcast_lane  (bcast_lane),
-    .out_valid   (out_valid),
-    .out         (out),
-    .even_ce     (even_ce),
-    .even_we     (even_we),
-    .even_addr   (even_addr),
-    .even_wdata  (even_wdata),
-    .even_rdata  (even_rdata),
-    .odd_ce      (odd_ce),
-    .odd_we      (odd_we),
-    .odd_addr    (odd_addr),
-    .odd_wdata   (odd_wdata),
-    .odd_rdata   (odd_rdata)
+    .clk          (clk),
+    .reset        (reset),
+    .advance      (advance),
+    .test_enable  (1'b0),
+    .in_valid     (in_valid),
+    .in           (in),
+    .bcast_in     (bcast_in),
+    .bcast_lane   (bcast_lane),
+    .active_focus (active_focus),
+    .out_valid    (out_valid),
+    .out          (out),
+    .even_ce      (even_ce),
+    .even_we      (even_we),
+    .even_addr    (even_addr),
+    .even_wdata   (even_wdata),
+    .even_rdata   (even_rdata),
+    .odd_ce       (odd_ce),
+    .odd_we       (odd_we),
+    .odd_addr     (odd_addr),
+    .odd_wdata    (odd_wdata),
+    .odd_rdata    (odd_rdata)
   );
 
   gmc_sram_256x64 u_bank_even (
-    .clk     (clk),
-    .advance (advance),
+    .clk         (clk),
+    .advance     (advance),
     .test_enable (1'b0),
-    .ce      (even_ce),
-    .we      (even_we),
-    .addr    (even_addr),
-    .wdata   (even_wdata),
-    .rdata   (even_rdata)
+    .ce          (even_ce),
+    .we          (even_we),
+    .addr        (even_addr),
+    .wdata       (even_wdata),
+    .rdata       (even_rdata)
   );
 
   gmc_sram_256x64 u_bank_odd (
-    .clk     (clk),
-    .advance (advance),
+    .clk         (clk),
+    .advance     (advance),
     .test_enable (1'b0),
-    .ce      (odd_ce),
-    .we      (odd_we),
-    .addr    (odd_addr),
-    .wdata   (odd_wdata),
-    .rdata   (odd_rdata)
+    .ce          (odd_ce),
+    .we          (odd_we),
+    .addr        (odd_addr),
+    .wdata       (odd_wdata),
+    .rdata       (odd_rdata)
   );
 
   // Vectors
@@ -190,13 +192,13 @@ module engine_tb;
         expected = pixel_words[pixels_checked];
         if (pixels_checked >= pixels_sent) begin
           fail("output with no pixel outstanding");
-        end else if (out.boundary_t !== expected.boundary_t || out.i !== expected.i
+        end else if ({out.boundary_position, 2'b00} !== expected.boundary_t || out.i !== expected.i
                      || out.ct !== expected.ct || out.cp !== expected.cp
                      || out.tuser !== expected.tuser || out.tlast !== expected.tlast
                      || out.sector !== expected.hue[11:8]) begin
           fail($sformatf("pixel %0d: I %0d hue %0d chroma %0d: t_b %0d, expected %0d",
                          pixels_checked, expected.i, expected.hue, expected.chroma,
-                         out.boundary_t, expected.boundary_t));
+                         4 * out.boundary_position, expected.boundary_t));
         end else if (advance_count - entry_count[pixels_checked] != LATENCY) begin
           fail($sformatf("pixel %0d: latency %0d advancing cycles", pixels_checked,
                          advance_count - entry_count[pixels_checked]));
@@ -250,8 +252,9 @@ module engine_tb;
     end
   end
 
-  // The bus is driven at falling edges. Verilator lets a clock gate's latch miss an enable
-  // that a testbench process changes at the rising edge, which the lane's own flops never do.
+  // The bus is driven at falling edges. The simulator can let a clock gate's latch miss an
+  // enable that a testbench process changes at the rising edge, which the lane's own flops
+  // never do.
   task automatic broadcast(input bcast_kind_t kind, input logic [8:0] index,
                            input logic [59:0] data);
     @(negedge clk);
@@ -285,13 +288,17 @@ module engine_tb;
   endtask
 
   initial begin
-    $readmemh("counts.hex", counts);
+    string vector_dir;
+    if (!$value$plusargs("vectors=%s", vector_dir)) begin
+      vector_dir = ".";
+    end
+    $readmemh({vector_dir, "/counts.hex"}, counts);
     table_count  = counts[0];
     phase_count  = counts[1];
     phase_pixels = counts[2];
-    $readmemh("tables.hex", table_words, 0, table_count * 512 - 1);
-    $readmemh("phases.hex", phase_words, 0, phase_count - 1);
-    $readmemh("pixels.hex", pixel_words, 0, phase_count * phase_pixels - 1);
+    $readmemh({vector_dir, "/tables.hex"}, table_words, 0, table_count * 512 - 1);
+    $readmemh({vector_dir, "/phases.hex"}, phase_words, 0, phase_count - 1);
+    $readmemh({vector_dir, "/pixels.hex"}, pixel_words, 0, phase_count * phase_pixels - 1);
 
     reset          = 1'b1;
     advance        = 1'b1;
@@ -321,6 +328,9 @@ module engine_tb;
       broadcast(BCAST_ACTIVATE, 9'd0, 60'd0);
       bus_idle();
       repeat (3) @(posedge clk);
+      if (active_focus !== 12'(focus)) begin
+        fail($sformatf("phase %0d: active focus %0d, expected %0d", phase, active_focus, focus));
+      end
 
       stall_mode = int'(setting[15:12]);
       pixels_due += phase_pixels;

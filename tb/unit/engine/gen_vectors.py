@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pixels", type=int, default=2000, help="pixels per phase")
+    parser.add_argument("--wrong", type=int, default=-1,
+                        help="make the expected t_b of this pixel wrong, to see the bench fail")
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
 
@@ -87,6 +89,8 @@ def main():
                 tuser = int(n == 0)
                 tlast = int(rng.random() < 0.05)
                 boundary_t = gmc.search(i, hue, chroma, focus, tables[t])
+                if pixel_count == arguments.wrong:
+                    boundary_t ^= 4
                 word = tuser
                 for value, width in ((tlast, 1), (i, 12), (ct, 12), (cp, 12), (hue, 12),
                                      (chroma, 12), (boundary_t, 10)):
