@@ -76,7 +76,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  unit unit-cordic unit-cordic-sweep unit-compress unit-engine \
+  unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
 .DEFAULT_GOAL := place
 
@@ -473,12 +473,13 @@ model-test:
 # the whole block. make unit runs each to its end and fails if any fails.
 # UNIT_WRONG=N makes the expected result of vector N wrong in each bench, so
 # that every bench must fail. The CORDIC over all 2^24 inputs (make
-# unit-cordic-sweep) takes about two minutes and is left out of make unit.
+# unit-cordic-sweep) and the statistics with saturating sums (make
+# unit-stats-long) take about two minutes each and are left out of make unit.
 UNIT_DIR := build/unit
 UNIT_SEED ?= 1
 UNIT_WRONG ?= -1
 UNIT_TIMEOUT ?= 300
-UNIT_BENCHES := unit-cordic unit-compress unit-engine
+UNIT_BENCHES := unit-cordic unit-compress unit-engine unit-stats
 UNIT_KIT = $(FLOW_HOME)/platforms/asap7/verilog
 UNIT_CELLS = $(UNIT_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_VECTORS = --seed $(UNIT_SEED) --wrong $(UNIT_WRONG)
@@ -535,6 +536,25 @@ unit-engine:
 	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_sram_256x64.sv rtl/gmc_engine.sv \
 	  tb/unit/engine/engine_tb.sv,$(UNIT_CELLS) $(UNIT_KIT)/fakeram_256x64.v,engine_tb,+vectors=$(UNIT_DIR)/$@,\
 	  ^ENGINE UNIT PASS)
+
+# The statistics bench writes its results into a log, which the script
+# compares with the model after the run. make unit-stats-long adds two frames
+# of 4.3 Mpixels whose excess sums saturate, in about two minutes.
+define unit_stats
+@mkdir -p $(UNIT_DIR)/$(1)
+@rm -f $(UNIT_DIR)/$(1)/results.log
+@python3 tb/unit/stats/stats_bench.py stimulus $(UNIT_DIR)/$(1) --seed $(UNIT_SEED) $(2)
+$(call unit_run,$(1),rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_sram_256x32.sv rtl/gmc_stats.sv \
+  rtl/gmc_control.sv tb/unit/stats/bank_model.sv tb/unit/stats/tb_stats.sv,$(UNIT_CELLS),tb_stats,\
+  +stim=$(UNIT_DIR)/$(1)/stimulus.txt +log=$(UNIT_DIR)/$(1)/results.log +stall=20 +gap=10,^stats: run ended)
+@python3 tb/unit/stats/stats_bench.py check $(UNIT_DIR)/$(1) $(UNIT_VECTORS) $(2)
+endef
+
+unit-stats:
+	$(call unit_stats,$@,)
+
+unit-stats-long:
+	$(call unit_stats,$@,--long)
 
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases

@@ -1,7 +1,6 @@
 // Behavioural stand-in for the statistics bank macro in this unit bench.
 // A write replaces the word here. The kit's model ORs the new data into the old word,
-// which a bank rewritten every other frame cannot live with, so the bench uses this one
-// unless it is run with the kit's model on purpose.
+// which a bank rewritten every other frame cannot live with, so the bench uses this one.
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,

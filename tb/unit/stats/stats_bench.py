@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Unit bench of gmc_stats and gmc_control against the stream model."""
+"""Stimulus and result check of the statistics and controller unit bench, from the stream model."""
 
 import argparse
-import os
 import random
-import subprocess
 import sys
 from pathlib import Path
 
@@ -156,8 +154,10 @@ def build_scenario(seed, long_run):
     scenario.frame(3, 4000, levels(0), spread=30)
     scenario.register("FRAME_LINES", 2200)
     scenario.uniform_frame(2200, 3, 2000, 9, 767)
+    # The configuration reset closes the window, returns FRAME_LINES to 2160 and makes the
+    # next frame a scene cut
     scenario.window(1, 1)
-    scenario.uniform_frame(2200, 3, 2003, 9, 5)
+    scenario.uniform_frame(2160, 3, 2003, 9, 5)
 
     # Exactly one block row, then one-line frames
     scenario.register("FRAME_LINES", 128)
@@ -228,15 +228,14 @@ def run_model(scenario):
             last_excess = [0] * 16
             groups.append(reset_group(block))
             seen = len(block.frames)
+        elif kind == "W" and command[2] == 1:
+            block.configuration_reset()
         while seen < len(block.frames):
             record = block.frames[seen]
             seen += 1
             if record["complete"]:
                 complete_count += 1
-                if record["block_diff"] is not None:
-                    last_diff = record["block_diff"]
-                else:
-                    last_diff = None
+                last_diff = record["frame_diff"]
                 last_excess = record["excess"]
                 groups.append({
                     "kind": "complete",
@@ -280,30 +279,7 @@ def reset_group(block):
     }
 
 
-# RTL
-
-
-def build(args, build_dir):
-    rtl = ROOT / "rtl"
-    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog"
-    sources = [rtl / "gmc_pkg.sv", rtl / "gmc_stats.sv", rtl / "gmc_control.sv"]
-    sources += [rtl / "gmc_sram_256x32.sv", rtl / "gmc_clock_gate.sv"]
-    if args.kit_ram:
-        sources.append("-v")
-        sources.append(kit / "fakeram7_256x32.v")
-    else:
-        sources.append(Path(__file__).parent / "bank_model.sv")
-    sources += ["-v", kit / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
-    sources.append(Path(__file__).parent / "tb_stats.sv")
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-SPECIFYIGN",
-               "-Wno-TIMESCALEMOD", "--top-module", "tb_stats", "--Mdir", str(build_dir),
-               "-o", "tb_stats", "-O2"] + [str(source) for source in sources]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(result.stderr[-4000:])
-        sys.exit("FAIL: Verilator build")
-    return build_dir / "tb_stats"
+# Simulation log
 
 
 def number(field):
@@ -460,42 +436,38 @@ def compare(expected, observed, rows, errors, ended):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("step", choices=("stimulus", "check"))
+    parser.add_argument("folder", help="folder of the stimulus and the simulation log")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--stall", type=int, default=20, help="percent of cycles stalled")
-    parser.add_argument("--gap", type=int, default=10, help="percent of cycles with no pixel")
     parser.add_argument("--long", action="store_true", help="add two 4.3-Mpixel frames")
-    parser.add_argument("--kit-ram", action="store_true", help="use the kit's SRAM model")
-    parser.add_argument("--work", default="/var/cache/vence_gmc/stats/run")
+    parser.add_argument("--wrong", type=int, default=-1,
+                        help="make the expected strengths of this boundary (modulo their count) wrong, "
+                        "to see the bench fail")
     args = parser.parse_args()
 
-    work = Path(args.work)
-    work.mkdir(parents=True, exist_ok=True)
+    folder = Path(args.folder)
     scenario = build_scenario(args.seed, args.long)
-    scenario.write(work / "stimulus.txt")
+    if args.step == "stimulus":
+        folder.mkdir(parents=True, exist_ok=True)
+        scenario.write(folder / "stimulus.txt")
+        print("stimulus: %d commands" % len(scenario.commands))
+        return 0
+
     expected, _ = run_model(scenario)
+    if args.wrong >= 0:
+        wrong = expected[args.wrong % len(expected)]
+        wrong["strengths"] = [wrong["strengths"][0] ^ 1] + wrong["strengths"][1:]
     modes = [group["mode"] for group in expected if group["kind"] == "complete"]
     print("model: %d cut, %d still, %d motion"
           % (modes.count("cut"), modes.count("still"), modes.count("motion")))
 
-    binary = build(args, work / "build")
-    log = work / "results.log"
-    result = subprocess.run([str(binary), "+stim=%s" % (work / "stimulus.txt"), "+log=%s" % log,
-                             "+stall=%d" % args.stall, "+gap=%d" % args.gap,
-                             "+verilator+seed+%d" % args.seed],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-3000:])
-        print(result.stderr[-3000:])
-        sys.exit("FAIL: simulation exited with %d" % result.returncode)
-    failures = []
-    for line in (result.stdout + result.stderr).splitlines():
-        if "%Error" in line or "%Warning" in line:
-            failures.append(line)
-
+    log = folder / "results.log"
+    if not log.exists():
+        print("FAIL: no simulation log %s" % log)
+        return 1
     observed, rows, errors, ended = parse_log(log)
-    more, checked, row_counts = compare(expected, observed, rows, errors, ended)
-    failures += more
+    failures, checked, row_counts = compare(expected, observed, rows, errors, ended)
     print("boundaries: %d reset, %d complete, %d cut short; D compared on %d frames"
           % (checked["reset"], checked["complete"], checked["abort"], checked["block_diff"]))
     print("table rows: %d written in windows, %d refused" % (row_counts["written"], row_counts["refused"]))

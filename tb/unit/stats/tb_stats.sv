@@ -37,7 +37,8 @@ module tb_stats;
   logic              frame_done;
   logic              stats_prev_valid;
   logic [15:0][31:0] stats_excess;
-  logic [31:0]       stats_block_diff;
+  logic [24:0]       stats_block_diff;
+  logic              predecessor_lost;
 
   logic [11:0]       focus;
   logic [7:0]        strength_init;
@@ -47,6 +48,8 @@ module tb_stats;
   logic [31:0]       cut_level;
   logic [4:0]        excess_shift;
   logic [11:0]       frame_lines;
+  logic              frame_lines_write;
+  logic              config_changed;
   logic              window_request;
   logic              window_commit;
   logic              table_write_request;
@@ -55,7 +58,7 @@ module tb_stats;
   logic              window_open;
   logic              table_write_ack;
   logic              table_write_error;
-  logic [31:0]       frame_diff;
+  logic [24:0]       frame_diff;
   logic [15:0][31:0] excess;
   logic [15:0][7:0]  strength;
   logic              prev_valid;
@@ -66,18 +69,19 @@ module tb_stats;
   assign retire = stats_in_valid & advance;
 
   gmc_stats u_stats (
-    .clk         (clk),
-    .reset       (reset),
-    .advance     (advance),
-    .test_enable (1'b0),
-    .in_valid    (stats_in_valid),
-    .in          (stats_in),
-    .frame_end   (frame_end),
-    .frame_abort (frame_abort),
-    .frame_done  (frame_done),
-    .prev_valid  (stats_prev_valid),
-    .excess_sum  (stats_excess),
-    .block_diff  (stats_block_diff)
+    .clk              (clk),
+    .reset            (reset),
+    .advance          (advance),
+    .test_enable      (1'b0),
+    .in_valid         (stats_in_valid),
+    .in               (stats_in),
+    .frame_end        (frame_end),
+    .frame_abort      (frame_abort),
+    .predecessor_lost (predecessor_lost),
+    .frame_done       (frame_done),
+    .prev_valid       (stats_prev_valid),
+    .excess_sum       (stats_excess),
+    .block_diff       (stats_block_diff)
   );
 
   gmc_control u_control (
@@ -104,6 +108,8 @@ module tb_stats;
     .diff_gate           (diff_gate),
     .cut_level           (cut_level),
     .excess_shift        (excess_shift),
+    .frame_lines_write   (frame_lines_write),
+    .config_changed      (config_changed),
     .window_request      (window_request),
     .window_commit       (window_commit),
     .table_write_request (table_write_request),
@@ -116,6 +122,7 @@ module tb_stats;
     .excess              (excess),
     .strength            (strength),
     .prev_valid          (prev_valid),
+    .predecessor_lost    (predecessor_lost),
     .frame_held          (frame_held),
     .frame_count         (frame_count),
     .bcast_out           (bcast_out)
@@ -129,7 +136,8 @@ module tb_stats;
   //                                   7 FRAME_LINES), applied while the ingress is released
   //   R                               rst_n for 8 cycles
   //   W rows mode                     table window with rows row writes, closed by COMMIT (mode 0)
-  //                                   or by s_axil_aresetn (mode 1)
+  //                                   or by s_axil_aresetn (mode 1), which also returns every
+  //                                   register to its reset value
   //   X                               row write with no window open
   //   D n                             no pixel for n cycles
   int     stimulus;
@@ -164,6 +172,8 @@ module tb_stats;
   int register_pending;
   int register_index;
   int register_value;
+  int register_step;
+  bit registers_to_default;
 
   task automatic fetch();
     int fields;
@@ -284,6 +294,9 @@ module tb_stats;
     excess_shift     = 5'd16;
     frame_lines      = 12'd2160;
     frame_lines_value = 2160;
+    frame_lines_write = 1'b0;
+    register_step    = 0;
+    registers_to_default = 1'b0;
     hold_state       = 1'b1;
     early_state      = 1'b0;
     started          = 1'b0;
@@ -319,7 +332,38 @@ module tb_stats;
     end else begin
       reset <= 1'b0;
 
-      if (register_pending != 0 && !hold_state) begin
+      // Configuration reset, every register to its reset value
+      if (registers_to_default) begin
+        registers_to_default = 1'b0;
+        focus             <= 12'd2048;
+        strength_init     <= 8'd128;
+        alpha_still       <= 8'h20;
+        alpha_motion      <= 8'hC0;
+        diff_gate         <= 32'h0001_0000;
+        cut_level         <= 32'h0010_0000;
+        excess_shift      <= 5'd16;
+        frame_lines       <= 12'd2160;
+        frame_lines_value = 2160;
+        $fdisplay(log_file, "CONFIG RESET");
+      end
+
+      // The register file raises the FRAME_LINES write decode for the cfg_clk cycle before the
+      // value changes. No pixel is admitted from the decode until four cycles after the change,
+      // so that the next frame is the scene cut whatever the exact cycle.
+      if (register_pending != 0 && !hold_state && register_index == 7) begin
+        register_step++;
+        if (register_step == 1) begin
+          frame_lines_write <= 1'b1;
+        end else if (register_step == 3) begin
+          frame_lines_write <= 1'b0;
+          frame_lines       <= 12'(register_value);
+          frame_lines_value = register_value;
+          $fdisplay(log_file, "REG %0d %0d", register_index, register_value);
+        end else if (register_step == 7) begin
+          register_step    = 0;
+          register_pending = 0;
+        end
+      end else if (register_pending != 0 && !hold_state) begin
         case (register_index)
           0: focus         <= 12'(register_value);
           1: strength_init <= 8'(register_value);
@@ -328,10 +372,6 @@ module tb_stats;
           4: diff_gate     <= 32'(register_value);
           5: cut_level     <= 32'(register_value);
           6: excess_shift  <= 5'(register_value);
-          7: begin
-            frame_lines       <= 12'(register_value);
-            frame_lines_value = register_value;
-          end
           default: $fatal(1, "unknown register %0d", register_index);
         endcase
         register_pending = 0;
@@ -407,7 +447,8 @@ module tb_stats;
     end
   end
 
-  // Register block stand-in on cfg_clk
+  // Register block stand-in on cfg_clk. config_changed is high for the cfg_clk cycle after
+  // each change of the registers, which includes the table row that the controller copies.
   typedef enum logic [2:0] {
     REGS_IDLE,
     REGS_WAIT_OPEN,
@@ -430,6 +471,7 @@ module tb_stats;
     table_write_request = 1'b0;
     table_write_address = '0;
     table_write_data    = '0;
+    config_changed      = 1'b1;
     windows_requested   = 0;
     windows_served      = 0;
     stray_requested     = 0;
@@ -440,11 +482,14 @@ module tb_stats;
     if (cfg_reset_cycles > 0) begin
       cfg_reset_cycles--;
       cfg_reset           <= 1'b1;
+      config_changed      <= 1'b1;
+      registers_to_default = (cfg_reset_cycles == 0);
       window_request      <= 1'b0;
       window_commit       <= 1'b0;
       table_write_request <= 1'b0;
     end else begin
-      cfg_reset <= 1'b0;
+      cfg_reset      <= 1'b0;
+      config_changed <= 1'b0;
       case (regs_state)
         REGS_IDLE: begin
           if (windows_served != windows_requested) begin
@@ -458,6 +503,7 @@ module tb_stats;
             table_write_request <= 1'b1;
             table_write_address <= 9'($urandom);
             table_write_data    <= {28'($urandom), 32'($urandom)};
+            config_changed      <= 1'b1;
             regs_state = REGS_STRAY;
           end
         end
@@ -493,6 +539,7 @@ module tb_stats;
             table_write_request <= 1'b1;
             table_write_address <= 9'($urandom);
             table_write_data    <= {28'($urandom), 32'($urandom)};
+            config_changed      <= 1'b1;
           end else begin
             if (close_mode == 0) begin
               window_commit <= 1'b1;
@@ -519,8 +566,9 @@ module tb_stats;
   end
 
   // Results
-  bit activated;
-  int idle_cycles;
+  bit     activated;
+  int     idle_cycles;
+  longint cycles = 0;
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -561,6 +609,7 @@ module tb_stats;
         && !boundary_hold) begin
       idle_cycles++;
       if (idle_cycles == 200) begin
+        $display("stats: run ended after %0d cycles", cycles);
         $fdisplay(log_file, "END");
         $fclose(log_file);
         $finish;
@@ -571,11 +620,9 @@ module tb_stats;
   end
 
   // Watchdog
-  longint cycles;
-
   always @(posedge clk) begin
     cycles++;
-    if (cycles > 64'd200_000_000) begin
+    if (cycles > 64'd50_000_000) begin
       $fdisplay(log_file, "ERROR watchdog");
       $fclose(log_file);
       $fatal(1, "watchdog");
