@@ -76,7 +76,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long \
+  unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
 .DEFAULT_GOAL := place
 
@@ -479,9 +479,10 @@ UNIT_DIR := build/unit
 UNIT_SEED ?= 1
 UNIT_WRONG ?= -1
 UNIT_TIMEOUT ?= 300
-UNIT_BENCHES := unit-cordic unit-compress unit-engine unit-stats
+UNIT_BENCHES := unit-cordic unit-compress unit-engine unit-stats unit-top
 UNIT_KIT = $(FLOW_HOME)/platforms/asap7/verilog
 UNIT_CELLS = $(UNIT_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_TOP_CELLS = $(UNIT_CELLS) $(addprefix $(UNIT_KIT)/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 UNIT_VECTORS = --seed $(UNIT_SEED) --wrong $(UNIT_WRONG)
 
 # One simulation: name, sources, cell and macro models, top, plusargs and the
@@ -555,6 +556,13 @@ unit-stats:
 
 unit-stats-long:
 	$(call unit_stats,$@,--long)
+
+unit-top:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/top/gen_smoke.py $(UNIT_DIR)/$@ $(UNIT_VECTORS)
+	$(call unit_run,$@,$(RTL) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
+	  tb/unit/top/top_smoke_tb.sv,$(UNIT_TOP_CELLS),top_smoke_tb,+vectors=$(UNIT_DIR)/$@ +stall=25 +valid=90,\
+	  ^SMOKE PASS)
 
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases

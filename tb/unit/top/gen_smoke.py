@@ -46,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--wrong", type=int, default=-1,
+                        help="make the expected output of this pixel wrong, to see the bench fail")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     rng = random.Random(args.seed)
@@ -54,6 +56,9 @@ def main():
     block = Block(table, REGISTERS)
     beats = stream(rng)
     expected = [block.push(*beat) for beat in beats]
+    if 0 <= args.wrong < len(expected):
+        tdata, tuser, tlast = expected[args.wrong]
+        expected[args.wrong] = (tdata ^ 1, tuser, tlast)
 
     with open(os.path.join(args.out, "table.hex"), "w") as f:
         for bank in (0, 1):

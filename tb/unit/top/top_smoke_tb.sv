@@ -379,11 +379,10 @@ module top_smoke_tb;
 
     $display("pixels %0d in %0d out, stalled cycles %0d, latency checked %0d, largest latency %0d",
              sent, received, stalls, latency_checked, latency_max);
-    if (errors == 0) begin
-      $display("SMOKE PASS");
-    end else begin
-      $display("SMOKE FAIL (%0d errors)", errors);
+    if (errors != 0) begin
+      $fatal(1, "SMOKE FAIL (%0d errors)", errors);
     end
+    $display("SMOKE PASS");
     $finish;
   end
 
