@@ -28,7 +28,10 @@
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
-#   make ci          model tests, bench, layout through placement and its checks
+#   make unit        unit benches of the CORDIC, compressor, engine lane,
+#                    statistics unit and a short run of the block
+#   make ci          model tests, unit benches, bench, layout through placement
+#                    and its checks
 #
 # Each stage saves its database under build/. A stage reruns when the content
 # of one of its inputs changes, not its time stamp. The layout closes at the
@@ -568,7 +571,7 @@ unit-top:
 verify: bench-cases
 	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
-ci: model-test verify place check-floorplan equivalence early
+ci: model-test unit verify place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
