@@ -78,4 +78,5 @@ off either. The ``recovery-2`` rows are the layout runs toward release 1.3,
 the flow's own timer at 0.8 ns except for the sign-off rows, which failed
 only the comparison with release 1.2's recorded figures. The ``signoff-11``
 row is the 1.25 GHz grade; at 1.125 GHz the same layout has +99.4 ps.
-
+Run record ``unit-1`` brought the unit benches back and has no row, since it
+ran no layout.

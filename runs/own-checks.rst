@@ -57,6 +57,10 @@ SLVT leakage report        a final DEF that is not there               "FAIL inp
 extra bench runs           the three surviving mutants of the          ``short_lines`` catches the first line
                            sign-off draw                               count, ``cut_level`` the scene-cut compare,
                                                                        ``cusp_carry`` the triangle compare
+``make unit``              ``UNIT_WRONG=100`` (one expected result     every bench fails ("unit: 0 passed, 5
+                           wrong in each bench), a missing cell        failed") and make exits with an error.
+                           model, a 1 s time limit                     The other two fail the bench as well
+                                                                       (run record ``unit-1``)
 =========================  ==========================================  ===========================================
 
 The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
