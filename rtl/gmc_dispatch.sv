@@ -78,4 +78,19 @@ module gmc_dispatch
     assign lane_pixel[k] = pixel_q;
   end
 
+`ifndef SYNTHESIS
+  // A pixel tagged for a lane that is not built would vanish here. Checks start once the
+  // reset has acted, because a random start state can break them.
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end else if (checking && dispatch_valid) begin
+      assert (int'(dispatch_pixel.lane) < NUM_ENGINES)
+        else $error("dispatch: pixel for lane %0d of %0d", dispatch_pixel.lane, NUM_ENGINES);
+    end
+  end
+`endif
+
 endmodule

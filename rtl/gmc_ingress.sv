@@ -1,14 +1,14 @@
 // AXI4-Stream sink, admission calendar and frame hold.
-// A pixel enters the ingress register only at a calendar position that admits (0 to 19 of
-// 25, to lane position mod 4), so its engine slot is free when it reaches the lane and no
-// pixel ever waits inside the block. The calendar moves with advance. s_axis_tready is
-// registered and is high only when a pixel accepted in the cycle can be admitted at once,
-// so the skid entry takes just the one pixel that was accepted as a stall or a hold began.
-// The ingress holds at every frame boundary (last line, start of frame inside a frame, or
-// a hold request before a frame has begun) until the controller releases it.
+// The calendar has 25 positions and moves with advance. With N engines the first 5N
+// positions admit a pixel to lane (position mod N) and the other 25 - 5N are idle, so a
+// pixel is accepted only when its engine slot will be free on arrival and none ever waits
+// inside the block. At every frame boundary the ingress holds until the controller
+// releases it.
 module gmc_ingress
   import gmc_pkg::*;
-(
+#(
+  parameter int NUM_ENGINES = 4
+) (
   input  logic           clk,
   input  logic           reset,
   input  logic           advance,
@@ -29,7 +29,7 @@ module gmc_ingress
 );
 
   localparam logic [4:0] LAST_POSITION = 5'd24;
-  localparam logic [4:0] ADMITTING     = 5'd20;
+  localparam logic [4:0] ADMITTING     = 5'(5 * NUM_ENGINES);
 
   typedef struct packed {
     logic        tuser;
@@ -55,9 +55,11 @@ module gmc_ingress
 
   // Calendar
   logic [4:0] position;
+  logic [1:0] lane;
   logic       admitting;
   logic       admitting_next;   // after a move
 
+  assign lane           = 2'(position % 5'(NUM_ENGINES));
   assign admitting      = position < ADMITTING;
   assign admitting_next = (position < ADMITTING - 5'd1) | (position == LAST_POSITION);
 
@@ -70,6 +72,8 @@ module gmc_ingress
   end
 
   // Frame state
+  // The ingress holds after the last line, at a start of frame inside a frame, and on a
+  // hold request before a frame has begun.
   logic        hold;
   logic        early;
   logic        started;
@@ -92,7 +96,9 @@ module gmc_ingress
   assign window_hold   = hold_request & ~started & ~hold & ~head_valid;
 
   // Next state for both outcomes of the stall. advance only selects at the flops, because
-  // it arrives late from the east end.
+  // it arrives late from the east end. s_axis_tready is high only when a pixel accepted in
+  // the cycle can be admitted at once, so the skid entry takes just the one pixel that was
+  // accepted as a stall or a hold began.
   logic hold_if_moving;
   logic hold_if_stalled;
   logic ready_if_moving;
@@ -194,7 +200,7 @@ module gmc_ingress
   always_ff @(posedge ingress_clk) begin
     out.tuser <= head_beat.tuser;
     out.tlast <= head_beat.tlast;
-    out.lane  <= position[1:0];
+    out.lane  <= lane;
     out.i     <= head_beat.tdata[35:24];
     out.ct    <= head_beat.tdata[23:12];
     out.cp    <= head_beat.tdata[11:0];

@@ -49,6 +49,11 @@ module vence_gmc
   output logic [15:0] scan_out
 );
 
+  // Engine count, limited by the two-bit lane tag
+  if (NUM_ENGINES < 1 || NUM_ENGINES > 4) begin : g_engine_count
+    $error("NUM_ENGINES must be 1 to 4");
+  end
+
   // Scan chains are stitched after placement
   assign scan_out = 16'd0;
 
@@ -230,7 +235,9 @@ module vence_gmc
   logic           polar_valid;
   polar_pixel_t   polar_pixel;
 
-  gmc_ingress u_ingress (
+  gmc_ingress #(
+    .NUM_ENGINES (NUM_ENGINES)
+  ) u_ingress (
     .clk           (clk),
     .reset         (clk_reset),
     .advance       (advance),
