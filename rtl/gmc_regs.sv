@@ -5,7 +5,9 @@
 // only when the controller has written it to every lane, or has refused it. Requests to the
 // clk domain are levels held until answered, because the clk side sees a cfg_clk level for
 // two of its cycles and either side can be reset alone.
-module gmc_regs (
+module gmc_regs #(
+  parameter logic [31:0] BLOCK_ID = 32'h474D_4331
+) (
   input  logic                clk,
   input  logic                reset,
   input  logic                test_enable,
@@ -60,8 +62,6 @@ module gmc_regs (
   input  logic                frame_held,
   input  logic [15:0]         frame_count
 );
-
-  localparam logic [31:0] BLOCK_ID = 32'h474D_4331;
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;

@@ -2,7 +2,8 @@
 module vence_gmc
   import gmc_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int          NUM_ENGINES = 4,
+  parameter logic [31:0] BLOCK_ID    = 32'h474D_4331
 ) (
   input  logic        clk,
   input  logic        cfg_clk,
@@ -102,7 +103,9 @@ module vence_gmc
   logic              frame_held;
   logic [15:0]       frame_count;
 
-  gmc_regs u_regs (
+  gmc_regs #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_regs (
     .clk                 (cfg_clk_muxed),
     .reset               (cfg_reset),
     .test_enable         (test_enable),
