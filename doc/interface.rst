@@ -62,12 +62,13 @@ Every accepted pixel leaves exactly once, in order, with its ``tuser`` and
 ``tlast``. ``m_axis_tdata`` is the compressed pixel that the model gives for
 the pixel, the table and the active parameter set (see below). With
 ``m_axis_tready`` high and no frame hold the latency is exactly 45 cycles from
-acceptance to transfer, and sustained throughput is 0.8 pixels per cycle.
+acceptance to transfer, and sustained throughput is 0.8 pixels per cycle in
+the four-engine part and 0.6 in the three-engine derivative.
 
 ``s_axis_tready`` is low while ``rst_n`` is asserted or its reset pipeline is
 active, while a pixel with ``tuser`` waits for frame synchronization, while a
-table window is open, and in the calendar's five non-admitting positions of
-every 25.
+table window is open, and in the calendar's non-admitting positions, five of
+every 25 in the part and ten in the derivative.
 
 Registers
 =========
@@ -119,7 +120,7 @@ samples the old value.
 =========  =================  ======  =============  ==============================================
 offset     name               access  reset          fields
 =========  =================  ======  =============  ==============================================
-0x000      ``ID``             RO      0x474D4331     block identifier
+0x000      ``ID``             RO      see below      block identifier
 0x004      ``STATUS``         RO      0              [0] previous-frame-valid, [1] ``clk`` domain in
                                                      reset, [2] ingress held at a frame boundary
                                                      (from a frame's last line, or from reset, until
@@ -146,6 +147,10 @@ offset     name               access  reset          fields
                                                      byte, low byte first
 =========  =================  ======  =============  ==============================================
 
+``ID`` reads 0x474D4331 ("GMC1") in the four-engine part ``vence_gmc`` and
+0x474D4333 ("GMC3") in the three-engine derivative ``vence_gmc_e3``. Writes
+to it are ignored, and every other register behaves the same in both parts.
+
 ``STRENGTH[n]`` reads ``STRENGTH_INIT`` in every byte after ``rst_n`` until the
 first frame's update becomes active. A new set becomes active after any table
 window has closed and before the ingress releases the next frame, so once
@@ -170,7 +175,7 @@ reverse                                         when both have been received, an
                                                 write and one read are outstanding at most;
                                                 ``bvalid`` and ``rvalid`` hold until taken.
 Table row write with no window open             Dropped, answered SLVERR. The table is unchanged.
-Table row write in a window                     Written to all four lanes before ``bvalid``.
+Table row write in a window                     Written to every lane before ``bvalid``.
 Table window requested in mid-frame             Opens at the next frame boundary; the current
                                                 frame finishes on the old table.
 Strength update against a frame start           The ``tuser`` pixel waits until the update has

@@ -8,8 +8,11 @@ per cycle. Each pixel is moved along its constant-hue line toward a focus point
 on the neutral axis until it lies inside the target gamut, with a soft knee
 whose strength is set per hue sector and follows the content from frame to
 frame. Pixels leave in order on the same kind of stream. The block is
-hardened flat on ASAP7 as one level, ``vence_gmc``, and one layout serves two
-speed grades, with ``clk`` at 1.125 GHz or at 1.25 GHz.
+hardened flat on ASAP7 in two parts built from the same sources. The part
+``vence_gmc`` has four engine lanes, and one layout serves two speed grades,
+with ``clk`` at 1.125 GHz or at 1.25 GHz. The derivative ``vence_gmc_e3`` has
+three lanes, its own shorter outline, and runs at 1.125 GHz only (see Engine
+count below).
 
 This document is the plan of record. Ports and registers are in *VENCE-GMC
 interface*, the floorplan and clocking in *VENCE-GMC floorplan and clocking*.
@@ -26,7 +29,7 @@ ingress                   ``gmc_ingress``         AXI4-Stream sink, two-entry sk
                                                   calendar, frame synchronization
 CORDIC                    ``gmc_cordic``          (Ct, Cp) to 12-bit hue and 12-bit chroma, 7 cycles
 dispatcher                ``gmc_dispatch``        deals admitted pixels to the lanes over the pixel bus
-engine lane (x4)          ``gmc_engine``,         boundary search on the lane's own two banks,
+engine lane (x N)         ``gmc_engine``,         boundary search on the lane's own two banks,
                           ``gmc_compress``        then the soft-knee compressor
 merge, egress             ``gmc_merge``,          collects lane results in order, two-entry output
                           ``gmc_egress``          skid, AXI4-Stream source, stall register
@@ -40,7 +43,8 @@ clocks and resets         ``gmc_clock_reset``     test clock mux, reset pipeline
 
 Wrappers: ``gmc_clock_gate`` (ICG cell with test enable), ``gmc_clock_mux``,
 ``gmc_sram_256x64`` (``fakeram_256x64`` with its read-data registers) and
-``gmc_sram_256x32`` (``fakeram7_256x32`` likewise). ``NUM_ENGINES`` is 4.
+``gmc_sram_256x32`` (``fakeram7_256x32`` likewise). The top's parameter
+``NUM_ENGINES`` (N) is 4 in the part and 3 in the derivative.
 
 Latency and admission
 =====================
@@ -64,12 +68,17 @@ total                               45
 ==================================  ======
 
 Admission follows a fixed calendar of 25 positions that advances by one on
-every cycle in which the pipeline is not stalled. Positions 0 to 19 admit one
-pixel each, to lane ``p mod 4``; positions 20 to 24 admit none. A lane
-therefore receives pixels at positions e, e+4, e+8, e+12 and e+16, which fall
-in five different phases of its five-cycle loop, and each phase is free again
-exactly 25 cycles later. Throughput is 20/25 = 0.8 pixels per cycle whatever
-the arrival pattern, and no pixel ever waits inside the block. A calendar
+every cycle in which the pipeline is not stalled. Positions 0 to 5N-1 admit
+one pixel each, to lane ``p mod N``, and the remaining 25-5N positions admit
+none, in one run at the end. With four engines, positions 0 to 19 admit and a
+lane receives pixels at positions e, e+4, e+8, e+12 and e+16. With three,
+positions 0 to 14 admit, positions 15 to 24 are idle, and a lane receives
+pixels at e, e+3, e+6, e+9 and e+12. Either way the five pixels of a lane
+fall in five different phases of its five-cycle loop, each phase is free
+again exactly 25 cycles later, and pixels reach a compressor at least three
+cycles apart. Throughput is 5N/25 pixels per cycle whatever the arrival
+pattern (0.8 for the part, 0.6 for the derivative), and no pixel ever waits
+inside the block. A calendar
 position with no pixel to admit stays empty. (A first-free-slot rule was
 rejected because it locks at 4 pixels per 6 cycles after some gapped arrival
 patterns.)
@@ -538,3 +547,35 @@ a broadcast. These change on ``cfg_clk``, so ``gmc_regs`` flags
 changed, which covers the ``clk`` edge at which the copy must load. The word is
 clocked while that flag is set, during a broadcast and in the cycle after one.
 ``config_changed`` is an ordinary synchronous path between the clocks.
+
+Engine count (release 1.4)
+==========================
+
+Release 1.4 adds a derivative, ``vence_gmc_e3``, for chips whose channels
+carry 4K60 and no more. It is the same design with ``NUM_ENGINES`` at 3.
+Three engines sustain 0.6 pixels per cycle, 675 Mpixel/s at 1.125 GHz
+against the 594 MHz raster of 4K60, which leaves 13.6% of headroom. Every
+pixel's result, the latency of 45 cycles, the ports, the modes, both clocks
+and the register map are those of the part, except that ``ID`` reads
+0x474D4333 instead of 0x474D4331, so that software can tell the two apart.
+The derivative has one grade, 1.125 GHz. A chip that needs more pixels per
+second uses the four-engine part.
+
+Only the calendar follows the engine count (section Latency and admission
+above). The lane tag stays two bits wide, and the top refuses a count outside
+1 to 4. The dispatcher flags, in simulation, a pixel tagged for a lane that is
+not built. At three engines a lane receives pixels three cycles apart, which
+fall in five different phases of its loop and meet the compressor's
+three-cycle spacing, so no other unit changes. With four engines the
+elaboration is the same as in release 1.3, and the part's synthesized netlist
+and layout are unchanged byte for byte.
+
+``rtl/vence_gmc_e3.sv`` is generated from ``rtl/vence_gmc.sv`` by
+``scripts/derive_e3.py``, which changes only the module name and the two
+parameter defaults, so the two tops can never drift apart. Its testbench is
+made from the release testbench by the same script, which changes only named
+constants: the rate (0.6 instead of 0.8), the throughput floor (0.594 instead
+of 0.792), the calendar's idle positions (10 instead of 5), the module names
+and the folder of the test cases. The cases are made by the same generators
+run for three engines and the derivative's ``ID``. ``stall_ratio`` is then
+the measured throughput over 0.6 times the ready duty.
