@@ -2,7 +2,8 @@
 module vence_gmc
   import gmc_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int          NUM_ENGINES = 4,
+  parameter logic [31:0] BLOCK_ID    = 32'h474D_4331
 ) (
   input  logic        clk,
   input  logic        cfg_clk,
@@ -48,6 +49,11 @@ module vence_gmc
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  // Engine count, limited by the two-bit lane tag
+  if (NUM_ENGINES < 1 || NUM_ENGINES > 4) begin : g_engine_count
+    $error("NUM_ENGINES must be 1 to 4");
+  end
 
   // Scan chains are stitched after placement
   assign scan_out = 16'd0;
@@ -97,7 +103,9 @@ module vence_gmc
   logic              frame_held;
   logic [15:0]       frame_count;
 
-  gmc_regs u_regs (
+  gmc_regs #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_regs (
     .clk                 (cfg_clk_muxed),
     .reset               (cfg_reset),
     .test_enable         (test_enable),
@@ -230,7 +238,9 @@ module vence_gmc
   logic           polar_valid;
   polar_pixel_t   polar_pixel;
 
-  gmc_ingress u_ingress (
+  gmc_ingress #(
+    .NUM_ENGINES (NUM_ENGINES)
+  ) u_ingress (
     .clk           (clk),
     .reset         (clk_reset),
     .advance       (advance),
