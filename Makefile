@@ -28,7 +28,10 @@
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
-#   make ci          model tests, bench, layout through placement and its checks
+#   make cases       test cases of the part and of the three-engine derivative
+#   make verify-e3   bench, coverage and mutants of the three-engine derivative
+#   make ci          model tests, the derivative's generated files, bench, layout
+#                    through placement and its checks
 #
 # Each stage saves its database under build/. A stage reruns when the content
 # of one of its inputs changes, not its time stamp. The layout closes at the
@@ -76,7 +79,8 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
+  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
+  derive-check cases verify-e3
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -467,11 +471,28 @@ picture: $(BUILD)/place.odb
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
+# The three-engine derivative's top, testbenches and file list against their derivation from the part's
+derive-check:
+	python3 scripts/derive_e3.py --check
+
+# Test cases from the reference model, the part's and the three-engine derivative's
+CASES_E3 := --engines 3 --id 0x474D4333 --out tests/cases/vence_gmc_e3
+
+cases:
+	python3 tests/gen_cases.py
+	python3 tests/gen_extra_cases.py
+	python3 tests/gen_cases.py $(CASES_E3)
+	python3 tests/gen_extra_cases.py $(CASES_E3)
+
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases
 	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
-ci: model-test verify place check-floorplan equivalence early
+# The same for the three-engine derivative, whose bench reads its cases in place
+verify-e3:
+	signoff run signoff/vence_gmc_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc_e3.ci
+
+ci: model-test derive-check verify place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
