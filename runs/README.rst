@@ -49,6 +49,7 @@ recovery-2/12  3b18eb5  ECO             +5.4       0          +11.7       none  
 recovery-2/12  3b18eb5  sign-off, FAIL  +10.4      0          +10.6       n/a         0          16,764        `recovery-2 <recovery-2.rst>`_
 signoff-11     3be9ad6  sign-off, PASS  +10.4      0          +10.6       n/a         0          16,764        `signoff-11 <signoff-11.rst>`_
 release-1.3    0069b14  sign-off, PASS  +10.4      0          +10.6       n/a         0          16,764        `release-1.3 <release-1.3.rst>`_
+bench-e3       f60a87a  RTL bench       n/a        n/a        n/a         n/a         n/a        n/a           `bench-e3 <bench-e3.rst>`_
 =============  =======  ==============  =========  =========  ==========  ==========  =========  ============  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any

@@ -57,6 +57,10 @@ SLVT leakage report        a final DEF that is not there               "FAIL inp
 extra bench runs           the three surviving mutants of the          ``short_lines`` catches the first line
                            sign-off draw                               count, ``cut_level`` the scene-cut compare,
                                                                        ``cusp_carry`` the triangle compare
+``make derive-check``      the derivative's testbench with ``RATE``    "tb/vence_gmc_e3_tb.sv: differs from its
+                           edited by hand; the count of one            derivation", then "matches 1 times,
+                           substitution stated wrongly                 expected 2", FAIL, make exits with an
+                                                                       error (run record ``bench-e3``)
 =========================  ==========================================  ===========================================
 
 The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
