@@ -29,6 +29,7 @@
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
 #   make cases       test cases of the part and of the three-engine derivative
+#   make cases-check both case sets regenerated aside, against the committed ones
 #   make verify-e3   bench, coverage and mutants of the three-engine derivative
 #   make unit        unit benches of the CORDIC, compressor, engine lane,
 #                    statistics unit and a short run of the block
@@ -83,7 +84,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
-  derive-check cases verify-e3
+  derive-check cases cases-check verify-e3
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -479,13 +480,12 @@ derive-check:
 	python3 scripts/derive_e3.py --check
 
 # Test cases from the reference model, the part's and the three-engine derivative's
-CASES_E3 := --engines 3 --id 0x474D4333 --out tests/cases/vence_gmc_e3
-
 cases:
-	python3 tests/gen_cases.py
-	python3 tests/gen_extra_cases.py
-	python3 tests/gen_cases.py $(CASES_E3)
-	python3 tests/gen_extra_cases.py $(CASES_E3)
+	python3 scripts/write_cases.py
+
+# Both case sets regenerated in a scratch folder against the committed ones
+cases-check:
+	python3 scripts/write_cases.py --check
 
 # Unit benches against the model: the CORDIC, the compressor, one engine lane
 # with its banks, the statistics unit with the controller, and a short run of
