@@ -30,6 +30,7 @@
 #   make picture     picture of the placed layout
 #   make cases       test cases of the part and of the three-engine derivative
 #   make cases-check both case sets regenerated aside, against the committed ones
+#   make case-files  every testbench run's case files, where its testbench reads them
 #   make verify-e3   bench, coverage and mutants of the three-engine derivative
 #   make unit        unit benches of the CORDIC, compressor, engine lane,
 #                    statistics unit and a short run of the block
@@ -84,7 +85,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
-  derive-check cases cases-check verify-e3
+  derive-check cases cases-check case-files verify-e3
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -486,6 +487,11 @@ cases:
 # Both case sets regenerated in a scratch folder against the committed ones
 cases-check:
 	python3 scripts/write_cases.py --check
+
+# Each testbench run's case files in the folder that its testbench reads. The
+# part's testbench reads the copy that bench-cases makes.
+case-files: bench-cases
+	python3 scripts/check_case_files.py
 
 # Unit benches against the model: the CORDIC, the compressor, one engine lane
 # with its banks, the statistics unit with the controller, and a short run of
