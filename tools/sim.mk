@@ -22,7 +22,8 @@ xcheck:
 	  grep -v '^warning: ce_in' $(XCHECK_DIR)/xcheck.log | tail -25; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
-# Unit benches: sources, cell and macro models (never tops), top module and
-# plusargs. The Makefile's unit targets write the vectors and judge the run.
-unit_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(1) $(addprefix -v ,$(2)) --top $(3) \
-  --seed $(UNIT_SEED) $(4)
+# Unit benches: sources, cell and macro models (never tops), top module,
+# plusargs and defines. The Makefile's unit targets write the vectors and
+# judge the run.
+unit_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(addprefix -D ,$(5)) $(1) \
+  $(addprefix -v ,$(2)) --top $(3) --seed $(UNIT_SEED) $(4)
