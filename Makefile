@@ -33,7 +33,8 @@
 #   make case-files  every testbench run's case files, where its testbench reads them
 #   make verify-e3   bench, coverage and mutants of the three-engine derivative
 #   make unit        unit benches of the CORDIC, compressor, engine lane,
-#                    statistics unit and a short run of the block
+#                    statistics unit and a short run of the block and of
+#                    the three-engine derivative
 #   make ci          model tests, the derivative's generated files, unit benches,
 #                    bench, layout through placement and its checks
 #
@@ -83,7 +84,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top \
+  unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
   verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
   derive-check cases cases-check case-files verify-e3
 .DEFAULT_GOAL := place
@@ -495,7 +496,8 @@ case-files: bench-cases
 
 # Unit benches against the model: the CORDIC, the compressor, one engine lane
 # with its banks, the statistics unit with the controller, and a short run of
-# the whole block. make unit runs each to its end and fails if any fails.
+# the whole block, the part's and the three-engine derivative's. make unit
+# runs each to its end and fails if any fails.
 # UNIT_WRONG=N makes the expected result of vector N wrong in each bench, so
 # that every bench must fail. The CORDIC over all 2^24 inputs (make
 # unit-cordic-sweep) and the statistics with saturating sums (make
@@ -504,19 +506,19 @@ UNIT_DIR := build/unit
 UNIT_SEED ?= 1
 UNIT_WRONG ?= -1
 UNIT_TIMEOUT ?= 300
-UNIT_BENCHES := unit-cordic unit-compress unit-engine unit-stats unit-top
+UNIT_BENCHES := unit-cordic unit-compress unit-engine unit-stats unit-top unit-top-e3
 UNIT_KIT = $(FLOW_HOME)/platforms/asap7/verilog
 UNIT_CELLS = $(UNIT_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_TOP_CELLS = $(UNIT_CELLS) $(addprefix $(UNIT_KIT)/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 UNIT_VECTORS = --seed $(UNIT_SEED) --wrong $(UNIT_WRONG)
 
-# One simulation: name, sources, cell and macro models, top, plusargs and the
-# line that the bench prints when it passes. A run that hangs is stopped and
-# fails.
+# One simulation: name, sources, cell and macro models, top, plusargs, the
+# line that the bench prints when it passes, and defines. A run that hangs is
+# stopped and fails.
 define unit_run
 @for file in $(2) $(3); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
 @echo "$(1): see $(UNIT_DIR)/$(1)/simulation.log"
-@timeout $(UNIT_TIMEOUT) $(call unit_simulate,$(2),$(3),$(4),$(5)) > $(UNIT_DIR)/$(1)/simulation.log 2>&1; \
+@timeout $(UNIT_TIMEOUT) $(call unit_simulate,$(2),$(3),$(4),$(5),$(7)) > $(UNIT_DIR)/$(1)/simulation.log 2>&1; \
   status=$$?; \
   if [ $$status -eq 0 ] && grep -q '$(strip $(6))' $(UNIT_DIR)/$(1)/simulation.log; then \
     tail -n 3 $(UNIT_DIR)/$(1)/simulation.log; \
@@ -588,6 +590,16 @@ unit-top:
 	$(call unit_run,$@,$(RTL) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
 	  tb/unit/top/top_smoke_tb.sv,$(UNIT_TOP_CELLS),top_smoke_tb,+vectors=$(UNIT_DIR)/$@ +stall=25 +valid=90,\
 	  ^SMOKE PASS)
+
+# The same smoke run on the three-engine derivative's top
+RTL_E3 := $(shell sed -e 's/#.*//' rtl/files_e3.f)
+
+unit-top-e3:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/top/gen_smoke.py $(UNIT_DIR)/$@ $(UNIT_VECTORS)
+	$(call unit_run,$@,$(RTL_E3) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
+	  tb/unit/top/top_smoke_tb.sv,$(UNIT_TOP_CELLS),top_smoke_tb,+vectors=$(UNIT_DIR)/$@ +stall=25 +valid=90,\
+	  ^SMOKE PASS,SMOKE_E3)
 
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases

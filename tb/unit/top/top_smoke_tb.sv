@@ -1,4 +1,4 @@
-// Smoke run of vence_gmc against vectors from gen_smoke.py
+// Smoke run of vence_gmc, or of vence_gmc_e3, against vectors from gen_smoke.py
 `timescale 1ps / 1ps
 
 module top_smoke_tb;
@@ -7,6 +7,13 @@ module top_smoke_tb;
   localparam int TABLE_ROWS  = 512;
   localparam int LATENCY     = 45;
   localparam int WATCHDOG    = 40000;
+
+  // Part, or the three-engine derivative with SMOKE_E3
+`ifdef SMOKE_E3
+  localparam logic [31:0] BLOCK_ID = 32'h474D_4333;
+`else
+  localparam logic [31:0] BLOCK_ID = 32'h474D_4331;
+`endif
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_STATUS        = 12'h004;
@@ -69,7 +76,11 @@ module top_smoke_tb;
   logic        s_axil_rready = 1'b0;
   logic [15:0] scan_out;
 
+`ifdef SMOKE_E3
+  vence_gmc_e3 dut (
+`else
   vence_gmc dut (
+`endif
     .clk            (clk),
     .cfg_clk        (cfg_clk),
     .rst_n          (rst_n),
@@ -299,7 +310,7 @@ module top_smoke_tb;
     #1;
     s_axil_aresetn = 1'b1;
     repeat (4) @(posedge cfg_clk);
-    read_expect(ADDR_ID, 32'h474D_4331, "ID");
+    read_expect(ADDR_ID, BLOCK_ID, "ID");
     read_expect(ADDR_STATUS, 32'h0000_0002, "STATUS in clk reset");
     write_expect(ADDR_FOCUS, registers[0], 2'd0);
     write_expect(ADDR_FRAME_LINES, registers[1], 2'd0);
