@@ -35,8 +35,9 @@
 #   make unit        unit benches of the CORDIC, compressor, engine lane,
 #                    statistics unit and a short run of the block and of
 #                    the three-engine derivative
-#   make ci          model tests, the derivative's generated files, unit benches,
-#                    bench, layout through placement and its checks
+#   make ci          model tests, the derivative's generated files, both case
+#                    sets and their files, unit benches, bench, layout through
+#                    placement and its checks
 #
 # Each stage saves its database under build/. A stage reruns when the content
 # of one of its inputs changes, not its time stamp. The layout closes at the
@@ -609,7 +610,7 @@ verify: bench-cases
 verify-e3:
 	signoff run signoff/vence_gmc_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc_e3.ci
 
-ci: model-test derive-check unit verify place check-floorplan equivalence early
+ci: model-test derive-check cases-check case-files unit verify place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
