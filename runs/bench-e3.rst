@@ -148,3 +148,88 @@ Nothing on a netlist: no synthesis, gate-level runs, equivalence, scan shift
 or layout of the derivative, which comes later. The four-state check ran once
 by hand and has no make target for the derivative yet. The derived cases
 are committed generated files, and nothing in CI regenerates them.
+
+Case checks
+===========
+
+Two checks were added later to close the gaps noted above, and ``make ci``
+runs both ahead of the bench. ``make cases-check`` copies the model and the
+two case generators to a scratch folder, writes both case sets there as
+``make cases`` does, and compares them byte for byte with ``tests/cases/``.
+It fails on a file that differs, is missing or is extra, and on a generator
+that fails or runs past 300 s. ``make case-files`` takes the folder of each
+``$readmemh`` line from the testbench itself, for every run of the three
+bench descriptions and for the extra runs of the sign-off configurations (45
+runs, 62 files). It fails when that folder is missing or is not one of the
+description's data folders, and when a run's command, pixel or table file is
+missing or empty. Command and table files must also hold data, because an
+empty command memory reads as the end command. A pixel file may hold none,
+since ``regs`` sends no pixels. The part's testbench reads the copy that
+``make bench-cases`` writes, so the target makes that copy first.
+
+``make unit`` now also runs the block's smoke bench on ``vence_gmc_e3``
+(``make unit-top-e3``). The define ``SMOKE_E3`` chooses the derivative's top
+and its expected ID, and the vectors are the part's, because the output does
+not depend on the engine count.
+
+Each check was seen to fail on bad inputs in a scratch copy of the tree:
+
+===========================  ==========================================  ==========================================
+check                        bad input                                   result
+===========================  ==========================================  ==========================================
+``make cases-check``         ID ``474d4333`` edited to ``474d4331`` in   FAIL (3 wrong), one line per file, make
+                             the derivative's ``regs.cmd``, the part's   exits with 2
+                             ``cut_level.pix`` deleted, a stray
+                             ``old_run.cmd`` added
+``make cases-check``         focus of ``cusp_carry`` changed from 1200   FAIL (4 wrong), the command and pixel
+                             to 1201 in ``tests/gen_extra_cases.py``,    files of both sets
+                             cases not regenerated
+``make cases-check``         a generator that fails on import, then a    FAIL with the generator's traceback, then
+                             time limit of 2 s                           "stopped after 2 s" for all four runs
+``make case-files``          case folder misspelt                        FAIL (12 wrong), each of the three
+                             (``tests/cases/vence_gmc_3e/``) in the      ``$readmemh`` lines reads from a missing
+                             derivative's testbench                      folder outside the data folders, for the
+                                                                         description and the extra runs
+``make case-files``          the same folder set to the part's           FAIL (6 wrong), outside the data folders,
+                             ``tests/cases/``, or to its build copy      although every file is there
+``make case-files``          the derivative's ``cut_level.cmd``          FAIL (1 wrong), "is missing"
+                             deleted
+``make case-files``          the derivative's ``workload.cmd`` cut to    FAIL (3 wrong), "holds no data" and "is
+                             its header line, ``tables.hex`` emptied     empty"
+``make case-files``          ``+test=stall`` for ``+test=stalls`` in     FAIL (2 wrong), both files missing
+                             the derivative's description
+``make case-files``          no build copy of the part's cases           FAIL (12 wrong), the folder is missing
+``make unit-top-e3``         ``UNIT_WRONG=100``; the part's ID in the    each fails the run, with "FAIL read ID
+                             derivative's top; its ingress elaborated    (0x000): 0x474d4331, expected
+                             at four engines                             0x474d4333" and "dispatch: pixel for
+                                                                         lane 3 of 3" for the last two
+===========================  ==========================================  ==========================================
+
+Some of the lines::
+
+    cases-check: tests/cases/vence_gmc_e3/regs.cmd: differs, line 3: '00000002 00000000 474d4331 ffffffff', generated '00000002 00000000 474d4333 ffffffff'
+    cases-check: tests/cases/cusp_carry.cmd: differs, line 3: '00000001 0000000c 000004b0 0000001f', generated '00000001 0000000c 000004b1 0000001f'
+    case-files: designs/vence_gmc_e3.json: tb/vence_gmc_e3_tb.sv line 1548 reads from tests/cases/vence_gmc_3e/, outside the bench's data folders (tests/cases/vence_gmc_e3)
+    case-files: designs/vence_gmc_e3.json: tb/vence_gmc_e3_tb.sv line 1548 reads from tests/cases/vence_gmc_3e/, which is missing
+
+The steps of ``make ci`` up to the bench were timed in a fresh clone on a
+loaded machine. The layout steps were not run again.
+
+====================  ========  ==============================================
+step                  time      result
+====================  ========  ==============================================
+``model-test``        1 s       22 passed
+``derive-check``      1 s       5 files, 14 substitutions
+``cases-check``       15 s      62 files of 2 case sets, byte for byte
+``case-files``        0.3 s     45 runs of 6 benches, 62 files
+``unit``              42 s      6 passed, the derivative's smoke run in 1 s
+``verify``            170 s     bench, coverage and mutants pass, as before
+====================  ========  ==============================================
+
+``make cases`` runs its four generator runs side by side as well, in 14 s
+instead of 48 s. Note that neither check shows that a testbench still reads
+a file of each kind. A bench that dropped its command file would pass both,
+and only its own runs would show it. The checks also compare the cases with
+their generators, not with the engine count or ID that the derivative needs,
+so a wrong option in ``scripts/write_cases.py`` would be regenerated
+faithfully.

@@ -65,6 +65,18 @@ extra bench runs           the three surviving mutants of the          ``short_l
                            wrong in each bench), a missing cell        failed") and make exits with an error.
                            model, a 1 s time limit                     The other two fail the bench as well
                                                                        (run record ``unit-1``)
+``make cases-check``       a derivative's case edited by hand, a case  FAIL on each file, "differs, line 3",
+                           deleted and one added; a generator edited   "generated but not committed"; the four
+                           without regenerating                        changed files named; make exits with an
+                                                                       error (run record ``bench-e3``)
+``make case-files``        the derivative's testbench reading a        FAIL on each ``$readmemh`` line, "reads
+                           misspelt folder, or the part's; a case      from tests/cases/vence_gmc_3e/, which is
+                           deleted; a command file cut to its header   missing", "outside the bench's data
+                                                                       folders"; "is missing", "holds no data"
+                                                                       (run record ``bench-e3``)
+``make unit-top-e3``       the part's ID in the derivative's top; its  "FAIL read ID (0x000): 0x474d4331,
+                           ingress at four engines                     expected 0x474d4333"; "dispatch: pixel
+                                                                       for lane 3 of 3"; make exits with an error
 =========================  ==========================================  ===========================================
 
 The constraints check (``scripts/check_handoff_sdc.tcl``) also fails on
