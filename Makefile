@@ -36,8 +36,16 @@
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
-#   make ci          model tests, bench, layout of each level through placement
-#                    and its checks
+#   make cases       test cases of the part and of the three-engine derivative
+#   make cases-check both case sets regenerated aside, against the committed ones
+#   make case-files  every testbench run's case files, where its testbench reads them
+#   make verify-e3   bench, coverage and mutants of the three-engine derivative
+#   make unit        unit benches of the CORDIC, compressor, engine lane,
+#                    statistics unit and a short run of the block and of
+#                    the three-engine derivative
+#   make ci          model tests, the derivative's generated files, both case
+#                    sets and their files, unit benches, bench, layout of each
+#                    level through placement and its checks
 #
 # Each stage saves its database under build/LEVEL/. A stage reruns when the
 # content of one of its inputs changes, not its time stamp. The part's layout
@@ -101,7 +109,9 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
-  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE
+  unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
+  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
+  derive-check cases cases-check case-files verify-e3
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -537,13 +547,141 @@ picture: $(BUILD)/place.odb
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
+# The three-engine derivative's top, testbenches and file list against their derivation from the part's
+derive-check:
+	python3 scripts/derive_e3.py --check
+
+# Test cases from the reference model, the part's and the three-engine derivative's
+cases:
+	python3 scripts/write_cases.py
+
+# Both case sets regenerated in a scratch folder against the committed ones
+cases-check:
+	python3 scripts/write_cases.py --check
+
+# Each testbench run's case files in the folder that its testbench reads. The
+# part's testbench reads the copy that bench-cases makes.
+case-files: bench-cases
+	python3 scripts/check_case_files.py
+
+# Unit benches against the model: the CORDIC, the compressor, one engine lane
+# with its banks, the statistics unit with the controller, and a short run of
+# the whole block, the part's and the three-engine derivative's. make unit
+# runs each to its end and fails if any fails.
+# UNIT_WRONG=N makes the expected result of vector N wrong in each bench, so
+# that every bench must fail. The CORDIC over all 2^24 inputs (make
+# unit-cordic-sweep) and the statistics with saturating sums (make
+# unit-stats-long) take about two minutes each and are left out of make unit.
+UNIT_DIR := build/unit
+UNIT_SEED ?= 1
+UNIT_WRONG ?= -1
+UNIT_TIMEOUT ?= 300
+UNIT_BENCHES := unit-cordic unit-compress unit-engine unit-stats unit-top unit-top-e3
+UNIT_KIT = $(FLOW_HOME)/platforms/asap7/verilog
+UNIT_CELLS = $(UNIT_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_TOP_CELLS = $(UNIT_CELLS) $(addprefix $(UNIT_KIT)/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+UNIT_VECTORS = --seed $(UNIT_SEED) --wrong $(UNIT_WRONG)
+
+# One simulation: name, sources, cell and macro models, top, plusargs, the
+# line that the bench prints when it passes, and defines. A run that hangs is
+# stopped and fails.
+define unit_run
+@for file in $(2) $(3); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+@echo "$(1): see $(UNIT_DIR)/$(1)/simulation.log"
+@timeout $(UNIT_TIMEOUT) $(call unit_simulate,$(2),$(3),$(4),$(5),$(7)) > $(UNIT_DIR)/$(1)/simulation.log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '$(strip $(6))' $(UNIT_DIR)/$(1)/simulation.log; then \
+    tail -n 3 $(UNIT_DIR)/$(1)/simulation.log; \
+  else \
+    tail -n 25 $(UNIT_DIR)/$(1)/simulation.log; echo "$(1): simulation failed (exit $$status)"; exit 1; \
+  fi
+endef
+
+unit:
+	@failed=""; passed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$bench; then \
+	    passed=$$((passed + 1)); echo "$$bench: passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    failed="$$failed $$bench"; echo "$$bench: FAILED after $$(($$(date +%s) - start)) s"; \
+	  fi; \
+	done; \
+	echo "unit: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+unit-cordic:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/arith/arith_vectors.py cordic $(UNIT_DIR)/$@/vectors.txt $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_cordic.sv tb/unit/arith/tb_cordic.sv,\
+	  $(UNIT_CELLS),tb_cordic,+vectors=$(UNIT_DIR)/$@/vectors.txt +stall=20 +gap=10,^PASS)
+
+unit-cordic-sweep:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/arith/arith_vectors.py sweep $(UNIT_DIR)/$@/sweep.hex $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_cordic.sv tb/unit/arith/tb_cordic.sv,\
+	  $(UNIT_CELLS),tb_cordic,+sweep=$(UNIT_DIR)/$@/sweep.hex +stall=0 +gap=0,^PASS)
+
+unit-compress:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/arith/arith_vectors.py compress $(UNIT_DIR)/$@/vectors.txt $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_compress.sv tb/unit/arith/tb_compress.sv,\
+	  $(UNIT_CELLS),tb_compress,+vectors=$(UNIT_DIR)/$@/vectors.txt +stall=20 +gap=10 +noise=3,^PASS)
+
+unit-engine:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/engine/gen_vectors.py --out $(UNIT_DIR)/$@ --pixels 2000 $(UNIT_VECTORS)
+	$(call unit_run,$@,rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_sram_256x64.sv rtl/gmc_engine.sv \
+	  tb/unit/engine/engine_tb.sv,$(UNIT_CELLS) $(UNIT_KIT)/fakeram_256x64.v,engine_tb,+vectors=$(UNIT_DIR)/$@,\
+	  ^ENGINE UNIT PASS)
+
+# The statistics bench writes its results into a log, which the script
+# compares with the model after the run. make unit-stats-long adds two frames
+# of 4.3 Mpixels whose excess sums saturate, in about two minutes.
+define unit_stats
+@mkdir -p $(UNIT_DIR)/$(1)
+@rm -f $(UNIT_DIR)/$(1)/results.log
+@python3 tb/unit/stats/stats_bench.py stimulus $(UNIT_DIR)/$(1) --seed $(UNIT_SEED) $(2)
+$(call unit_run,$(1),rtl/gmc_pkg.sv rtl/gmc_clock_gate.sv rtl/gmc_sram_256x32.sv rtl/gmc_stats.sv \
+  rtl/gmc_control.sv tb/unit/stats/bank_model.sv tb/unit/stats/tb_stats.sv,$(UNIT_CELLS),tb_stats,\
+  +stim=$(UNIT_DIR)/$(1)/stimulus.txt +log=$(UNIT_DIR)/$(1)/results.log +stall=20 +gap=10,^stats: run ended)
+@python3 tb/unit/stats/stats_bench.py check $(UNIT_DIR)/$(1) $(UNIT_VECTORS) $(2)
+endef
+
+unit-stats:
+	$(call unit_stats,$@,)
+
+unit-stats-long:
+	$(call unit_stats,$@,--long)
+
+unit-top:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/top/gen_smoke.py $(UNIT_DIR)/$@ $(UNIT_VECTORS)
+	$(call unit_run,$@,$(RTL) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
+	  tb/unit/top/top_smoke_tb.sv,$(UNIT_TOP_CELLS),top_smoke_tb,+vectors=$(UNIT_DIR)/$@ +stall=25 +valid=90,\
+	  ^SMOKE PASS)
+
+# The same smoke run on the three-engine derivative's top
+RTL_E3 := $(shell sed -e 's/#.*//' rtl/files_e3.f)
+
+unit-top-e3:
+	@mkdir -p $(UNIT_DIR)/$@
+	@python3 tb/unit/top/gen_smoke.py $(UNIT_DIR)/$@ $(UNIT_VECTORS)
+	$(call unit_run,$@,$(RTL_E3) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
+	  tb/unit/top/top_smoke_tb.sv,$(UNIT_TOP_CELLS),top_smoke_tb,+vectors=$(UNIT_DIR)/$@ +stall=25 +valid=90,\
+	  ^SMOKE PASS,SMOKE_E3)
+
 # Bench, coverage and mutants of the RTL, at the 1.125 GHz grade's clocks
 verify: bench-cases
 	signoff run signoff/vence_gmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc.ci
 
+# The same for the three-engine derivative, whose bench reads its cases in place
+verify-e3:
+	signoff run signoff/vence_gmc_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc_e3.ci
+
 # CI takes each level through placement, its floorplan check, equivalence
 # and sign-off's early checks.
-ci: model-test verify
+ci: model-test derive-check cases-check case-files unit verify
 	$(MAKE) LEVEL=vence_gmc place check-floorplan equivalence early
 	$(MAKE) LEVEL=vence_gmc_e3 place check-floorplan equivalence early
 

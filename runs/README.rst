@@ -49,6 +49,7 @@ recovery-2/12  3b18eb5  ECO             +5.4       0          +11.7       none  
 recovery-2/12  3b18eb5  sign-off, FAIL  +10.4      0          +10.6       n/a         0          16,764        `recovery-2 <recovery-2.rst>`_
 signoff-11     3be9ad6  sign-off, PASS  +10.4      0          +10.6       n/a         0          16,764        `signoff-11 <signoff-11.rst>`_
 release-1.3    0069b14  sign-off, PASS  +10.4      0          +10.6       n/a         0          16,764        `release-1.3 <release-1.3.rst>`_
+bench-e3       f60a87a  RTL bench       n/a        n/a        n/a         n/a         n/a        n/a           `bench-e3 <bench-e3.rst>`_
 levels-1       1ce857d  sign-off, FAIL  +99.4      0          +10.6       n/a         0          16,764        `levels-1 <levels-1.rst>`_
 =============  =======  ==============  =========  =========  ==========  ==========  =========  ============  ================================
 
@@ -85,3 +86,5 @@ that run failed only the frozen comparison, whose release 1.1 database was not
 built beside it. The record also gives the derivative's placement on its
 placeholder outline.
 
+Run record ``unit-1`` brought the unit benches back and has no row, since it
+ran no layout.

@@ -57,6 +57,26 @@ SLVT leakage report        a final DEF that is not there               "FAIL inp
 extra bench runs           the three surviving mutants of the          ``short_lines`` catches the first line
                            sign-off draw                               count, ``cut_level`` the scene-cut compare,
                                                                        ``cusp_carry`` the triangle compare
+``make derive-check``      the derivative's testbench with ``RATE``    "tb/vence_gmc_e3_tb.sv: differs from its
+                           edited by hand; the count of one            derivation", then "matches 1 times,
+                           substitution stated wrongly                 expected 2", FAIL, make exits with an
+                                                                       error (run record ``bench-e3``)
+``make unit``              ``UNIT_WRONG=100`` (one expected result     every bench fails ("unit: 0 passed, 5
+                           wrong in each bench), a missing cell        failed") and make exits with an error.
+                           model, a 1 s time limit                     The other two fail the bench as well
+                                                                       (run record ``unit-1``)
+``make cases-check``       a derivative's case edited by hand, a case  FAIL on each file, "differs, line 3",
+                           deleted and one added; a generator edited   "generated but not committed"; the four
+                           without regenerating                        changed files named; make exits with an
+                                                                       error (run record ``bench-e3``)
+``make case-files``        the derivative's testbench reading a        FAIL on each ``$readmemh`` line, "reads
+                           misspelt folder, or the part's; a case      from tests/cases/vence_gmc_3e/, which is
+                           deleted; a command file cut to its header   missing", "outside the bench's data
+                                                                       folders"; "is missing", "holds no data"
+                                                                       (run record ``bench-e3``)
+``make unit-top-e3``       the part's ID in the derivative's top; its  "FAIL read ID (0x000): 0x474d4331,
+                           ingress at four engines                     expected 0x474d4333"; "dispatch: pixel
+                                                                       for lane 3 of 3"; make exits with an error
 ``make check-floorplan``   the part's placed layout with               FAIL pin order, "west edge: s_axis_tdata[1]
                            ``s_axis_tdata[0]`` and ``[1]`` swapped     where the reference has s_axis_tdata[0]",
                            and video out moved 30 um down              and pin spread, "east at 56.0% of the edge
