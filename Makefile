@@ -654,10 +654,13 @@ unit-stats:
 unit-stats-long:
 	$(call unit_stats,$@,--long)
 
+# The part's smoke run takes the part's sources whatever the level.
+RTL_PART := $(shell sed -e 's/#.*//' rtl/files.f)
+
 unit-top:
 	@mkdir -p $(UNIT_DIR)/$@
 	@python3 tb/unit/top/gen_smoke.py $(UNIT_DIR)/$@ $(UNIT_VECTORS)
-	$(call unit_run,$@,$(RTL) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
+	$(call unit_run,$@,$(RTL_PART) tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv \
 	  tb/unit/top/top_smoke_tb.sv,$(UNIT_TOP_CELLS),top_smoke_tb,+vectors=$(UNIT_DIR)/$@ +stall=25 +valid=90,\
 	  ^SMOKE PASS)
 
