@@ -118,6 +118,18 @@ the early checks passed on a local copy of the derivative's sign-off
 configuration, which lands with its bench. The floorplan check failed on the
 utilization alone, as above.
 
+After the merge with the three-engine RTL (the ingress calendar for three
+engines and the derivative's generated top and benches), the part still
+builds to release 1.3's netlist and final DEF. The derivative synthesizes to
+7,009.0 um2 of cells, 52.2% of the placeholder core, and the floorplan log
+gives a die of about 342.935 x 72.043 um at 52%. Its placed netlist is equal
+to the RTL, the early checks pass, and the four-state check now passes (2,610
+cycles without an unknown control output). Taken to the final layout at 8
+threads, it ends the ECO at +18.4 ps of setup and +11.8 ps of hold, scan
+shift passes on its 16 chains, the stall and broadcast slack is 250.5, 207.7
+and 292.4 ps and 376.3, 402.4 and 490.0 ps at lanes 0 to 2, and its 1,199
+hold cells (74.4 um2) stay within the scaled limits.
+
 Not run: the sign-off command on the derivative and at the 1.25 GHz grade,
 ``make signoff`` as a whole, and the derivative's power by group, which
 reads the power check of its sign-off run.
