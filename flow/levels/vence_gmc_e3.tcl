@@ -18,12 +18,12 @@ set mode_sdc {
   capture constraints/vence_gmc_capture.sdc
 }
 
-# Outline. The die figures are placeholders from the plan's estimate of the
-# three-engine netlist (core about 338.7 x 67.5 um); they are replaced by the
-# outline that the floorplan log gives for the first synthesized netlist at
-# 52% and a 5:1 core, rounded to rows and the 0.432 um grid. The margin is
-# the part's.
-set die_width 343.008
+# Outline, fixed from the first synthesized netlist (floorplan specification,
+# Three-engine derivative): 7,009.0 um2 of cells and 4,915.7 um2 of macros at
+# 52% give 22,932 um2 of core, 5:1, so the core is 67.5 um high (sqrt(A / 5)
+# to two rows) and 339.552 um wide (A / height to 0.432 um), and the die adds
+# the part's 2.16 um margin on each side.
+set die_width 343.872
 set die_height 71.82
 set core_margin 2.16
 set starting_utilization 52.0
