@@ -576,6 +576,81 @@ ECO                        +5.4        0      +11.7      58%
 sign-off                   +10.4       0      +10.6      58.1%
 =========================  ==========  =====  =========  ===========
 
+Three-engine derivative
+=======================
+
+The derivative ``vence_gmc_e3`` (*VENCE-GMC specification*, section Engine
+count) is laid out by the same scripts with the settings of its own level,
+``flow/levels/vence_gmc_e3.tcl``, where the part's are in
+``flow/levels/vence_gmc.tcl``. A level's settings hold its outline, region
+order, bank places, pin rule, spare-cell places, supply straps, scan chain
+count, lane and region names and the targets of its own checks, and ``make
+LEVEL=vence_gmc_e3`` builds it in ``build/vence_gmc_e3``. The part's layout
+from these scripts is release 1.3's, byte for byte (run ``levels-1``).
+
+The outline was derived once, from the derivative's first synthesized
+netlist, by the part's rule, and is fixed:
+
+==================================  ===============  ======================================
+quantity                            value            derivation
+==================================  ===============  ======================================
+cell area, synthesized              7,009.0 um2      sum of the cells' LEF areas
+macro area                          4,915.7 um2      6 x 16.72 x 42 + 2 x 8.36 x 42
+core area, target                   22,932 um2       (7,009.0 + 4,915.7) / 0.52
+core height                         67.50 um         sqrt(22,932 / 5), rounded to two rows
+core width                          339.552 um       22,932 / 67.50, rounded to 0.432 um
+core area                           22,920 um2       339.552 x 67.50
+starting utilization                52.0%            11,924.7 / 22,920
+core margin                         2.16 um          on all four sides, as in the part
+die                                 343.872 x 71.82  core plus the margins
+die area                            24,697 um2       within the specification's 24,900 um2
+==================================  ===============  ======================================
+
+The banks are as high as in the part, so the rows above them are 25.5 um
+high instead of 34 um. They carry the pixel bus, the stall spine, the
+broadcast and the clock trunk, which runs 14 um below the core's top edge as
+in the part.
+
+The regions follow the data flow with one lane fewer. The widths come from
+the same rule as the part's (cell area at the mean density of the free core,
+0.389, plus the banks), from the netlist of run ``e3-layout-1``:
+
+==========  ======================  ===============  ==================  =======
+region      units                   cells (um2)      x (um)              fenced
+==========  ======================  ===============  ==================  =======
+west        ingress, CORDIC,        570              2.2 to 23.8         yes
+            dispatcher
+lane 0      ``u_lane[0]``           1,570            23.8 to 104.4       no
+lane 1      ``u_lane[1]``           1,568            104.4 to 184.9      no
+middle      controller, registers,  785              184.9 to 214.7      no
+            clocks and resets
+lane 2      ``u_lane[2]``           1,567            214.7 to 295.2      no
+statistics  ``u_stats``             823              295.2 to 335.2      no
+east        merge, egress           127              335.2 to 341.7      yes
+==========  ======================  ===============  ==================  =======
+
+Each lane has its even bank mirrored on its west edge and its odd bank on
+its east edge, as in the part, and the statistics banks face each other.
+
+The pins keep every edge and, apart from the scan pins, the order along
+each edge of the part's pins, and follow the rule by which release 1.0
+placed the part's (section Pins). ``flow/pin_rule.tcl`` centres each video
+group at the same share of its edge as in the part, scaled to the lower
+die, with the video inputs at 73% of the west edge and the video outputs at
+93% of the east edge. The clocks, resets and test controls stand within
+3 um of the middle region's centre (x 199.8 um), with the AXI4-Lite write
+channels west of them and the read channels east, within 24 um. Each
+chain's ``scan_in`` and ``scan_out`` stand above the middle of its slot of
+the strip. The pin placer then spreads each group inside its span on the
+M4 and M5 tracks. ``make check-floorplan`` holds the edges, the order and
+the spread of the video groups within 2% of the part's.
+
+Spare clusters stand in the channel between each lane's banks as in the
+part, and above the banks in one row 6 um over the banks' top and one 7 um
+below the core's top, which clears the clock trunk's row. Their places are
+given from the banks' top and the core's top, so they stay inside the lower
+core.
+
 Hand-off views
 ==============
 
