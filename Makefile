@@ -32,6 +32,7 @@
 #   make release-1.3-def   the part's final DEF against release 1.3's
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
+#   make release-1.3       release 1.3, the part before the derivative, rebuilt from its own commit
 #   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
@@ -110,7 +111,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
 .PHONY: synth floorplan place cts route eco hold final gds handoff signoff early check-floorplan \
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
-  verify bench-cases release-1.1 release-1.2 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
+  verify bench-cases release-1.1 release-1.2 release-1.3 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
   derive-check cases cases-check case-files verify-e3
 .DEFAULT_GOAL := place
 
@@ -290,24 +291,29 @@ $(RELEASE_1_1_DIR)/built:
 	echo "release 1.1 final DEF rebuilt: md5 $$sum"
 	@touch $@
 
-# Release 1.2, rebuilt at its own commit at the release's thread count. The
-# power and hold reports below measure its routed database.
-RELEASE_1_2 := 1295701
+# Releases 1.2 and 1.3, each rebuilt at its own commit at the release's
+# thread count and held to its final DEF. The power and hold reports below
+# measure release 1.2's routed database; release 1.3 is the part as signed
+# off at both grades before the derivative joined it.
 RELEASE_1_2_DIR := build/release-1.2
-RELEASE_1_2_DEF_MD5 := fde3c9d22c3c074a03051d7cb7ab945f
+RELEASE_COMMIT_1.0 := bf38dd6
+RELEASE_COMMIT_1.2 := 1295701
+RELEASE_COMMIT_1.3 := 0069b14
+RELEASE_DEF_MD5_1.2 := fde3c9d22c3c074a03051d7cb7ab945f
+RELEASE_DEF_MD5_1.3 := 7dad0d13178c96cfe00e901ef5bb7dcb
 
-release-1.2: $(RELEASE_1_2_DIR)/built
-$(RELEASE_1_2_DIR)/built:
-	rm -rf $(RELEASE_1_2_DIR)
-	mkdir -p $(RELEASE_1_2_DIR)/src
-	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/src
-	@echo "release 1.2: see $(RELEASE_1_2_DIR)/make.log"
-	@$(MAKE) -C $(RELEASE_1_2_DIR)/src final > $(RELEASE_1_2_DIR)/make.log 2>&1 \
-	  || { tail -30 $(RELEASE_1_2_DIR)/make.log; exit 1; }
-	@sum=$$(md5sum < $(RELEASE_1_2_DIR)/src/build/vence_gmc/final.def | cut -d' ' -f1); \
-	if [ "$$sum" != "$(RELEASE_1_2_DEF_MD5)" ]; then \
-	  echo "FAIL  release 1.2 final DEF md5 $$sum, expected $(RELEASE_1_2_DEF_MD5)"; exit 1; fi; \
-	echo "release 1.2 final DEF rebuilt: md5 $$sum"
+release-1.2 release-1.3: release-%: build/release-%/built
+build/release-1.2/built build/release-1.3/built: build/release-%/built:
+	rm -rf build/release-$*
+	mkdir -p build/release-$*/src
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C build/release-$*/src
+	@echo "release $*: see build/release-$*/make.log"
+	@env -u LEVEL $(MAKE) -C build/release-$*/src final > build/release-$*/make.log 2>&1 \
+	  || { tail -30 build/release-$*/make.log; exit 1; }
+	@sum=$$(md5sum < build/release-$*/src/build/vence_gmc/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_DEF_MD5_$*)" ]; then \
+	  echo "FAIL  release $* final DEF md5 $$sum, expected $(RELEASE_DEF_MD5_$*)"; exit 1; fi; \
+	echo "release $* final DEF rebuilt: md5 $$sum"
 	@touch $@
 
 # Power and hold reports of one routed database: release 1.2's by default,
@@ -376,9 +382,6 @@ hold-correlation: $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json \
 
 # Netlists of earlier releases, each synthesized at its own commit in a folder
 # of its own, for the area comparison
-RELEASE_COMMIT_1.0 := bf38dd6
-RELEASE_COMMIT_1.2 := 1295701
-
 build/release-%-synth/src/build/vence_gmc/synth.v:
 	rm -rf build/release-$*-synth
 	mkdir -p build/release-$*-synth/src
