@@ -478,20 +478,21 @@ final-picture: $(BUILD)/final.def
 	  openroad -no_splash -exit flow/picture.tcl
 
 # The small picture that the README and the run records show
+README_PICTURE = $(if $(filter vence_gmc,$(LEVEL)),runs/layout.png,runs/layout_$(LEVEL).png)
+
 readme-picture: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=runs/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$(README_PICTURE) LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Release 1.3's final DEF. The part's build from this tree must give it byte
-# for byte, at the release's 8 layout threads.
-RELEASE_1_3_DEF_MD5 := 7dad0d13178c96cfe00e901ef5bb7dcb
+# Release 1.3's final DEF (RELEASE_DEF_MD5_1.3 above). The part's build from
+# this tree must give it byte for byte, at the release's 8 layout threads.
 
 release-1.3-def:
 	@test "$(LEVEL)" = vence_gmc || { echo "FAIL  release 1.3 is the level vence_gmc, not $(LEVEL)"; exit 1; }
 	@test -f $(BUILD)/final.def || { echo "FAIL  $(BUILD)/final.def is missing"; exit 1; }
 	@sum=$$(md5sum < $(BUILD)/final.def | cut -d' ' -f1); \
-	if [ "$$sum" != "$(RELEASE_1_3_DEF_MD5)" ]; then \
-	  echo "FAIL  $(BUILD)/final.def md5 $$sum, release 1.3's is $(RELEASE_1_3_DEF_MD5): the part has moved" \
+	if [ "$$sum" != "$(RELEASE_DEF_MD5_1.3)" ]; then \
+	  echo "FAIL  $(BUILD)/final.def md5 $$sum, release 1.3's is $(RELEASE_DEF_MD5_1.3): the part has moved" \
 	    "(release 1.3 was laid out at 8 threads, this build at $(LAYOUT_THREADS))"; exit 1; fi; \
 	echo "PASS  $(BUILD)/final.def md5 $$sum, release 1.3's final DEF"
 
