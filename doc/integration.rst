@@ -9,6 +9,57 @@ what the chip top needs to place, connect, time, supply, test and program one
 copy. Figures come from run ``signoff-11`` (``make signoff`` from a clean
 build) unless a row names another run, and the run records are in ``runs/``.
 
+Three-engine derivative (release 1.4)
+=====================================
+
+Release 1.4 adds ``vence_gmc_e3``, a derivative with three engine lanes for
+chips whose channels carry 4K60 and no more. The four-engine part
+``vence_gmc`` stays release 1.3's layout, byte for byte, and the rest of
+this page describes it. A chip can carry both parts, since each has its own
+cell name in every view.
+
+=========================  ===============================  ==================================
+item                       ``vence_gmc``                    ``vence_gmc_e3``
+=========================  ===============================  ==================================
+engine lanes               4                                3
+throughput                 0.8 pixels per cycle             0.6 pixels per cycle, 675 Mpixel/s
+                                                            at 1.125 GHz against 594 MHz
+grades                     1.125 GHz and 1.25 GHz           1.125 GHz only
+latency, no stall          45 cycles                        45 cycles
+``ID`` register            0x474D4331                       0x474D4333
+die                        383.184 x 80.46 um               343.872 x 71.82 um
+ports, edges, pin order    as release 1.1                   the same ports on the same edges,
+                                                            in the same order along each edge
+                                                            but the scan pins; other places
+flops, scan chains         13,048 in 16 chains              10,802 in 16 chains
+power at the workload, TT  72.6 mW at 1.125 GHz (estimate)  57.5 mW (estimate)
+=========================  ===============================  ==================================
+
+Everything else is as for the part at 1.125 GHz: the register map and
+programming sequence, the resets and their lengths, the port budgets, the
+modes and the supply pins on M8 and M9. The video stream holds
+``s_axis_tready`` low in ten calendar positions of every 25 instead of five,
+so a source must not assume the part's rate.
+
+The views are made by ``make LEVEL=vence_gmc_e3 handoff`` into
+``build/vence_gmc_e3/handoff/``, with the same files as the part's (section
+Hand-off views) under the name ``vence_gmc_e3``: GDS, LEF, netlist, SPEF,
+Liberty at SS, TT and FF (``vence_gmc_e3_ss.lib`` and so on), the
+functional, shift and capture constraints, the pin order, the scan
+description and the crossing slacks. The LEF macro, the GDS top cell and the
+Liberty cell are all named ``vence_gmc_e3``. The pins stand at other places
+than the part's, since the die is shorter and lower, so the top takes them
+from ``vence_gmc_e3_pins.txt`` and the LEF. The clock insertion at the port
+registers is 272.3 ps for ``clk`` and 261.4 ps for ``cfg_clk`` at SS.
+
+Between the clocks, the derivative allows ``cfg_clk`` to arrive up to
+27.6 ps early and up to 61.3 ps late against ``clk`` at the pins, from its
+crossing hold slacks at FF (``cfg_clk`` to ``clk`` 27.6 ps, ``clk`` to
+``cfg_clk`` 61.3 ps), and its setup slacks at SS are 114.8 ps and 217.1 ps.
+Its chains hold 292 flops (the configuration domain) and 320 to 764 flops
+each, and are described in ``vence_gmc_e3_scan.txt`` in the part's format.
+Figures come from run ``e3-layout-1``.
+
 Release 1.3
 ===========
 
