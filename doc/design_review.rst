@@ -183,26 +183,26 @@ A10    low       Two duplicates carry function: the read-data          Both stay
                  slot occupancy. Removed as duplicated decisions, the                                                        netlists
                  first captures X after a stall and the second breaks
                  the fixed latency.
-D1     high      At three engines the ingress still admitted at        The calendar follows NUM_ENGINES: 5N admitting        every run of the derivative's bench at RTL
-                 positions 0 to 19 and tagged the lane from the        positions to lane p mod N, the idle positions in one  and on both netlists, with test=frames
-                 position's two low bits, so pixels 3, 7, 11, 15 and   run. The four-engine netlist is unchanged byte for    through a frame end; make unit-top-e3; the
-                 19 went to a lane that is not built, never retired,   byte, and the dispatcher flags a pixel for a missing  part's final DEF against release 1.3 in
-                 and left the controller in DRAIN for ever after the   lane in simulation.                                   make signoff (run signoff-12)
+D1     high      At three engines the ingress still admitted at        The calendar follows ``NUM_ENGINES``: 5N admitting    every run of the derivative's bench at RTL
+                 positions 0 to 19 and tagged the lane from the        positions to lane p mod N, the idle positions in one  and on both netlists, with ``test=frames``
+                 position's two low bits, so pixels 3, 7, 11, 15 and   run. The four-engine netlist is unchanged byte for    through a frame end; ``make unit-top-e3``;
+                 19 went to a lane that is not built, never retired,   byte, and the dispatcher flags a pixel for a missing  the part's final DEF against release 1.3
+                 and left the controller in DRAIN for ever after the   lane in simulation.                                   in ``make signoff`` (run ``signoff-12``)
                  first frame.
-D2     high      A generated bench that kept five idle positions       scripts/derive_e3.py also sets CALENDAR_IDLE to 10    make derive-check in CI, seen failing on a
-                 waits for a 5-cycle low run of s_axis_tready that a   and the case folder, and every substitution must      hand edit and on a wrong count (run
-                 correct three-engine calendar never shows, so         match the number of times that it states.             bench-e3); test=frames of the derivative
-                 test=frames ends on its watchdog and a correct
+D2     high      A generated bench that kept five idle positions       ``scripts/derive_e3.py`` also sets ``CALENDAR_IDLE``  ``make derive-check`` in CI, seen failing
+                 waits for a 5-cycle low run of ``s_axis_tready``      to 10 and the case folder, and every substitution     on a hand edit and on a wrong count (run
+                 that a correct three-engine calendar never shows, so  must match the number of times that it states.        ``bench-e3``); ``test=frames`` of the
+                 ``test=frames`` ends on its watchdog and a correct                                                          derivative
                  derivative fails sign-off. The case folder is named
                  on three lines.
-D3     medium    The hold-cell target of release 1.3 was its result,   Release 1.3's limits scaled by the flop count F:      make hold-cells on the derivative, F =
+D3     medium    The hold-cell target of release 1.3 was its result,   Release 1.3's limits scaled by the flop count F:      ``make hold-cells`` on the derivative, F =
                  one cell per seven flops, and layouts of nearly the   3,600 x F / 13,048 cells and 277 x F / 13,048 um2, F  10,802: 2,980 cells and 229.3 um2 (run
-                 same netlist gave 1,345 to 1,979 cells, so a sound    counted from the level's final netlist.               signoff-12)
+                 same netlist gave 1,345 to 1,979 cells, so a sound    counted from the level's final netlist.               ``signoff-12``)
                  layout could fail on scatter.
-F1     medium    The unit benches for the compressor and the engine    All five unit benches follow the current ports and    make unit in CI, each bench seen failing
-                 no longer built, the statistics bench ran with three  the model and run in make unit, which CI runs; the    on a wrong expected result (run unit-1)
-                 ports open, nothing ran them, and the README called   README names the locked benches.
+F1     medium    The unit benches for the compressor and the engine    All five unit benches follow the current ports and    ``make unit`` in CI, each bench seen
+                 no longer built, the statistics bench ran with three  the model and run in ``make unit``, which CI runs;    failing on a wrong expected result (run
+                 ports open, nothing ran them, and the README called   the README names the locked benches.                  ``unit-1``)
                  them locked.
-F2     low       The part's cfg_clk insertion at the port registers    None to the part. The derivative reports its own      make clock-insertion on the derivative
-                 is 288.4 ps against the 300 ps limit.                 insertion.                                            (run signoff-12)
+F2     low       The part's ``cfg_clk`` insertion at the port          None to the part. The derivative reports its own      ``make clock-insertion`` on the derivative
+                 registers is 288.4 ps against the 300 ps limit.       insertion.                                            (run ``signoff-12``)
 =====  ========  ====================================================  ====================================================  ==========================================
