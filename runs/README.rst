@@ -52,6 +52,8 @@ release-1.3    0069b14  sign-off, PASS  +10.4     0         +10.6      n/a      
 bench-e3       f60a87a  RTL bench       n/a       n/a       n/a        n/a       n/a      n/a         `bench-e3 <bench-e3.rst>`_
 levels-1       1ce857d  sign-off, FAIL  +99.4     0         +10.6      n/a       0        16,764      `levels-1 <levels-1.rst>`_
 e3-layout-1    f42e3a5  sign-off, FAIL  +27.9     0         +9.6       none      0        13,282      `e3-layout-1 <e3-layout-1.rst>`_
+signoff-12     6c35901  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `signoff-12 <signoff-12.rst>`_
+signoff-12/e3  6c35901  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-12 <signoff-12.rst>`_
 =============  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any

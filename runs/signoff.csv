@@ -31,6 +31,22 @@ vence_gmc-eco,setup_slack_ns,0.027528
 vence_gmc-eco,synth_cells,60402
 vence_gmc-eco,timed_endpoints,92602
 vence_gmc-eco,wire_length_um,419143
+vence_gmc_e3,bench_gapped_pixels_per_cycle,0.5997
+vence_gmc_e3,bench_latency_cycles,45
+vence_gmc_e3,bench_pixels_per_cycle,0.5981
+vence_gmc_e3,bench_stall_ratio,1.105
+vence_gmc_e3,cell_area_um2,8366.53
+vence_gmc_e3,core_area_um2,22919.8
+vence_gmc_e3,die_area_um2,24696.9
+vence_gmc_e3,excepted_endpoints,0
+vence_gmc_e3,exceptions,5
+vence_gmc_e3,hold_slack_ns,0.00963
+vence_gmc_e3,period_ns,0.889
+vence_gmc_e3,power_mw,57.4787
+vence_gmc_e3,setup_slack_ns,0.027939
+vence_gmc_e3,synth_cells,46885
+vence_gmc_e3,timed_endpoints,78353
+vence_gmc_e3,wire_length_um,364937
 vence_gmc_fast,bench_gapped_pixels_per_cycle,0.7998
 vence_gmc_fast,bench_latency_cycles,45
 vence_gmc_fast,bench_pixels_per_cycle,0.7964
