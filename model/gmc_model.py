@@ -324,6 +324,9 @@ class Block:
 
     def __init__(self, table, registers=None):
         self.table = table.copy()
+        self.reset_window = None
+        self.registers_held = False
+        self.last_start = None
         self.registers = dict(REGISTER_DEFAULTS)
         for name, value in (registers or {}).items():
             self.set_register(name, value)
@@ -336,15 +339,43 @@ class Block:
     def set_register(self, name, value):
         if name not in REGISTER_WIDTHS:
             raise KeyError(name)
+        # a write after a timed configuration reset comes after its last edge
+        self._reset_registers()
         self.registers[name] = value & ((1 << REGISTER_WIDTHS[name]) - 1)
         # any write to FRAME_LINES makes the next frame a scene cut
         if name == "FRAME_LINES":
             self.lines_written = True
 
-    def configuration_reset(self):
-        # every register back to its reset value; counts as a FRAME_LINES write
-        self.registers = dict(REGISTER_DEFAULTS)
-        self.lines_written = True
+    def configuration_reset(self, first=None, last=None):
+        # Every register back to its reset value; counts as a FRAME_LINES write. Without
+        # cycles it acts at this stream position. With first and last, the clk edges of
+        # the first and last cfg_clk edges at which it acts (R1 and Rk), it applies to
+        # each frame start by the cycle of its first pixel (interface specification,
+        # Registers).
+        if first is None and last is None:
+            self.registers = dict(REGISTER_DEFAULTS)
+            self.lines_written = True
+            return
+        if first is None or last is None or last < first:
+            raise ModelError("a timed configuration reset needs R1 <= Rk")
+        if self.reset_window is not None:
+            raise ModelError("a timed configuration reset is already pending")
+        if self.last_start is not None and self.last_start >= first - 1:
+            raise ModelError("a frame started at cycle %d, inside the reset at R1 = %d"
+                             % (self.last_start, first))
+        # the strength update reads these at a time that the reset is not ordered against
+        for name, value in self.registers.items():
+            if name != "FRAME_LINES" and value != REGISTER_DEFAULTS[name]:
+                raise ModelError("%s is not at its reset value across a timed configuration reset"
+                                 % name)
+        self.reset_window = (first, last)
+        self.registers_held = True
+
+    def _reset_registers(self):
+        # the registers of a timed configuration reset, once it has acted
+        if self.registers_held:
+            self.registers = dict(REGISTER_DEFAULTS)
+            self.registers_held = False
 
     def set_table(self, table):
         # a window requested in mid-frame opens at the frame's end
@@ -367,13 +398,32 @@ class Block:
         self.banks = [[None] * 256, [None] * 256]
         self.bank = 0
 
-    def _start_frame(self):
+    def _start_frame(self, cycle=None):
         self._apply_table()
         self.in_frame = True
+        reset_after = False
+        if self.reset_window is not None:
+            # Frames from R1 - 1 to Rk - 1 are scene cuts, and so is the first one after.
+            # Those up to R1 sample the old registers.
+            first, last = self.reset_window
+            if cycle is None:
+                raise ModelError("a frame start needs its cycle while a configuration reset is pending")
+            if cycle >= first - 1:
+                self.lines_written = True
+                if cycle > first:
+                    self._reset_registers()
+                if cycle >= last:
+                    self.reset_window = None
+                    reset_after = True
+        if cycle is not None:
+            self.last_start = cycle
         if self.lines_written:
             self.prev_valid = False
             self.lines_written = False
         self.frame_lines = self.registers["FRAME_LINES"]
+        self.frame_start = cycle
+        if reset_after:
+            self._reset_registers()
         self.line = 0
         self.column = 0
         self.pixels = 0
@@ -408,6 +458,8 @@ class Block:
         record = {
             "complete": complete,
             "lines": self.line,
+            "frame_lines": self.frame_lines,
+            "start_cycle": self.frame_start,
             "pixels": self.pixels,
             "prev_valid_before": self.prev_valid,
             "strengths_used": self.strengths_used,
@@ -439,11 +491,13 @@ class Block:
         self.bank ^= 1
         self.in_frame = False
 
-    def push(self, tdata, tuser, tlast):
+    def push(self, tdata, tuser, tlast, cycle=None):
+        # cycle is the clk edge at which the pixel is admitted, needed where a frame starts
+        # while a timed configuration reset is pending
         if tuser and self.in_frame:
             self._finish_frame(complete=False)
         if not self.in_frame:
-            self._start_frame()
+            self._start_frame(cycle)
 
         out, sector, excess = pixel(tdata, self.strengths, self.focus, self.table)
 

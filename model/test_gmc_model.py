@@ -367,3 +367,83 @@ def test_configuration_reset_counts_as_a_write(smooth):
     assert block.registers["FRAME_LINES"] == 2160 and block.registers["FOCUS"] == 2048
     frame(block, 2160, 1, grey(1000))
     assert block.frames[-1]["cut"] is True
+
+
+# Configuration reset placed by its first and last edges, R1 = 1000 and Rk = 1006
+
+
+def timed_frame(block, lines, start, value=1000):
+    # one-pixel lines, the first pixel admitted at clk edge start
+    block.push(gmc.join(value, 2048, 2048), True, True, start)
+    for _ in range(lines - 1):
+        block.push(gmc.join(value, 2048, 2048), False, True)
+
+
+@pytest.mark.parametrize("offset", range(-4, 5))
+def test_frame_start_around_configuration_reset(smooth, offset):
+    block = gmc.Block(smooth, {"FRAME_LINES": 4})
+    timed_frame(block, 4, None)
+    timed_frame(block, 4, None)
+    assert block.prev_valid
+    block.configuration_reset(1000, 1006)
+
+    start = 1000 + offset
+    timed_frame(block, 4, start)
+    timed_frame(block, 2160, 2000)
+    timed_frame(block, 2160, 5000)
+    around, first_after, later = block.frames[-3:]
+
+    assert around["start_cycle"] == start
+    if start <= 1000:
+        assert around["frame_lines"] == 4 and around["complete"]
+        assert around["cut"] is (start >= 999)
+    else:
+        assert around["frame_lines"] == 2160 and not around["complete"]
+    assert first_after["frame_lines"] == 2160 and first_after["complete"] and first_after["cut"]
+    assert later["complete"] and later["cut"] is False
+    assert block.registers["FRAME_LINES"] == 2160
+
+
+def test_every_frame_inside_configuration_reset_is_a_cut(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 2160})
+    timed_frame(block, 2160, None)
+    block.configuration_reset(1000, 1006)
+    for start in (999, 1003, 1005, 1006, 1007):
+        timed_frame(block, 2160, start)
+    records = block.frames[-5:]
+    assert [record["cut"] for record in records] == [True, True, True, True, False]
+    assert [record["prev_valid_before"] for record in records] == [False, False, False, False, True]
+
+
+def test_frame_lines_written_before_and_after_configuration_reset(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 4})
+    timed_frame(block, 4, None)
+    timed_frame(block, 4, None)
+    block.set_register("FRAME_LINES", 6)
+    block.configuration_reset(1000, 1006)
+    timed_frame(block, 6, 997)
+    assert block.frames[-1]["frame_lines"] == 6 and block.frames[-1]["cut"]
+    assert block.registers["FRAME_LINES"] == 6
+
+    # a write after the reset is applied over the reset values
+    block.set_register("FRAME_LINES", 8)
+    timed_frame(block, 8, 3000)
+    assert block.frames[-1]["frame_lines"] == 8 and block.frames[-1]["cut"]
+    timed_frame(block, 8, 4000)
+    assert block.frames[-1]["cut"] is False
+
+
+def test_timed_configuration_reset_refuses_what_it_cannot_order(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 4})
+    timed_frame(block, 4, 999)
+    with pytest.raises(gmc.ModelError):
+        block.configuration_reset(1000, 1006)
+
+    block = gmc.Block(smooth, {"FRAME_LINES": 4, "FOCUS": 1000})
+    with pytest.raises(gmc.ModelError):
+        block.configuration_reset(1000, 1006)
+
+    block = gmc.Block(smooth, {"FRAME_LINES": 4})
+    block.configuration_reset(1000, 1006)
+    with pytest.raises(gmc.ModelError):
+        timed_frame(block, 4, None)
