@@ -28,3 +28,7 @@ xcheck:
 # judge the run.
 unit_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(addprefix -D ,$(5)) $(1) \
   $(addprefix -v ,$(2)) --top $(3) --seed $(UNIT_SEED) $(4)
+
+# Elaboration alone of a top with one parameter set: file list, top,
+# NAME=VALUE. The kit's cells and macros stand in for the wrappers' cells.
+elaborate = poppy elab -f $(1) $(addprefix -v ,$(XCHECK_CELLS) $(XCHECK_MACROS)) --top $(2) -G $(3)

@@ -19,7 +19,14 @@ foreach line [split [read $list_file] \n] {
   lappend rtl_files $line
 }
 close $list_file
-read_rtl -top $top -ignore_assertions {*}$rtl_files
+
+# TOP_PARAMETER=NAME=VALUE sets a parameter of the top, for the engine count
+# check, which must stop at elaboration
+set top_parameters {}
+if {[info exists ::env(TOP_PARAMETER)]} {
+  lappend top_parameters -parameter $::env(TOP_PARAMETER)
+}
+read_rtl -top $top -ignore_assertions {*}$top_parameters {*}$rtl_files
 
 # Registers keep their names and polarity, so that the layout can be proved
 # against the RTL register by register. Equal and constant registers stay.

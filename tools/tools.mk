@@ -4,6 +4,9 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 synthesize = gatesyn tools/synth.tcl $(1)
 
+# The same with one parameter of the top set: output folder, NAME=VALUE
+synthesize_with = TOP_PARAMETER=$(2) gatesyn tools/synth.tcl $(1)
+
 # Layout: laypnr runs OpenROAD's Tcl. OpenROAD can't read its database, so
 # every stage also writes DEF for the pictures and checks. The layout scripts
 # reach laypnr's own commands through the procedures of the hook file.
