@@ -50,9 +50,9 @@ module vence_gmc
   output logic [15:0] scan_out
 );
 
-  // Engine count, limited by the two-bit lane tag
-  if (NUM_ENGINES < 1 || NUM_ENGINES > 4) begin : g_engine_count
-    $error("NUM_ENGINES must be 1 to 4");
+  // Engine count: the specification takes three or four
+  if (NUM_ENGINES < 3 || NUM_ENGINES > 4) begin : g_engine_count
+    $fatal(1, "NUM_ENGINES is %0d, and the design takes 3 or 4 engines", NUM_ENGINES);
   end
 
   // Scan chains are stitched after placement
