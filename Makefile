@@ -30,6 +30,7 @@
 #   make useful-skew       skew each register received, and whether it needs it (the part)
 #   make recovery-targets  hold cells and logic power against release 1.3's targets (the part)
 #   make release-1.3-def   the part's final DEF against release 1.3's
+#   make engine-count      the top stops elaboration at engine counts other than 3 and 4
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
 #   make release-1.3       release 1.3, the part before the derivative, rebuilt from its own commit
@@ -112,7 +113,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
   verify bench-cases release-1.1 release-1.2 release-1.3 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
-  derive-check cases cases-check case-files verify-e3
+  derive-check cases cases-check case-files verify-e3 engine-count
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -513,9 +514,9 @@ SCAN_BENCH_vence_gmc_e3 := scan_shift_e3_tb
 XCHECK_BENCH = $(XCHECK_BENCH_$(LEVEL))
 SCAN_BENCH = $(SCAN_BENCH_$(LEVEL))
 SIGNOFF_CHECKS_vence_gmc := check-floorplan stall-broadcast check-final clock-insertion useful-skew \
-  recovery-targets xcheck scan-shift
+  recovery-targets xcheck scan-shift engine-count
 SIGNOFF_CHECKS_vence_gmc_e3 := check-floorplan stall-broadcast check-final clock-insertion hold-cells \
-  signoff-power xcheck scan-shift
+  signoff-power xcheck scan-shift engine-count
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.
@@ -686,11 +687,44 @@ verify: bench-cases
 verify-e3:
 	signoff run signoff/vence_gmc_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc_e3.ci
 
+# The level's top must stop elaboration with its message at two and at five
+# engines, in the simulator and in synthesis, and elaborate at three and four
+# in the simulator. The level's own synthesis is the run at its own count.
+ENGINE_COUNT_DIR := build/engine_count/$(LEVEL)
+ENGINE_COUNT_MESSAGE = NUM_ENGINES is $$count, and the design takes 3 or 4 engines
+
+engine-count:
+	@rm -rf $(ENGINE_COUNT_DIR); mkdir -p $(ENGINE_COUNT_DIR); failed=0; \
+	for count in 2 5; do \
+	  $(call elaborate,$(RTL_LIST),$(TOP),NUM_ENGINES=$$count) > $(ENGINE_COUNT_DIR)/simulator_$$count.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$(ENGINE_COUNT_MESSAGE)" $(ENGINE_COUNT_DIR)/simulator_$$count.log; then \
+	    echo "PASS  simulator stops at $$count engines: $$(grep -o "$(ENGINE_COUNT_MESSAGE)" \
+	      $(ENGINE_COUNT_DIR)/simulator_$$count.log | head -1)"; \
+	  else \
+	    echo "FAIL  simulator at $$count engines: exit $$status, message missing"; failed=1; fi; \
+	  $(call synthesize_with,$(ENGINE_COUNT_DIR)/synth_$$count,NUM_ENGINES=$$count) \
+	    > $(ENGINE_COUNT_DIR)/synthesis_$$count.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$(ENGINE_COUNT_MESSAGE)" $(ENGINE_COUNT_DIR)/synthesis_$$count.log \
+	      && [ ! -e $(ENGINE_COUNT_DIR)/synth_$$count/synth.v ]; then \
+	    echo "PASS  synthesis stops at $$count engines"; \
+	  else \
+	    echo "FAIL  synthesis at $$count engines: exit $$status, message missing or netlist written"; failed=1; fi; \
+	done; \
+	for count in 3 4; do \
+	  if $(call elaborate,$(RTL_LIST),$(TOP),NUM_ENGINES=$$count) > $(ENGINE_COUNT_DIR)/simulator_$$count.log 2>&1; then \
+	    echo "PASS  simulator elaborates $(TOP) at $$count engines"; \
+	  else \
+	    echo "FAIL  simulator at $$count engines: see $(ENGINE_COUNT_DIR)/simulator_$$count.log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # CI takes each level through placement, its floorplan check, equivalence
 # and sign-off's early checks.
 ci: model-test derive-check cases-check case-files unit verify
-	$(MAKE) LEVEL=vence_gmc place check-floorplan equivalence early
-	$(MAKE) LEVEL=vence_gmc_e3 place check-floorplan equivalence early
+	$(MAKE) LEVEL=vence_gmc engine-count place check-floorplan equivalence early
+	$(MAKE) LEVEL=vence_gmc_e3 engine-count place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
