@@ -562,9 +562,11 @@ The derivative has one grade, 1.125 GHz. A chip that needs more pixels per
 second uses the four-engine part.
 
 Only the calendar follows the engine count (section Latency and admission
-above). The lane tag stays two bits wide, and the top refuses a count outside
-1 to 4. The dispatcher flags, in simulation, a pixel tagged for a lane that is
-not built. At three engines a lane receives pixels three cycles apart, which
+above). The lane tag stays two bits wide. The top accepts three and four
+engines, and any other ``NUM_ENGINES`` stops elaboration, in simulation and
+in synthesis, with a message that names the count (release 1.4.1;
+``make engine-count``). The dispatcher flags, in simulation, a pixel tagged
+for a lane that is not built. At three engines a lane receives pixels three cycles apart, which
 fall in five different phases of its loop and meet the compressor's
 three-cycle spacing, so no other unit changes. With four engines the
 elaboration is the same as in release 1.3, and the part's synthesized netlist

@@ -56,6 +56,7 @@ signoff-12      6c35901  sign-off, PASS  +10.4     0         +10.6      n/a     
 signoff-12/e3   6c35901  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-12 <signoff-12.rst>`_
 release-1.4     cbbf35c  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `release-1.4 <release-1.4.rst>`_
 release-1.4/e3  cbbf35c  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `release-1.4 <release-1.4.rst>`_
+hold-e3-1       5b17e2c  timing only     +27.9     0         +9.6       n/a       not run  13,282      `hold-e3-1 <hold-e3-1.rst>`_
 ==============  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -90,6 +91,10 @@ The ``levels-1`` row is the part rebuilt from the per-level flow, release
 that run failed only the frozen comparison, whose release 1.1 database was not
 built beside it. The record also gives the derivative's placement on its
 placeholder outline.
+
+The ``hold-e3-1`` row times the derivative's release 1.4 layout, as
+``signoff-12`` built it, with sign-off's slack check alone, to compare the
+flow's hold per endpoint with sign-off's.
 
 Run record ``unit-1`` brought the unit benches back and has no row, since it
 ran no layout.
