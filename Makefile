@@ -30,6 +30,7 @@
 #   make useful-skew       skew each register received, and whether it needs it (the part)
 #   make recovery-targets  hold cells and logic power against release 1.3's targets (the part)
 #   make release-1.3-def   the part's final DEF against release 1.3's
+#   make release-1.4-files the level's netlist, DEF, GDS and hand-off views against release 1.4's
 #   make engine-count      the top stops elaboration at engine counts other than 3 and 4
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
@@ -113,7 +114,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
   verify bench-cases release-1.1 release-1.2 release-1.3 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
-  derive-check cases cases-check case-files verify-e3 engine-count
+  derive-check cases cases-check case-files verify-e3 engine-count release-sums release-1.4-files
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -497,9 +498,36 @@ release-1.3-def:
 	    "(release 1.3 was laid out at 8 threads, this build at $(LAYOUT_THREADS))"; exit 1; fi; \
 	echo "PASS  $(BUILD)/final.def md5 $$sum, release 1.3's final DEF"
 
+# Release 1.4's files of each level by MD5: the synthesized netlist, the
+# final DEF and GDS, and every hand-off view. make release-sums writes the
+# list from a build folder (run signoff-12's for release 1.4), and
+# make release-1.4-files holds this build to it.
+RELEASE_SUMS := flow/releases/$(LEVEL)-1.4.md5
+RELEASE_FILES := synth.v final.def final.gds $(addprefix handoff/,$(HANDOFF_VIEWS))
+
+release-sums:
+	@mkdir -p $(dir $(RELEASE_SUMS))
+	@{ echo "# Release 1.4 of $(LEVEL) by MD5, from the build folder of run signoff-12;" \
+	    "written by make release-sums"; \
+	  cd $(BUILD) && md5sum $(RELEASE_FILES); } > $(RELEASE_SUMS).new
+	@mv $(RELEASE_SUMS).new $(RELEASE_SUMS)
+	@echo "wrote $(RELEASE_SUMS): $(words $(RELEASE_FILES)) files"
+
+release-1.4-files:
+	@test -f $(RELEASE_SUMS) || { echo "FAIL  $(RELEASE_SUMS) is missing"; exit 1; }
+	@status=0; \
+	for file in $(RELEASE_FILES); do \
+	  grep -q "  $$file$$" $(RELEASE_SUMS) || { echo "FAIL  $$file is not in $(RELEASE_SUMS)"; status=1; }; \
+	done; \
+	if ! (cd $(BUILD) && grep -v '^#' $(CURDIR)/$(RELEASE_SUMS) | md5sum --check --strict --quiet -); then \
+	  echo "FAIL  $(BUILD) differs from release 1.4 (layout threads $(LAYOUT_THREADS))"; status=1; fi; \
+	if [ $$status -eq 0 ]; then \
+	  echo "PASS  $(words $(RELEASE_FILES)) files of $(BUILD) are release 1.4's byte for byte"; fi; \
+	exit $$status
+
 # Sign-off rebuilds every level from the sources, with release 1.1 from its
-# own commit for the part's pin comparison, and holds the part's final DEF to
-# release 1.3's. It runs the sign-off command on every grade of every level,
+# own commit for the part's pin comparison, holds the part's final DEF to
+# release 1.3's and every level's files to release 1.4's. It runs the sign-off command on every grade of every level,
 # one at a time, and then the own checks of each level, each to its end, and
 # fails if any step failed. A check whose target is missing counts as a
 # failure.
@@ -531,6 +559,8 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=vence_gmc release-1.3-def || failed="$$failed release-1.3-def"; \
 	$(foreach level,$(filter-out vence_gmc,$(LEVELS)),\
 	  $(MAKE) LEVEL=$(level) gds handoff final-picture || failed="$$failed build:$(level)";) \
+	$(foreach level,$(LEVELS),\
+	  $(MAKE) --no-print-directory LEVEL=$(level) release-1.4-files || failed="$$failed release-1.4-files:$(level)";) \
 	$(foreach level,$(LEVELS),$(foreach grade,$(call grades_of,$(level)),\
 	  signoff run signoff/$(grade).toml --out build/signoff/$(grade) $(SIGNOFF_ARGS) \
 	    > build/$(level)/signoff_$(grade).log 2>&1 || failed="$$failed signoff:$(grade)"; \
