@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Writes both case sets from the reference model, or regenerates them aside and compares them with the committed ones
+# Writes the case sets from the reference model, or regenerates them aside and compares them with the committed ones
 
 import argparse
 import shutil
@@ -13,6 +13,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 GENERATORS = ["tests/gen_cases.py", "tests/gen_extra_cases.py"]
 
+# The configuration reset bench's cases serve both levels, so that generator runs once.
+SINGLE_GENERATORS = ["tests/gen_reset_cases.py"]
+
 # The part's set keeps the generators' defaults, so its files carry the plain header.
 CASE_SETS = [
     [],
@@ -24,14 +27,15 @@ TIMEOUT = 300
 
 
 def generate(root):
-    # The four runs write separate files, so they go side by side.
+    # The runs write separate files, so they go side by side.
+    jobs = [(generator, options) for options in CASE_SETS for generator in GENERATORS]
+    jobs += [(generator, []) for generator in SINGLE_GENERATORS]
     runs = []
-    for options in CASE_SETS:
-        for generator in GENERATORS:
-            command = [sys.executable, str(root / generator)] + options
-            runs.append((" ".join([generator] + options),
-                         subprocess.Popen(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                          text=True)))
+    for generator, options in jobs:
+        command = [sys.executable, str(root / generator)] + options
+        runs.append((" ".join([generator] + options),
+                     subprocess.Popen(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                      text=True)))
     failures = []
     outputs = []
     deadline = time.monotonic() + TIMEOUT
@@ -117,8 +121,8 @@ def main():
     if problems:
         print(f"cases-check: FAIL ({len(problems)} wrong, {seconds:.0f} s)")
         return 1
-    print(f"cases-check: PASS ({compared} files of {len(CASE_SETS)} case sets regenerate byte for byte, "
-          f"{seconds:.0f} s)")
+    sets = len(CASE_SETS) + len(SINGLE_GENERATORS)
+    print(f"cases-check: PASS ({compared} files of {sets} case sets regenerate byte for byte, {seconds:.0f} s)")
     return 0
 
 

@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+# Writes the configuration reset testbench's command and pixel files into tests/cases/cfg_reset/ from the reference model
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+from gmc_model import MAX12, REGISTER_DEFAULTS, Block, cordic, join, search  # noqa: E402
+from gen_cases import FRAME_LINES, STATUS, TABLES, table_rows  # noqa: E402
+
+OUT = "tests/cases/cfg_reset"
+
+# command codes, as tb/cfg_reset_tb.sv decodes them
+END = 0
+TABLE = 1
+WRITE = 2
+READ = 3
+QUEUE = 4
+POINT = 5
+WAIT_IN = 6
+WAIT_OUT = 7
+CLK_RESET = 8
+
+NO_PIXEL = 0xFFFFFFFF
+
+# R1 - F, and pulse lengths in cfg_clk cycles: the minimum and a longer one
+OFFSETS = range(-4, 5)
+PULSES = {"minimum": 4, "long": 9}
+
+# Three line counts that tell the sampled value apart: the one before the points, the one
+# written just before the reset, and the reset value
+OLD_LINES = 6
+WRITTEN_LINES = 10
+RESET_LINES = REGISTER_DEFAULTS["FRAME_LINES"]
+
+# Frame widths. The lead frame carries a large excess, so that the strengths it leaves differ
+# from both a filtered and a cut update of a target frame with almost none. A 2160-line frame
+# has lines of one pixel to keep it short.
+LEAD_WIDTH = 480
+TARGET_WIDTH = {OLD_LINES: 360, WRITTEN_LINES: 216, RESET_LINES: 1}
+AFTER_LINES = 4
+AFTER_WIDTH = 64
+
+# every pixel in one hue sector, so that the excess adds up there
+SECTOR = 5
+FOCUS = REGISTER_DEFAULTS["FOCUS"]
+
+# rst_n between points, of its minimum length in clk cycles
+CLK_RESET_LENGTH = 8
+
+# STATUS reads fall inside a frame, between its start and its last line
+STATUS_DELAY = 8
+
+# the model's cycle numbers of one point stay clear of the next point's
+POINT_SPACING = 1_000_000
+
+
+class Pixels:
+
+    # Probes are rare among random pixels, so each kind is drawn once into a pool that every
+    # frame picks from.
+    POOL = 4000
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.table = TABLES[0]
+        self.excess_pool = [self._excess() for _ in range(self.POOL)]
+        self.probe_pool = [self._probe() for _ in range(self.POOL)]
+
+    def _draw(self, low_chroma, high_chroma, low_i, high_i):
+        rng = self.rng
+        while True:
+            angle = rng.uniform(256 * SECTOR + 20, 256 * SECTOR + 236) / 4096 * 2 * math.pi
+            chroma = rng.uniform(low_chroma, high_chroma)
+            i = rng.randrange(low_i, high_i)
+            ct = max(0, min(MAX12, round(2048 + chroma * math.cos(angle))))
+            cp = max(0, min(MAX12, round(2048 + chroma * math.sin(angle))))
+            hue, c = cordic(ct, cp)
+            if hue >> 8 == SECTOR:
+                return i, ct, cp, hue, c
+
+    def _excess(self):
+        # far outside the gamut near white
+        i, ct, cp, _, _ = self._draw(1800, 2400, 3700, 4000)
+        return join(i, ct, cp)
+
+    def _probe(self):
+        # Close to the boundary (t_b of 252 to 260), where the knee of a low strength
+        # changes the output pixel.
+        while True:
+            i, ct, cp, hue, c = self._draw(0, 1500, 600, 3500)
+            if 252 <= search(i, hue, c, FOCUS, self.table) <= 260:
+                return join(i, ct, cp)
+
+    def excess(self):
+        return self.rng.choice(self.excess_pool)
+
+    def probe(self):
+        return self.rng.choice(self.probe_pool)
+
+
+class Run:
+
+    def __init__(self, name, pulse, write, shift, seed):
+        self.name = name
+        self.pulse = pulse
+        self.write_before = write
+        self.shift = shift
+        self.pixels = Pixels(seed)
+        self.model = Block(TABLES[0])
+        self.commands = []
+        self.stimulus = []
+        self.expected = []
+        self.points = []
+        self.clock = None
+        self.count_base = 0
+        self.status_states = {}
+
+    def command(self, code, *words, flags=0):
+        words = list(words) + [0] * (5 - len(words))
+        self.commands.append([(flags << 8) | code] + words)
+
+    @property
+    def position(self):
+        return len(self.stimulus)
+
+    def push(self, tdata, tuser, tlast):
+        # From the target frame on, each pixel is given the earliest cycle at which it can be
+        # admitted, one a cycle from the frame start. That is exact for the target frame's first
+        # pixel and places any later frame start after Rk.
+        cycle = None
+        if self.clock is not None:
+            cycle = self.clock[1] + self.position - self.clock[0]
+        out, out_user, out_last = self.model.push(tdata, tuser, tlast, cycle)
+        word_in = tuser << 37 | tlast << 36 | tdata
+        word_out = out_user << 37 | out_last << 36 | out
+        self.stimulus.append(word_in)
+        self.expected.append(word_in << 38 | word_out)
+
+    def frame(self, lines, width, make):
+        first = self.position
+        for y in range(lines):
+            for x in range(width):
+                self.push(make(), int(x == 0 and y == 0), int(x == width - 1))
+        self.command(QUEUE, first, self.position - first)
+
+    def write(self, address, value, name):
+        self.command(WRITE, address, value)
+        self.model.set_register(name, value)
+
+    def read(self, address, value, window=(NO_PIXEL, NO_PIXEL)):
+        self.command(READ, address, value, 0xFFFFFFFF, *window)
+
+    def status(self, first, last_line):
+        # Read once the frame's first pixels are in, against the model after the same pixel.
+        # The bench checks that rvalid rises two cycles or more after the frame starts and
+        # before its last line, where every bit is defined.
+        state = self.expected_status(first + STATUS_DELAY)
+        self.command(WAIT_IN, first + STATUS_DELAY)
+        self.read(STATUS, state, window=(first, last_line))
+
+    def expected_status(self, position):
+        # the model after the pixel at position, which has been pushed already
+        return int(self.status_states[position][0]) | (self.status_states[position][1] & 0xFFFF) << 16
+
+    def point(self, index, offset):
+        model = self.model
+        base = POINT_SPACING * (index + 1)
+        frame_start = base
+        first_edge = base + offset
+        last_edge = first_edge + 2 * (self.pulse - 1)
+
+        # Each point starts from rst_n with the pixel path empty, so that a mismatch in one
+        # point does not carry into the next.
+        if index > 0:
+            self.command(WAIT_OUT, self.position - 1)
+            self.command(CLK_RESET, CLK_RESET_LENGTH)
+            model.reset()
+            self.count_base = model.complete_count
+
+        # the lead frame sets previous-frame-valid, with the line count before the points
+        self.clock = None
+        self.write(FRAME_LINES, OLD_LINES, "FRAME_LINES")
+        self.frame(OLD_LINES, LEAD_WIDTH, self.pixels.excess)
+
+        # the reset, with or without a write just before it, against the target frame start
+        before = OLD_LINES
+        if self.write_before:
+            before = WRITTEN_LINES
+            model.set_register("FRAME_LINES", WRITTEN_LINES)
+        model.configuration_reset(first_edge + self.shift, last_edge + self.shift)
+        sampled = before if frame_start <= first_edge else RESET_LINES
+        cut = self.write_before or frame_start >= first_edge - 1
+
+        self.clock = (self.position, frame_start)
+        target, target_last = self.collect(sampled, TARGET_WIDTH[sampled], hold=True)
+        self.command(POINT, target, offset & 0xFF, self.pulse, WRITTEN_LINES, before,
+                     flags=int(self.write_before))
+        self.read(FRAME_LINES, RESET_LINES)
+        self.status(target, target_last)
+
+        # The next frame starts long after Rk, so that it is the first one after the reset.
+        # The bench checks that no other frame starts near it.
+        after, after_last = self.collect(AFTER_LINES, AFTER_WIDTH)
+        self.status(after, after_last)
+
+        record = model.frames[-1]
+        self.points.append({
+            "offset": offset,
+            "sampled": sampled,
+            "cut": cut,
+            "model_lines": record["frame_lines"],
+            "model_cut": record["cut"],
+            "complete": record["complete"],
+            "strengths": record["strengths_next"][SECTOR],
+            "after_valid": self.status_states[after + STATUS_DELAY][0],
+        })
+
+    def collect(self, lines, width, hold=False):
+        # a frame, with the model state after each pixel for the STATUS reads
+        first = self.position
+        states = []
+        for y in range(lines):
+            for x in range(width):
+                self.push(self.pixels.probe(), int(x == 0 and y == 0), int(x == width - 1))
+                states.append((self.model.prev_valid, self.model.complete_count - self.count_base))
+        for number, state in enumerate(states):
+            self.status_states[first + number] = state
+        self.command(QUEUE, first, self.position - first, flags=int(hold))
+        return first, first + (lines - 1) * width
+
+    def build(self):
+        self.command(TABLE, len(table_rows(0)) // 2)
+        for index, offset in enumerate(OFFSETS):
+            self.point(index, offset)
+        self.command(WAIT_OUT, self.position - 1)
+        self.command(END)
+
+    def check(self):
+        # Each target frame must complete, sample the planned count and take the planned cut,
+        # or the point shows nothing. A moved rule breaks this on purpose.
+        problems = []
+        for point in self.points:
+            if point["after_valid"]:
+                problems.append("offset %+d: the frame after the target is no scene cut" % point["offset"])
+            if (point["model_lines"], point["model_cut"], point["complete"]) != (point["sampled"], point["cut"], True):
+                problems.append("offset %+d: model sampled %d lines, cut %s, complete %s; planned %d, %s"
+                                % (point["offset"], point["model_lines"], point["model_cut"], point["complete"],
+                                   point["sampled"], point["cut"]))
+        return problems
+
+    def save(self, folder, header):
+        with open(folder / f"{self.name}.cmd", "w") as file:
+            file.write(header)
+            for words in self.commands:
+                file.write(" ".join("%08x" % (word & 0xFFFFFFFF) for word in words) + "\n")
+        with open(folder / f"{self.name}.pix", "w") as file:
+            file.write(header)
+            for word in self.expected:
+                file.write("%020x\n" % word)
+
+
+def save_table(folder, header):
+    with open(folder / "tables.hex", "w") as file:
+        file.write(header)
+        for word in table_rows(0):
+            file.write("%016x\n" % word)
+
+
+def options():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=OUT, help="case folder, from the root")
+    parser.add_argument("--shift", type=int, default=0,
+                        help="clk cycles by which R1 and Rk are moved in the model, to see the bench fail")
+    return parser.parse_args()
+
+
+def main():
+    arguments = options()
+    folder = ROOT / arguments.out
+    folder.mkdir(parents=True, exist_ok=True)
+    settings = ""
+    if arguments.out != OUT or arguments.shift:
+        settings = " --out %s --shift %d" % (Path(arguments.out).as_posix(), arguments.shift)
+    header = "// generated by tests/gen_reset_cases.py%s from model/gmc_model.py; do not edit\n" % settings
+
+    save_table(folder, header)
+    failed = False
+    seed = 31
+    for pulse_name, pulse in PULSES.items():
+        for write in (True, False):
+            name = "%s_%s" % (pulse_name, "write" if write else "alone")
+            run = Run(name, pulse, write, arguments.shift, seed)
+            seed += 1
+            run.build()
+            run.save(folder, header)
+            strengths = " ".join("%+d:%d" % (point["offset"], point["strengths"]) for point in run.points)
+            print("%-13s %5d commands %6d pixels, strength after each target %s"
+                  % (name, len(run.commands), len(run.stimulus), strengths))
+            problems = run.check()
+            if problems and not arguments.shift:
+                failed = True
+                for problem in problems:
+                    print("%s: %s" % (name, problem))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
