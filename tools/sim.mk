@@ -28,3 +28,8 @@ xcheck:
 # judge the run.
 unit_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(addprefix -D ,$(5)) $(1) \
   $(addprefix -v ,$(2)) --top $(3) --seed $(UNIT_SEED) $(4)
+
+# Frames around a configuration reset: defines, sources and plusargs. The
+# Makefile's reset-frames target names the cases and judges each run's log.
+reset_frames_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(addprefix -D ,$(1)) $(2) \
+  --top cfg_reset_tb --seed $(RESET_FRAMES_SEED) $(3)
