@@ -37,16 +37,20 @@
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
 #   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
 #   make picture     picture of the placed layout
-#   make cases       test cases of the part and of the three-engine derivative
-#   make cases-check both case sets regenerated aside, against the committed ones
+#   make cases       test cases of the part, of the three-engine derivative and
+#                    of the configuration reset bench
+#   make cases-check every case set regenerated aside, against the committed ones
 #   make case-files  every testbench run's case files, where its testbench reads them
 #   make verify-e3   bench, coverage and mutants of the three-engine derivative
+#   make reset-frames  frames that start around a configuration reset, on the
+#                    level's RTL, every pixel and read against the model
 #   make unit        unit benches of the CORDIC, compressor, engine lane,
 #                    statistics unit and a short run of the block and of
 #                    the three-engine derivative
-#   make ci          model tests, the derivative's generated files, both case
-#                    sets and their files, unit benches, bench, layout of each
-#                    level through placement and its checks
+#   make ci          model tests, the derivative's generated files, the case
+#                    sets and their files, unit benches, bench, the frames
+#                    around a configuration reset and layout of each level
+#                    through placement and its checks
 #
 # Each stage saves its database under build/LEVEL/. A stage reruns when the
 # content of one of its inputs changes, not its time stamp. The part's layout
@@ -112,7 +116,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
   verify bench-cases release-1.1 release-1.2 release-1.3 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
-  derive-check cases cases-check case-files verify-e3
+  derive-check cases cases-check case-files verify-e3 reset-frames
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -513,9 +517,9 @@ SCAN_BENCH_vence_gmc_e3 := scan_shift_e3_tb
 XCHECK_BENCH = $(XCHECK_BENCH_$(LEVEL))
 SCAN_BENCH = $(SCAN_BENCH_$(LEVEL))
 SIGNOFF_CHECKS_vence_gmc := check-floorplan stall-broadcast check-final clock-insertion useful-skew \
-  recovery-targets xcheck scan-shift
+  recovery-targets xcheck scan-shift reset-frames
 SIGNOFF_CHECKS_vence_gmc_e3 := check-floorplan stall-broadcast check-final clock-insertion hold-cells \
-  signoff-power xcheck scan-shift
+  signoff-power xcheck scan-shift reset-frames
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.
@@ -555,11 +559,12 @@ model-test:
 derive-check:
 	python3 scripts/derive_e3.py --check
 
-# Test cases from the reference model, the part's and the three-engine derivative's
+# Test cases from the reference model: the part's, the three-engine
+# derivative's and the configuration reset bench's, which serve both levels
 cases:
 	python3 scripts/write_cases.py
 
-# Both case sets regenerated in a scratch folder against the committed ones
+# Every case set regenerated in a scratch folder against the committed ones
 cases-check:
 	python3 scripts/write_cases.py --check
 
@@ -686,9 +691,54 @@ verify: bench-cases
 verify-e3:
 	signoff run signoff/vence_gmc_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/vence_gmc_e3.ci
 
-# CI takes each level through placement, its floorplan check, equivalence
-# and sign-off's early checks.
+# Frames that start around a configuration reset, on the level's RTL with
+# the smoke run's macro models: four runs of nine points each (R1 - F from
+# -4 to 4), at the minimum pulse and a longer one, with and without a
+# FRAME_LINES write just before the reset. The runs go one after the other,
+# and each must exit cleanly and print its PASS line. RESET_SHIFT=N moves R1
+# and Rk by N cycles in the model, in cases written under build/, so that
+# the runs must fail.
+RESET_SHIFT ?= 0
+RESET_FRAMES_SEED ?= 1
+RESET_FRAMES_TIMEOUT ?= 300
+RESET_FRAMES_DIR := build/reset_frames/$(LEVEL)
+RESET_FRAMES_RUNS := minimum_write minimum_alone long_write long_alone
+RESET_FRAMES_CASES := $(if $(filter 0,$(RESET_SHIFT)),tests/cases/cfg_reset,build/reset_frames/shift$(RESET_SHIFT))
+RESET_FRAMES_MODELS := tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv
+RESET_FRAMES_SOURCES = -f $(RTL_LIST) $(addprefix -v ,$(UNIT_TOP_CELLS)) $(RESET_FRAMES_MODELS) tb/cfg_reset_tb.sv
+
+reset-frames:
+	@mkdir -p $(RESET_FRAMES_DIR)
+	@if [ "$(RESET_SHIFT)" != 0 ]; then \
+	  python3 tests/gen_reset_cases.py --out $(RESET_FRAMES_CASES) --shift $(RESET_SHIFT) || exit 1; fi
+	@for file in $(RTL_LIST) $(RTL) $(UNIT_TOP_CELLS) $(RESET_FRAMES_MODELS) tb/cfg_reset_tb.sv \
+	    $(RESET_FRAMES_CASES)/tables.hex $(foreach run,$(RESET_FRAMES_RUNS),$(RESET_FRAMES_CASES)/$(run).cmd \
+	    $(RESET_FRAMES_CASES)/$(run).pix); do \
+	  test -s $$file || { echo "reset-frames: $$file is missing or empty"; exit 1; }; \
+	done
+	@failed=""; \
+	for run in $(RESET_FRAMES_RUNS); do \
+	  log=$(RESET_FRAMES_DIR)/$$run.log; start=$$(date +%s); \
+	  timeout $(RESET_FRAMES_TIMEOUT) $(call reset_frames_simulate,DUT_TOP=$(TOP),$(RESET_FRAMES_SOURCES),\
+	    +test=$$run +cases=$(RESET_FRAMES_CASES)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^CFG RESET PASS $$run\$$" $$log; then \
+	    echo "$$run: passed in $$(($$(date +%s) - start)) s, see $$log"; \
+	  else \
+	    grep -E '^(ERROR|calendar|pulse)' $$log | head -n 40; grep -E '^(R1 - F|CFG RESET)' $$log; \
+	    if [ $$status -eq 124 ]; then echo "$$run: stopped after $(RESET_FRAMES_TIMEOUT) s"; fi; \
+	    echo "$$run: FAILED (exit $$status), see $$log"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset-frames $(LEVEL): FAILED:$$failed"; exit 1; fi; \
+	echo "reset-frames $(LEVEL): $(words $(RESET_FRAMES_RUNS)) runs passed"
+
+# CI runs the frames around a configuration reset on each level and takes
+# each level through placement, its floorplan check, equivalence and
+# sign-off's early checks.
 ci: model-test derive-check cases-check case-files unit verify
+	$(MAKE) LEVEL=vence_gmc reset-frames
+	$(MAKE) LEVEL=vence_gmc_e3 reset-frames
 	$(MAKE) LEVEL=vence_gmc place check-floorplan equivalence early
 	$(MAKE) LEVEL=vence_gmc_e3 place check-floorplan equivalence early
 
