@@ -32,3 +32,8 @@ unit_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(addprefix -
 # Elaboration alone of a top with one parameter set: file list, top,
 # NAME=VALUE. The kit's cells and macros stand in for the wrappers' cells.
 elaborate = poppy elab -f $(1) $(addprefix -v ,$(XCHECK_CELLS) $(XCHECK_MACROS)) --top $(2) -G $(3)
+
+# Frames around a configuration reset: defines, sources and plusargs. The
+# Makefile's reset-frames target names the cases and judges each run's log.
+reset_frames_simulate = poppy sim -nospecify --threads 2 --build-threads 2 $(addprefix -D ,$(1)) $(2) \
+  --top cfg_reset_tb --seed $(RESET_FRAMES_SEED) $(3)
