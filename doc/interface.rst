@@ -243,7 +243,10 @@ reset                  min. length    effect
                                       read-only status registers belong to the ``clk`` domain and
                                       keep their values) and drops any
                                       AXI4-Lite transfer in progress; no ready is high until three
-                                      cycles after release. The pixel path runs on; values already
+                                      cycles after release. The reset acts three ``cfg_clk`` cycles
+                                      after the pin is sampled low, so R1 is the third ``cfg_clk``
+                                      edge after the first edge that samples it low, and Rk the
+                                      third after the last. The pixel path runs on; values already
                                       sampled for the current frame stay in use. An open table window
                                       closes as if committed. It counts as a write to ``FRAME_LINES``
                                       (see Registers).
