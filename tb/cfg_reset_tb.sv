@@ -216,6 +216,7 @@ module cfg_reset_tb;
   // mismatches by point: a pixel counts to the last point whose frame starts at or before it
   int          point_targets [$];
   int          point_offsets [$];
+  int          point_last_offsets [$];
   int          point_errors [$];
   int          point_pixel_errors [$];
 
@@ -716,6 +717,7 @@ module cfg_reset_tb;
 
     point_targets.push_back(pixel);
     point_offsets.push_back(offset);
+    point_last_offsets.push_back(offset + 2 * (length - 1));
     point_errors.push_back(0);
     point_pixel_errors.push_back(0);
     point_pixel = pixel;
@@ -743,9 +745,9 @@ module cfg_reset_tb;
     point_state = POINT_IDLE;
 
     realized = low_first + 2 * RESET_DEPTH - accept_cycle[pixel];
-    $display("pulse %0d, offset %0d%s: pin low at cycles %0d to %0d (%0d cfg_clk edges), R1 %0d, Rk %0d, frame at %0d, R1 - F %0d",
+    $display("pulse %0d, offset %0d%s: pin low at cycles %0d to %0d (%0d cfg_clk edges), R1 %0d, Rk %0d, frame at %0d, R1 - F %0d, Rk - F %0d",
              length, offset, write ? $sformatf(", FRAME_LINES write at %0d", write_effect) : "", low_first, low_last,
-             low_count, point_r1, point_rk, accept_cycle[pixel], realized);
+             low_count, point_r1, point_rk, accept_cycle[pixel], realized, point_rk - accept_cycle[pixel]);
     if (low_count != length || low_first != point_fall) begin
       error($sformatf("pin sampled low %0d times from cycle %0d, planned %0d from %0d", low_count, low_first, length,
                       point_fall));
@@ -923,8 +925,8 @@ module cfg_reset_tb;
     $display("%0d pixels, %0d register reads and %0d points checked in %0d cycles", pixels_checked, reads_checked,
              points_made, cycle);
     for (int point = 0; point < point_targets.size(); point++) begin
-      $display("R1 - F %0d: %0d mismatches, %0d of them pixels", point_offsets[point], point_errors[point],
-               point_pixel_errors[point]);
+      $display("R1 - F %0d, Rk - F %0d: %0d mismatches, %0d of them pixels", point_offsets[point],
+               point_last_offsets[point], point_errors[point], point_pixel_errors[point]);
     end
     if (errors == 0) begin
       $display("CFG RESET PASS %s", test);
