@@ -2,6 +2,7 @@
 # Writes the configuration reset testbench's command and pixel files into tests/cases/cfg_reset/ from the reference model
 
 import argparse
+import concurrent.futures
 import math
 import random
 import sys
@@ -11,8 +12,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
-from gmc_model import MAX12, REGISTER_DEFAULTS, Block, cordic, join, search  # noqa: E402
-from gen_cases import FRAME_LINES, STATUS, TABLES, table_rows  # noqa: E402
+from gmc_model import MAX12, REGISTER_DEFAULTS, Block, cordic, join, pixel, search, strength_update  # noqa: E402
+from gen_cases import FRAME_LINES, STATUS, STRENGTH, TABLES, table_rows  # noqa: E402
 
 OUT = "tests/cases/cfg_reset"
 
@@ -32,6 +33,8 @@ NO_PIXEL = 0xFFFFFFFF
 # R1 - F, and pulse lengths in cfg_clk cycles: the minimum and a longer one
 OFFSETS = range(-4, 5)
 PULSES = {"minimum": 4, "long": 9}
+RUNS = [("minimum_write", "minimum", True), ("minimum_alone", "minimum", False),
+        ("long_write", "long", True), ("long_alone", "long", False)]
 
 # Three line counts that tell the sampled value apart: the one before the points, the one
 # written just before the reset, and the reset value
@@ -41,11 +44,19 @@ RESET_LINES = REGISTER_DEFAULTS["FRAME_LINES"]
 
 # Frame widths. The lead frame carries a large excess, so that the strengths it leaves differ
 # from both a filtered and a cut update of a target frame with almost none. A 2160-line frame
-# has lines of one pixel to keep it short.
+# has lines of one or two pixels, so that it takes little time.
 LEAD_WIDTH = 480
 TARGET_WIDTH = {OLD_LINES: 360, WRITTEN_LINES: 216, RESET_LINES: 1}
-AFTER_LINES = 4
-AFTER_WIDTH = 64
+
+# The frame after the target completes. Its first lines show the target's update, and the rest
+# carry a strong excess, so that its own cut and filtered updates leave strengths that the
+# closing frame's pixels tell apart. Its lines hold two pixels because 2160 pixels never add up
+# to that excess. The closing frame is never completed.
+AFTER_WIDTH = 2
+AFTER_PROBE_LINES = 64
+STRONG_EXCESS = 450  # per pixel
+CLOSING_LINES = 4
+CLOSING_WIDTH = 64
 
 # every pixel in one hue sector, so that the excess adds up there
 SECTOR = 5
@@ -72,6 +83,8 @@ class Pixels:
         self.table = TABLES[0]
         self.excess_pool = [self._excess() for _ in range(self.POOL)]
         self.probe_pool = [self._probe() for _ in range(self.POOL)]
+        self.strong_pool = [word for word in self.excess_pool
+                            if pixel(word, [0] * 16, FOCUS, self.table)[2] >= STRONG_EXCESS]
 
     def _draw(self, low_chroma, high_chroma, low_i, high_i):
         rng = self.rng
@@ -103,6 +116,9 @@ class Pixels:
 
     def probe(self):
         return self.rng.choice(self.probe_pool)
+
+    def strong(self):
+        return self.rng.choice(self.strong_pool)
 
 
 class Run:
@@ -169,6 +185,27 @@ class Run:
         # the model after the pixel at position, which has been pushed already
         return int(self.status_states[position][0]) | (self.status_states[position][1] & 0xFFFF) << 16
 
+    def strength_read(self, first, last_line):
+        # the set in use by the frame just pushed, which is active from its start to its end
+        group = SECTOR // 4
+        strengths = self.model.strengths_used[4 * group:4 * group + 4]
+        packed = sum(value << (8 * number) for number, value in enumerate(strengths))
+        self.read(STRENGTH + 4 * group, packed, window=(first, last_line))
+
+    def shown(self, record, first, count):
+        # Pixels from first on whose output would change if the update of record had gone the
+        # other way, filtered for a cut and cut for a filtered one.
+        if not record["complete"]:
+            return 0
+        other, _ = strength_update(record["strengths_used"], record["excess"], record["block_diff"] or 0,
+                                   record["cut"], self.model.registers)
+        changed = 0
+        for position in range(first, first + count):
+            word = self.stimulus[position] & (1 << 36) - 1
+            out = self.expected[position] & (1 << 36) - 1
+            changed += pixel(word, other, record["focus_next"], self.model.table)[0] != out
+        return changed
+
     def point(self, index, offset):
         model = self.model
         base = POINT_SPACING * (index + 1)
@@ -197,7 +234,9 @@ class Run:
         model.configuration_reset(first_edge + self.shift, last_edge + self.shift)
         sampled = before if frame_start <= first_edge else RESET_LINES
         cut = self.write_before or frame_start >= first_edge - 1
+        after_cut = frame_start < last_edge
 
+        records = len(model.frames)
         self.clock = (self.position, frame_start)
         target, target_last = self.collect(sampled, TARGET_WIDTH[sampled], hold=True)
         self.command(POINT, target, offset & 0xFF, self.pulse, WRITTEN_LINES, before,
@@ -205,30 +244,40 @@ class Run:
         self.read(FRAME_LINES, RESET_LINES)
         self.status(target, target_last)
 
-        # The next frame starts long after Rk, so that it is the first one after the reset.
-        # The bench checks that no other frame starts near it.
-        after, after_last = self.collect(AFTER_LINES, AFTER_WIDTH)
-        self.status(after, after_last)
+        # The next frame starts long after Rk. It is the first one after the reset unless the
+        # target was, and the bench checks that no other frame starts near it.
+        def after_pixel(line):
+            return self.pixels.probe() if line < AFTER_PROBE_LINES else self.pixels.strong()
 
-        record = model.frames[-1]
+        after, after_last = self.collect(RESET_LINES, AFTER_WIDTH, after_pixel)
+        self.status(after, after_last)
+        self.strength_read(after, after_last)
+
+        closing, closing_last = self.collect(CLOSING_LINES, CLOSING_WIDTH)
+        self.status(closing, closing_last)
+        self.strength_read(closing, closing_last)
+
+        target_record, after_record = model.frames[records:records + 2]
         self.points.append({
             "offset": offset,
             "sampled": sampled,
             "cut": cut,
-            "model_lines": record["frame_lines"],
-            "model_cut": record["cut"],
-            "complete": record["complete"],
-            "strengths": record["strengths_next"][SECTOR],
+            "after_cut": after_cut,
+            "target": target_record,
+            "after": after_record,
             "after_valid": self.status_states[after + STATUS_DELAY][0],
+            "target_shown": self.shown(target_record, after, AFTER_PROBE_LINES * AFTER_WIDTH),
+            "after_shown": self.shown(after_record, closing, CLOSING_LINES * CLOSING_WIDTH),
         })
 
-    def collect(self, lines, width, hold=False):
+    def collect(self, lines, width, make=None, hold=False):
         # a frame, with the model state after each pixel for the STATUS reads
+        make = make or (lambda line: self.pixels.probe())
         first = self.position
         states = []
         for y in range(lines):
             for x in range(width):
-                self.push(self.pixels.probe(), int(x == 0 and y == 0), int(x == width - 1))
+                self.push(make(y), int(x == 0 and y == 0), int(x == width - 1))
                 states.append((self.model.prev_valid, self.model.complete_count - self.count_base))
         for number, state in enumerate(states):
             self.status_states[first + number] = state
@@ -243,16 +292,23 @@ class Run:
         self.command(END)
 
     def check(self):
-        # Each target frame must complete, sample the planned count and take the planned cut,
-        # or the point shows nothing. A moved rule breaks this on purpose.
+        # The target frame and the one after must complete, sample the planned count and take the
+        # planned cut, and each update must change pixels of the next frame, or the point shows
+        # nothing. A moved rule breaks this on purpose.
         problems = []
         for point in self.points:
-            if point["after_valid"]:
-                problems.append("offset %+d: the frame after the target is no scene cut" % point["offset"])
-            if (point["model_lines"], point["model_cut"], point["complete"]) != (point["sampled"], point["cut"], True):
-                problems.append("offset %+d: model sampled %d lines, cut %s, complete %s; planned %d, %s"
-                                % (point["offset"], point["model_lines"], point["model_cut"], point["complete"],
-                                   point["sampled"], point["cut"]))
+            label = "R1 - F %+d" % point["offset"]
+            for name, record, lines, cut in (("target", point["target"], point["sampled"], point["cut"]),
+                                             ("frame after", point["after"], RESET_LINES, point["after_cut"])):
+                if (record["frame_lines"], record["cut"], record["complete"]) != (lines, cut, True):
+                    problems.append("%s: %s sampled %d lines, cut %s, complete %s; planned %d, %s"
+                                    % (label, name, record["frame_lines"], record["cut"], record["complete"],
+                                       lines, cut))
+            if point["after_valid"] == point["after_cut"]:
+                problems.append("%s: STATUS[0] in the frame after reads %d" % (label, point["after_valid"]))
+            for name in ("target", "after"):
+                if not point[name + "_shown"]:
+                    problems.append("%s: the %s update changes no pixel of the next frame" % (label, name))
         return problems
 
     def save(self, folder, header):
@@ -271,6 +327,17 @@ def save_table(folder, header):
         file.write(header)
         for word in table_rows(0):
             file.write("%016x\n" % word)
+
+
+def make_run(name, pulse, write, shift, seed, folder, header):
+    run = Run(name, pulse, write, shift, seed)
+    run.build()
+    run.save(folder, header)
+    strengths = " ".join("%+d:%d/%d" % (point["offset"], point["target"]["strengths_next"][SECTOR],
+                                        point["after"]["strengths_next"][SECTOR]) for point in run.points)
+    summary = ("%-13s %5d commands %6d pixels, strength after the target and the frame after, by R1 - F: %s"
+               % (name, len(run.commands), len(run.stimulus), strengths))
+    return summary, run.check()
 
 
 def options():
@@ -292,18 +359,12 @@ def main():
 
     save_table(folder, header)
     failed = False
-    seed = 31
-    for pulse_name, pulse in PULSES.items():
-        for write in (True, False):
-            name = "%s_%s" % (pulse_name, "write" if write else "alone")
-            run = Run(name, pulse, write, arguments.shift, seed)
-            seed += 1
-            run.build()
-            run.save(folder, header)
-            strengths = " ".join("%+d:%d" % (point["offset"], point["strengths"]) for point in run.points)
-            print("%-13s %5d commands %6d pixels, strength after each target %s"
-                  % (name, len(run.commands), len(run.stimulus), strengths))
-            problems = run.check()
+    with concurrent.futures.ProcessPoolExecutor(len(RUNS)) as pool:
+        jobs = [pool.submit(make_run, name, PULSES[pulse], write, arguments.shift, 31 + number, folder, header)
+                for number, (name, pulse, write) in enumerate(RUNS)]
+        for (name, _, _), job in zip(RUNS, jobs):
+            summary, problems = job.result()
+            print(summary)
             if problems and not arguments.shift:
                 failed = True
                 for problem in problems:
