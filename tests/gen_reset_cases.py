@@ -30,11 +30,15 @@ CLK_RESET = 8
 
 NO_PIXEL = 0xFFFFFFFF
 
-# R1 - F, and pulse lengths in cfg_clk cycles: the minimum and a longer one
-OFFSETS = range(-4, 5)
+# Pulse lengths in cfg_clk cycles: the minimum and a longer one. The runs around the first edge
+# place the target frame by R1 - F, with and without a write just before, and those around the
+# last edge by Rk - F.
 PULSES = {"minimum": 4, "long": 9}
-RUNS = [("minimum_write", "minimum", True), ("minimum_alone", "minimum", False),
-        ("long_write", "long", True), ("long_alone", "long", False)]
+FIRST_OFFSETS = range(-4, 5)
+LAST_OFFSETS = range(-2, 3)
+RUNS = [("minimum_write", "minimum", "first", True), ("minimum_alone", "minimum", "first", False),
+        ("long_write", "long", "first", True), ("long_alone", "long", "first", False),
+        ("minimum_end", "minimum", "last", False), ("long_end", "long", "last", False)]
 
 # Three line counts that tell the sampled value apart: the one before the points, the one
 # written just before the reset, and the reset value
@@ -123,11 +127,13 @@ class Pixels:
 
 class Run:
 
-    def __init__(self, name, pulse, write, shift, seed):
+    def __init__(self, name, pulse, edge, write, shift, shift_last, seed):
         self.name = name
         self.pulse = pulse
+        self.edge = edge
         self.write_before = write
         self.shift = shift
+        self.shift_last = shift_last
         self.pixels = Pixels(seed)
         self.model = Block(TABLES[0])
         self.commands = []
@@ -210,7 +216,10 @@ class Run:
         model = self.model
         base = POINT_SPACING * (index + 1)
         frame_start = base
-        first_edge = base + offset
+        if self.edge == "first":
+            first_edge = base + offset
+        else:
+            first_edge = base + offset - 2 * (self.pulse - 1)
         last_edge = first_edge + 2 * (self.pulse - 1)
 
         # Each point starts from rst_n with the pixel path empty, so that a mismatch in one
@@ -231,7 +240,7 @@ class Run:
         if self.write_before:
             before = WRITTEN_LINES
             model.set_register("FRAME_LINES", WRITTEN_LINES)
-        model.configuration_reset(first_edge + self.shift, last_edge + self.shift)
+        model.configuration_reset(first_edge + self.shift, last_edge + self.shift + self.shift_last)
         sampled = before if frame_start <= first_edge else RESET_LINES
         cut = self.write_before or frame_start >= first_edge - 1
         after_cut = frame_start < last_edge
@@ -239,7 +248,7 @@ class Run:
         records = len(model.frames)
         self.clock = (self.position, frame_start)
         target, target_last = self.collect(sampled, TARGET_WIDTH[sampled], hold=True)
-        self.command(POINT, target, offset & 0xFF, self.pulse, WRITTEN_LINES, before,
+        self.command(POINT, target, (first_edge - frame_start) & 0xFF, self.pulse, WRITTEN_LINES, before,
                      flags=int(self.write_before))
         self.read(FRAME_LINES, RESET_LINES)
         self.status(target, target_last)
@@ -286,7 +295,8 @@ class Run:
 
     def build(self):
         self.command(TABLE, len(table_rows(0)) // 2)
-        for index, offset in enumerate(OFFSETS):
+        offsets = FIRST_OFFSETS if self.edge == "first" else LAST_OFFSETS
+        for index, offset in enumerate(offsets):
             self.point(index, offset)
         self.command(WAIT_OUT, self.position - 1)
         self.command(END)
@@ -297,7 +307,7 @@ class Run:
         # nothing. A moved rule breaks this on purpose.
         problems = []
         for point in self.points:
-            label = "R1 - F %+d" % point["offset"]
+            label = "%s %+d" % ("R1 - F" if self.edge == "first" else "Rk - F", point["offset"])
             for name, record, lines, cut in (("target", point["target"], point["sampled"], point["cut"]),
                                              ("frame after", point["after"], RESET_LINES, point["after_cut"])):
                 if (record["frame_lines"], record["cut"], record["complete"]) != (lines, cut, True):
@@ -329,14 +339,14 @@ def save_table(folder, header):
             file.write("%016x\n" % word)
 
 
-def make_run(name, pulse, write, shift, seed, folder, header):
-    run = Run(name, pulse, write, shift, seed)
+def make_run(name, pulse, edge, write, shift, shift_last, seed, folder, header):
+    run = Run(name, pulse, edge, write, shift, shift_last, seed)
     run.build()
     run.save(folder, header)
     strengths = " ".join("%+d:%d/%d" % (point["offset"], point["target"]["strengths_next"][SECTOR],
                                         point["after"]["strengths_next"][SECTOR]) for point in run.points)
-    summary = ("%-13s %5d commands %6d pixels, strength after the target and the frame after, by R1 - F: %s"
-               % (name, len(run.commands), len(run.stimulus), strengths))
+    summary = ("%-13s %5d commands %6d pixels, strength after the target and the frame after, by %s - F: %s"
+               % (name, len(run.commands), len(run.stimulus), "R1" if edge == "first" else "Rk", strengths))
     return summary, run.check()
 
 
@@ -345,6 +355,8 @@ def options():
     parser.add_argument("--out", default=OUT, help="case folder, from the root")
     parser.add_argument("--shift", type=int, default=0,
                         help="clk cycles by which R1 and Rk are moved in the model, to see the bench fail")
+    parser.add_argument("--shift-last", type=int, default=0,
+                        help="clk cycles by which Rk alone is moved in the model, to see the bench fail")
     return parser.parse_args()
 
 
@@ -353,19 +365,22 @@ def main():
     folder = ROOT / arguments.out
     folder.mkdir(parents=True, exist_ok=True)
     settings = ""
-    if arguments.out != OUT or arguments.shift:
+    if arguments.out != OUT or arguments.shift or arguments.shift_last:
         settings = " --out %s --shift %d" % (Path(arguments.out).as_posix(), arguments.shift)
+    if arguments.shift_last:
+        settings += " --shift-last %d" % arguments.shift_last
     header = "// generated by tests/gen_reset_cases.py%s from model/gmc_model.py; do not edit\n" % settings
 
     save_table(folder, header)
     failed = False
     with concurrent.futures.ProcessPoolExecutor(len(RUNS)) as pool:
-        jobs = [pool.submit(make_run, name, PULSES[pulse], write, arguments.shift, 31 + number, folder, header)
-                for number, (name, pulse, write) in enumerate(RUNS)]
-        for (name, _, _), job in zip(RUNS, jobs):
+        jobs = [pool.submit(make_run, name, PULSES[pulse], edge, write, arguments.shift, arguments.shift_last,
+                            31 + number, folder, header)
+                for number, (name, pulse, edge, write) in enumerate(RUNS)]
+        for (name, _, _, _), job in zip(RUNS, jobs):
             summary, problems = job.result()
             print(summary)
-            if problems and not arguments.shift:
+            if problems and not (arguments.shift or arguments.shift_last):
                 failed = True
                 for problem in problems:
                     print("%s: %s" % (name, problem))
