@@ -757,41 +757,52 @@ engine-count:
 	test $$failed -eq 0
 
 # Frames that start around a configuration reset, on the level's RTL with
-# the smoke run's macro models: four runs of nine points each (R1 - F from
+# the smoke run's macro models. Four runs hold nine points each (R1 - F from
 # -4 to 4), at the minimum pulse and a longer one, with and without a
-# FRAME_LINES write just before the reset. The runs go one after the other,
-# and each must exit cleanly and print its PASS line. RESET_SHIFT=N moves R1
-# and Rk by N cycles in the model, in cases written under build/, so that
+# FRAME_LINES write just before the reset, and two more hold five points
+# each (Rk - F from -2 to 2) at the two pulses without the write. The runs go
+# side by side, and each must exit cleanly and print its PASS line.
+# RESET_SHIFT=N moves R1 and Rk by N cycles in the model, and
+# RESET_SHIFT_LAST=N moves Rk alone, in cases written under build/, so that
 # the runs must fail.
 RESET_SHIFT ?= 0
+RESET_SHIFT_LAST ?= 0
 RESET_FRAMES_SEED ?= 1
 RESET_FRAMES_TIMEOUT ?= 300
 RESET_FRAMES_DIR := build/reset_frames/$(LEVEL)
-RESET_FRAMES_RUNS := minimum_write minimum_alone long_write long_alone
-RESET_FRAMES_CASES := $(if $(filter 0,$(RESET_SHIFT)),tests/cases/cfg_reset,build/reset_frames/shift$(RESET_SHIFT))
+RESET_FRAMES_RUNS := minimum_write minimum_alone long_write long_alone minimum_end long_end
+RESET_FRAMES_MOVED := $(filter-out 0,$(RESET_SHIFT) $(RESET_SHIFT_LAST))
+RESET_FRAMES_CASES := $(if $(RESET_FRAMES_MOVED),build/reset_frames/shift$(RESET_SHIFT)_last$(RESET_SHIFT_LAST),tests/cases/cfg_reset)
 RESET_FRAMES_MODELS := tb/unit/top/fakeram_256x64.sv tb/unit/top/fakeram7_256x32.sv
 RESET_FRAMES_SOURCES = -f $(RTL_LIST) $(addprefix -v ,$(UNIT_TOP_CELLS)) $(RESET_FRAMES_MODELS) tb/cfg_reset_tb.sv
 
 reset-frames:
 	@mkdir -p $(RESET_FRAMES_DIR)
-	@if [ "$(RESET_SHIFT)" != 0 ]; then \
-	  python3 tests/gen_reset_cases.py --out $(RESET_FRAMES_CASES) --shift $(RESET_SHIFT) || exit 1; fi
+	@if [ -n "$(RESET_FRAMES_MOVED)" ]; then \
+	  python3 tests/gen_reset_cases.py --out $(RESET_FRAMES_CASES) --shift $(RESET_SHIFT) \
+	    --shift-last $(RESET_SHIFT_LAST) || exit 1; fi
 	@for file in $(RTL_LIST) $(RTL) $(UNIT_TOP_CELLS) $(RESET_FRAMES_MODELS) tb/cfg_reset_tb.sv \
 	    $(RESET_FRAMES_CASES)/tables.hex $(foreach run,$(RESET_FRAMES_RUNS),$(RESET_FRAMES_CASES)/$(run).cmd \
 	    $(RESET_FRAMES_CASES)/$(run).pix); do \
 	  test -s $$file || { echo "reset-frames: $$file is missing or empty"; exit 1; }; \
 	done
+	@rm -f $(addprefix $(RESET_FRAMES_DIR)/,$(addsuffix .status,$(RESET_FRAMES_RUNS)))
+	@for run in $(RESET_FRAMES_RUNS); do \
+	  ( start=$$(date +%s); \
+	    timeout $(RESET_FRAMES_TIMEOUT) $(call reset_frames_simulate,DUT_TOP=$(TOP),$(RESET_FRAMES_SOURCES),\
+	      +test=$$run +cases=$(RESET_FRAMES_CASES)) > $(RESET_FRAMES_DIR)/$$run.log 2>&1; \
+	    echo "$$? $$(($$(date +%s) - start))" > $(RESET_FRAMES_DIR)/$$run.status ) & \
+	done; \
+	wait
 	@failed=""; \
 	for run in $(RESET_FRAMES_RUNS); do \
-	  log=$(RESET_FRAMES_DIR)/$$run.log; start=$$(date +%s); \
-	  timeout $(RESET_FRAMES_TIMEOUT) $(call reset_frames_simulate,DUT_TOP=$(TOP),$(RESET_FRAMES_SOURCES),\
-	    +test=$$run +cases=$(RESET_FRAMES_CASES)) > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q "^CFG RESET PASS $$run\$$" $$log; then \
-	    echo "$$run: passed in $$(($$(date +%s) - start)) s, see $$log"; \
+	  log=$(RESET_FRAMES_DIR)/$$run.log; status=""; seconds=""; \
+	  read status seconds < $(RESET_FRAMES_DIR)/$$run.status || status="unknown"; \
+	  if [ "$$status" = 0 ] && grep -q "^CFG RESET PASS $$run\$$" $$log; then \
+	    echo "$$run: passed in $$seconds s, see $$log"; \
 	  else \
 	    grep -E '^(ERROR|calendar|pulse)' $$log | head -n 40; grep -E '^(R1 - F|CFG RESET)' $$log; \
-	    if [ $$status -eq 124 ]; then echo "$$run: stopped after $(RESET_FRAMES_TIMEOUT) s"; fi; \
+	    if [ "$$status" = 124 ]; then echo "$$run: stopped after $(RESET_FRAMES_TIMEOUT) s"; fi; \
 	    echo "$$run: FAILED (exit $$status), see $$log"; failed="$$failed $$run"; \
 	  fi; \
 	done; \
