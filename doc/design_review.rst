@@ -77,17 +77,18 @@ E1     medium    A tuser pixel that cuts a frame short is accepted     The inter
                  acceptance. A write landing in between applied to                                                           last cycles of the wait are not timed
                  that frame, where the specification's words gave the
                  next.
-E2     low       A frame starting at R1, the first edge at which a     The specification says a frame starting at R1 or      not covered: no bench run starts a frame
-                 configuration reset acts, keeps the old FRAME_LINES;  earlier keeps the old value.                          inside a configuration reset
-                 the specification implied 2160.
+E2     low       A frame starting at R1, the first edge at which a     The specification says a frame starting at R1 or      ``make reset-frames`` on both levels (run
+                 configuration reset acts, keeps the old FRAME_LINES;  earlier keeps the old value. The interface            ``reset-frames-1``): R1 - F from -4 to +4
+                 the specification implied 2160.                       specification gives where R1 and Rk fall against      and Rk - F from -2 to +2, minimum and
+                                                                       the pin (release 1.4.1).                              longer pulse, with and without a write
 E3     low       STATUS[0] was said to read 0 from the cycle after     The interface specification gives the sampling edge   bench test=frames: STATUS reads whose
                  the cut starts, but no rule said when a read samples  of a read and when STATUS[0] reads 0.                 rvalid rises 1 and 2 cycles after a cut
                  a clk register; a read whose rvalid rises one cycle                                                         starts
                  after the start returns 1.
-E4     low       The model applies a configuration reset at one        None to the design. The case generator keeps frame    not covered
-                 stream position, so it cannot express a frame that    starts out of configuration resets.
-                 starts at R1-1 or R1 (old value, cut, next frame cut
-                 as well).
+E4     low       The model applies a configuration reset at one        None to the design. The model takes the reset by its  model tests of the timed reset (``make
+                 stream position, so it cannot express a frame that    first and last edges, R1 and Rk, and applies the      model-test``); ``make reset-frames`` (run
+                 starts at R1-1 or R1 (old value, cut, next frame cut  rule to each frame start by its admission cycle       ``reset-frames-1``)
+                 as well).                                             (release 1.4.1).
 E5     low       The two flops of the 1.1 change are spare flops       None, since joining a chain would change its length   make scan-shift: the 16 chains unchanged
                  outside the scan chains, so scan can neither set nor  and the scan description. The specification and the   (release 1.1); chain 6 holds both flops
                  observe them and the gates behind them are untested.  README list it. Release 1.2 builds both flops from    (release 1.2)

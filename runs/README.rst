@@ -57,6 +57,7 @@ signoff-12/e3   6c35901  sign-off, PASS  +27.9     0         +9.6       n/a     
 release-1.4     cbbf35c  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `release-1.4 <release-1.4.rst>`_
 release-1.4/e3  cbbf35c  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `release-1.4 <release-1.4.rst>`_
 hold-e3-1       5b17e2c  timing only     +27.9     0         +9.6       n/a       not run  13,282      `hold-e3-1 <hold-e3-1.rst>`_
+reset-frames-1  66394b0  RTL bench       n/a       n/a       n/a        n/a       n/a      n/a         `reset-frames-1 <reset-frames-1.rst>`_
 ==============  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -96,5 +97,7 @@ The ``hold-e3-1`` row times the derivative's release 1.4 layout, as
 ``signoff-12`` built it, with sign-off's slack check alone, to compare the
 flow's hold per endpoint with sign-off's.
 
-Run record ``unit-1`` brought the unit benches back and has no row, since it
-ran no layout.
+The ``reset-frames-1`` row runs the configuration reset testbench on both
+levels' RTL. Run records ``unit-1``, which brought the unit benches back, and
+``engine-count-1``, which stops elaboration at other engine counts, have no
+row, since they ran no layout.
