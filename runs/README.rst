@@ -58,6 +58,8 @@ release-1.4     cbbf35c  sign-off, PASS  +10.4     0         +10.6      n/a     
 release-1.4/e3  cbbf35c  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `release-1.4 <release-1.4.rst>`_
 hold-e3-1       5b17e2c  timing only     +27.9     0         +9.6       n/a       not run  13,282      `hold-e3-1 <hold-e3-1.rst>`_
 reset-frames-1  66394b0  RTL bench       n/a       n/a       n/a        n/a       n/a      n/a         `reset-frames-1 <reset-frames-1.rst>`_
+signoff-13      66394b0  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `signoff-13 <signoff-13.rst>`_
+signoff-13/e3   66394b0  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-13 <signoff-13.rst>`_
 ==============  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
