@@ -37,7 +37,12 @@
 #   make release-1.3       release 1.3, the part before the derivative, rebuilt from its own commit
 #   make power-groups      power at the workload by group, both grades (RECOVERY_ROOT names the tree)
 #   make hold-buffers      hold buffers by mode and class of endpoint, with the skew of their paths
-#   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's
+#   make hold-correlation  hold per endpoint at FF, the flow's timing against sign-off's,
+#                    and whether the flow's hold target leaves 6 ps at sign-off
+#   make signoff-hold-correlation  the same against make signoff's sign-off run
+#   make cell-ratios the delay of the cells beside the SRAM pins at SS and FF against TT
+#   make sram-budget the SRAM figures with which every configuration of the level
+#                    still meets, against those that the integration notes state
 #   make picture     picture of the placed layout
 #   make cases       test cases of the part, of the three-engine derivative and
 #                    of the configuration reset bench
@@ -118,6 +123,7 @@ HANDOFF_INPUTS := $(BUILD)/final.odb $(VIEWS) $(MODE_SDC) flow/handoff.tcl flow/
   stall-broadcast check-final clock-insertion useful-skew picture final-picture readme-picture model-test \
   unit unit-cordic unit-cordic-sweep unit-compress unit-engine unit-stats unit-stats-long unit-top unit-top-e3 \
   verify bench-cases release-1.1 release-1.2 release-1.3 power-groups hold-buffers hold-correlation synth-area recovery-targets ci clean FORCE \
+  signoff-hold-correlation cell-ratios sram-sessions sram-budget \
   derive-check cases cases-check case-files verify-e3 engine-count release-sums release-1.4-files \
   reset-frames
 .DEFAULT_GOAL := place
@@ -366,8 +372,15 @@ hold-buffers: $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_buffers_$(mode).
 	  status=$$?; cat $(RECOVERY_OUT)/hold_buffers.rpt; exit $$status
 
 # The flow's hold per endpoint against sign-off's, at the grade whose clocks
-# the flow reads
+# the flow reads. HOLD_SIGNOFF_RUN names the sign-off run to compare with:
+# by default a slack run of its own, and in make signoff the full run of that
+# grade. The comparison fails where the flow's repair target, less the most
+# by which the flow reads an endpoint under 20 ps better than sign-off, leaves
+# less than the 6 ps of hold that sign-off must keep at FF.
 HOLD_GRADE := $(LAYOUT_GRADE)
+HOLD_SIGNOFF_RUN ?= $(RECOVERY_OUT)/slack_$(HOLD_GRADE)
+HOLD_TARGET := $(shell echo 'source flow/hold_plan.tcl; puts $$hold_target' | tclsh)
+HOLD_KEEP := 6
 
 $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json: $(RECOVERY_BUILD)/final.def
 	@mkdir -p $(RECOVERY_OUT)
@@ -376,16 +389,75 @@ $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json: $(RECOVERY_BUILD)/final.def
 	  --out $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE) > $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE).log 2>&1 \
 	  || { tail -30 $(CURDIR)/$(RECOVERY_OUT)/slack_$(HOLD_GRADE).log; exit 1; }
 
-hold-correlation: $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/report.json \
+hold-correlation: $(HOLD_SIGNOFF_RUN)/report.json \
     $(foreach mode,$(HOLD_MODES),$(RECOVERY_OUT)/hold_endpoints_$(mode).tsv)
+	@test -n "$(HOLD_TARGET)" || { echo "FAIL  no hold target in flow/hold_plan.tcl"; exit 1; }
 	@status=0; \
 	for mode in $(HOLD_MODES); do \
 	  python3 scripts/hold_correlation.py $(RECOVERY_OUT)/hold_endpoints_$$mode.tsv \
-	    $(RECOVERY_OUT)/slack_$(HOLD_GRADE)/timing/$$mode/FF/sta.tsv --label "$$mode, $(HOLD_GRADE)" \
+	    $(HOLD_SIGNOFF_RUN)/timing/$$mode/FF/sta.tsv --label "$$mode, $(HOLD_GRADE)" \
+	    --repair-target $(HOLD_TARGET) --keep $(HOLD_KEEP) \
 	    > $(RECOVERY_OUT)/hold_correlation_$$mode.rpt 2>&1 || status=1; \
 	  cat $(RECOVERY_OUT)/hold_correlation_$$mode.rpt; \
 	done; \
 	exit $$status
+
+# The same on this checkout's layout against the sign-off run that make
+# signoff made of the grade whose clocks the flow reads
+signoff-hold-correlation:
+	@test -f build/signoff/$(HOLD_GRADE)/report.json || \
+	  { echo "FAIL  build/signoff/$(HOLD_GRADE)/report.json is missing: the sign-off run of $(HOLD_GRADE) comes first"; exit 1; }
+	@$(MAKE) --no-print-directory hold-correlation RECOVERY_ROOT=. RECOVERY_NAME=$(LEVEL) \
+	  HOLD_SIGNOFF_RUN=build/signoff/$(HOLD_GRADE)
+
+# The delay of the cells beside the SRAM pins at SS and FF against TT
+cell-ratios:
+	@python3 scripts/cell_ratios.py $(shell echo 'source flow/platform.tcl; puts $$lib_dir' | tclsh)
+
+# SRAM budget: the worst slack at each group of SRAM pins, for every
+# configuration of the level in every mode, at SS for setup and at FF for
+# hold, timed with sign-off's extraction (the SPEF of its run of that
+# configuration) and the configuration's constraints, and the macro figures
+# at which it reaches zero, each timed again at that figure. The derates
+# that the cells' corner ratios give (run sram-budget-1) are timed beside
+# them. The check fails where a budget comes out worse than the integration
+# notes state it (SRAM_NOTES), or where a table is missing, cut short or
+# has no path of a pin group.
+SRAM_BUDGET := $(BUILD)/sram_budget
+SRAM_SIGNOFF_DIR ?= build/signoff
+SRAM_NOTES ?= doc/integration.rst
+SRAM_MODES := func shift capture
+SRAM_RATIOS_SS := 1.3 1.4 1.5
+SRAM_RATIOS_FF := 0.7 0.75 0.8
+SRAM_BUDGET_JOBS ?= 6
+sram_sdc = $(if $(filter func,$(2)),$(CLOCKS_$(1)) $(FUNC_SDC),$(if $(filter shift,$(2)),$(SHIFT_SDC),$(CAPTURE_SDC)))
+
+define sram_session
+$(SRAM_BUDGET)/$(1)/$(2)_$(3).tsv: $(BUILD)/final.def $(SRAM_SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
+    scripts/report_sram_budget.tcl $(call sram_sdc,$(1),$(2))
+	@mkdir -p $$(@D)
+	@echo "sram budget $(1) $(2) $(3): see $$(@D)/$(2)_$(3).log"
+	@LAYOUT_DEF=$(BUILD)/final.def BUDGET_SPEF=$(SRAM_SIGNOFF_DIR)/$(1)/parasitics/$(3).spef BUDGET_CORNER=$(3) \
+	  BUDGET_SDC="$(call sram_sdc,$(1),$(2))" BUDGET_RATIOS="$(SRAM_RATIOS_$(3))" BUDGET_REPORT=$$@.new \
+	  BUDGET_LIBERTY=$$(@D)/$(2)_$(3)_liberty \
+	  openroad -no_splash -exit scripts/report_sram_budget.tcl > $$(@D)/$(2)_$(3).log 2>&1 \
+	  || { tail -30 $$(@D)/$(2)_$(3).log; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(SRAM_MODES),$(foreach corner,SS FF,\
+  $(eval $(call sram_session,$(grade),$(mode),$(corner))))))
+SRAM_SESSIONS := $(foreach grade,$(GRADES),$(foreach mode,$(SRAM_MODES),$(foreach corner,SS FF,\
+  $(SRAM_BUDGET)/$(grade)/$(mode)_$(corner).tsv)))
+
+$(SRAM_SIGNOFF_DIR)/%.spef:
+	@echo "FAIL  $@ is missing: a sign-off run of the configuration (make signoff) extracts it"; exit 1
+
+sram-sessions: $(SRAM_SESSIONS)
+
+sram-budget:
+	@$(MAKE) --no-print-directory -j$(SRAM_BUDGET_JOBS) sram-sessions
+	@python3 scripts/sram_budget.py $(SRAM_BUDGET) --configurations $(GRADES) --modes $(SRAM_MODES) \
+	  --notes $(SRAM_NOTES) > $(BUILD)/sram_budget.rpt 2>&1; status=$$?; cat $(BUILD)/sram_budget.rpt; exit $$status
 
 # Netlists of earlier releases, each synthesized at its own commit in a folder
 # of its own, for the area comparison
@@ -547,9 +619,9 @@ SCAN_BENCH_vence_gmc_e3 := scan_shift_e3_tb
 XCHECK_BENCH = $(XCHECK_BENCH_$(LEVEL))
 SCAN_BENCH = $(SCAN_BENCH_$(LEVEL))
 SIGNOFF_CHECKS_vence_gmc := check-floorplan stall-broadcast check-final clock-insertion useful-skew \
-  recovery-targets xcheck scan-shift engine-count reset-frames
+  recovery-targets xcheck scan-shift engine-count reset-frames sram-budget signoff-hold-correlation
 SIGNOFF_CHECKS_vence_gmc_e3 := check-floorplan stall-broadcast check-final clock-insertion hold-cells \
-  signoff-power xcheck scan-shift engine-count reset-frames
+  signoff-power xcheck scan-shift engine-count reset-frames sram-budget signoff-hold-correlation
 
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record
 # after a change that moves the recorded figures.

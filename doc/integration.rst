@@ -410,10 +410,86 @@ polarity is inverting, and the first bit shifted in ends in the last flop. A
 value c captured in the flop at position p leaves ``scan_out`` as c, inverted
 once for the flop's total polarity and once more for the chain's.
 
+Memories
+========
+
+Each engine lane has two table banks (``fakeram_256x64``) and the statistics
+unit has two (``fakeram7_256x32``), so the part carries ten macros and the
+derivative eight. The kit gives these macros one typical view, with
+218 ps from the clock to the read data and 50 ps of setup and of hold at
+every input pin, and the same view is read at every corner. The constraints
+derate it by 10%: 239.8 ps from the clock and 55 ps of setup at SS (late),
+196.2 ps from the clock and 55 ps of hold at FF (early). A chip team with
+real memories needs to know how far their figures may move from these before
+the released layout stops meeting, so we measured that on each
+configuration's released routed database.
+
+The table gives, for each configuration and macro, the largest clock to
+output and the largest setup requirement at SS, the largest hold requirement
+at FF, and the smallest clock to output at FF with which every path at the
+macro's pins still meets, in ps. Each figure is the derated view plus the
+worst slack of its pin group over the modes ``func``, ``shift`` and
+``capture``, rounded to the safe side, with sign-off's extraction and the
+configuration's own constraints. Timed again with the macro derated to each
+figure, the pin group that sets it comes out within 1 ps of zero. The figures
+are the block's requirement on each memory at the stated corner, as the
+block sees it at the macro's pins, with the clock tree and wires of the
+release.
+
+==================  ===================  ==================  ========  =======  ==================
+configuration       macro                clock to output SS  setup SS  hold FF  clock to output FF
+==================  ===================  ==================  ========  =======  ==================
+``vence_gmc``       ``fakeram_256x64``   804                 348       73       73
+``vence_gmc``       ``fakeram7_256x32``  853                 542       77       43
+``vence_gmc_fast``  ``fakeram_256x64``   715                 259       73       73
+``vence_gmc_fast``  ``fakeram7_256x32``  764                 453       77       43
+``vence_gmc_e3``    ``fakeram_256x64``   779                 274       75       68
+``vence_gmc_e3``    ``fakeram7_256x32``  873                 534       72       61
+==================  ===================  ==================  ========  =======  ==================
+
+Clock to output at SS, setup at SS and hold at FF are upper bounds, and
+clock to output at FF is a lower bound. ``make sram-budget`` measures the
+table again on a layout and fails where a figure comes out worse than this
+table, so a later layout cannot give the chip less than it states. Every
+budget is set in ``func``. In the table banks, the clock to output at SS is
+set by the read data into a lane's read-data register, the setup by the
+stall from the east edge to the chip enable of lane 0's banks at the far west
+end, the hold by the broadcast write data into a bank, and the clock to
+output at FF by the read data into a bank's side register. In the statistics
+banks, every figure is set by the read data into the bank's read-data
+register or by the write data. Run ``sram-budget-1`` names each path.
+
+A memory that slows and speeds like the kit's cells would need the figures
+below. From TT to SS the flop's clock to output, inverters, buffers, a
+two-input NAND, the read-data select gate and the hold cell slow by 1.29 to
+1.49 times, in LVT and RVT, and from TT to FF they speed up by 0.71 to 0.78
+times (run ``sram-budget-1``).
+
+===============================  ============  ===============  ===================
+figure                           typical view  as timed         like the cells
+===============================  ============  ===============  ===================
+clock to output at SS            218           239.8            281 to 324
+setup at SS                      50            55               64 to 74
+hold at FF                       50            55               no ratio
+clock to output at FF            218           196.2            155 to 170
+===============================  ============  ===============  ===================
+
+Every budget covers what such a memory would need, so no configuration falls
+short at the kit's ratios. At SS with the macro derated by 1.5 on both its
+clock to output and its setup, the tightest group is the stall into lane 0's
+chip enables on ``vence_gmc_fast``, which keeps 184.4 ps. The smallest
+margin in the table is the hold at FF, which a memory may grow to 72 to
+77 ps, 1.45 to 1.55 times the view's 50 ps. The cells give no ratio for a
+hold requirement, since the flop's own hold check in the kit lies near zero
+and changes sign across its table, so a memory whose hold at FF is above the
+table's figure needs more delay on its data pins before the block can take
+it.
+
 Known limits
 ============
 
 The README lists the points that stay open. Those that touch the top are the
 IR drop, which must be redone with the chip's bump plan, the SRAM figures,
-which are estimates from typical-only views, and antennas, which ASAP7 has no
-rules for.
+which rest on typical-only views (section Memories gives what the layout
+allows the memories at SS and FF), and antennas, which ASAP7 has no rules
+for.

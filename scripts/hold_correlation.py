@@ -69,6 +69,9 @@ def main():
     parser.add_argument("flow", help="hold_endpoints_MODE.tsv of report_hold_paths.tcl")
     parser.add_argument("signoff", help="timing/MODE/FF/sta.tsv of a sign-off run")
     parser.add_argument("--label", default="")
+    parser.add_argument("--repair-target", type=float,
+                        help="the flow's hold repair target in ps; with --keep, the check fails when it leaves less")
+    parser.add_argument("--keep", type=float, help="hold in ps that sign-off must keep")
     arguments = parser.parse_args()
 
     flow = flow_slacks(Path(arguments.flow))
@@ -109,6 +112,7 @@ def main():
     # The repair acts only on endpoints near its target, so the difference
     # is also given by sign-off's slack.
     print(f"  {'sign-off hold (ps)':<20} {'endpoints':>9} {'median':>8} {'flow most optimistic':>22}  endpoint")
+    near = None
     for low, high in BANDS_PS:
         band = [(flow[pin] - signoff[pin], pin) for pin in flow
                 if (low is None or signoff[pin] >= low) and (high is None or signoff[pin] < high)]
@@ -117,10 +121,28 @@ def main():
             print(f"  {label:<20} {0:>9}")
             continue
         difference, pin = max(band)
+        if low is None:
+            near = (difference, pin, len(band))
         print(f"  {label:<20} {len(band):>9} {statistics.median(value for value, _ in band):>+8.2f} "
               f"{difference:>+22.2f}  {pin}")
     print(f"flow reads hold at most {max(values[-1], 0.0):.2f} ps better than sign-off")
-    return 0
+
+    # The repair leaves an endpoint at its target by the flow's timing, so
+    # sign-off keeps the target less the flow's most optimistic reading among
+    # the endpoints within reach of the repair.
+    if arguments.repair_target is None and arguments.keep is None:
+        return 0
+    if arguments.repair_target is None or arguments.keep is None:
+        fail("--repair-target and --keep go together")
+    if near is None:
+        fail(f"no endpoint under {BANDS_PS[0][1]:.0f} ps at sign-off, so the repair target is not measured")
+    difference, pin, count = near
+    left = arguments.repair_target - max(difference, 0.0)
+    verdict = "PASS" if left >= arguments.keep else "FAIL"
+    print(f"{verdict}  repair target {arguments.repair_target:.2f} ps less {max(difference, 0.0):.2f} ps "
+          f"(at {pin}, of {count} endpoints under {BANDS_PS[0][1]:.0f} ps) leaves {left:.2f} ps at sign-off, "
+          f"against {arguments.keep:.2f} ps")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
