@@ -114,9 +114,11 @@ S4     high      The ``cfg_clk`` to ``clk`` crossing keeps about       The cross
                  own divider paths (about 11 ps), so the top has no    slack that the integration notes give.
                  skew left between the two clocks.
 S5     high      The SRAM views are typical only with a 10% derate,    No logic moves into the stages next to the SRAM       sign-off, SRAM paths at SS (estimates);
-                 while the cells' SS to TT delay ratio is 1.3 to 1.5,  pins, and the engine loop is balanced between its     engine stages in the run record
-                 so a loop stage that moves logic next to the SRAM     other stages. SRAM figures stay marked as
-                 rests on an estimate as large as its deficit.         estimates.
+                 while the cells' SS to TT delay ratio is 1.3 to 1.5,  pins, and the engine loop is balanced between its     engine stages in the run record; the SRAM
+                 so a loop stage that moves logic next to the SRAM     other stages. SRAM figures stay marked as estimates.  budget at SS and FF per configuration,
+                 rests on an estimate as large as its deficit.         What the layout allows the memories at SS and FF is   ``make sram-budget`` in ``make signoff``
+                                                                       measured and stated as the block's requirement on     against the integration notes, section
+                                                                       them.                                                 Memories (run ``sram-budget-1``)
 S6     medium    ``scan_en`` to the scan-enable pins misses by 15 ps   The scan-enable tree is repaired by the layout        sign-off of ``vence_gmc_fast`` in
                  in ``func``, where it is timed like video in, and     against the 355 ps budget; no case analysis hides     ``func``: ``scan_en`` endpoints at SS
                  the plan had no fix for it.                           it.
@@ -169,8 +171,10 @@ A6     high      The useful-skew rule judged a register only as a      A registe
                  the launched path would fail again at 0.8 ns.
 A7     medium    Over every endpoint the flow reads hold up to 12.39   The difference is taken over the endpoints within     ``make hold-correlation`` (run
                  ps better than sign-off, mostly on endpoints with     reach of repair, those under 20 ps at sign-off,       ``recovery-1``); hold at FF in sign-off at
-                 over 100 ps of hold. Six ps plus that maximum would   where it is at most 5.05 ps.                          both grades
-                 raise the target above the old 12 ps.
+                 over 100 ps of hold. Six ps plus that maximum would   where it is at most 5.05 ps.                          both grades; ``make
+                 raise the target above the old 12 ps.                                                                       signoff-hold-correlation`` in ``make
+                                                                                                                             signoff`` on both levels (run
+                                                                                                                             ``hold-correlation-1``)
 A8     medium    Choosing delay cells by delay per um2 alone puts an   The repair is offered the four delay cells and picks  hold cells by master (run ``recovery-2``)
                  HB4xp67 (75 ps at SS) on an endpoint that is 10 ps    the smallest that covers each endpoint within its
                  short, where an HB1xp67 would do.                     setup slack. RVT is already among the flow's
