@@ -62,6 +62,12 @@ signoff-13        66394b0  sign-off, PASS  +10.4     0         +10.6      n/a   
 signoff-13/e3     66394b0  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-13 <signoff-13.rst>`_
 release-1.4.1     2a37e7d  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `release-1.4.1 <release-1.4.1.rst>`_
 release-1.4.1/e3  2a37e7d  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `release-1.4.1 <release-1.4.1.rst>`_
+sram-budget-1     6e86689  timing only     +10.4     0         +10.6      n/a       not run  16,764      `sram-budget-1 <sram-budget-1.rst>`_
+sram-budget-1/e3  6e86689  timing only     +27.9     0         +9.6       n/a       not run  13,282      `sram-budget-1 <sram-budget-1.rst>`_
+hold-corr-1       6e86689  timing only     +10.4     0         +10.6      n/a       not run  16,764      `hold-correlation-1 <hold-correlation-1.rst>`_
+hold-corr-1/e3    6e86689  timing only     +27.9     0         +9.6       n/a       not run  13,282      `hold-correlation-1 <hold-correlation-1.rst>`_
+signoff-14        6e86689  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `signoff-14 <signoff-14.rst>`_
+signoff-14/e3     6e86689  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-14 <signoff-14.rst>`_
 ================  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -100,6 +106,11 @@ placeholder outline.
 The ``hold-e3-1`` row times the derivative's release 1.4 layout, as
 ``signoff-12`` built it, with sign-off's slack check alone, to compare the
 flow's hold per endpoint with sign-off's.
+
+The ``sram-budget-1`` and ``hold-corr-1`` rows (run record
+``hold-correlation-1``) time both levels' release 1.4 layouts, as
+``signoff-13`` built them, with sign-off's extraction and per-endpoint facts
+of that run; their slacks are sign-off's, at 0.8 ns for the part.
 
 The ``reset-frames-1`` row runs the configuration reset testbench on both
 levels' RTL. Run records ``unit-1``, which brought the unit benches back, and
