@@ -68,6 +68,8 @@ hold-corr-1       6e86689  timing only     +10.4     0         +10.6      n/a   
 hold-corr-1/e3    6e86689  timing only     +27.9     0         +9.6       n/a       not run  13,282      `hold-correlation-1 <hold-correlation-1.rst>`_
 signoff-14        6e86689  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `signoff-14 <signoff-14.rst>`_
 signoff-14/e3     6e86689  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-14 <signoff-14.rst>`_
+release-1.4.2     1f75d48  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `release-1.4.2 <release-1.4.2.rst>`_
+release-1.4.2/e3  1f75d48  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `release-1.4.2 <release-1.4.2.rst>`_
 ================  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
