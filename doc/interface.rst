@@ -66,7 +66,7 @@ acceptance to transfer, and sustained throughput is 0.8 pixels per cycle in
 the four-engine part and 0.6 in the three-engine derivative.
 
 ``s_axis_tready`` is low while ``rst_n`` is asserted or its reset pipeline is
-active, while a pixel with ``tuser`` waits for frame synchronization, while a
+active, while the ingress is held at a frame boundary (``STATUS[2]``), while a
 table window is open, and in the calendar's non-admitting positions, five of
 every 25 in the part and ten in the derivative.
 
@@ -77,7 +77,8 @@ The register file is on ``cfg_clk``. Registers are decoded by word address
 (``addr[11:2]``); ``addr[1:0]`` is ignored. Addresses not listed read as zero
 and ignore writes, with OKAY. Writes honour ``wstrb`` byte by byte. Reserved
 bits read as zero. Writes to read-only registers are ignored with OKAY. A row
-write refused with SLVERR leaves ``TABLE_ADDR`` unchanged. A read returns the
+write refused with SLVERR leaves ``TABLE_ADDR`` unchanged, and
+``TABLE_DATA_HI`` takes the written data as for any write. A read returns the
 register as it stood in the ``clk`` cycle before the edge at which
 ``s_axil_rvalid`` rises.
 
@@ -97,8 +98,10 @@ Exact timing of a ``FRAME_LINES`` write:
   That is the edge at which the pixel is accepted, or, if a stall holds it in
   the skid, the first edge after the stall. A pixel with ``tuser`` that cuts a
   frame short is accepted but held in the skid until its frame is released,
-  and it is admitted at the edge at which ``s_axis_tready`` rises again. A
-  write that takes effect while it waits applies to its frame.
+  and it is admitted at the first admitting calendar position after its
+  frame is released, where ``s_axis_tready`` rises again unless that pixel
+  completes a frame by itself. A write that takes effect while it waits
+  applies to its frame.
 * A frame that starts at the edge where the write takes effect, or earlier,
   samples the old value and is not a scene cut on account of the write. The
   write then applies to the next frame.
@@ -122,14 +125,23 @@ offset     name               access  reset          fields
 =========  =================  ======  =============  ==============================================
 0x000      ``ID``             RO      see below      block identifier
 0x004      ``STATUS``         RO      0              [0] previous-frame-valid, [1] ``clk`` domain in
-                                                     reset, [2] ingress held at a frame boundary
-                                                     (from a frame's last line, or from reset, until
-                                                     the next frame is released), [31:16] count of
-                                                     complete frames since ``rst_n`` (wraps)
+                                                     reset (1 in a read whose ``s_axil_rvalid`` rises
+                                                     at an edge at which ``rst_n`` acts), [2] ingress
+                                                     held at a frame boundary (from reset, from the
+                                                     admission of a frame's last pixel or the
+                                                     acceptance of a ``tuser`` pixel that cuts it,
+                                                     and while a table request holds the ingress
+                                                     before a frame starts, until the next frame is
+                                                     released; 1 in a read whose ``s_axil_rvalid``
+                                                     rises two or more ``clk`` cycles after that
+                                                     admission or acceptance),
+                                                     [31:16] count of complete frames since
+                                                     ``rst_n`` (wraps)
 0x008      ``TABLE_CTRL``     RW      0              [0] REQUEST (write 1 to request a window; reads
-                                                     1 until the window opens), [1] OPEN (RO),
-                                                     [2] COMMIT (write 1 to close an open window;
-                                                     reads 0)
+                                                     1 until one ``cfg_clk`` cycle after the window
+                                                     opens, so one read can return REQUEST and OPEN
+                                                     both set), [1] OPEN (RO), [2] COMMIT (write 1 to
+                                                     close an open window; reads 0)
 0x00C      ``FOCUS``          RW      2048           [11:0] focus lightness If
 0x010      ``FRAME_LINES``    RW      2160           [11:0] lines in a complete frame
 0x014      ``STRENGTH_INIT``  RW      128            [7:0] strength of every sector after ``rst_n``
@@ -153,10 +165,12 @@ to it are ignored, and every other register behaves the same in both parts.
 
 ``STRENGTH[n]`` reads ``STRENGTH_INIT`` in every byte after ``rst_n`` until the
 first frame's update becomes active. A new set becomes active after any table
-window has closed and before the ingress releases the next frame, so once
-``STATUS[2]`` reads 0 ``STRENGTH`` reads the set that the next frame uses. ``FRAME_DIFF``, ``EXCESS`` and
-``STRENGTH`` are each updated in one ``clk`` cycle, so every read returns one
-frame's value, but two reads can straddle an update. Read ``STATUS[31:16]``
+window has closed (for a request that meets the release of a held frame, see
+Where requests meet) and before the ingress releases the next frame, so once
+``STATUS[2]`` reads 0 ``STRENGTH`` reads the set that the next frame uses.
+``FRAME_DIFF``, ``EXCESS`` and ``STRENGTH`` are each updated in one ``clk``
+cycle, so every read returns one frame's value, but two reads can straddle an
+update. Read ``STATUS[31:16]``
 before and after to tell.
 
 Where requests meet
@@ -178,9 +192,9 @@ Table row write with no window open             Dropped, answered SLVERR. The ta
 Table row write in a window                     Written to every lane before ``bvalid``.
 Table window requested in mid-frame             Opens at the next frame boundary; the current
                                                 frame finishes on the old table.
-Strength update against a frame start           The ``tuser`` pixel waits until the update has
-                                                reached every lane; the new set is active from
-                                                that pixel on.
+Strength update against a frame start           The next frame's first pixel waits until the
+                                                update has reached every lane; the new set is
+                                                active from that pixel on.
 ``FOCUS`` or any filter register written in     Sampled at the end of the frame; the current
 mid-frame                                       frame is unaffected.
 ``FRAME_LINES`` written against a frame start   The frame samples the new value and is a scene
@@ -191,7 +205,14 @@ mid-frame                                       frame is unaffected.
 starts
 ``FRAME_LINES`` written in a table window       The frame that COMMIT releases is the scene cut.
 Statistics read against its update              Each register changes in one cycle; see above.
+Table window requested while a held frame is    A request that takes effect from 24 cycles
+released                                        before ``STATUS[2]`` falls until that frame's
+                                                first pixel is admitted opens the window before
+                                                that frame, with the new set already active, or
+                                                after that frame. The order is free.
 COMMIT with no window open                      Ignored.
+REQUEST written while a window is open          Ignored; with COMMIT in the same write, the
+                                                window closes.
 ==============================================  ==================================================
 
 Clocks
@@ -220,8 +241,11 @@ The pixel path waits for the configuration domain only at a table window,
 which holds the next frame until COMMIT. Stop ``cfg_clk`` only while no window
 is requested or open.
 
-In test mode the configuration domain runs on ``clk``, ``cfg_clk`` is not used,
-and AXI4-Lite transfers are timed on ``clk``.
+In test mode the configuration domain runs on ``clk`` and every clock gate is
+open, for scan shift and capture, and ``cfg_clk`` is not used. An AXI4-Lite
+transfer then works only with the write address and data taken at one edge
+and ``s_axil_rready`` high when ``s_axil_rvalid`` rises, and the pixel path is
+not usable.
 
 Resets
 ======

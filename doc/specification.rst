@@ -315,22 +315,24 @@ specification (Registers).
 
 The new set (16 strengths and ``FOCUS``, sampled at the update) travels over
 the broadcast bus into each lane's shadow registers and becomes active when
-the next frame's ``tuser`` pixel is admitted. Frame N+1 therefore always uses
+the next frame's first pixel is admitted. Frame N+1 therefore always uses
 the set computed from frame N, and the output depends on the input stream and
 the register values alone, not on timing.
 
 Frame synchronization
 =====================
 
-A pixel with ``tuser`` is admitted only when
+The first pixel of a frame, with or without ``tuser``, is admitted only when
 
 1. every earlier pixel has left the lanes and passed the statistics unit,
 2. the strength update of a complete previous frame has reached every lane,
-3. no table window is requested or open.
+3. no table window is requested or open (a request that meets the release of
+   the held frame may open its window before or after that frame, see the
+   interface specification, Where requests meet).
 
 Until then the ingress holds it and ``s_axis_tready`` stays low. At 4K60 the
 vertical blanking hides this entirely. With no blanking the input waits about
-100 to 150 cycles per frame. A pixel with ``tuser`` held in this way counts as
+100 to 150 cycles per frame. A pixel held in this way counts as
 stalled for the latency figure.
 
 Table loading. The host sets ``TABLE_CTRL.REQUEST``. The window opens at the
@@ -340,7 +342,9 @@ pixels have drained. ``TABLE_CTRL.OPEN`` then reads 1 and no pixel is
 admitted until COMMIT. The host writes rows through ``TABLE_ADDR``,
 ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``; each row goes to the same bank and
 address of all four lanes. Writing ``TABLE_CTRL.COMMIT`` closes the window and
-releases the held frame, so every frame sees one whole table. A row write with
+releases the held frame, so every frame sees one whole table, unless a
+configuration reset closes the window first (interface specification,
+Resets). A row write with
 no window open is dropped and answered with SLVERR.
 
 Clocks, resets and modes
