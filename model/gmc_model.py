@@ -327,6 +327,7 @@ class Block:
         self.reset_window = None
         self.registers_held = False
         self.last_start = None
+        self.first_pending = True
         self.registers = dict(REGISTER_DEFAULTS)
         for name, value in (registers or {}).items():
             self.set_register(name, value)
@@ -345,6 +346,7 @@ class Block:
         # any write to FRAME_LINES makes the next frame a scene cut
         if name == "FRAME_LINES":
             self.lines_written = True
+        self._follow_registers()
 
     def configuration_reset(self, first=None, last=None):
         # Every register back to its reset value; counts as a FRAME_LINES write. Without
@@ -355,6 +357,7 @@ class Block:
         if first is None and last is None:
             self.registers = dict(REGISTER_DEFAULTS)
             self.lines_written = True
+            self._follow_registers()
             return
         if first is None or last is None or last < first:
             raise ModelError("a timed configuration reset needs R1 <= Rk")
@@ -376,6 +379,14 @@ class Block:
         if self.registers_held:
             self.registers = dict(REGISTER_DEFAULTS)
             self.registers_held = False
+            self._follow_registers()
+
+    def _follow_registers(self):
+        # From rst_n until the first frame starts, the set in use is FOCUS and STRENGTH_INIT
+        # as they stand. Only the update changes it after that.
+        if self.first_pending:
+            self.strengths = [self.registers["STRENGTH_INIT"]] * SECTORS
+            self.focus = self.registers["FOCUS"]
 
     def set_table(self, table):
         # a window requested in mid-frame opens at the frame's end
@@ -389,8 +400,8 @@ class Block:
             self.pending_table = None
 
     def reset(self):
-        self.strengths = [self.registers["STRENGTH_INIT"]] * SECTORS
-        self.focus = self.registers["FOCUS"]
+        self.first_pending = True
+        self._follow_registers()
         self.prev_valid = False
         self.in_frame = False
         self._apply_table()
@@ -420,6 +431,8 @@ class Block:
         if self.lines_written:
             self.prev_valid = False
             self.lines_written = False
+        self._follow_registers()
+        self.first_pending = False
         self.frame_lines = self.registers["FRAME_LINES"]
         self.frame_start = cycle
         if reset_after:

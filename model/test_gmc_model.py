@@ -447,3 +447,104 @@ def test_timed_configuration_reset_refuses_what_it_cannot_order(smooth):
     block.configuration_reset(1000, 1006)
     with pytest.raises(gmc.ModelError):
         timed_frame(block, 4, None)
+
+
+# Set of the first frame after reset
+
+
+def flat_table():
+    # cusp (2048, 400) and every boundary point 400, in both banks
+    cusp_row = gmc.Table.pack([2048, 400, 400, 400, 400])
+    other_row = gmc.Table.pack([400] * 5)
+    bank = [cusp_row if address % 8 == 0 else other_row for address in range(256)]
+    return gmc.Table(bank, bank)
+
+
+def test_first_frame_takes_registers_written_after_reset():
+    table = flat_table()
+    assert table.row(0, 0) == 0x0190190190190800
+    assert table.row(1, 1) == 0x0190190190190190
+
+    block = gmc.Block(table)
+    block.set_register("FRAME_LINES", 1)
+    block.set_register("FOCUS", 700)
+    block.set_register("STRENGTH_INIT", 20)
+    assert block.focus == 700 and block.strengths == [20] * 16
+
+    out, _, _ = block.push(0x050A58800, True, True)
+    assert out == 0x190923800
+    record = block.frames[-1]
+    assert record["focus_used"] == 700 and record["strengths_used"] == [20] * 16
+
+    # the set sampled at rst_n would have given this
+    assert gmc.pixel(0x050A58800, [128] * 16, 2048, table)[0] == 0x2D6993800
+
+
+def test_registers_after_first_frame_start_wait_for_update_or_reset(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 2, "EXCESS_SHIFT": 0})
+    block.set_register("FOCUS", 1500)
+    block.set_register("STRENGTH_INIT", 60)
+    saturated = gmc.join(2048, 4095, 2048)
+    block.push(saturated, True, False)
+
+    block.set_register("FOCUS", 2500)
+    block.set_register("STRENGTH_INIT", 200)
+    assert block.focus == 1500 and block.strengths == [60] * 16
+    for _ in range(3):
+        block.push(saturated, False, block.column == 1)
+    first = block.frames[-1]
+    assert first["complete"] and first["focus_used"] == 1500 and first["strengths_used"] == [60] * 16
+    assert first["focus_next"] == 2500
+    assert block.strengths == first["strengths_next"] != [200] * 16
+
+    frame(block, 2, 2, lambda x, y: saturated)
+    assert block.frames[-1]["focus_used"] == 2500
+
+    # STRENGTH_INIT counts again from the next rst_n
+    block.reset()
+    assert block.strengths == [200] * 16 and block.focus == 2500
+    block.set_register("STRENGTH_INIT", 9)
+    block.set_register("FOCUS", 800)
+    frame(block, 2, 2, lambda x, y: saturated)
+    assert block.frames[-1]["strengths_used"] == [9] * 16
+    assert block.frames[-1]["focus_used"] == 800
+
+
+def test_first_frame_cut_short_keeps_its_set(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 4})
+    block.set_register("STRENGTH_INIT", 33)
+    block.push(0, True, True)
+    block.set_register("STRENGTH_INIT", 44)
+    block.set_register("FOCUS", 1000)
+    block.push(0, True, True)
+    cut_short = block.frames[-1]
+    assert not cut_short["complete"] and cut_short["strengths_used"] == [33] * 16
+    assert block.strengths == [33] * 16 and block.focus == 2048
+    for _ in range(3):
+        block.push(0, False, True)
+    assert block.frames[-1]["strengths_used"] == [33] * 16
+    assert block.frames[-1]["focus_used"] == 2048
+
+
+def test_configuration_reset_before_first_frame(smooth):
+    block = gmc.Block(smooth, {"FRAME_LINES": 1})
+    frame(block, 1, 2)
+    block.set_register("FOCUS", 700)
+    block.set_register("STRENGTH_INIT", 20)
+    block.reset()
+    assert block.focus == 700 and block.strengths == [20] * 16
+
+    block.configuration_reset()
+    assert block.focus == 2048 and block.strengths == [128] * 16
+    block.set_register("FRAME_LINES", 1)
+    frame(block, 1, 2)
+    assert block.frames[-1]["focus_used"] == 2048
+    assert block.frames[-1]["strengths_used"] == [128] * 16
+
+    # after the first frame a configuration reset leaves the set alone until the update
+    block.set_register("STRENGTH_INIT", 20)
+    block.reset()
+    frame(block, 1, 2)
+    used = block.strengths
+    block.configuration_reset()
+    assert block.strengths == used and block.focus == block.frames[-1]["focus_next"]

@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from gmc_model import MAX12, SECTORS, Block, compress, cordic, halving_pass, join  # noqa: E402
+from gmc_model import MAX12, SECTORS, Block, Table, compress, cordic, halving_pass, join, pixel  # noqa: E402
 from tables import make_table  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -279,6 +279,7 @@ class Case:
         self.at(self.position if position is None else position, ("configuration",))
 
     def set_table(self, table_id, position=None):
+        # table_id is an index into TABLES or a Table of the case's own
         self.at(self.position if position is None else position, ("table", table_id))
 
     # AXI4-Lite
@@ -303,14 +304,15 @@ class Case:
         if address in MODEL_REGISTERS or address == ALPHA:
             self.at(self.position if position is None else position, ("register", address, value))
 
-    def timed_write(self, address, data, first, offset, strobe=0xF, waits=False):
+    def timed_write(self, address, data, first, offset, strobe=0xF, waits=False, lead=1):
         # Takes effect `offset` clk cycles before the held pixel `first` is accepted, so the
-        # model sees it before that pixel only if the frame starts at least one cycle later.
+        # model sees it before that pixel only if the offset is at least `lead`: one cycle for
+        # FRAME_LINES, more for FOCUS and STRENGTH_INIT before the first frame after rst_n.
         # A pixel that cuts a frame short waits in the skid, and its frame starts only when it
         # leaves, so a write in that wait comes before it. The bench checks that it does.
         self.command(TIMED_WRITE, first, data, address | strobe << 12 | (offset & 0xFF) << 16,
                      flags=int(waits))
-        self.note_write(address, data, strobe, first if offset >= 1 or waits else first + 1)
+        self.note_write(address, data, strobe, first if offset >= lead or waits else first + 1)
 
     def timed_status(self, name, first, offset):
         # STATUS read whose rvalid rises `offset` clk cycles before the held pixel `first` is
@@ -367,6 +369,10 @@ class Case:
     def snapshot(self, name, position):
         # model state just after the pixel at position has been pushed
         self.snapshot_points.setdefault(position, []).append(name)
+
+    def snapshot_now(self, name):
+        # model state after the actions so far, before the next pixel
+        self.at(self.position, ("snapshot", name))
 
     def check_readback(self, name, strengths=True, count=True, running=True):
         self.later(lambda case: case.readback(case.states[name], strengths, count, running))
@@ -460,7 +466,9 @@ class Case:
                 elif action[0] == "configuration":
                     model.configuration_reset()
                 elif action[0] == "table":
-                    model.set_table(TABLES[action[1]])
+                    model.set_table(TABLES[action[1]] if isinstance(action[1], int) else action[1])
+                elif action[0] == "snapshot":
+                    self.states[action[1]] = state()
                 elif action[0] == "register":
                     address, value = action[1:]
                     if address == ALPHA:
@@ -845,6 +853,279 @@ def table():
     return case
 
 
+def frame_results(case, name, position):
+    # Waits until the frame that ends at position has been counted and the next one released,
+    # then reads its statistics and the strength set that the next frame uses.
+    case.snapshot(name, position)
+    case.command(WAIT_OUT, position)
+    case.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16, 0xFFFF0004)])
+    case.check_readback(name, running=False)
+
+
+# First frame after rst_n
+
+MASK32 = 2**32 - 1
+
+# clk cycles by which a FOCUS or STRENGTH_INIT write must lead the first pixel's acceptance
+FIRST_FRAME_LEAD = 4
+
+
+def flat_table():
+    # cusp (2048, 400) and every boundary point 400, in both banks
+    cusp_row = Table.pack([2048, 400, 400, 400, 400])
+    other_row = Table.pack([400] * 5)
+    bank = [cusp_row if address % 8 == 0 else other_row for address in range(256)]
+    return Table(bank, bank)
+
+
+def write_table(case, table):
+    # row by row, for a table that tables.hex does not hold
+    case.write(TABLE_CTRL, 1)
+    case.poll(TABLE_CTRL, 0x2, 0x7)
+    case.write(TABLE_ADDR, 0)
+    for word in table.rows(0) + table.rows(1):
+        case.write(TABLE_DATA_LO, word & MASK32)
+        case.write(TABLE_DATA_HI, word >> 32)
+    case.read(TABLE_ADDR, 0)
+    case.write(TABLE_CTRL, 4)
+    case.poll(TABLE_CTRL, 0, 0x7)
+    case.set_table(table)
+
+
+def window_with_writes(case, table_id, writes):
+    # register writes while the window is open, so that the new set waits for COMMIT
+    case.write(TABLE_CTRL, 1)
+    case.poll(TABLE_CTRL, 0x2, 0x7)
+    case.command(ROWS, table_id, 0, 512, OKAY << 4)
+    for address, value in writes:
+        case.write(address, value)
+    case.write(TABLE_CTRL, 4)
+    case.poll(TABLE_CTRL, 0, 0x7)
+    case.set_table(table_id)
+
+
+def set_before_frame(case, name):
+    # The set goes out again 25 to 42 cycles after a change, or at COMMIT, so the read waits
+    # well past that.
+    case.command(WAIT_CYCLES, 100)
+    case.snapshot_now(name)
+    case.check_readback(name, running=False)
+
+
+def output_word(case, position):
+    return case.expected[position] & (2**36 - 1)
+
+
+def frame_differs(case, first, count, strengths, focus, table):
+    # whether the frame's pixels would come out otherwise under another set
+    for position in range(first, first + count):
+        if pixel(case.stimulus[position][0], strengths, focus, table)[0] != output_word(case, position):
+            return True
+    return False
+
+
+def require(condition, text):
+    if not condition:
+        raise ValueError("first_frame: " + text)
+
+
+def timed_first_frame(case, name, focus, strength, address, value, offset, table, seed):
+    # Each point starts from its own rst_n, and the set read just after it shows the
+    # STRENGTH_INIT that the point before left. FOCUS and STRENGTH_INIT are then written, and one
+    # of them once more at `offset` cycles before the first pixel is accepted.
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    set_before_frame(case, (name, "reset"))
+
+    case.write(FOCUS, focus)
+    case.write(STRENGTH_INIT, strength)
+    set_before_frame(case, (name, "before"))
+    first, count = case.frame(Scene(seed, 1900), 16, 2, hold=True)
+    case.timed_write(address, value, first, offset, lead=FIRST_FRAME_LEAD)
+    frame_results(case, (name, "first"), first + count - 1)
+    second, second_count = case.frame(Scene(seed + 1, 2100), 16, 2)
+    frame_results(case, (name, "second"), second + second_count - 1)
+
+    def check(case):
+        # the set of the rule, and pixels that tell it from the other outcome
+        record = case.states[(name, "first")]["last"]
+        old = focus if address == FOCUS else strength
+        taken, other = (value, old) if offset >= FIRST_FRAME_LEAD else (old, value)
+        if address == FOCUS:
+            expected = (taken, [strength] * SECTORS)
+            differs = frame_differs(case, first, count, expected[1], other, table)
+        else:
+            expected = (focus, [taken] * SECTORS)
+            differs = frame_differs(case, first, count, [other] * SECTORS, focus, table)
+        require((record["focus_used"], record["strengths_used"]) == expected,
+                "%r: the first frame does not take the set of the rule" % (name,))
+        require(differs, "%r: the first frame does not show whether the write was taken" % (name,))
+
+        # FOCUS that missed the first frame is taken at its update
+        if address == FOCUS and taken == old:
+            later = case.states[(name, "second")]["last"]
+            require(later["focus_used"] == value and
+                    frame_differs(case, second, second_count, later["strengths_used"], old, table),
+                    "%r: the second frame does not show FOCUS taken at the update" % (name,))
+        return []
+
+    case.later(check)
+
+
+def resend_point(case, name, delay, seed):
+    # FOCUS starts a resend, the frame waits at the hold, and STRENGTH_INIT lands in the resend
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    case.write(FOCUS, 1500)
+    case.write(STRENGTH_INIT, 60)
+    set_before_frame(case, (name, "before"))
+    if delay:
+        case.command(WAIT_CYCLES, delay)
+    case.write(FOCUS, 2500)
+    case.command(WAIT_CYCLES, 8)
+    first, count = case.frame(Scene(seed, 2000), 32, 2)
+    case.write(STRENGTH_INIT, 200, position=first)
+    frame_results(case, (name, "first"), first + count - 1)
+    return name, first, count
+
+
+def window_reset_point(case, name, delay, seed):
+    # The configuration reset also returns FRAME_LINES to 2160, so the frame stays open and its
+    # pixels are judged as they leave. rst_n at the next point ends it.
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    case.write(FOCUS, 3100)
+    case.write(STRENGTH_INIT, 230)
+    set_before_frame(case, (name, "before"))
+    case.write(TABLE_CTRL, 1)
+    case.poll(TABLE_CTRL, 0x2, 0x7)
+    first, count = case.frame(Scene(seed, 1900), 32, 1)
+    case.command(WAIT_CYCLES, 20 + delay)
+    case.pulse(CFG_RESET, RESET_MINIMUM)
+    case.configuration_reset(position=first)
+    case.command(WAIT_OUT, first + count - 1)
+    return name, first, count
+
+
+def first_frame_after_reset(case):
+    # From both resets with no frame since, as the regs run leaves the block
+    case.mode(READY_HIGH, ARRIVE_CONTINUOUS, LATENCY_ON)
+    case.start_model(0)
+
+    # The programming sequence after both resets: FRAME_LINES, FOCUS, STRENGTH_INIT and the
+    # filter, the table, then one pixel. The first frame takes the set as it stands when it starts.
+    flat = flat_table()
+    case.write(FRAME_LINES, 1)
+    case.write(FOCUS, 700)
+    case.write(STRENGTH_INIT, 20)
+    case.write(EXCESS_SHIFT, 0)
+    write_table(case, flat)
+    set_before_frame(case, "programmed")
+    case.read(STRENGTH, 0x14141414)
+    first, _ = case.pixels([0x050A58800], 1)
+    frame_results(case, "one pixel", first)
+
+    # The pixel's excess of 273 makes sector 0 a full 255 in the update, which the second frame
+    # shows in pixels of that sector. STRENGTH_INIT written after the first frame has started
+    # waits for rst_n and holds nothing.
+    case.write(STRENGTH_INIT, 99)
+    case.read(STATUS, 0, 0x4)
+    rng = random.Random(2400)
+    words = [join(rng.randrange(300, 3600), 2048 + chroma, 2048 + rng.randrange(chroma // 3))
+             for chroma in range(150, 1750, 50)]
+    second, second_count = case.pixels(words, len(words))
+    frame_results(case, "second", second + second_count - 1)
+
+    # rst_n, then a set written after it, with STRENGTH_INIT changed inside the table window. The
+    # FOCUS write holds the ingress while the set goes out again.
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    focus = case.rng.choice([value for value in range(600, 3500, 50) if value != 700])
+    strength = case.rng.choice([value for value in range(1, 255) if value not in (20, 99)])
+    case.write(FRAME_LINES, 4)
+    case.write(EXCESS_SHIFT, 8)
+    case.write(FOCUS, focus)
+    case.read(STATUS, 0x4, 0x4)
+    window_with_writes(case, 1, [(STRENGTH_INIT, strength)])
+    set_before_frame(case, "random")
+    random_first, random_count = case.frame(Scene(2401, 1900), 48, 4)
+    frame_results(case, "random first", random_first + random_count - 1)
+    first, count = case.frame(Scene(2402, 2100), 48, 4)
+    frame_results(case, "random second", first + count - 1)
+
+    # s_axil_aresetn after rst_n and before the first frame returns the set to 2048 and 128
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    case.write(FOCUS, 3100)
+    case.write(STRENGTH_INIT, 230)
+    case.pulse(CFG_RESET, RESET_MINIMUM)
+    case.configuration_reset()
+    case.write(FRAME_LINES, 2)
+    set_before_frame(case, "configuration")
+    configuration_first, configuration_count = case.frame(Scene(2403, 2000), 32, 2)
+    frame_results(case, "configuration first", configuration_first + configuration_count - 1)
+
+    # A write that lands while the set goes out again, with the frame's first pixel waiting at
+    # the hold, sends the set once more before the frame is released. s_axil_aresetn with a
+    # window open and the first pixel waiting closes the window, and the frame takes the reset
+    # values. Whether the pixel would reach the lanes at the release depends on the calendar
+    # position there, so each case runs at four positions.
+    resend_frames = []
+    for number, delay in enumerate((0, 2, 6, 10)):
+        resend_frames.append(resend_point(case, ("resend", number), delay, 2404 + number))
+    window_frames = []
+    for number, delay in enumerate((0, 2, 6, 10)):
+        window_frames.append(window_reset_point(case, ("window reset", number), delay, 2420 + number))
+    case.write(FRAME_LINES, 2)
+
+    # Writes just inside the rule's boundary, which the first frame must not take. A write at
+    # the lead itself makes the ingress hold and so moves the acceptance that the bench times it
+    # against, so the side that is taken is shown by the writes well before the frame above.
+    case.write(EXCESS_SHIFT, 8)
+    points = [(1200, 40, FOCUS, 2900, FIRST_FRAME_LEAD - 1),
+              (2900, 40, FOCUS, 1200, FIRST_FRAME_LEAD - 2),
+              (1200, 10, STRENGTH_INIT, 240, FIRST_FRAME_LEAD - 1),
+              (1200, 240, STRENGTH_INIT, 10, FIRST_FRAME_LEAD - 2)]
+    for number, point in enumerate(points):
+        timed_first_frame(case, ("boundary", number), *point, TABLES[1], 2410 + 2 * number)
+
+    # the last point's STRENGTH_INIT comes into use at the next rst_n
+    case.pulse(CLK_RESET, RESET_MINIMUM)
+    case.model_reset()
+    set_before_frame(case, "last reset")
+
+    # Every frame above must tell the set of the rule from the one sampled at rst_n, and the
+    # frame after the configuration reset from the values written before it as well.
+    def check(case):
+        require(case.states["programmed"]["strengths"] == [20] * SECTORS,
+                "STRENGTH_INIT 20 is not the set before the frame")
+        require(output_word(case, 0) == 0x190923800, "the pixel leaves as 0x%09x" % output_word(case, 0))
+        require(case.states["configuration"]["strengths"] == [128] * SECTORS,
+                "the configuration reset does not give strength 128")
+        for name, _, _ in resend_frames:
+            record = case.states[(name, "first")]["last"]
+            require((record["focus_used"], record["strengths_used"]) == (2500, [200] * SECTORS),
+                    "%r does not take the write in the resend" % (name,))
+        require(case.states["last reset"]["strengths"] == [10] * SECTORS,
+                "rst_n does not load the last STRENGTH_INIT")
+        frames = [("the second frame", second, second_count, 20, 700, flat),
+                  ("the frame after rst_n", random_first, random_count, 99, 700, TABLES[1]),
+                  ("the frame after the configuration reset", configuration_first, configuration_count,
+                   strength, focus, TABLES[1]),
+                  ("the frame after the configuration reset", configuration_first, configuration_count,
+                   230, 3100, TABLES[1])]
+        frames += [("%r" % (name,), start, length, 60, 2500, TABLES[1])
+                   for name, start, length in resend_frames]
+        frames += [("%r" % (name,), start, length, 230, 3100, TABLES[1])
+                   for name, start, length in window_frames]
+        for text, start, length, other_strength, other_focus, table in frames:
+            require(frame_differs(case, start, length, [other_strength] * SECTORS, other_focus, table),
+                    "%s does not show its set" % text)
+        return []
+
+    case.later(check)
+
+
 def regs():
     case = Case("regs", 7)
     case.mode(READY_HIGH)
@@ -935,20 +1216,29 @@ def regs():
     case.command(RELEASE, CLK_RESET)
     case.poll(STATUS, 0, 0x3)
 
-    # STRENGTH_INIT takes effect at the next rst_n
+    # No frame has run since rst_n, so STRENGTH follows STRENGTH_INIT once the set has gone out
+    # again, and the next rst_n loads it as well
     case.write(STRENGTH_INIT, 0x37)
-    case.poll(STRENGTH, 0x80808080)
+    case.command(WAIT_CYCLES, 100)
+    for n in range(4):
+        case.read(STRENGTH + 4 * n, 0x37373737)
     case.pulse(CLK_RESET, 8)
     for n in range(4):
         case.poll(STRENGTH + 4 * n, 0x37373737)
 
-    # s_axil_aresetn returns every register to its reset value
+    # s_axil_aresetn returns every register to its reset value, and STRENGTH_INIT's applies
+    # before the first frame
     case.write(FOCUS, 0x123)
     case.write(ALPHA, 0x1111)
     case.pulse(CFG_RESET, 8)
     for address in [ID, TABLE_CTRL] + sorted(WRITABLE_MASKS):
         case.read(address, RESET_VALUES[address])
-    case.read(STRENGTH, 0x37373737)
+    case.command(WAIT_CYCLES, 100)
+    for n in range(4):
+        case.read(STRENGTH + 4 * n, 0x80808080)
+
+    # the first frame after rst_n, with the model started here
+    first_frame_after_reset(case)
     return case
 
 

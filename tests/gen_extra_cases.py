@@ -5,20 +5,11 @@ import random
 
 import gen_cases
 from gen_cases import (ALPHA, ARRIVE_CONTINUOUS, CLK_RESET, CUT_LEVEL, DIFF_GATE, EXCESS_SHIFT, FOCUS,
-                       FRAME_LINES, LATENCY_ON, POLL, QUEUE, READY_HIGH, RESET_MINIMUM, STATUS, STRENGTH_INIT,
-                       TABLES, WAIT_OUT, Case, Scene, boundary_t, setup)
+                       FRAME_LINES, LATENCY_ON, QUEUE, READY_HIGH, RESET_MINIMUM, STRENGTH_INIT, TABLES, Case,
+                       Scene, boundary_t, frame_results, setup)
 from gmc_model import MAX12, compress, cordic, join, strength_update
 
 MASK32 = 2**32 - 1
-
-
-def frame_results(case, name, position):
-    # Waits until the frame that ends at position has been counted and the next one released,
-    # then reads its statistics and the strength set that the next frame uses.
-    case.snapshot(name, position)
-    case.command(WAIT_OUT, position)
-    case.later(lambda case: [(POLL, STATUS, (case.states[name]["count"] & 0xFFFF) << 16, 0xFFFF0004)])
-    case.check_readback(name, running=False)
 
 
 def queue_lines(case, scene, widths, tuser=True):
