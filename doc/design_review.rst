@@ -21,7 +21,10 @@ the plan and worked its cases against the budgets of both grades before the
 layout changed. Rows D1 to D3 come from the review of the plan for the
 three-engine derivative of release 1.4, by a reviewer who had the
 requirements, the plan and the released sources, and rows F1 and F2 from
-reading release 1.3. Each failing case was worked by hand, and for E1 to E5 also
+reading release 1.3. Row G1 is a fault of release 1.4.2 found by following
+the programming sequence, and rows G2 to G4 come from the review of its
+mend, by a reviewer who had the requirements, the specification and the
+change and worked its cases in simulation of the RTL. Each failing case was worked by hand, and for E1 to E5 also
 in a short simulation of the RTL. The fixes are in the
 specification, and the last column names the test or run that covers each
 one.
@@ -210,4 +213,24 @@ F1     medium    The unit benches for the compressor and the engine    All five 
                  them locked.
 F2     low       The part's ``cfg_clk`` insertion at the port          None to the part. The derivative reports its own      ``make clock-insertion`` on the derivative
                  registers is 288.4 ps against the 300 ps limit.       insertion.                                            (run ``signoff-12``)
+G1     high      Following the programming sequence, FOCUS and         Until the first frame starts, a change of either      bench ``test=regs`` (first frame after
+                 STRENGTH_INIT written after rst_n never reached the   register holds the ingress when no pixel waits and    rst_n, writes 2 and 3 cycles before
+                 first frame: the controller sampled them in reset     sends the whole set again, sampled anew. A write      acceptance) at RTL and on both netlists of
+                 and sent that set at once, so every pixel of the      that takes effect four or more cycles before the      both levels; seen failing on release 1.4.2
+                 first frame after power-up was compressed toward      first pixel is accepted is used (interface            (run ``first-frame-1``)
+                 FOCUS 2048 at strength 128, and STRENGTH read         specification, Registers).
+                 0x80808080.
+G2     high      A change that landed while the set was being sent,    At the end of the settle count a change found since   bench ``test=regs`` (a write in the resend
+                 with the first pixel waiting at the hold, reached     the sampling sends the set again instead of           at four calendar positions); seen failing
+                 the ingress only after its release, and the waiting   releasing the frame.                                  without the fix on both levels (run
+                 pixel was admitted with the old set in 20 of 25                                                             ``first-frame-1``)
+                 calendar positions (15 of 25 at three engines).
+G3     medium    A configuration reset with a window open before the   The fix of G2 covers it. The interface specification  bench ``test=regs`` (a reset in a window
+                 first frame closed the window one edge before the     counts such a reset as a write of both registers at   at four calendar positions); seen failing
+                 registers returned to 2048 and 128, so the frame      R1.                                                   without the fix on both levels (run
+                 took the values written before the reset.                                                                   ``first-frame-1``)
+G4     low       The figures first written for a write before the      The interface specification gives 42 cycles for the   simulation of the RTL (run
+                 first frame (STRENGTH readable 25 cycles later, a     read and up to about 50 for the hold when a set is    ``first-frame-1``); no bench read sits at
+                 hold of about 26 cycles) hold only when no set is     being sent.                                           that edge
+                 being sent at the time of the write.
 =====  ========  ====================================================  ====================================================  ==========================================

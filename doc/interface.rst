@@ -130,11 +130,11 @@ offset     name               access  reset          fields
                                                      held at a frame boundary (from reset, from the
                                                      admission of a frame's last pixel or the
                                                      acceptance of a ``tuser`` pixel that cuts it,
-                                                     and while a table request holds the ingress
-                                                     before a frame starts, until the next frame is
-                                                     released; 1 in a read whose ``s_axil_rvalid``
-                                                     rises two or more ``clk`` cycles after that
-                                                     admission or acceptance),
+                                                     and while a table request or a new first set
+                                                     holds the ingress before a frame starts, until
+                                                     the next frame is released; 1 in a read whose
+                                                     ``s_axil_rvalid`` rises two or more ``clk``
+                                                     cycles after that admission or acceptance),
                                                      [31:16] count of complete frames since
                                                      ``rst_n`` (wraps)
 0x008      ``TABLE_CTRL``     RW      0              [0] REQUEST (write 1 to request a window; reads
@@ -144,7 +144,7 @@ offset     name               access  reset          fields
                                                      close an open window; reads 0)
 0x00C      ``FOCUS``          RW      2048           [11:0] focus lightness If
 0x010      ``FRAME_LINES``    RW      2160           [11:0] lines in a complete frame
-0x014      ``STRENGTH_INIT``  RW      128            [7:0] strength of every sector after ``rst_n``
+0x014      ``STRENGTH_INIT``  RW      128            [7:0] strength of every sector in the first frame
 0x018      ``ALPHA``          RW      0x0000C020     [7:0] ALPHA_STILL, [15:8] ALPHA_MOTION
 0x01C      ``DIFF_GATE``      RW      0x00010000     block difference up to which ALPHA_STILL is used
 0x020      ``CUT_LEVEL``      RW      0x00100000     block difference above which a frame is a scene cut
@@ -163,9 +163,25 @@ offset     name               access  reset          fields
 0x474D4333 ("GMC3") in the three-engine derivative ``vence_gmc_e3``. Writes
 to it are ignored, and every other register behaves the same in both parts.
 
+The first frame after ``rst_n`` uses ``FOCUS``, and ``STRENGTH_INIT`` in every
+sector, as they stand when it starts. A write to either takes effect at the
+``cfg_clk`` edge at which ``s_axil_bvalid`` rises for it, and the first frame
+uses it if it takes effect four or more ``clk`` cycles before that frame's
+first pixel is accepted, and not if it takes effect later. A write that
+changes either register before the first frame holds the ingress
+(``STATUS[2]``) for about 26 cycles while the set is sent to the lanes again,
+or, with a table window open, from COMMIT on. A change that lands while the
+set is being sent (after ``rst_n``, after COMMIT, or after an earlier change)
+sends it once more before the ingress is released, which makes the hold up to
+about 50 cycles. Before the first frame a configuration reset counts as a
+write of both registers at R1 (see Resets).
+
 ``STRENGTH[n]`` reads ``STRENGTH_INIT`` in every byte after ``rst_n`` until the
-first frame's update becomes active. A new set becomes active after any table
-window has closed (for a request that meets the release of a held frame, see
+first frame's update becomes active. After a write to ``STRENGTH_INIT`` before
+the first frame with no window open, a read whose ``s_axil_rvalid`` rises 42
+or more ``clk`` cycles after the write takes effect returns the new value, or
+25 or more if no set is being sent when the write takes effect. A
+new set becomes active after any table window has closed (for a request that meets the release of a held frame, see
 Where requests meet) and before the ingress releases the next frame, so once
 ``STATUS[2]`` reads 0 ``STRENGTH`` reads the set that the next frame uses.
 ``FRAME_DIFF``, ``EXCESS`` and ``STRENGTH`` are each updated in one ``clk``
@@ -195,6 +211,10 @@ Table window requested in mid-frame             Opens at the next frame boundary
 Strength update against a frame start           The next frame's first pixel waits until the
                                                 update has reached every lane; the new set is
                                                 active from that pixel on.
+``FOCUS`` or ``STRENGTH_INIT`` written before   The first frame uses the new value if the write
+the first frame after ``rst_n``                 takes effect four or more ``clk`` cycles before
+                                                its first pixel is accepted, and the old one
+                                                otherwise (see Registers).
 ``FOCUS`` or any filter register written in     Sampled at the end of the frame; the current
 mid-frame                                       frame is unaffected.
 ``FRAME_LINES`` written against a frame start   The frame samples the new value and is a scene
@@ -255,9 +275,10 @@ reset                  min. length    effect
 =====================  =============  ===================================================================
 ``rst_n``              8 ``clk``      Empties the pixel path and both skids, clears the statistics and
                                       previous-frame-valid, sets every strength to ``STRENGTH_INIT``, and
-                                      returns the frame sequencing to "no frame started". Registers,
-                                      tables and ``cfg_clk`` logic are untouched. An open table window
-                                      closes. The reset acts three cycles after the pin is sampled
+                                      returns the frame sequencing to "no frame started". The first
+                                      frame after it takes ``FOCUS`` and ``STRENGTH_INIT`` as they stand
+                                      when it starts (see Registers). Registers, tables and ``cfg_clk``
+                                      logic are untouched. An open table window closes. The reset acts three cycles after the pin is sampled
                                       low; a pixel accepted before that is part of the path that is
                                       emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
                                       edge at which it acts until three cycles after release. A table row
@@ -273,7 +294,8 @@ reset                  min. length    effect
                                       third after the last. The pixel path runs on; values already
                                       sampled for the current frame stay in use. An open table window
                                       closes as if committed. It counts as a write to ``FRAME_LINES``
-                                      (see Registers).
+                                      (see Registers), and before the first frame after ``rst_n`` as a
+                                      write of ``FOCUS`` and ``STRENGTH_INIT`` at R1.
 both                   8 ``clk``      Both of the above.
 =====================  =============  ===================================================================
 

@@ -295,8 +295,19 @@ without a valid predecessor. ``FOCUS``, ``STRENGTH_INIT`` and the filter
 registers are read by the update, which runs between the frame's last pixel
 and the next frame's first; a write in that interval may or may not be seen
 by it (the order is free). A frame
-cut short updates nothing and leaves the strengths as they were. After
-``rst_n`` every sector's strength is ``STRENGTH_INIT``.
+cut short updates nothing and leaves the strengths as they were.
+
+The first frame after ``rst_n`` uses ``FOCUS``, and ``STRENGTH_INIT`` in every
+sector, as they stand when it starts: a write that takes effect four or more
+``clk`` cycles before its first pixel is accepted is used, and a later one is
+not. Until that frame starts, the controller compares both registers with
+the values that it last sampled for the set. On a change it holds the ingress
+as for a table request, when no pixel waits in it, and sends the whole set
+again with both registers sampled anew (about 26 cycles). With a table window
+open the set goes out when COMMIT closes it. A change found once the set has
+gone out sends it again before the ingress is released, since a pixel that
+waits at the hold would otherwise be admitted with the old set. The exact cycles are in the interface
+specification (Registers).
 
 A change of ``FRAME_LINES`` changes the number of block rows that a frame
 writes. After a raise, the first longer frame would compare rows that its
@@ -513,10 +524,11 @@ module                 change
 ``gmc_control``,       ``FRAME_DIFF``, which is as wide as the sum of 510 block levels gets.
 ``gmc_regs``           ``ALPHA`` keeps 16 flops, since its upper half always reads zero.
 ``gmc_control``        Clock gates on the active strengths (opened by ACTIVATE), the next
-                       strengths (one gate per sector, opened by its filter result), the
-                       excess issued next (sample or issue), the frame count, sampled focus,
-                       cut, alpha and shift (on the existing sample gate), the four filter
-                       stages and the broadcast word.
+                       strengths (one gate per sector, opened by its filter result or a new
+                       first set), the excess issued next (sample or issue), the frame count,
+                       cut, alpha and shift (on the existing sample gate), the sampled focus
+                       (sample or a new first set), the four filter stages and the broadcast
+                       word.
 ``gmc_stats``          Clock gates on the block column, line and block row (end of a run or
                        a partial row), the touched flags, the row write sequence and its word
                        address, the block difference and the excess full flags.

@@ -119,6 +119,7 @@ module gmc_control
   logic [4:0]  shift;
   logic [11:0] focus_sampled;
   logic        finishing_complete;
+  logic        resample;
 
   assign sample = (state == FINISH) & frame_done & finishing_complete;
 
@@ -156,15 +157,27 @@ module gmc_control
 
   always_ff @(posedge sample_clk) begin
     if (reset) begin
-      focus_sampled <= focus;
-      frame_count   <= 16'd0;
+      frame_count <= 16'd0;
     end else begin
-      cut           <= ~stats_prev_valid | greater(32'(stats_block_diff), cut_level);
-      alpha         <= greater(32'(stats_block_diff), diff_gate) ? alpha_motion : alpha_still;
-      shift         <= excess_shift;
-      focus_sampled <= focus;
-      frame_count   <= frame_count + 16'd1;
+      cut         <= ~stats_prev_valid | greater(32'(stats_block_diff), cut_level);
+      alpha       <= greater(32'(stats_block_diff), diff_gate) ? alpha_motion : alpha_still;
+      shift       <= excess_shift;
+      frame_count <= frame_count + 16'd1;
     end
+  end
+
+  // Focus of the next set, from the update or, before the first frame, from FOCUS itself
+  logic focus_clk;
+
+  gmc_clock_gate u_focus_gate (
+    .clk         (clk),
+    .enable      (reset | sample | resample),
+    .test_enable (test_enable),
+    .gated_clk   (focus_clk)
+  );
+
+  always_ff @(posedge focus_clk) begin
+    focus_sampled <= focus;
   end
 
   // Strength filter, one sector per cycle in five stages
@@ -290,13 +303,13 @@ module gmc_control
 
     gmc_clock_gate u_sector_gate (
       .clk         (clk),
-      .enable      (reset | (product_valid & (product_sector == 4'(s)))),
+      .enable      (reset | resample | (product_valid & (product_sector == 4'(s)))),
       .test_enable (test_enable),
       .gated_clk   (sector_clk)
     );
 
     always_ff @(posedge sector_clk) begin
-      if (reset) begin
+      if (reset || resample) begin
         sector_strength <= strength_init;
       end else begin
         sector_strength <= cut ? product_target : filtered;
@@ -339,15 +352,41 @@ module gmc_control
     end
   end
 
+  // Set before the first frame
+  // Until the first frame after reset starts, its set is FOCUS and STRENGTH_INIT as they stand.
+  // A change of either is registered as stale, which holds the ingress like a window request
+  // when no pixel waits, and the next broadcast samples both again and sends the whole set.
+  // While no frame has started the filter has not run, so every sector still holds the value
+  // that was sampled, and sector 0 stands for all of them.
+  logic first_pending;
+  logic stale;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_pending <= 1'b1;
+      stale         <= 1'b0;
+    end else begin
+      first_pending <= first_pending & ~frame_first;
+      stale         <= first_pending & ~frame_first
+                     & ((focus != focus_sampled) | (strength_init != strength_next[0]));
+    end
+  end
+
   // Sequencer
   logic                    set_changed;
   logic [4:0]              bcast_index;
   logic [SETTLE_WIDTH-1:0] settle_count;
   logic                    activate;
+  logic                    whole_set;
+  logic                    broadcast_start;
   logic [4:0]              first_word;
 
-  assign activate   = (state == BROADCAST) & (bcast_index == 5'd17);
-  assign first_word = set_changed ? 5'd0 : 5'd17;
+  assign activate        = (state == BROADCAST) & (bcast_index == 5'd17);
+  assign whole_set       = set_changed | stale;
+  assign first_word      = whole_set ? 5'd0 : 5'd17;
+  assign broadcast_start = (state == WINDOW)
+                         & (window_open ? ((window_commit | cfg_reset) & ~row_busy) : ~window_request);
+  assign resample        = broadcast_start & whole_set & first_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -426,11 +465,17 @@ module gmc_control
           end
         end
 
+        // A change of the first set while it went out sends it again before the release,
+        // because a pixel that waits at the hold would be admitted at once.
         SETTLE: begin
           settle_count <= settle_count + 1'b1;
           if (settle_count == SETTLE_WIDTH'(BCAST_LATENCY - 1)) begin
-            frame_release <= 1'b1;
-            state         <= RUN;
+            if (stale) begin
+              state <= WINDOW;
+            end else begin
+              frame_release <= 1'b1;
+              state         <= RUN;
+            end
           end
         end
 
@@ -518,7 +563,7 @@ module gmc_control
       hold_request <= 1'b0;
       frame_held   <= 1'b0;
     end else begin
-      hold_request <= window_request & (state == RUN);
+      hold_request <= (window_request | stale) & (state == RUN);
       frame_held   <= boundary_hold;
     end
   end
