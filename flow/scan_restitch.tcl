@@ -19,13 +19,14 @@ proc clock_arrival_ps {flop} {
 }
 
 # Pins and ports on a net, through the buffers and inverters that repair
-# put on a link
+# put on a link. Repair can also take a link behind an inverter of the
+# flop's logic, which synthesis may have made a CKINVDC cell.
 proc link_loads {net} {
   set loads {}
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     set inst [$pin getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       lappend loads {*}[link_loads [[$inst findITerm Y] getNet]]
     } else {
       lappend loads [list pin $pin]
@@ -56,7 +57,7 @@ proc link_only {net port} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     set inst [$pin getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![link_only [[$inst findITerm Y] getNet] $port]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || ![link_only [[$inst findITerm Y] getNet] $port]} {
       return 0
     }
   }
@@ -76,7 +77,7 @@ proc tail_pin {net port} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     set inst [$pin getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {[lsearch -exact [$output getBTerms] $port] >= 0 || [tail_pin $output $port] ne ""} {
         if {[link_only $output $port]} {
@@ -176,7 +177,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
       odb::dbInst_destroy $inst
