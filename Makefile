@@ -55,9 +55,10 @@
 #                    statistics unit and a short run of the block and of
 #                    the three-engine derivative
 #   make ci          model tests, the derivative's generated files, the case
-#                    sets and their files, unit benches, bench, the frames
-#                    around a configuration reset and layout of each level
-#                    through placement and its checks
+#                    sets and their files, unit benches, bench, coverage and
+#                    mutants of both levels, the frames around a configuration
+#                    reset and layout of each level through placement and its
+#                    checks
 #
 # Each stage saves its database under build/LEVEL/. A stage reruns when the
 # content of one of its inputs changes, not its time stamp. The part's layout
@@ -881,10 +882,11 @@ reset-frames:
 	if [ -n "$$failed" ]; then echo "reset-frames $(LEVEL): FAILED:$$failed"; exit 1; fi; \
 	echo "reset-frames $(LEVEL): $(words $(RESET_FRAMES_RUNS)) runs passed"
 
-# CI runs the frames around a configuration reset on each level, the engine
-# count check, and takes each level through placement, its floorplan check,
-# equivalence and sign-off's early checks.
-ci: model-test derive-check cases-check case-files unit verify
+# CI runs the bench, coverage and mutants of both levels, the frames around a
+# configuration reset on each level, the engine count check, and takes each
+# level through placement, its floorplan check, equivalence and sign-off's
+# early checks.
+ci: model-test derive-check cases-check case-files unit verify verify-e3
 	$(MAKE) LEVEL=vence_gmc reset-frames
 	$(MAKE) LEVEL=vence_gmc_e3 reset-frames
 	$(MAKE) LEVEL=vence_gmc engine-count place check-floorplan equivalence early
