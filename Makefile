@@ -16,10 +16,9 @@
 #   make handoff     views for the top: GDS, LEF, netlist, SPEF, pin order and
 #                    scan chains once, Liberty per grade and corner, SDC per
 #                    grade and mode, and the slack between the clocks per grade
-#   make signoff     clean rebuild of every level, the part's final DEF against
-#                    release 1.3's, the sign-off command on every grade of
-#                    every level and the own checks of each level
-#                    (SIGNOFF_ARGS=--record records the figures in runs/)
+#   make signoff     clean rebuild of every level, the sign-off command on
+#                    every grade of every level and the own checks of each
+#                    level (SIGNOFF_ARGS=--record records the figures in runs/)
 #   make early       sign-off's early checks on the placed layout
 #   make check-floorplan   placed layout against the floorplan and scan plan
 #   make stall-broadcast   routed slack of the stall and the broadcast, every grade
@@ -29,8 +28,9 @@
 #   make signoff-power     power by group from the sign-off runs, with the level's limit
 #   make useful-skew       skew each register received, and whether it needs it (the part)
 #   make recovery-targets  hold cells and logic power against release 1.3's targets (the part)
-#   make release-1.3-def   the part's final DEF against release 1.3's
+#   make release-1.3-def   the part's final DEF against release 1.3's (passes on the tree of 1f75d48)
 #   make release-1.4-files the level's netlist, DEF, GDS and hand-off views against release 1.4's
+#                    (passes on the tree of 1f75d48)
 #   make engine-count      the top stops elaboration at engine counts other than 3 and 4
 #   make release-1.1       release 1.1 rebuilt from its own commit, for the pin check
 #   make release-1.2       release 1.2 rebuilt from its own commit, for the power and hold reports
@@ -565,7 +565,9 @@ readme-picture: $(BUILD)/final.def
 	  openroad -no_splash -exit flow/picture.tcl
 
 # Release 1.3's final DEF (RELEASE_DEF_MD5_1.3 above). The part's build from
-# this tree must give it byte for byte, at the release's 8 layout threads.
+# the tree of commit 1f75d48 (release 1.4.2) gives it byte for byte, at the
+# release's 8 layout threads. Release 1.5 lays the part out anew, so this
+# tree fails it and make signoff does not run it.
 
 release-1.3-def:
 	@test "$(LEVEL)" = vence_gmc || { echo "FAIL  release 1.3 is the level vence_gmc, not $(LEVEL)"; exit 1; }
@@ -579,7 +581,9 @@ release-1.3-def:
 # Release 1.4's files of each level by MD5: the synthesized netlist, the
 # final DEF and GDS, and every hand-off view. make release-sums writes the
 # list from a build folder (run signoff-12's for release 1.4), and
-# make release-1.4-files holds this build to it.
+# make release-1.4-files holds a build to it. The builds of the tree of
+# commit 1f75d48 (release 1.4.2) pass it. Release 1.5 lays both levels out
+# anew, so this tree fails it and make signoff does not run it.
 RELEASE_SUMS := flow/releases/$(LEVEL)-1.4.md5
 RELEASE_FILES := synth.v final.def final.gds $(addprefix handoff/,$(HANDOFF_VIEWS))
 
@@ -604,11 +608,10 @@ release-1.4-files:
 	exit $$status
 
 # Sign-off rebuilds every level from the sources, with release 1.1 from its
-# own commit for the part's pin comparison, holds the part's final DEF to
-# release 1.3's and every level's files to release 1.4's. It runs the sign-off command on every grade of every level,
-# one at a time, and then the own checks of each level, each to its end, and
-# fails if any step failed. A check whose target is missing counts as a
-# failure.
+# own commit for the part's pin comparison. It runs the sign-off command on
+# every grade of every level, one at a time, and then the own checks of each
+# level, each to its end, and fails if any step failed. A check whose target
+# is missing counts as a failure.
 LEVELS := vence_gmc vence_gmc_e3
 grades_of = $(shell LEVEL=$(1) tclsh flow/level.tcl '[dict keys $$grades]')
 
@@ -634,11 +637,8 @@ signoff:
 	@failed=""; \
 	$(MAKE) release-1.1 || failed="$$failed release-1.1"; \
 	$(MAKE) LEVEL=vence_gmc bench-cases gds handoff final-picture || failed="$$failed build:vence_gmc"; \
-	$(MAKE) --no-print-directory LEVEL=vence_gmc release-1.3-def || failed="$$failed release-1.3-def"; \
 	$(foreach level,$(filter-out vence_gmc,$(LEVELS)),\
 	  $(MAKE) LEVEL=$(level) gds handoff final-picture || failed="$$failed build:$(level)";) \
-	$(foreach level,$(LEVELS),\
-	  $(MAKE) --no-print-directory LEVEL=$(level) release-1.4-files || failed="$$failed release-1.4-files:$(level)";) \
 	$(foreach level,$(LEVELS),$(foreach grade,$(call grades_of,$(level)),\
 	  signoff run signoff/$(grade).toml --out build/signoff/$(grade) $(SIGNOFF_ARGS) \
 	    > build/$(level)/signoff_$(grade).log 2>&1 || failed="$$failed signoff:$(grade)"; \
