@@ -439,12 +439,12 @@ release.
 ==================  ===================  ==================  ========  =======  ==================
 configuration       macro                clock to output SS  setup SS  hold FF  clock to output FF
 ==================  ===================  ==================  ========  =======  ==================
-``vence_gmc``       ``fakeram_256x64``   804                 348       73       73
-``vence_gmc``       ``fakeram7_256x32``  853                 542       77       43
-``vence_gmc_fast``  ``fakeram_256x64``   715                 259       73       73
-``vence_gmc_fast``  ``fakeram7_256x32``  764                 453       77       43
-``vence_gmc_e3``    ``fakeram_256x64``   779                 274       75       68
-``vence_gmc_e3``    ``fakeram7_256x32``  873                 534       72       61
+``vence_gmc``       ``fakeram_256x64``   821                 297       73       70
+``vence_gmc``       ``fakeram7_256x32``  864                 538       72       60
+``vence_gmc_fast``  ``fakeram_256x64``   732                 208       73       70
+``vence_gmc_fast``  ``fakeram7_256x32``  775                 449       72       60
+``vence_gmc_e3``    ``fakeram_256x64``   818                 311       79       76
+``vence_gmc_e3``    ``fakeram7_256x32``  877                 443       84       65
 ==================  ===================  ==================  ========  =======  ==================
 
 Clock to output at SS, setup at SS and hold at FF are upper bounds, and
@@ -453,11 +453,12 @@ table again on a layout and fails where a figure comes out worse than this
 table, so a later layout cannot give the chip less than it states. Every
 budget is set in ``func``. In the table banks, the clock to output at SS is
 set by the read data into a lane's read-data register, the setup by the
-stall from the east edge to the chip enable of lane 0's banks at the far west
-end, the hold by the broadcast write data into a bank, and the clock to
-output at FF by the read data into a bank's side register. In the statistics
-banks, every figure is set by the read data into the bank's read-data
-register or by the write data. Run ``sram-budget-1`` names each path.
+table-write select into a bank's address in the part (lane 2's odd bank) and
+by the stall from the east edge to lane 1's chip enables in the derivative,
+the hold by the broadcast write data into a bank, and the clock to output at
+FF by the read data into a bank's side register. In the statistics banks,
+every figure is set by the read data into the bank's read-data register or
+by the write data. Run ``signoff-15`` names each path.
 
 A memory that slows and speeds like the kit's cells would need the figures
 below. From TT to SS the flop's clock to output, inverters, buffers, a
@@ -476,10 +477,10 @@ clock to output at FF            218           196.2            155 to 170
 
 Every budget covers what such a memory would need, so no configuration falls
 short at the kit's ratios. At SS with the macro derated by 1.5 on both its
-clock to output and its setup, the tightest group is the stall into lane 0's
-chip enables on ``vence_gmc_fast``, which keeps 184.4 ps. The smallest
-margin in the table is the hold at FF, which a memory may grow to 72 to
-77 ps, 1.45 to 1.55 times the view's 50 ps. The cells give no ratio for a
+clock to output and its setup, the tightest group is the table-write select
+into lane 2's odd bank address on ``vence_gmc_fast``, which keeps 133.7 ps.
+The smallest margin in the table is the hold at FF, which a memory may grow
+to 72 to 84 ps, 1.44 to 1.68 times the view's 50 ps. The cells give no ratio for a
 hold requirement, since the flop's own hold check in the kit lies near zero
 and changes sign across its table, so a memory whose hold at FF is above the
 table's figure needs more delay on its data pins before the block can take
