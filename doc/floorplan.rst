@@ -585,8 +585,9 @@ count) is laid out by the same scripts with the settings of its own level,
 ``flow/levels/vence_gmc.tcl``. A level's settings hold its outline, region
 order, bank places, pin rule, spare-cell places, supply straps, scan chain
 count, lane and region names and the targets of its own checks, and ``make
-LEVEL=vence_gmc_e3`` builds it in ``build/vence_gmc_e3``. The part's layout
-from these scripts is release 1.3's, byte for byte (run ``levels-1``).
+LEVEL=vence_gmc_e3`` builds it in ``build/vence_gmc_e3``. When the levels
+were split, the part's layout from these scripts was release 1.3's, byte for
+byte (run ``levels-1``).
 
 The outline was derived once, from the derivative's first synthesized
 netlist, by the part's rule, and is fixed:

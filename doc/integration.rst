@@ -6,16 +6,34 @@ VENCE-GMC is delivered as a hardened block for one channel of the converter.
 The chip carries four copies along the channels, each between its channel's
 tone mapper (north) and the next channel's converter (south). This page is
 what the chip top needs to place, connect, time, supply, test and program one
-copy. Figures come from run ``signoff-11`` (``make signoff`` from a clean
+copy. Figures come from run ``signoff-15`` (``make signoff`` from a clean
 build) unless a row names another run, and the run records are in ``runs/``.
+
+Release 1.5
+===========
+
+Release 1.5 changes what the first frame after ``rst_n`` uses: ``FOCUS`` and
+``STRENGTH_INIT`` as the host set them before the video, where release 1.4.2
+used the values that the registers held while ``rst_n`` was asserted. A write
+of either before the first frame holds ``s_axis_tready`` low for about 26
+cycles while the block sends the set to its lanes again (interface
+specification, section Registers). Nothing else changes at the pins, in the
+register map or in the cycles of later frames, and the programming sequence
+below stays as it is.
+
+Both parts are laid out anew, in the same outlines and with the same pins,
+pin shapes and pin order (sign-off compared the part with release 1.1's), so
+a top keeps its floorplan and its routing to the pins. Every view is new and
+replaces release 1.4.2's: GDS, LEF, netlist, SPEF, Liberty, SDC and the scan
+description, whose chains are ordered anew, so a test program must be
+regenerated. The SRAM budgets (section Memories) changed with the layouts.
 
 Three-engine derivative (release 1.4)
 =====================================
 
 Release 1.4 adds ``vence_gmc_e3``, a derivative with three engine lanes for
-chips whose channels carry 4K60 and no more. The four-engine part
-``vence_gmc`` stays release 1.3's layout, byte for byte, and the rest of
-this page describes it. A chip can carry both parts, since each has its own
+chips whose channels carry 4K60 and no more. The rest of this page describes
+the four-engine part ``vence_gmc``. A chip can carry both parts, since each has its own
 cell name in every view.
 
 =========================  ===============================  ==================================
@@ -31,8 +49,8 @@ die                        383.184 x 80.46 um               343.872 x 71.82 um
 ports, edges, pin order    as release 1.1                   the same ports on the same edges,
                                                             in the same order along each edge
                                                             but the scan pins; other places
-flops, scan chains         13,048 in 16 chains              10,802 in 16 chains
-power at the workload, TT  72.6 mW at 1.125 GHz (estimate)  57.5 mW (estimate)
+flops, scan chains         13,050 in 16 chains              10,804 in 16 chains
+power at the workload, TT  73.1 mW at 1.125 GHz (estimate)  57.5 mW (estimate)
 =========================  ===============================  ==================================
 
 Everything else is as for the part at 1.125 GHz: the register map and
@@ -50,15 +68,14 @@ description and the crossing slacks. The LEF macro, the GDS top cell and the
 Liberty cell are all named ``vence_gmc_e3``. The pins stand at other places
 than the part's, since the die is shorter and lower, so the top takes them
 from ``vence_gmc_e3_pins.txt`` and the LEF. The clock insertion at the port
-registers is 272.3 ps for ``clk`` and 261.4 ps for ``cfg_clk`` at SS.
+registers is 269.6 ps for ``clk`` and 271.2 ps for ``cfg_clk`` at SS.
 
 Between the clocks, the derivative allows ``cfg_clk`` to arrive up to
-27.6 ps early and up to 61.3 ps late against ``clk`` at the pins, from its
-crossing hold slacks at FF (``cfg_clk`` to ``clk`` 27.6 ps, ``clk`` to
-``cfg_clk`` 61.3 ps), and its setup slacks at SS are 114.8 ps and 217.1 ps.
-Its chains hold 292 flops (the configuration domain) and 320 to 764 flops
+28.3 ps early and up to 51.4 ps late against ``clk`` at the pins, from its
+crossing hold slacks at FF (``cfg_clk`` to ``clk`` 28.3 ps, ``clk`` to
+``cfg_clk`` 51.4 ps), and its setup slacks at SS are 110.2 ps and 218.3 ps.
+Its chains hold 292 flops (the configuration domain) and 372 to 768 flops
 each, and are described in ``vence_gmc_e3_scan.txt`` in the part's format.
-Figures come from run ``e3-layout-1``.
 
 Release 1.3
 ===========
@@ -180,7 +197,7 @@ edge, each chain's pair above the part of the strip that the chain covers.
 No pin is on the south edge.
 
 The pin order below is by group, from ``vence_gmc_pins.txt`` of run
-``signoff-11``, equal to that of releases 1.0 to 1.2. Positions are pin
+``signoff-15``, equal to that of releases 1.0 to 1.4.2. Positions are pin
 centres in um, along the edge from the die's origin (y on the west and east
 edges, x on the north edge), and bits are in order with a pitch of 0.096 um
 inside each group. The floorplan places every pin where release 1.1 has it,
@@ -231,9 +248,9 @@ and no synchronizer, and its two trees are built to the same insertion delay.
 ``cfg_clk`` may be stopped low and restarted in phase, as the interface
 specification describes in its section Clocks.
 
-The mean clock arrival at the registers, from the pin, is 271.8 ps at SS
-and 158.6 ps at FF for ``clk``, and 274.9 ps and 157.3 ps for ``cfg_clk``
-(sign-off ``clocks``, run ``signoff-11``). The banks take their clock ahead
+The mean clock arrival at the registers, from the pin, is 268.1 ps at SS
+and 156.9 ps at FF for ``clk``, and 276.7 ps and 157.3 ps for ``cfg_clk``
+(sign-off ``clocks``). The banks take their clock ahead
 of the registers (*VENCE-GMC floorplan and clocking*, section Clocking), so
 the Liberty views give the bank read paths more setup than release 1.2's. The top balances both clock pins to
 one arrival. At the port registers the insertion stays under 300 ps at SS
@@ -244,20 +261,20 @@ The skew allowed between ``clk`` and ``cfg_clk`` at the block's pins follows
 from the worst slack of the paths between the two domains, measured from the
 routed database with extracted parasitics, 5% OCV and the full setup (27 ps)
 and hold (8 ps) uncertainty, at each grade's clocks
-(``GRADE_crossing_*.txt``, run ``signoff-11``). Hold is checked between edges
+(``GRADE_crossing_*.txt``). Hold is checked between edges
 that coincide, so it is the same at both grades.
 
 ==================  ===========  ==========  ==========  =====================================
 path                check        1.125 GHz   1.25 GHz    end points
 ==================  ===========  ==========  ==========  =====================================
-clk to cfg_clk      setup, SS    294.6 ps    205.6 ps    ``u_control.excess`` to
+clk to cfg_clk      setup, SS    248.5 ps    159.5 ps    ``u_control.excess`` to
                                                          ``u_regs.s_axil_rdata``
-cfg_clk to clk      setup, SS    143.0 ps    54.0 ps     ``u_regs.frame_lines`` to
+cfg_clk to clk      setup, SS    172.9 ps    83.9 ps     ``u_regs.frame_lines`` to
                                                          ``u_ingress.lines_left``
-clk to cfg_clk      hold, FF     36.8 ps     36.8 ps     ``u_control.window_open`` to
-                                                         ``u_regs.window_commit``
-cfg_clk to clk      hold, FF     26.7 ps     26.7 ps     ``u_regs.focus`` to
-                                                         ``u_control.focus_sampled``
+clk to cfg_clk      hold, FF     42.5 ps     42.5 ps     ``u_control.frame_diff`` to
+                                                         ``u_regs.s_axil_rdata``
+cfg_clk to clk      hold, FF     30.5 ps     30.5 ps     ``u_regs.table_data_hi`` to
+                                                         ``u_control.bcast_data``
 ==================  ===========  ==========  ==========  =====================================
 
 If ``cfg_clk`` arrives later than ``clk``, the paths from ``clk`` to
@@ -271,12 +288,12 @@ block (flat or from the views) reads these paths worse than the block's:
 =========  ====================  ===================
 grade      ``cfg_clk`` early by  ``cfg_clk`` late by
 =========  ====================  ===================
-1.125 GHz  26.7 ps               36.8 ps
-1.25 GHz   26.7 ps               36.8 ps
+1.125 GHz  30.5 ps               42.5 ps
+1.25 GHz   30.5 ps               42.5 ps
 =========  ====================  ===================
 
-Release 1.2 allowed 29.8 ps early and 37.1 ps late, so a top built for it
-must tighten the early side by 3.1 ps. Release 1.3 also times one more path
+Release 1.4.2 allowed 26.7 ps early and 36.8 ps late, so a top built for it
+keeps its limits. Release 1.3 also times one more path
 from ``cfg_clk`` to ``clk``: a register file change raises a clock gate's
 enable in the controller, so that the broadcast word follows the table
 registers (specification, section Area recovery).
@@ -313,10 +330,9 @@ ports                               clock      input delay       output delay   
 every port, shift and capture       ``clk``    0 to 1,000 ps     0 to 1,000 ps     1,000 ps each way, of 4,000 ps
 ==================================  =========  ================  ================  ======================================
 
-The worst port skew at the registers is 22.1 ps (sign-off ``clocks``, run
-``signoff-11``), against a limit of 5% of the period (40 ps at 1.25 GHz).
-Release 1.2 had 15.7 ps; the clock tree is now built without skew on
-purpose, and the port registers of lane 3's engine sit at its late end.
+The worst port skew at the registers is 19.8 ps (sign-off ``clocks``),
+against a limit of 5% of the period (40 ps at 1.25 GHz). The clock tree is
+built without skew on purpose.
 
 Supply
 ======
@@ -338,10 +354,10 @@ the drop will be larger, and the top must redo it with its own feed points.
 The block's own share of the 3% limit has to leave room for the top's drop,
 since the two add.
 
-The block's power at the workload (the bench's sustained run) is 72.6 mW at
-1.125 GHz and 80.6 mW at 1.25 GHz, at TT (sign-off ``power``, run
-``signoff-11``), against 75.3 and 83.6 mW in release 1.2. The logic beyond
-the SRAMs draws 22.9 and 25.5 mW. The layout has no SLVT cell (``make
+The block's power at the workload (the bench's sustained run) is 73.1 mW at
+1.125 GHz and 81.2 mW at 1.25 GHz, at TT (sign-off ``power``), against 75.3
+and 83.6 mW in release 1.2. The logic beyond the SRAMs draws 23.5 and
+26.1 mW. The layout has one SLVT cell of 67,867 (``make
 check-final``). It is an estimate, because the SRAMs have a typical view
 only.
 
@@ -377,11 +393,11 @@ Test
 ====
 
 There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
-13,048 flops. Chain 7 holds the configuration domain's 292 flops, chain 15
-holds 842 flops and the other 14 hold 851 flops each of the ``clk`` domain
-(run ``signoff-11``). The 92 flops of the spare cells are in no chain. In
-release 1.3 the chains are ordered by clock once the clock tree stands, so
-the order of the flops differs from release 1.2's. Chains 7 and 15 hold an
+13,050 flops. Chain 7 holds the configuration domain's 292 flops, chain 15
+holds 844 flops and the other 14 hold 851 flops each of the ``clk`` domain.
+The 92 flops of the spare cells are in no chain. Since release 1.3 the chains
+are ordered by clock once the clock tree stands, so the order of the flops
+differs from one layout to the next. Chains 7 and 15 hold an
 even number of flops, so they shift without inversion from ``scan_in`` to
 ``scan_out``, and the other chains invert. A test program for
 an earlier release must therefore be regenerated from the new
@@ -395,8 +411,7 @@ then open and each flop takes its functional input at the next ``clk`` edge,
 again at 4.0 ns. Both modes were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 1.0 ns budgets on every port, at both grades, since the test
 clock does not change with the grade. Each mode has its own hold repair, and
-the worst hold slack in every mode is 10.6 ps (sign-off ``slack``, run
-``signoff-11``).
+the worst hold slack in every mode is 10.4 ps (sign-off ``slack``).
 
 A test program reads the chains from ``vence_gmc_scan.txt``. Each chain
 starts with a line that gives its pins, domain and length, and lists its

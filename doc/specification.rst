@@ -585,8 +585,8 @@ in synthesis, with a message that names the count (release 1.4.1;
 for a lane that is not built. At three engines a lane receives pixels three cycles apart, which
 fall in five different phases of its loop and meet the compressor's
 three-cycle spacing, so no other unit changes. With four engines the
-elaboration is the same as in release 1.3, and the part's synthesized netlist
-and layout are unchanged byte for byte.
+calendar elaborates as in release 1.3, whose synthesized netlist and layout
+the part kept byte for byte until release 1.5 changed the controller.
 
 ``rtl/vence_gmc_e3.sv`` is generated from ``rtl/vence_gmc.sv`` by
 ``scripts/derive_e3.py``, which changes only the module name and the two

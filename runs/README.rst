@@ -70,6 +70,10 @@ signoff-14        6e86689  sign-off, PASS  +10.4     0         +10.6      n/a   
 signoff-14/e3     6e86689  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `signoff-14 <signoff-14.rst>`_
 release-1.4.2     1f75d48  sign-off, PASS  +10.4     0         +10.6      n/a       0        16,764      `release-1.4.2 <release-1.4.2.rst>`_
 release-1.4.2/e3  1f75d48  sign-off, PASS  +27.9     0         +9.6       n/a       0        13,282      `release-1.4.2 <release-1.4.2.rst>`_
+first-frame-1     3005bdf  timing only     +14.5     0         +10.4      none      not run  16,865      `first-frame-1 <first-frame-1.rst>`_
+first-frame-1/e3  3005bdf  timing only     +33.4     0         +10.7      none      not run  13,244      `first-frame-1 <first-frame-1.rst>`_
+signoff-15        cf09996  sign-off, PASS  +14.5     0         +10.4      n/a       0        16,865      `signoff-15 <signoff-15.rst>`_
+signoff-15/e3     cf09996  sign-off, PASS  +33.4     0         +10.7      n/a       0        13,244      `signoff-15 <signoff-15.rst>`_
 ================  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
@@ -113,6 +117,9 @@ The ``sram-budget-1`` and ``hold-corr-1`` rows (run record
 ``hold-correlation-1``) time both levels' release 1.4 layouts, as
 ``signoff-13`` built them, with sign-off's extraction and per-endpoint facts
 of that run; their slacks are sign-off's, at 0.8 ns for the part.
+
+The ``first-frame-1`` rows time both levels' new layouts with sign-off's
+slack and electrical checks alone, before the full run ``signoff-15``.
 
 The ``reset-frames-1`` row runs the configuration reset testbench on both
 levels' RTL. Run records ``unit-1``, which brought the unit benches back, and
