@@ -74,6 +74,8 @@ first-frame-1     3005bdf  timing only     +14.5     0         +10.4      none  
 first-frame-1/e3  3005bdf  timing only     +33.4     0         +10.7      none      not run  13,244      `first-frame-1 <first-frame-1.rst>`_
 signoff-15        cf09996  sign-off, PASS  +14.5     0         +10.4      n/a       0        16,865      `signoff-15 <signoff-15.rst>`_
 signoff-15/e3     cf09996  sign-off, PASS  +33.4     0         +10.7      n/a       0        13,244      `signoff-15 <signoff-15.rst>`_
+release-1.5       8be1cff  sign-off, PASS  +14.5     0         +10.4      n/a       0        16,865      `release-1.5 <release-1.5.rst>`_
+release-1.5/e3    8be1cff  sign-off, PASS  +33.4     0         +10.7      n/a       0        13,244      `release-1.5 <release-1.5.rst>`_
 ================  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
