@@ -58,7 +58,8 @@
 #                    sets and their files, unit benches, bench, coverage and
 #                    mutants of both levels, the frames around a configuration
 #                    reset and layout of each level through placement and its
-#                    checks
+#                    checks, the longer jobs side by side with their logs in
+#                    build/ci
 #
 # Each stage saves its database under build/LEVEL/. A stage reruns when the
 # content of one of its inputs changes, not its time stamp. The part's layout
@@ -882,15 +883,44 @@ reset-frames:
 	if [ -n "$$failed" ]; then echo "reset-frames $(LEVEL): FAILED:$$failed"; exit 1; fi; \
 	echo "reset-frames $(LEVEL): $(words $(RESET_FRAMES_RUNS)) runs passed"
 
-# CI runs the bench, coverage and mutants of both levels, the frames around a
-# configuration reset on each level, the engine count check, and takes each
-# level through placement, its floorplan check, equivalence and sign-off's
-# early checks.
-ci: model-test derive-check cases-check case-files unit verify verify-e3
-	$(MAKE) LEVEL=vence_gmc reset-frames
-	$(MAKE) LEVEL=vence_gmc_e3 reset-frames
-	$(MAKE) LEVEL=vence_gmc engine-count place check-floorplan equivalence early
-	$(MAKE) LEVEL=vence_gmc_e3 engine-count place check-floorplan equivalence early
+# CI runs the quick checks of the sources first, then its longer jobs side
+# by side, each into a log of its own under build/ci, and fails if any of
+# them fails. A level's layout job places the level and then runs the
+# floorplan check, equivalence and sign-off's early checks on the placed
+# layout together.
+CI_DIR := build/ci
+CI_JOBS := cases-check unit verify verify-e3 frames layout-vence_gmc layout-vence_gmc_e3
+ci_command_cases-check := $(MAKE) cases-check
+ci_command_unit := $(MAKE) unit
+ci_command_verify := $(MAKE) verify
+ci_command_verify-e3 := $(MAKE) verify-e3
+ci_command_frames := $(MAKE) LEVEL=vence_gmc reset-frames engine-count && \
+  $(MAKE) LEVEL=vence_gmc_e3 reset-frames engine-count
+ci_layout = $(MAKE) LEVEL=$(1) place && $(MAKE) -j3 --output-sync=target LEVEL=$(1) check-floorplan equivalence early
+ci_command_layout-vence_gmc := $(call ci_layout,vence_gmc)
+ci_command_layout-vence_gmc_e3 := $(call ci_layout,vence_gmc_e3)
+
+ci: model-test derive-check case-files
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(foreach job,$(CI_JOBS),\
+	  ( start=$$(date +%s); \
+	    sh -c '$(ci_command_$(job))' > $(CI_DIR)/$(job).log 2>&1; \
+	    echo "$$? $$(($$(date +%s) - start))" > $(CI_DIR)/$(job).status; \
+	    echo "$(job): finished after $$(($$(date +%s) - start)) s" ) & ) \
+	wait
+	@failed=""; \
+	for job in $(CI_JOBS); do \
+	  log=$(CI_DIR)/$$job.log; status=""; seconds=""; \
+	  read status seconds < $(CI_DIR)/$$job.status || status="unknown"; \
+	  if [ "$$status" = 0 ]; then \
+	    echo "$$job: passed in $$seconds s, see $$log"; \
+	  else \
+	    tail -n 60 $$log; \
+	    echo "$$job: FAILED (exit $$status), see $$log"; failed="$$failed $$job"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
