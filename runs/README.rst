@@ -76,6 +76,7 @@ signoff-15        cf09996  sign-off, PASS  +14.5     0         +10.4      n/a   
 signoff-15/e3     cf09996  sign-off, PASS  +33.4     0         +10.7      n/a       0        13,244      `signoff-15 <signoff-15.rst>`_
 release-1.5       8be1cff  sign-off, PASS  +14.5     0         +10.4      n/a       0        16,865      `release-1.5 <release-1.5.rst>`_
 release-1.5/e3    8be1cff  sign-off, PASS  +33.4     0         +10.7      n/a       0        13,244      `release-1.5 <release-1.5.rst>`_
+ci-1              ec6c07a  CI, placement   n/a       n/a       n/a        n/a       n/a      n/a         `ci-1 <ci-1.rst>`_
 ================  =======  ==============  ========  ========  =========  ========  =======  ==========  ================================
 
 Synthesis slacks use ideal clocks and fan-out wire estimates before any
