@@ -87,6 +87,8 @@ average reached 46 in the trial and 43 on ``ec6c07a``, with at most
 about twice as long (444 s against 225 s for the part), but CI ends in 9 to
 11.5 minutes on 15 cores and in 15 minutes on 8. The part's layout job,
 whose early checks start last, sets the end.
+CI on ``fcfb6cb``, which adds this record to ``ec6c07a``, passed in 586 s
+in the same way on 15 cores.
 
 Same results side by side: the sign-off reports of both levels' bench runs
 and early checks in the trial equal those of the steps run one after
